@@ -1,0 +1,44 @@
+include = "signoff/frc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/frc/synth.v"
+def = "build/frc/final.def"
+gds = "build/frc/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/frc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frc_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.u_gray_sync.async_in"]
+reason = "Gray-coded time-base counter from the ref_clk domain, one bit changes per ref_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-stage synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan and the first global placement"
