@@ -1,0 +1,222 @@
+FRC design review
+=================
+
+The plan was worked through case by case before design work started, from
+the requirements and the plan alone: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each row below is a fault shown with its failing
+case, and the plan carries every fix. Rows S1 to S4 come from a second
+reading of the plan.
+
+The last column lists the runs as planned. Bench runs are named by their
+plusargs. Their results are in the run records under runs/, and a run that
+does not pass yet stands in tb/pending (sign-off items in signoff/pending).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - R1
+     - A line header announces 120 pixel beats and tlast comes with beat 60,
+       or the header fails its byte check. The header has already left in
+       cut-through, the egress waits for a beat that never comes, and since
+       it serves one packet at a time every context stops.
+     - high
+     - The ingress drops a packet with a bad header up to its tlast, drops
+       beats past the count, and records the last word of a short packet so
+       that the egress sets tlast there. Each case is counted.
+     - ``+test=protocol``, with short, long and bad-header packets of one
+       context among other traffic
+   * - R2
+     - Gated registers take their synchronous reset only on a clock edge,
+       and their enables come from logic that is itself in reset. From a
+       random start the watermarks stay unknown and s_axis_credit_valid is
+       X after reset.
+     - high
+     - The clock-gate wrapper ORs the synchronized reset into the enable.
+     - own four-state simulation after reset, sign-off gate-level runs from
+       random starts
+   * - R3
+     - A 1080p30 camera needs about 0.04 words per 10 ns tick. Whole-word
+       rates give 0, which skips every frame, or 1, which is 25 times the
+       camera's rate and passes every frame.
+     - high
+     - Rate, bucket, depth and levels are fixed point with 16 fraction bits,
+       and the bucket holds two of the largest frames.
+     - ``+test=admission``, halving a 30 frames a second stream with each
+       decision checked against the model
+   * - R4
+     - The egress starts a 121-beat line on one ISP credit. With the ISP
+       returning a credit every four cycles the whole egress runs at a
+       quarter rate, the other rings fill and the ingress stops.
+     - high
+     - A context is eligible only with MAX_PACKET ISP credits, and the ISP
+       must advertise at least that many. The longest packet fits a ring of
+       4R words, which bounds the line length by NUM_CONTEXTS.
+     - ``+test=credits``, with a slow ISP on one context and the others at
+       full rate
+   * - R5
+     - A config read takes a credit and is consumed at the ingress, so the
+       credit leaks. If it returns the credit instead, its answer can
+       overflow a status FIFO that cannot refuse it while a long line holds
+       the egress.
+     - high
+     - The read is replaced at I3 by its status packet, in the same ring,
+       in the read's slot and with its credit. A write gives its credit
+       back at once. There is no status FIFO.
+     - ``+test=config``, with bursts of reads during another context's long
+       line
+   * - R6
+     - A core reset alone clears the ISP credit counters while the ISP
+       keeps its own count, and credits presented while the reset releases
+       are lost.
+     - medium
+     - The sender and the ISP are reset with the core, and beats and
+       credits are accepted from edge 4 after release.
+     - ``+test=reset``, with credits at each of edges 1 to 4 and a core
+       reset in mid-packet
+   * - R7
+     - TDEST 9 with 8 contexts wraps onto context 1's rows. A TDEST change
+       inside a packet, or a beat without a credit, overwrites another
+       ring. A watermark above 4R overflows its ring.
+     - medium
+     - The ingress keeps the outstanding credits of each context and drops
+       and counts such beats. Watermark writes are clamped to 4R.
+     - ``+test=protocol``, with out-of-range and changing TDEST, uncredited
+       beats and an oversize watermark write
+   * - R8
+     - A binned line arrives at half rate. Cut-through on it leaves the
+       egress idle every other cycle while other rings hold 896 ready words
+       (94% egress rate, 75% with four decimated contexts).
+     - medium
+     - Complete packets go first, and a packet still arriving starts in
+       cut-through only when no complete one waits.
+     - ``+test=binning``, recovering from ISP lag with decimated and full
+       contexts, egress figure printed
+   * - R9
+     - A binned line with an odd number of pixel beats leaves half an
+       output word, which either pairs across packets or breaks the
+       rewritten count.
+     - medium
+     - The last output word is half filled with zero bytes and zero parity,
+       the count becomes ceil(n/2), and floor(n/2) credits return as
+       merged.
+     - ``+test=binning``, with a 121-beat line followed at once by another
+       context's header
+   * - R10
+     - The scheduler learns a packet's length two cycles after it reads the
+       header, so switching after every packet costs two idle cycles, 1.6%
+       on 121-beat lines.
+     - medium
+     - The scheduler keeps reading the same context while the next word is
+       visible and switches only at a known packet end.
+     - ``+test=workload``, egress_beats_per_kcycle at 1,000 with line and
+       marker packets
+   * - B1
+     - A macro clock 50 ps early plus 20 ps of flop spread uses 70 of the
+       80 ps of skew. A buffer of 50 ps at SS is about 28 ps at FF, while
+       the macros' 50 ps input hold stays.
+     - high
+     - Macro clock pins are tapped about 25 ps early at SS, and each macro
+       input gets its own driver, which the 60 ps slew into its 5 fF pin
+       needs anyway. Hold into the macros is checked at FF.
+     - own skew and insertion script over every sink, sign-off hold at FF
+   * - B2
+     - Refill, cap, debit, floor and the level compares in series take
+       about 1,300 ps, against about 770 ps of logic in a stage.
+     - high
+     - The loop is one three-input sum with cap and floor chosen in
+       parallel, and the frame start compares the registered bucket a cycle
+       later.
+     - sign-off setup at SS on the bucket loop, ``+test=admission`` with
+       frame end and frame start on consecutive beats
+   * - B3
+     - Four 288-bit read buses, about 1,150 wires, cross the band towards
+       the east, more than the free M4 tracks there.
+     - medium
+     - One shared 288-bit AND-OR bus, with banks 0 and 2 ORed in the west
+       half and then banks 1 and 3. Only a narrow M6 and M7 corridor is
+       kept for the clock trunk.
+     - congestion map of the first global route, in its run record
+   * - B4
+     - With R0 and MY in the north row, the address, enable and clock pins
+       are 40 to 44 um from the band, and the clock pin's wire alone gives
+       about 54 ps of slew.
+     - medium
+     - The north row is placed as MX and R180 pairs, so those pins face the
+       band in both rows.
+     - own floorplan check of macro orientation, own clock slew script
+   * - B5
+     - Nine RVT clock stages at about 47 ps give about 430 ps of insertion
+       against 350 ps, and a 4 x 4 H-tree puts half its leaves over the
+       macro rows.
+     - medium
+     - Clock buffers and gates are SLVT, about 1% of the cells, and the 16
+       leaf drivers are laid 8 by 2 along the band.
+     - own insertion delay script at SS, own SLVT share script
+   * - B6
+     - The flow adds about 8,700 cells after synthesis, so a netlist of
+       48,000 cells places as about 56,700, while one context moves only
+       about 1,100 cells.
+     - medium
+     - NUM_CONTEXTS is set from the first placement with repair, not from
+       synthesis alone.
+     - cell counts at synthesis and placement in runs/
+   * - B7
+     - One transition table written unscaled into both unit systems gives
+       the SRAMs 60 ns or the cells 0.06 ps. Liberty also cannot hold 40 ps
+       at the inputs of tree buffers that data paths use too.
+     - low
+     - One table in ps and fF is scaled to each library's units, and the
+       40 ps clock limit is set on clock paths in the constraints.
+     - the kit-tightening script, which stops on a library whose units are
+       not those of its family, sign-off slew check, own clock slew script
+   * - B8
+     - Sign-off adds the stated macro power to each macro's own Liberty
+       power, about 2.9 mW, so adding 6 and 3 mW would analyse 8.9 and
+       5.9 mW a macro.
+     - low
+     - The added figures are 3.2 and 0.3 mW, so each macro draws the
+       specified 6 or 3 mW. The macro clocks are not gated.
+     - sign-off power and IR, macro power per instance in the power report
+   * - S1
+     - After a one-beat packet the scheduler's read-ahead has already
+       fetched the next packet of that context. Starting it as it stands
+       could begin a line without its egress credits, and the egress then
+       deadlocks in mid-packet.
+     - high
+     - The read-ahead is discarded and the scheduler arbitrates again, and
+       it never starts a packet without MAX_PACKET credits. This costs up
+       to two idle cycles per one-beat packet.
+     - ``+test=credits``, a frame start followed by a line with the ISP at
+       exactly MAX_PACKET credits
+   * - S2
+     - A dropped beat carries tlast after every earlier beat of its packet
+       has already left. No word is left to carry tlast, the egress packet
+       never closes and every context hangs.
+     - high
+     - The ingress records the early end, and the egress closes the packet
+       with one beat of zero data, all parity bits set and tlast, which
+       uses one egress credit.
+     - ``+test=protocol``
+   * - S3
+     - A high watermark below the longest packet means the sender can never
+       hold the credits to start that packet, so the context stops for
+       good.
+     - medium
+     - HIGH_WATERMARK is clamped from below to MAX_PACKET, and a write of
+       MAX_PACKET above it raises it.
+     - ``+test=credits``
+   * - S4
+     - The aging derate applied to data paths alone leaves the launch clock
+       path fresh, so setup signs off optimistically.
+     - medium
+     - The 9% late cell derate at SS applies to clock and data paths alike.
+       Hold stays fresh at FF, and the SS hold check carries the aged
+       capture clock, which is pessimistic.
+     - sign-off setup at SS, the derate lines of the constraints

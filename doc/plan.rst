@@ -1,0 +1,402 @@
+FRC design plan
+===============
+
+The FRC block sits between the camera ingress and one image signal processor
+(ISP), and the chip carries two of them. Up to twelve sensor contexts share
+one 256-bit stream with 32 bits of byte parity. For every frame a token
+bucket per context decides whether the frame passes, is decimated by 2:1
+binning, or is skipped. Admitted words are spilled into one ring per context,
+held in four SRAM banks, and leave on an egress stream of the same format.
+Both streams use credits in place of TREADY. The ports, packets, registers,
+ordering rules and resets are specified in the FRC interface. The block
+runs at 1.0 GHz on ASAP7 and must close for automotive grade, with a 15-year
+mission profile.
+
+Units
+-----
+
+Every unit is one module in its own file, and the SRAMs, clock gates, clock
+mux and synchronizers sit behind wrappers.
+
+=================  ===========================================================
+module             job
+=================  ===========================================================
+frc                top level, reset synchronizers and the accept register
+frc_ingress        port registers, header decode, byte checks, framing and
+                   credit checks, early-end recording
+frc_tracker        frame state, line count and words admitted per context
+frc_admission      token bucket per context, refill, debit and decision
+frc_timebase       Gray counter on ref_clk and tick detection in the core
+frc_binning        2:1 averaging, header rewrite, status answers, parity
+                   substitution
+frc_ring           pointers, occupancy and used count per context, bank and
+                   row, ingress credit grants
+frc_bank           one per bank: write holding queue, read priority,
+                   forwarding, read register on the shared read bus
+frc_sram_288       four 256x64 macros and one 256x32 macro as one 256 x 288
+                   word store
+frc_egress_sched   ISP credit counters, round robin by packet, read requests
+frc_egress         parity check, tlast from the count or the recorded end,
+                   port registers
+frc_csr            registers and status counters per context
+frc_clock_gate,    kit cells behind one interface each
+frc_clock_mux,
+frc_sync,
+frc_reset_sync
+=================  ===========================================================
+
+Pipeline
+--------
+
+A beat of a passed line into an empty ring goes through nine registers. Edge
+numbers count from the edge that loads the ingress port register.
+
+====  =====  ==============================================================
+edge  stage  work
+====  =====  ==============================================================
+0     I0     ingress port register
+1     I1     header decode, byte checks, context state read
+2     I2     admission decision, binning sums
+3     I3     binning assembly, parity substitution, ring write request
+4     W0     bank and row known, word in the bank's holding queue and
+             visible to the egress
+5     R0     read address register
+6     R1     macro access
+7     R2     read holding register next to the macros
+8     E0     egress port register
+====  =====  ==============================================================
+
+Cut-through therefore takes 8 cycles against the limit of 10, and the two
+spare cycles are kept for timing (a repeater stage on the read bus, for
+example) rather than spent now. A binned beat counts from the second input
+beat of its pair, since the output word exists only once both halves are in.
+
+Rings and credits
+-----------------
+
+Context c owns R = floor(256 / N) rows of each bank, with N = NUM_CONTEXTS.
+Word i of a ring goes to bank i mod 4, row c*R + (i div 4) mod R, so a ring
+holds 4R words. A line packet is a header and up to 4R-1 pixel beats of
+16 pixels each, so the longest line is 16(4R-1) pixels.
+
+====  ==  ==========  =================  ==============  ===========
+N     R   ring (4R)   longest line,      longest line,   rows unused
+                      pixel beats        pixels          per bank
+====  ==  ==========  =================  ==============  ===========
+6     42  168         167                2,672           4
+7     36  144         143                2,288           4
+8     32  128         127                2,032           0
+9     28  112         111                1,776           4
+10    25  100         99                 1,584           6
+11    23  92          91                 1,456           3
+12    21  84          83                 1,328           4
+====  ==  ==========  =================  ==============  ===========
+
+A 1080p line is 1,920 pixels (120 pixel beats and a header), so it fits up
+to N = 8 and not beyond.
+
+For each context we keep a used count, which is ring occupancy plus words in
+flight in the pipeline plus credits that the sender holds. A credit is
+granted only while the used count is below HIGH_WATERMARK, and the register
+is clamped to at most 4R. Every word in the ring was counted when its credit
+was granted and leaves the count only when it is sent on the egress, so
+occupancy is at most the used count, which is at most 4R. That is why a ring
+cannot overflow, whatever the sender does with its credits.
+
+The watermark also has a lower bound. A sender starts a packet only when it
+holds credits for all of its beats, and it can never hold more than the
+watermark. With HIGH_WATERMARK at 100 and a 121-beat 1080p line waiting, the
+sender holds 100 credits and waits for the 101st, which is never granted, and
+the context stops for good. MAX_PACKET is set to at least the longest
+packet of the context (its reset value 4R covers every legal one).
+HIGH_WATERMARK is clamped from below to MAX_PACKET, and a write of
+MAX_PACKET above it raises it (FRC interface, Registers). The egress uses
+MAX_PACKET the other way round and starts a packet only with that many ISP
+credits in hand, so a slow ISP on one context cannot hold the egress in the
+middle of a packet.
+
+Admission
+---------
+
+The time base is an 8-bit Gray counter on ref_clk. The core samples it
+through a two-stage synchronizer and counts a tick when the sample is the
+successor of the previous one, one tick every 10 ns. A core cycle is a tenth
+of a tick, so consecutive samples differ by one code at most, and any larger
+jump (after a reset of ref_clk alone) adds no tokens.
+
+The bucket widths follow from the rates. A 1080p30 camera sends
+121 x 1,080 x 30 = 3.92 million words a second, which is about 0.039 words a
+tick. Whole-word rates would give 0 or 1, so the rate needs fractions. With
+16 fraction bits the resolution is 2^-16 = 1.5e-5 words a tick, about 0.04%
+of that camera's rate. The frame counter saturates at 2^18 - 1 words, so the
+largest frame is 2^18 words. The bucket has 19 integer bits and a sign, so it
+holds two of the largest frames either way (floor at -524,288), and with the
+16 fraction bits it is 36 bits wide. RATE is 8.16 fixed point, and its
+integer part covers more than the 10 words a tick that the port can carry.
+
+As an example, halving a 1080p30 stream to 15 frames a second needs half of
+130,680 words per 33.3 ms frame period, so RATE = 130,680 / (2 x 3,333,333)
+x 2^16, which rounds to 1,285 (0x000505).
+
+A frame end and a frame start of one context can arrive on consecutive
+beats, so the bucket update must finish in one cycle. The loop is a single
+three-input sum (bucket, refill, debit), with the cap at DEPTH and the floor
+chosen in parallel against precomputed limits. The frame start compares the
+registered bucket one cycle later, so the compare and the decision sit
+outside the loop.
+
+Parity
+------
+
+Parity is made only by the sender and checked only at the egress, and it is
+carried unchanged through the ring. Where binning or a header rewrite
+changes a byte, the new parity bit is the parity of the new byte XORed with
+the checks of every input byte that fed it. This is the substitution method
+of the reference paper on parity-based fault detection for a hardware AES
+implementation with a key schedule unit (Section 4, Hardware Evaluation,
+Figure 3), and it lets an upstream fault still show at the egress.
+
+Memories
+--------
+
+There are four banks of 256 words of 288 bits (256 data, 32 parity). Each
+bank is one frc_sram_288, built from four 256x64 macros and one 256x32
+macro, 20 macros in all. Consecutive words of a ring go to consecutive
+banks, and packets of different contexts never interleave, so the writes of
+one packet and the reads of another each walk the banks in turn.
+
+Each bank does one access a cycle. A read wins over a queued write, and the
+write waits in a two-entry holding queue. When the queue is full the oldest
+write goes and the read waits one cycle. A word is visible to the egress as
+soon as it enters the queue, and a read of a row that is still queued takes
+the newest queued copy. With one line in and one line out, writer and reader
+move through the banks at the same rate, so a conflict parks one write for a
+cycle and clears on the next. Only bursts of one-beat packets from several
+contexts can fill a queue, and only then does the egress lose a cycle.
+
+Each bank drives its read register onto one shared 288-bit AND-OR bus
+through a one-hot select. Banks 0 and 2 are ORed in the west half, and that
+result is ORed with banks 1 and 3 on its way east to the egress. One bus
+crosses the band instead of four, which saves about 860 horizontal tracks.
+
+Clocks, resets and test
+-----------------------
+
+clk runs everything except the Gray counter, which runs on ref_clk. The two
+clocks are asynchronous. The only crossing is the Gray bus, and the
+constraints bound its delay from counter to first synchronizer stage to one
+clk period (a data-path-only maximum delay with the hold check removed), so
+the bits of one change land within a core cycle of each other and a sample
+is either the old code or the new one.
+
+The ref_clk domain is reached through frc_clock_mux, which selects clk when
+scan_mode is high. Scan shift therefore has one clock, clk at 10 ns, and the
+chains need no lockup latches.
+
+Clock gates (ICGx1 behind frc_clock_gate) cover the configuration registers,
+the holding queues and the binning registers. Each gate's enable is ORed
+with the synchronized reset, because a register with a synchronous reset
+only takes it on a clock edge, and the logic that drives the enable is
+itself in reset. The test enable is scan_en. The macro clocks are not gated.
+
+Both resets assert asynchronously and release through a two-stage
+synchronizer in their own domain. Every other flop has a synchronous reset,
+since the kit's scan flops have no asynchronous one. The lengths and accept
+edges below are those of the FRC interface, Resets.
+
+=========  ================  ==============================================
+reset      held low for      first use after release
+=========  ================  ==============================================
+rst_n      4 clk cycles      beats and ISP credits sampled at edge 4, first
+                             ingress credit on the ports after edge 4
+ref_rst_n  4 ref_clk cycles  Gray counter from zero, tokens again from the
+                             first successor code that the core samples
+=========  ================  ==============================================
+
+Edge 1 is the first clk edge at least 100 ps after rst_n rises. Edges 1 and
+2 clear the two synchronizer stages, and the synchronized reset falls after
+edge 2. Every register takes its synchronous reset at those edges, the gated
+ones too because their gates are held open, and one edge would be enough.
+Edge 3 loads the accept register, which was in reset until then, and edge 4
+is the first at which a port sample counts. The accept register lets one
+flop qualify the ports instead of the reset tree, and nothing is taken
+before the logic behind the ports has left reset. The minimum length of 4
+cycles is the same count, so a pulse of that length takes the block through
+the synchronizer, one edge for every synchronous reset and the accept
+register from any start state. ref_rst_n uses the same count in ref_clk,
+although its domain has no port to accept. The core sees the counter jump
+to zero and adds no tokens until the next successor code.
+
+Scan uses 16 chains, shifted at 100 MHz. Every flop is a scan flop except
+the reset synchronizers, which need the asynchronous set, and the first
+stage of each data synchronizer, whose output drives nothing but the second
+stage to give it the most time to settle. With the planned 10,500 flops
+that is about 660 flops a chain. The kit's SDFH scan flop has only a QN
+output, so a chain inverts the data from flop to flop, and the scan stage's
+report gives each chain's order and polarity.
+
+Derates
+~~~~~~~
+
+Timing uses 5% OCV, early and late, on cells and nets. At the SS corner the
+late cell derate is 9%, the 5% OCV plus 4% for aging, and it applies to clock
+and data paths alike because the launch clock path ages as well. Hold is
+checked on fresh silicon at the FF corner. The SS hold check still carries
+the aged capture clock, which is pessimistic. The SRAM instances carry a 10%
+derate because their Liberty view is typical only, so every figure on a
+macro path is an estimate.
+
+Timing budgets
+--------------
+
+A flop-to-flop stage at SS is 1000 ps less 30 ps of uncertainty and about
+40 ps of skew. The SDFH flop takes about 110 ps from clock to QN and needs
+about 40 ps of setup at 40 ps slews, and with the 9% derate the pair costs
+about 160 ps. That leaves about 770 ps of derated logic per stage. The aging
+part of the derate, 4% over roughly 1000 ps of data path and unshared clock
+path, costs about 40 ps beyond OCV.
+
+A macro read takes 218 ps from clock to output in the kit's view, about
+240 ps with the 10% derate and about 250 ps with the net to the read
+register. That register sits in the band next to the macros, so the rest of
+the read path starts from a flop. A macro write starts from a register at
+the bank within 40 um of the pins and has 50 ps of setup, which leaves most
+of the stage to the drivers.
+
+Every macro input has its own driver in the channel, which its 5 fF pin
+needs anyway for the 60 ps slew. The macros' clock pins are tapped about
+25 ps ahead of the flops' mean arrival at SS. The macros need 50 ps of input
+hold. A buffer that takes 50 ps at SS takes about 28 ps at FF, so the early
+tap shrinks to about 14 ps there while the macro hold stays at 50 ps, and FF
+is the corner that sets it.
+
+=====================  ======================================================
+item                   budget
+=====================  ======================================================
+flop to flop           about 770 ps of logic at SS, derated
+macro read             about 250 ps derated, registered next to the macros
+macro write            register under 40 um from the pins, 50 ps setup,
+                       clock tapped about 25 ps early
+slew                   60 ps on data nets, 40 ps on clock nets, every corner
+clock                  skew within 80 ps over every sink, insertion under
+                       350 ps at SS
+static IR              3% per rail
+=====================  ======================================================
+
+Floorplan
+---------
+
+The outline is 1.6:1, wider than tall, and sized for 52% utilization, with
+standard cells and macros both counted over the core area:
+
+.. code-block:: text
+
+   core area = (cell area + macro area) / 0.52
+   height    = sqrt(core area / 1.6)
+   width     = 1.6 x height
+
+The macro area is 16 x 16.72 x 42 + 4 x 8.36 x 42 = 12,640 um2. The cell area
+comes from the first synthesis.
+
+.. note::
+
+   The flow computes the outline from the synthesized cell area, and the run
+   record in runs/ gives the figures.
+
+The macros also set a floor on the width. A row holds two banks, which is
+four mirrored pairs of 256x64 macros and one pair of 256x32 macros. A big
+pair is 16.72 + 12 + 16.72 = 45.4 um wide and the small pair 28.7 um, so a
+row is about 215 um with gaps. The north row must end west of the 25 um
+keep-out, so the core must be at least about 240 um wide and 150 um tall.
+Below about 6,100 um2 of cells the 52% outline would be narrower than that,
+and the row would set the width instead.
+
+Banks 0 and 1 form a macro row along the north edge and banks 2 and 3 a row
+along the south edge, with banks 0 and 2 in the west half. The macro pins
+are on each macro's west edge on M4, read data in the lower 18 um, write
+data above it, and address, enables and clock at the top (the top 4 um of a
+256x64, 7 um of a 256x32). Macros are
+placed in mirrored pairs whose pins face a shared 12 um channel, R0 and MY
+in the south row and MX and R180 in the north row. In both rows the address,
+enable and clock pins then face the band, and the read data, which has
+slack, is at the far end. The 12 um channel has about 330 vertical M3 tracks
+and 250 M5 tracks for the 278 signal pins of a pair.
+
+The centre band, about 68 um tall once the two 42 um rows and their halos
+are taken out, holds the logic. Ingress, tracker, admission and binning sit
+at the west end, each bank's queue and read register below or above its own
+macros, and the egress at the east end where the read bus ends.
+
+The 25 x 25 um keep-out at the northeast corner is for the chip's process
+monitor and thermal sensor. It gets a placement blockage and routing
+blockages on M1 to M4, and only M5 and above cross it.
+
+==================================  =========================================
+pins                                place
+==================================  =========================================
+s_axis_* and s_axis_credit_*        centre band of the west edge
+m_axis_*, m_axis_credit_*,          centre band of the east edge, below the
+parity_error                        keep-out
+clk, rst_n, ref_clk, ref_rst_n      middle of the west edge
+scan_*                              both ends of the west edge
+==================================  =========================================
+
+The west edge carries 299 stream pins and the east edge 300. At every fourth
+M4 track (0.192 um) they need about 58 um, which fits in the band. The scan
+pins have a 2 ns budget, so the detour around the macro rows does not matter.
+
+Power uses M1 and M2 rails under the cell rows, M5 and M6 straps, and an M8
+and M9 mesh whose M9 straps are the block's supply pins. Signals stay on M1
+to M7. The IR budget is 3% per rail, with 6 mW for each 256x64 and 3 mW for
+each 256x32 macro, all active, which is 108 mW for the macros. Sign-off adds
+a fixed figure to each macro's own Liberty power (about 2.9 mW at a
+free-running clock), so the added figures are 3.2 and 0.3 mW. The logic's
+power comes from the workload run.
+
+Clock tree
+~~~~~~~~~~
+
+The root buffer sits next to the clk pin in the middle of the west edge. The
+trunk runs east on M6 along the band and then as a tree on M6 and M7, shaped
+to the band, down to 16 leaf-cluster drivers laid 8 by 2 along it. Only a
+narrow M6 and M7 corridor is kept for the trunk, and the wide buses run on M4
+and M5 under it. At least 95% of the trunk wirelength, from the root to the
+last buffer above the leaf clusters, must be on M6 and M7, the rest being
+drops to buffer pins.
+
+Clock buffers and gates are SLVT. About nine stages from root to sink at
+about 47 ps each in RVT would give about 430 ps, against an insertion limit
+of 350 ps. SLVT brings a stage to about 31 ps, about 280 ps in all or about
+305 ps with the 9% derate, for about 1% of the cells, well inside the
+limit of 28% SLVT cells. Skew stays within
+80 ps counting every sink, the macro clock pins with their 25 ps early tap
+included.
+
+Kit tightening
+--------------
+
+The mission profile tightens the kit. One script, run by make before
+synthesis, derives Liberty copies with the 60 ps transition limit into
+build/kit/. It reads one table in ps and fF and scales it to each library's
+own units, since the cell libraries use ps and fF and the SRAM views ns and
+pF. A limit of 40 ps on clock nets cannot be held in Liberty, because the
+tree uses the same cells as the data paths, so the constraints set it on
+clock paths. The constraints also carry the aging derate at SS. The trunk
+layer rule is applied by the clock stage and measured by our own script.
+
+Sizing
+------
+
+NUM_CONTEXTS is 8 in the plan, and 6 to 12 are accepted. Most per-context
+state (bucket, tracker, pointers, credits, registers and counters) scales
+with it, at roughly 1,100 to 1,500 cells a context, while throughput does
+not depend on it. About 48,000 placed cells are planned. The flow adds many
+cells after synthesis (macro input drivers, bus repeaters, hold buffers on
+shift paths, and the clock, scan enable and reset trees), so the parameter
+is set from the cell count of the first placement with repair and not from
+synthesis alone.
+
+.. note::
+
+   The value chosen and the cell counts at synthesis and after placement
+   that chose it are in the run record in runs/.
