@@ -87,9 +87,9 @@ The ISP returns egress credits one per cycle at most on
 ``m_axis_credit_valid`` and ``m_axis_credit_dest``, and may return up to 2047
 credits per context in all. Each beat sent on the egress uses one credit of
 its context. At reset the block holds no egress credits. A credit sampled at
-edge t counts for packets started from edge t+2 onwards (it is registered at
-the port first, so a credit arriving in the cycle that a packet starts is
-counted after that start).
+edge t is registered at the port and counts for a packet whose header leaves
+the egress after edge t+7 or later, so a credit that arrives while a packet
+starts counts only for later packets.
 
 The ISP must return at least MAX_PACKET credits for every context (the
 register below), since a context is served only when it holds that many.
@@ -266,10 +266,10 @@ end. Every beat's parity is checked at the egress. A mismatch in any byte
 sets ``parity_error`` until the next core reset, counts in PARITY_ERRORS of
 the beat's context, and the beat is still sent unchanged.
 
-A one-beat packet costs the egress up to two idle cycles, because the
-scheduler reads ahead in the same context before it knows the packet's
-length, and discards that read-ahead when the packet turns out to be one
-beat. It never starts the following packet without MAX_PACKET credits.
+A packet of one or two beats costs the egress up to two idle cycles, because
+the scheduler reads ahead in the same context before it knows the packet's
+length, and discards that read-ahead when the packet turns out to be
+shorter. It never starts the following packet without MAX_PACKET credits.
 
 Latency
 ~~~~~~~
@@ -308,7 +308,7 @@ address  name              bits  reset   meaning
 0x07     MAX_PACKET        9     4R      egress credits needed to start a packet
 0x10     BUCKET            32    0       integer part of the bucket (read only)
 0x11     OCCUPANCY         9     0       words in the ring (read only)
-0x12     ISP_CREDITS       11    0       egress credits held (read only)
+0x12     ISP_CREDITS       11    0       egress credits held, less reads issued (read only)
 0x13     DECISION          2     0       decision of the current frame (read only)
 0x20     FRAMES_PASSED     16    0       counters, wrapping (read only)
 0x21     FRAMES_BUFFERED   16    0

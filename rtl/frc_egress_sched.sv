@@ -1,0 +1,510 @@
+// Egress scheduler: ISP credits, packet-atomic round robin and read issue.
+//
+// A winner is chosen every cycle among contexts with a visible header and at
+// least MAX_PACKET credits, complete packets first, and registered, so a
+// packet starts one cycle after the arbitration that saw its header. Within a
+// packet we issue one read a cycle while words are visible and credits last.
+// The length is only known when the header reaches the read holding register,
+// two reads later, so a packet of up to three words may have been over-read:
+// those reads are killed, their credits and words given back, and the read
+// pointer set to the word after the packet. Early ends are taken from the
+// egress (tlast made on the recorded word) or, when the recorded word has
+// already left, closed with an issued closing beat.
+module frc_egress_sched
+  import frc_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   reset,
+  input  logic                                   accept,
+
+  // ISP credit port
+  input  logic                                   m_axis_credit_valid,
+  input  logic [3:0]                             m_axis_credit_dest,
+
+  // ring writes as they become visible
+  input  logic                                   ring_write_valid,
+  input  logic [3:0]                             ring_write_context,
+  input  logic                                   ring_write_last,
+  input  logic                                   ring_close_valid,
+  input  logic [3:0]                             ring_close_context,
+
+  // configuration and ring state
+  input  logic [NUM_CONTEXTS*COUNT_BITS-1:0]     max_packet,
+  input  logic [NUM_CONTEXTS-1:0]                early_pending,
+
+  // banks
+  input  logic [3:0]                             queue_full,
+  input  logic [COUNT_BITS+3:0]                  summary,
+  output logic [3:0]                             read_valid,
+  output logic [7:0]                             read_row,
+
+  // egress
+  output logic                                   tag_valid,
+  output logic                                   tag_closing,
+  output logic [3:0]                             tag_context,
+  output logic [INDEX_BITS-1:0]                  tag_index,
+  output logic [COUNT_BITS-1:0]                  tag_position,
+  input  logic                                   early_clear_valid,
+  input  logic [3:0]                             early_clear_context,
+
+  // status
+  output logic [NUM_CONTEXTS*ISP_CREDIT_BITS-1:0] isp_credits
+);
+
+  localparam int N = NUM_CONTEXTS;
+  localparam int R = ROWS_PER_CONTEXT;
+  localparam int LENGTH_BITS = COUNT_BITS + 1;
+
+  // index and row helpers
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(RING_WORDS - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [7:0] next_row(input logic [7:0] row, input logic [INDEX_BITS-1:0] index,
+                                         input logic [7:0] base);
+    if (index[1:0] != 2'd3) begin
+      return row;
+    end
+    return (index[INDEX_BITS-1:2] == (INDEX_BITS - 2)'(R - 1)) ? base : row + 1'b1;
+  endfunction
+
+  function automatic logic [7:0] context_base(input logic [3:0] context_number);
+    logic [7:0] base;
+    base = '0;
+    for (int c = 0; c < N; c++) begin
+      if (context_number == 4'(c)) begin
+        base = 8'(c * R);
+      end
+    end
+    return base;
+  endfunction
+
+  // ISP credit port register
+  logic       credit_valid;
+  logic [3:0] credit_context;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_valid <= 1'b0;
+      credit_context <= 4'd0;
+    end else begin
+      credit_valid <= m_axis_credit_valid & accept;
+      credit_context <= m_axis_credit_dest;
+    end
+  end
+
+  // per-context state
+  logic [ISP_CREDIT_BITS-1:0] credits [N];
+  logic [COUNT_BITS-1:0]      visible_words [N];
+  logic [COUNT_BITS-1:0]      complete_packets [N];
+  logic [INDEX_BITS-1:0]      read_pointer [N];
+  logic [7:0]                 read_pointer_row [N];
+  logic [N-1:0]               credits_enough;
+
+  logic [N-1:0] has_words;
+  logic [N-1:0] has_credit;
+  logic [N-1:0] has_complete;
+  logic [N-1:0] write_here;
+  logic [N-1:0] last_here;
+  logic [N-1:0] close_here;
+
+  for (genvar c = 0; c < N; c++) begin : g_flags
+    assign has_words[c] = visible_words[c] != '0;
+    assign has_credit[c] = credits[c] != '0;
+    assign has_complete[c] = complete_packets[c] != '0;
+    assign write_here[c] = ring_write_valid & (ring_write_context == 4'(c));
+    assign last_here[c] = write_here[c] & ring_write_last;
+    assign close_here[c] = ring_close_valid & (ring_close_context == 4'(c));
+  end
+
+  // current packet
+  logic                   in_packet;
+  logic [3:0]             current;
+  logic [N-1:0]           current_hot;
+  logic [7:0]             current_base;
+  logic [INDEX_BITS-1:0]  current_pointer;
+  logic [7:0]             current_row;
+  logic [INDEX_BITS-1:0]  header_pointer;
+  logic [COUNT_BITS-1:0]  position;
+  logic                   length_known;
+  logic [LENGTH_BITS-1:0] remaining;
+  logic                   remaining_one;
+
+  // registered winner
+  logic                   winner_valid;
+  logic [3:0]             winner;
+  logic [N-1:0]           winner_hot;
+  logic [3:0]             round_robin_last;
+
+  // issued reads, one stage per bank pipeline stage
+  logic                   stage0_access;
+  logic                   stage0_live;
+  logic                   stage0_closing;
+  logic [3:0]             stage0_context;
+  logic [INDEX_BITS-1:0]  stage0_index;
+  logic [COUNT_BITS-1:0]  stage0_position;
+  logic                   stage1_live;
+  logic                   stage1_closing;
+  logic [3:0]             stage1_context;
+  logic [INDEX_BITS-1:0]  stage1_index;
+  logic [COUNT_BITS-1:0]  stage1_position;
+  logic                   stage2_live;
+  logic                   stage2_closing;
+  logic [3:0]             stage2_context;
+  logic [INDEX_BITS-1:0]  stage2_index;
+  logic [COUNT_BITS-1:0]  stage2_position;
+
+  // bank hold
+  logic stall;
+
+  assign stall = stage0_access & queue_full[stage0_index[1:0]];
+
+  // header summary at the read holding register
+  logic [COUNT_BITS-1:0] summary_count;
+  logic                  summary_length1;
+  logic                  summary_length2;
+  logic                  summary_length3;
+  logic                  summary_length4;
+  logic                  header_seen;
+  logic                  short_done;
+  logic                  short_last;
+  logic [LENGTH_BITS-1:0] summary_length;
+
+  assign summary_count = summary[COUNT_BITS-1:0];
+  assign summary_length1 = summary[COUNT_BITS];
+  assign summary_length2 = summary[COUNT_BITS+1];
+  assign summary_length3 = summary[COUNT_BITS+2];
+  assign summary_length4 = summary[COUNT_BITS+3];
+  assign summary_length = summary_length1 ? LENGTH_BITS'(1) : LENGTH_BITS'(summary_count) + 1'b1;
+
+  assign header_seen = in_packet & stage2_live & ~stage2_closing & (stage2_position == '0)
+                     & (stage2_context == current);
+
+  // One to three reads are out when the header comes back, so two bits of
+  // the position are enough here.
+  logic [1:0] issued;
+
+  assign issued = position[1:0];
+  assign short_done = header_seen & (summary_length1
+                    | (summary_length2 & issued[1])
+                    | (summary_length3 & (issued == 2'd3)));
+  assign short_last = header_seen & ((summary_length2 & (issued == 2'd1))
+                    | (summary_length3 & (issued == 2'd2))
+                    | (summary_length4 & (issued == 2'd3)));
+
+  // current context views
+  logic current_words;
+  logic current_credit;
+  logic current_early;
+  logic current_in_flight;
+
+  assign current_words = |(has_words & current_hot);
+  assign current_credit = |(has_credit & current_hot);
+  assign current_early = |(early_pending & current_hot);
+  assign current_in_flight = (stage0_live & (stage0_context == current))
+                           | (stage1_live & (stage1_context == current))
+                           | (stage2_live & (stage2_context == current));
+
+  // issue decision
+  logic early_done;
+  logic closing_now;
+  logic issue_current;
+  logic start_now;
+  logic issue_read;
+  logic last_now;
+  logic packet_end;
+
+  assign early_done = in_packet & early_clear_valid & (early_clear_context == current);
+
+  // The recorded word has left without its tlast, so the packet is closed.
+  assign closing_now = in_packet & length_known & current_early & ~current_words & ~current_in_flight
+                     & current_credit & ~early_done & ~stall;
+
+  assign issue_current = in_packet & ~short_done & ~early_done & current_words & current_credit & ~stall;
+  assign start_now = (~in_packet | short_done) & winner_valid & ~stall;
+  assign issue_read = issue_current | start_now;
+
+  assign last_now = short_last | (length_known & remaining_one);
+  assign packet_end = short_done | early_done | closing_now | (issue_current & last_now);
+
+  // winner pointers
+  logic [INDEX_BITS-1:0] winner_pointer;
+  logic [7:0]            winner_row;
+  logic [7:0]            winner_base;
+
+  always_comb begin
+    winner_pointer = '0;
+    winner_row = '0;
+    for (int c = 0; c < N; c++) begin
+      if (winner_hot[c]) begin
+        winner_pointer = winner_pointer | read_pointer[c];
+        winner_row = winner_row | read_pointer_row[c];
+      end
+    end
+  end
+
+  assign winner_base = context_base(winner);
+
+  // issue
+  logic [INDEX_BITS-1:0] issue_pointer;
+  logic [7:0]            issue_row;
+  logic [N-1:0]          issue_hot;
+
+  assign issue_pointer = start_now ? winner_pointer : current_pointer;
+  assign issue_row = start_now ? winner_row : current_row;
+  assign issue_hot = issue_read ? (start_now ? winner_hot : current_hot) : '0;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_read
+    assign read_valid[bank] = issue_read & (issue_pointer[1:0] == 2'(bank));
+  end
+
+  assign read_row = issue_row;
+
+  // over-read give-back after a short packet
+  logic [1:0]            give_back;
+  logic [INDEX_BITS-1:0] short_next;
+  logic [INDEX_BITS-1:0] short_sum;
+
+  assign give_back = short_done ? issued - 2'(summary_length) : 2'd0;
+  assign short_sum = header_pointer + INDEX_BITS'(summary_length);
+  assign short_next = ({1'b0, header_pointer} + (INDEX_BITS + 1)'(summary_length) >= (INDEX_BITS + 1)'(RING_WORDS))
+                    ? short_sum - INDEX_BITS'(RING_WORDS) : short_sum;
+
+  logic kill0;
+  logic kill1;
+
+  assign kill0 = short_done & stage0_live & (stage0_context == current)
+               & (LENGTH_BITS'(stage0_position) >= summary_length);
+  assign kill1 = short_done & stage1_live & (stage1_context == current)
+               & (LENGTH_BITS'(stage1_position) >= summary_length);
+
+  // words left to issue, with the one-left flag kept in a register
+  logic [LENGTH_BITS-1:0] remaining_at_header;
+  logic [LENGTH_BITS-1:0] remaining_next;
+  logic                   remaining_one_next;
+
+  assign remaining_at_header = summary_length - LENGTH_BITS'(position);
+
+  always_comb begin
+    if (header_seen) begin
+      remaining_next = issue_current ? remaining_at_header - 1'b1 : remaining_at_header;
+      remaining_one_next = issue_current ? (remaining_at_header == LENGTH_BITS'(2))
+                                         : (remaining_at_header == LENGTH_BITS'(1));
+    end else begin
+      remaining_next = issue_current ? remaining - 1'b1 : remaining;
+      remaining_one_next = issue_current ? (remaining == LENGTH_BITS'(2)) : remaining_one;
+    end
+  end
+
+  // current packet registers
+  logic [INDEX_BITS-1:0] current_pointer_next;
+  logic [7:0]            current_row_next;
+
+  always_comb begin
+    current_pointer_next = current_pointer;
+    current_row_next = current_row;
+    if (start_now) begin
+      current_pointer_next = next_index(winner_pointer);
+      current_row_next = next_row(winner_row, winner_pointer, winner_base);
+    end else if (issue_current) begin
+      current_pointer_next = next_index(current_pointer);
+      current_row_next = next_row(current_row, current_pointer, current_base);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_packet <= 1'b0;
+      current <= 4'd0;
+      current_hot <= '0;
+      current_base <= '0;
+      current_pointer <= '0;
+      current_row <= '0;
+      header_pointer <= '0;
+      position <= '0;
+      length_known <= 1'b0;
+      remaining <= '0;
+      remaining_one <= 1'b0;
+    end else begin
+      remaining <= remaining_next;
+      remaining_one <= remaining_one_next;
+      current_pointer <= current_pointer_next;
+      current_row <= current_row_next;
+      if (start_now) begin
+        in_packet <= 1'b1;
+        current <= winner;
+        current_hot <= winner_hot;
+        current_base <= winner_base;
+        header_pointer <= winner_pointer;
+        position <= COUNT_BITS'(1);
+        length_known <= 1'b0;
+      end else begin
+        if (packet_end) begin
+          in_packet <= 1'b0;
+        end
+        if (issue_current) begin
+          position <= position + 1'b1;
+        end
+        if (header_seen) begin
+          length_known <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // stages
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage0_access <= 1'b0;
+      stage0_live <= 1'b0;
+      stage0_closing <= 1'b0;
+      stage0_context <= '0;
+      stage0_index <= '0;
+      stage0_position <= '0;
+      stage1_live <= 1'b0;
+      stage1_closing <= 1'b0;
+      stage1_context <= '0;
+      stage1_index <= '0;
+      stage1_position <= '0;
+      stage2_live <= 1'b0;
+      stage2_closing <= 1'b0;
+      stage2_context <= '0;
+      stage2_index <= '0;
+      stage2_position <= '0;
+    end else begin
+      if (stall) begin
+        if (kill0) begin
+          stage0_live <= 1'b0;
+        end
+        stage1_live <= 1'b0;
+        stage1_closing <= 1'b0;
+      end else begin
+        stage0_access <= issue_read;
+        stage0_live <= issue_read | closing_now;
+        stage0_closing <= closing_now;
+        stage0_context <= (start_now ? winner : current);
+        stage0_index <= issue_pointer;
+        stage0_position <= start_now ? '0 : position;
+        stage1_live <= stage0_live & ~kill0;
+        stage1_closing <= stage0_closing;
+      end
+      stage1_context <= stage0_context;
+      stage1_index <= stage0_index;
+      stage1_position <= stage0_position;
+      stage2_live <= stage1_live & ~kill1;
+      stage2_closing <= stage1_closing;
+      stage2_context <= stage1_context;
+      stage2_index <= stage1_index;
+      stage2_position <= stage1_position;
+    end
+  end
+
+  assign tag_valid = stage2_live;
+  assign tag_closing = stage2_closing;
+  assign tag_context = stage2_context;
+  assign tag_index = stage2_index;
+  assign tag_position = stage2_position;
+
+  // per-context counters
+  for (genvar c = 0; c < N; c++) begin : g_counter
+    logic                       credit_here;
+    logic                       take_here;
+    logic                       end_here;
+    logic [1:0]                 back_here;
+    logic [ISP_CREDIT_BITS-1:0] credits_limit;
+
+    assign credit_here = credit_valid & (credit_context == 4'(c));
+    assign take_here = issue_hot[c] | (closing_now & current_hot[c]);
+    assign end_here = packet_end & current_hot[c];
+    assign back_here = current_hot[c] ? give_back : 2'd0;
+    assign credits_limit = ISP_CREDIT_BITS'(max_packet[COUNT_BITS*c +: COUNT_BITS]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        credits[c] <= '0;
+        visible_words[c] <= '0;
+        complete_packets[c] <= '0;
+        credits_enough[c] <= 1'b0;
+      end else begin
+        credits[c] <= credits[c] + ISP_CREDIT_BITS'(credit_here) - ISP_CREDIT_BITS'(take_here)
+                    + ISP_CREDIT_BITS'(back_here);
+        visible_words[c] <= visible_words[c] + COUNT_BITS'(write_here[c]) - COUNT_BITS'(issue_hot[c])
+                          + COUNT_BITS'(back_here);
+        complete_packets[c] <= complete_packets[c] + COUNT_BITS'(last_here[c]) + COUNT_BITS'(close_here[c])
+                             - COUNT_BITS'(end_here);
+        // One credit is held back while this context issues, since the flag is a cycle late.
+        if (in_packet && current_hot[c]) begin
+          credits_enough[c] <= credits[c] > credits_limit;
+        end else begin
+          credits_enough[c] <= credits[c] >= credits_limit;
+        end
+      end
+    end
+
+    // read pointer written back at the end of each packet
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_pointer[c] <= '0;
+        read_pointer_row[c] <= 8'(c * R);
+      end else if (short_done && current_hot[c]) begin
+        read_pointer[c] <= short_next;
+        read_pointer_row[c] <= current_base + 8'(short_next[INDEX_BITS-1:2]);
+      end else if (packet_end && current_hot[c]) begin
+        read_pointer[c] <= current_pointer_next;
+        read_pointer_row[c] <= current_row_next;
+      end
+    end
+
+    assign isp_credits[ISP_CREDIT_BITS*c +: ISP_CREDIT_BITS] = credits[c];
+  end
+
+  // arbitration
+  logic [N-1:0] excluded;
+  logic [N-1:0] eligible;
+  logic [N-1:0] preferred;
+  logic [N-1:0] request;
+  logic [N-1:0] request_upper;
+  logic [3:0]   pick;
+
+  always_comb begin
+    excluded = (in_packet ? current_hot : '0) | ((winner_valid & ~in_packet) ? winner_hot : '0);
+    for (int c = 0; c < N; c++) begin
+      eligible[c] = (has_words[c] | write_here[c]) & credits_enough[c] & ~excluded[c];
+      preferred[c] = eligible[c] & (has_complete[c] | last_here[c]);
+    end
+    request = (|preferred) ? preferred : eligible;
+    for (int c = 0; c < N; c++) begin
+      request_upper[c] = request[c] & (4'(c) > round_robin_last);
+    end
+    pick = '0;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (request[c]) begin
+        pick = 4'(c);
+      end
+    end
+    for (int c = N - 1; c >= 0; c--) begin
+      if (request_upper[c]) begin
+        pick = 4'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      winner_valid <= 1'b0;
+      winner <= 4'd0;
+      winner_hot <= '0;
+      round_robin_last <= 4'(N - 1);
+    end else begin
+      winner_valid <= |request;
+      winner <= pick;
+      for (int c = 0; c < N; c++) begin
+        winner_hot[c] <= (|request) & (pick == 4'(c));
+      end
+      if (start_now) begin
+        round_robin_last <= winner;
+      end
+    end
+  end
+
+endmodule
