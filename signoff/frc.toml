@@ -9,11 +9,11 @@ gds = "build/frc/final.gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/frc_func.sdc"]
+sdc = ["constraints/frc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/frc_shift.sdc"]
+sdc = ["constraints/frc.sdc"]
 
 # memories
 [[macro]]
