@@ -27,7 +27,7 @@ model = ["sim/fakeram7_256x32.v"]
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_timebase.u_gray_sync.async_in"]
+from = ["u_timebase.gray"]
 reason = "Gray-coded time-base counter from the ref_clk domain, one bit changes per ref_clk edge"
 
 [[crossing]]
