@@ -211,6 +211,10 @@ holds (granted, not yet used). Each beat is charged to a context as follows.
   and the context holds a credit. Otherwise it is charged to nothing.
 * A beat inside a packet is charged to the packet's context (its header's
   ``tdest``), whatever its own ``tdest``, if that context holds a credit.
+  The sender must count its credits the same way.
+
+A beat's place in its packet counts every beat since the header, dropped
+ones too, and a packet's count is complete when n of its words are written.
 
 A charged beat that is dropped gives its credit back. The outcome of each
 beat:
@@ -245,9 +249,17 @@ Its last written word is recorded for its context, and the egress sets
 already left the egress when the end is recorded (as when the beat carrying
 ``tlast`` is itself dropped), the egress closes the packet with one extra
 beat of zero data, all parity bits set (so every byte check fails) and
-``m_axis_tlast``, which uses one egress credit. Further packets of that
-context are dropped to their ``tlast`` until the egress has made that
-``tlast``.
+``m_axis_tlast``, which uses one egress credit. A word has left once it has
+been sent on ``m_axis``, so a word that was read ahead but not yet sent
+still gets ``m_axis_tlast``. Further packets of that context, of every type,
+are dropped to their ``tlast`` until the egress has made that ``tlast``. A
+packet that wrote no word records no early end.
+
+A binned line that ends early on an odd pixel beat writes the held half
+with its high half zero, and that word is the recorded early end. If the
+beat carrying ``tlast`` is dropped while a half is held, the held half is
+written as the last word with that beat's credit when the beat is charged,
+and the packet is closed as above when it is not.
 
 Egress
 ------
@@ -323,7 +335,11 @@ address  name              bits  reset   meaning
 Writes are clamped as they are stored. MAX_PACKET is clamped to 1..4R.
 HIGH_WATERMARK is clamped to MAX_PACKET..4R, and a write of MAX_PACKET above
 the stored HIGH_WATERMARK raises HIGH_WATERMARK to it, so a context can
-always take a whole packet. LOW_WATERMARK is clamped to 4R.
+always take a whole packet. Software must therefore keep MAX_PACKET at
+least as large as the context's longest packet (1 + n beats). LOW_WATERMARK
+is clamped to 4R. RATE, DEPTH and the levels take the low bits of the value,
+the three clamped registers compare the whole 32-bit value, and a MAX_PACKET
+write of 0 stores 1.
 
 A status packet answers a config read. It takes the read's place in the
 context's ring and its credit, so answers keep their order with the

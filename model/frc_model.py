@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""FRC reference model: admission, binning with parity, ring credits and egress framing."""
+
+import argparse
+import sys
+
+FRACTION_BITS = 16
+ONE = 1 << FRACTION_BITS
+BUCKET_FLOOR = -524288 * ONE
+WORDS_LIMIT = 262143
+
+PASS, BUFFERED, DECIMATED, SKIPPED = 0, 1, 2, 3
+
+MARKER_START, MARKER_END = 0x02, 0x03
+TYPE_LINE = 0x01
+
+
+# parity helpers
+
+def byte_parity(value):
+    return bin(value & 0xFF).count("1") & 1
+
+
+def parity_bits(data):
+    return sum(byte_parity(data >> (8 * i)) << i for i in range(32))
+
+
+def byte_check(data, parity, index):
+    return byte_parity(data >> (8 * index)) ^ ((parity >> index) & 1)
+
+
+# admission
+
+class Bucket:
+    def __init__(self, rate=0, depth=0, pass_level=0, decimate_level=0, enable=1):
+        self.rate = rate
+        self.depth = depth
+        self.pass_level = pass_level
+        self.decimate_level = decimate_level
+        self.enable = enable
+        self.value = 0
+        self.words = 0
+
+    def count_words(self, words):
+        self.words = min(self.words + words, WORDS_LIMIT)
+
+    def step(self, tick=False, frame_end=False):
+        # tick and frame end in one cycle make one three-input sum
+        total = self.value
+        if tick:
+            total += self.rate
+        if frame_end:
+            total -= self.words * ONE
+            self.words = 0
+        self.value = max(min(total, self.depth * ONE), BUCKET_FLOOR)
+
+    def integer(self):
+        return self.value >> FRACTION_BITS
+
+    def decide(self, isp_behind):
+        if not self.enable:
+            return PASS
+        level = self.integer()
+        if level >= self.pass_level:
+            return BUFFERED if isp_behind else PASS
+        if level >= self.decimate_level:
+            return DECIMATED
+        return SKIPPED
+
+
+class GrayTicks:
+    def __init__(self):
+        self.previous = None
+
+    @staticmethod
+    def to_binary(code):
+        value = 0
+        while code:
+            value ^= code
+            code >>= 1
+        return value
+
+    def sample(self, code):
+        if self.previous is None:
+            self.previous = code
+            return 0
+        if code == self.previous:
+            return 0
+        successor = (self.to_binary(self.previous) + 1) & 0xFF
+        ticked = self.to_binary(code) == successor
+        self.previous = code
+        return 1 if ticked else 0
+
+
+# binning
+
+def bin_pair(data_a, parity_a, data_b, parity_b):
+    """Merge two pixel beats into one, parity carried by the checks of the inputs."""
+    out_data = 0
+    out_parity = 0
+    for half, (data, parity) in enumerate(((data_a, parity_a), (data_b, parity_b))):
+        if data is None:
+            continue
+        for m in range(4):
+            for lane in range(2):
+                first = 4 * m + lane
+                second = first + 2
+                a = (data >> (16 * first)) & 0xFFFF
+                b = (data >> (16 * second)) & 0xFFFF
+                pixel = (a + b) >> 1
+                checks = 0
+                for source in (first, second):
+                    checks ^= byte_check(data, parity, 2 * source)
+                    checks ^= byte_check(data, parity, 2 * source + 1)
+                slot = 8 * half + 2 * m + lane
+                out_data |= pixel << (16 * slot)
+                for k in range(2):
+                    bit = byte_parity(pixel >> (8 * k)) ^ checks
+                    out_parity |= bit << (2 * slot + k)
+    return out_data, out_parity
+
+
+def bin_line(beats):
+    """beats: list of (data, parity) pixel beats. Returns output beats and merged count."""
+    out = []
+    for i in range(0, len(beats), 2):
+        low = beats[i]
+        high = beats[i + 1] if i + 1 < len(beats) else (None, 0)
+        out.append(bin_pair(low[0], low[1], high[0], high[1]))
+    return out, len(beats) // 2
+
+
+# ring credits
+
+class Credits:
+    def __init__(self, rows):
+        self.size = 4 * rows
+        self.max_packet = self.size
+        self.high_watermark = self.size
+        self.low_watermark = 2 * rows
+        self.used = 0
+
+    def write_max_packet(self, value):
+        self.max_packet = min(max(value, 1), self.size)
+        if self.high_watermark < self.max_packet:
+            self.high_watermark = self.max_packet
+
+    def write_high_watermark(self, value):
+        self.high_watermark = min(max(value, self.max_packet), self.size)
+
+    def write_low_watermark(self, value):
+        self.low_watermark = min(value, self.size)
+
+    def cycle(self, grant_wanted=False, sent=0, given_back=0):
+        granted = grant_wanted and self.used < self.high_watermark
+        self.used += int(granted) - sent - given_back
+        assert 0 <= self.used <= self.size
+        return granted
+
+
+def ring_place(context, word, rows):
+    row = context * rows + (word // 4) % rows
+    return word % 4, row
+
+
+# egress framing
+
+def egress_frame(words, early_end=None, left_before_end=False):
+    """words: list of header-first packet words as (data, parity).
+
+    Returns (data, parity, tlast) beats. early_end is the index of the last
+    written word of a packet that ended early, left_before_end tells that the
+    word had gone when the end was recorded.
+    """
+    beats = []
+    header = words[0][0]
+    kind = header & 0xFF
+    count = (header >> 32) & 0xFFFF if kind == TYPE_LINE else 0
+    for index, (data, parity) in enumerate(words):
+        tlast = index == count or index == early_end and not left_before_end
+        beats.append((data, parity, tlast))
+        if tlast:
+            return beats
+    if early_end is not None and left_before_end:
+        beats.append((0, (1 << 32) - 1, True))
+    return beats
+
+
+# self-test
+
+def line_header(count, flags=0, line=0):
+    return TYPE_LINE | flags << 8 | line << 16 | count << 32
+
+
+def pixels(values):
+    data = 0
+    for j, value in enumerate(values):
+        data |= (value & 0xFFFF) << (16 * j)
+    return data
+
+
+def check(name, got, want, results):
+    results.append((name, got, want))
+
+
+def self_test(wrong_expectation=False):
+    results = []
+
+    # bucket gains, cap and frame debit
+    bucket = Bucket(rate=0x18000, depth=10, pass_level=3, decimate_level=1)
+    for _ in range(4):
+        bucket.step(tick=True)
+    check("bucket after four ticks of 1.5", bucket.value, 6 * ONE, results)
+    bucket.count_words(5)
+    bucket.step(tick=True, frame_end=True)
+    check("tick and frame end together", bucket.value, 6 * ONE + 0x18000 - 5 * ONE, results)
+    check("integer part", bucket.integer(), 2, results)
+    check("decision at 2", bucket.decide(False), DECIMATED, results)
+    for _ in range(10):
+        bucket.step(tick=True)
+    check("capped at depth", bucket.value, 10 * ONE, results)
+    check("pass, ISP behind", bucket.decide(True), BUFFERED, results)
+    bucket.count_words(300000)
+    bucket.step(frame_end=True)
+    check("word count saturates", bucket.integer(), 10 - WORDS_LIMIT, results)
+    check("skipped", bucket.decide(False), SKIPPED, results)
+
+    # rounding towards minus infinity
+    negative = Bucket()
+    negative.value = -ONE // 2
+    check("integer of -0.5", negative.integer(), -1, results)
+    check("disabled passes", Bucket(enable=0, pass_level=5).decide(False), PASS, results)
+
+    # Gray time base
+    ticks = GrayTicks()
+    codes = [0b000, 0b001, 0b001, 0b011, 0b110, 0b111]
+    counted = [ticks.sample(code) for code in codes]
+    check("Gray ticks, first sample and a jump count nothing", counted, [0, 1, 0, 1, 0, 1], results)
+
+    # binning of one pair, hand-worked
+    low = pixels([10, 20, 13, 31] + [0] * 12)
+    high = pixels([1, 2, 4, 6] + [0] * 12)
+    data, parity = bin_pair(low, parity_bits(low), high, parity_bits(high))
+    want = pixels([11, 25, 0, 0, 0, 0, 0, 0, 2, 4, 0, 0, 0, 0, 0, 0])
+    check("binned pixels", data, want, results)
+    check("binned parity of good input", parity, parity_bits(want), results)
+
+    # one flipped input parity bit carries into both bytes of its output pixel
+    bad_parity = parity_bits(low) ^ (1 << 4)
+    data, parity = bin_pair(low, bad_parity, high, parity_bits(high))
+    check("bad input reaches output", parity ^ parity_bits(data), 0b11, results)
+
+    # odd last beat leaves the high half zero with zero parity
+    odd = pixels([0x0101, 0, 0x0303, 0] + [0] * 12)
+    out, merged = bin_line([(low, parity_bits(low)), (high, parity_bits(high)), (odd, parity_bits(odd))])
+    check("three beats give two", len(out), 2, results)
+    check("merged credits", merged, 1, results)
+    check("odd last beat", out[1], (0x0202, 0b11), results)
+
+    # credits and clamps
+    credits = Credits(rows=2)
+    credits.write_max_packet(0)
+    check("MAX_PACKET floor", credits.max_packet, 1, results)
+    credits.write_high_watermark(3)
+    credits.write_max_packet(5)
+    check("HIGH_WATERMARK raised with MAX_PACKET", credits.high_watermark, 5, results)
+    credits.write_high_watermark(99)
+    check("HIGH_WATERMARK clamp", credits.high_watermark, 8, results)
+    credits.write_low_watermark(50)
+    check("LOW_WATERMARK clamp", credits.low_watermark, 8, results)
+    credits.write_high_watermark(2)
+    granted = sum(credits.cycle(grant_wanted=True) for _ in range(10))
+    check("grants stop at the watermark", granted, 5, results)
+    credits.cycle(sent=1)
+    check("send and grant in one cycle", (credits.cycle(True, sent=1), credits.used), (True, 4), results)
+    check("ring place of word 13, context 1", ring_place(1, 13, rows=2), (1, 3), results)
+
+    # egress framing
+    header = line_header(2)
+    words = [(header, parity_bits(header)), (5, parity_bits(5)), (6, parity_bits(6))]
+    check("tlast from the count", [b[2] for b in egress_frame(words)], [False, False, True], results)
+    check("early end on a queued word", [b[2] for b in egress_frame(words[:2], early_end=1)], [False, True], results)
+    closed = egress_frame(words[:2], early_end=1, left_before_end=True)
+    check("closing beat", closed[-1], (0, 0xFFFFFFFF, True), results)
+    check("closing beat fails every check",
+          all(byte_check(closed[-1][0], closed[-1][1], i) for i in range(32)), True, results)
+    marker = MARKER_START | 7 << 16
+    check("one-beat packet", egress_frame([(marker, parity_bits(marker))])[0][2], True, results)
+
+    if wrong_expectation:
+        check("deliberately wrong: binned pixel 1", data & 0xFFFF0000, 26 << 16, results)
+
+    failed = 0
+    for name, got, want in results:
+        if got != want:
+            failed += 1
+            print(f"FAIL {name}: got {got!r}, expected {want!r}")
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--wrong-expectation", action="store_true",
+                        help="add one check with a wrong expected value, which must fail")
+    args = parser.parse_args()
+    if not (args.self_test or args.wrong_expectation):
+        parser.print_help()
+        return 2
+    return 0 if self_test(args.wrong_expectation) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
