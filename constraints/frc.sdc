@@ -1,0 +1,138 @@
+# FRC block constraints for the func and shift modes, times in ps and loads in fF
+
+# mode and corner
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set frc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(FRC_MODE)]} {
+    set frc_mode $::env(FRC_MODE)
+} else {
+    set frc_mode func
+}
+if {$frc_mode ni {func shift}} {
+    error "frc.sdc: unknown mode $frc_mode"
+}
+
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set frc_corner_name $::env(SIGNOFF_CORNER)
+} elseif {[info exists ::env(FRC_CORNER)]} {
+    set frc_corner_name $::env(FRC_CORNER)
+} else {
+    set frc_corner_name slow
+}
+switch -regexp -- [string tolower $frc_corner_name] {
+    {^(ss|wc|slow)} { set frc_corner slow }
+    {^(tt|tc|typical)} { set frc_corner typical }
+    {^(ff|bc|fast)} { set frc_corner fast }
+    default { error "frc.sdc: unknown corner $frc_corner_name" }
+}
+
+if {[info exists ::env(FRC_KIT)]} {
+    source $::env(FRC_KIT)/derates.tcl
+} else {
+    source build/kit/derates.tcl
+}
+
+# clocks
+if {$frc_mode eq "func"} {
+    set clk_period 1000
+} else {
+    set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ref_clk -period 10000 [get_ports ref_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# test controls
+if {$frc_mode eq "func"} {
+    # Functional mode holds scan_mode low, so the time base runs on ref_clk and the resets go
+    # through their synchronizers.
+    set_case_analysis 0 [get_ports scan_mode]
+    # Functional mode holds the scan enable low, so every flop captures its functional data.
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift mode runs the time base on clk through the clock mux and drives the resets straight
+    # from their ports.
+    set_case_analysis 1 [get_ports scan_mode]
+    # Shift mode holds the scan enable high, so every scan flop takes its SI input.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load $frc_port_load [all_outputs]
+
+# derates
+if {$frc_corner eq "slow"} {
+    # The aged late derate goes on clock and data cells alike, because the launch clock of a setup
+    # check ages too and an output path shares no clock with its capture. One session per corner
+    # cannot split setup from hold, so hold here also sees the aged capture clock, which is pessimistic.
+    set_timing_derate -late -cell_delay $frc_cell_late_aged
+} else {
+    set_timing_derate -late -cell_delay $frc_cell_late
+}
+set_timing_derate -early -cell_delay $frc_cell_early
+set_timing_derate -late -net_delay $frc_net_late
+set_timing_derate -early -net_delay $frc_net_early
+set_timing_derate -late -cell_delay $frc_view_late [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_delay $frc_view_early [get_lib_cells */fakeram*]
+
+# transition limits
+set_max_transition $frc_max_transition [current_design]
+set_max_transition $frc_clock_transition -clock_path [all_clocks]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+if {$frc_mode eq "func"} {
+    # ingress, west edge
+    set ingress [get_ports s_axis_t*]
+    set_input_delay {*}$outside -max 400 $ingress
+    set_input_delay {*}$outside -min 0 $ingress
+    set ingress_credit [get_ports s_axis_credit_*]
+    set_output_delay {*}$outside -max 450 $ingress_credit
+    set_output_delay {*}$outside -min 0 $ingress_credit
+
+    # egress, east edge
+    set egress [get_ports {m_axis_t* parity_error}]
+    set_output_delay {*}$outside -max 500 $egress
+    set_output_delay {*}$outside -min 0 $egress
+    set egress_credit [get_ports m_axis_credit_*]
+    set_input_delay {*}$outside -max 400 $egress_credit
+    set_input_delay {*}$outside -min 0 $egress_credit
+
+    # scan ports
+    # The scan ports carry data only in shift, whose budget follows below. Here they keep timed
+    # paths into SI pins and out of chain ends, with the whole cycle, since a chain may end
+    # anywhere along the band.
+    set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+    set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+    # resets
+    # Both resets reach only the asynchronous set pins of their synchronizers. They get a bound
+    # of one clk period in place of a port budget.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
+    # The reset synchronizers resolve a release that lands near the edge, so removal is not
+    # checked from the ports.
+    set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
+
+    # time base crossing
+    # The Gray count of ref_clk is sampled by the core's two-stage synchronizer. Its bits must
+    # land within one clk period of each other, so the crossing is bounded to that.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+    # The synchronizer's first stage may go metastable on any edge, so hold is not checked across
+    # the crossing.
+    set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
+} else {
+    # every port in scan shift
+    set shift_inputs [get_ports {rst_n ref_rst_n s_axis_t* m_axis_credit_* scan_en scan_mode scan_in*}]
+    set_input_delay {*}$outside -max 2000 $shift_inputs
+    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_output_delay {*}$outside -max 2000 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

@@ -1,0 +1,223 @@
+# Outline, macro rows, keep-out, taps and pins
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+# outline from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {$::env(FRC_UTILIZATION) / 100.0}]
+set aspect 1.6
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set margin 1.08
+
+# A macro row is four big pairs and the parity pair, and it must end west of the keep-out.
+set macro_height 42.0
+set data_width 16.72
+set parity_width 8.36
+set channel 12.0
+set pair_gap 1.08
+set keepout 25.0
+set row_length [expr {4 * (2 * $data_width + $channel) + 2 * $parity_width + $channel + 4 * $pair_gap}]
+set least_width [expr {$row_length + $keepout - $margin + 1.0}]
+if {$core_width < $least_width} {
+    puts [format "floorplan: the macro rows set the width, %.2f um against %.2f um from the area" $least_width $core_width]
+    set core_width [expr {ceil($least_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+}
+
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# macros by bank
+set banks [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {fakeram_256x64 fakeram7_256x32}} continue
+    set name [$inst getName]
+    if {![regexp {bank[^.]*?(\d+)} $name -> bank]} {
+        error "floorplan: no bank index in macro $name"
+    }
+    if {$master eq "fakeram7_256x32"} {
+        dict set banks $bank parity $name
+    } else {
+        if {![regexp {g_data\\?\[(\d+)\\?\]} $name -> slice]} {
+            error "floorplan: no slice index in macro $name"
+        }
+        dict set banks $bank data $slice $name
+    }
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3}} {
+    error "floorplan: expected banks 0 to 3, found [dict keys $banks]"
+}
+
+# macro rows
+set north_y [expr {$core_top - $macro_height}]
+set south_y $core_bottom
+
+# place_macro moves pins onto the M4 tracks, which can push a macro past the core edge by a
+# fraction of a pitch. Step it back into the core one track at a time.
+proc place_on_track {name location orient} {
+    global block
+    set core [$block getCoreArea]
+    set inst [$block findInst $name]
+    lassign $location x y
+    for {set step 0} {$step < 4} {incr step} {
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient
+        set box [$inst getBBox]
+        if {[$box yMax] > [$core yMax]} {
+            set y [expr {$y - 0.048}]
+        } elseif {[$box yMin] < [$core yMin]} {
+            set y [expr {$y + 0.048}]
+        } else {
+            return
+        }
+    }
+    error "floorplan: $name does not fit the core on track"
+}
+
+# Each pair faces a shared channel with its pin edges. The north row is flipped about the x axis,
+# so address, enable and clock pins sit next to the centre band in both rows.
+proc place_pair {left right width x y row} {
+    global channel
+    if {$row eq "north"} {
+        set orient {R180 MX}
+    } else {
+        set orient {MY R0}
+    }
+    place_on_track $left [list $x $y] [lindex $orient 0]
+    place_on_track $right [list [expr {$x + $width + $channel}] $y] [lindex $orient 1]
+    return [expr {$x + 2 * $width + $channel}]
+}
+
+set row_end 0
+foreach {row y west east} [list north $north_y 0 1 south $south_y 2 3] {
+    set x $core_left
+    foreach {first second} {0 1 2 3} {
+        set x [place_pair [dict get $banks $west data $first] [dict get $banks $west data $second] $data_width $x $y $row]
+        set x [expr {$x + $pair_gap}]
+    }
+    set x [place_pair [dict get $banks $west parity] [dict get $banks $east parity] $parity_width $x $y $row]
+    set x [expr {$x + $pair_gap}]
+    foreach {first second} {0 1 2 3} {
+        set x [place_pair [dict get $banks $east data $first] [dict get $banks $east data $second] $data_width $x $y $row]
+        set x [expr {$x + $pair_gap}]
+    }
+    set row_end [expr {max($row_end, $x - $pair_gap)}]
+}
+
+# keep-out for the process monitor
+set keepout_box [list [expr {$die_width - $keepout}] [expr {$die_height - $keepout}] $die_width $die_height]
+if {$row_end > [lindex $keepout_box 0]} {
+    error [format "floorplan: the north macro row ends at %.2f um, inside the keep-out from %.2f um" $row_end [lindex $keepout_box 0]]
+}
+set band_bottom [expr {$south_y + $macro_height}]
+set band_top $north_y
+if {$band_top - $band_bottom < 30.0} {
+    error [format "floorplan: centre band of %.2f um is too short" [expr {$band_top - $band_bottom}]]
+}
+puts [format "floorplan: macro rows %.2f um long, centre band %.2f um" [expr {$row_end - $core_left}] [expr {$band_top - $band_bottom}]]
+
+# Rows under the keep-out are cut back to its west edge before taps go in.
+set keepout_left [expr {int(floor(([lindex $keepout_box 0] - $core_left) / $site_width)) * $site_width + $core_left}]
+set keepout_bottom_dbu [expr {round([lindex $keepout_box 1] * $dbu)}]
+set sites [expr {round(($keepout_left - $core_left) / $site_width)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_bottom_dbu} continue
+    set site [$row getSite]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+create_blockage -region $keepout_box
+foreach layer {M1 M2 M3 M4} {
+    create_obstruction -region $keepout_box -layer $layer
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 2.0
+
+# Soft blockages keep the global placer out of the macro channels, while repair can still put
+# hold buffers there next to the pins.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} continue
+    set box [$inst getBBox]
+    set x2 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {$x2 - $channel}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}
+
+# pins
+set middle [expr {($band_bottom + $band_top) / 2}]
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    return $names
+}
+proc bits {bus from to} {
+    set names {}
+    for {set bit $from} {$bit <= $to} {incr bit} {
+        lappend names "${bus}\[$bit\]"
+    }
+    return $names
+}
+set edge_gap 0.5
+set_io_pin_constraint -pin_names [port_names {clk rst_n ref_clk ref_rst_n}] \
+    -region left:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
+set_io_pin_constraint -pin_names [concat [bits s_axis_tdata 0 127] [bits s_axis_tuser 0 15]] \
+    -region left:[expr {$band_bottom + $edge_gap}]-[expr {$middle - 1.5}]
+set_io_pin_constraint -pin_names [concat [bits s_axis_tdata 128 255] [bits s_axis_tuser 16 31] \
+        [port_names {s_axis_tdest* s_axis_tvalid s_axis_tlast s_axis_credit_*}]] \
+    -region left:[expr {$middle + 1.5}]-[expr {$band_top - $edge_gap}]
+set_io_pin_constraint -pin_names [port_names {m_axis_* parity_error}] \
+    -region right:[expr {$band_bottom + $edge_gap}]-[expr {$band_top - $edge_gap}]
+set_io_pin_constraint -pin_names [port_names {scan_in* scan_en scan_mode}] \
+    -region left:[expr {$core_bottom + $edge_gap}]-[expr {$core_bottom + 20}]
+set_io_pin_constraint -pin_names [port_names {scan_out*}] \
+    -region left:[expr {$core_top - 20}]-[expr {$core_top - $edge_gap}]
+# Stream pins sit on every fourth M4 track, which the 299 of an edge fill in about 58 um.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+save_stage 2_floorplan

@@ -1,0 +1,12 @@
+# Picture of a stage's DEF, drawn by OpenROAD from the LEF views
+
+set platform $::env(FRC_PLATFORM)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(FRC_IMAGE_DEF)
+
+save_image -width 1600 $::env(FRC_IMAGE_PNG)

@@ -1,0 +1,71 @@
+# Session set-up shared by every layout stage
+
+set platform $::env(FRC_PLATFORM)
+set kit $::env(FRC_KIT)
+set results $::env(FRC_RESULTS)
+set reports $::env(FRC_REPORTS)
+file mkdir $results $reports
+
+if {[info exists ::env(FRC_CORNER)]} {
+    set corner $::env(FRC_CORNER)
+} else {
+    set corner slow
+}
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+
+# design
+if {[string match *.v $::env(FRC_INPUT)]} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_lef $platform/lef/fakeram7_256x32.lef
+} else {
+    read_db $::env(FRC_INPUT)
+}
+
+# timing views, macros last
+foreach flavour {LVT RVT SLVT} {
+    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${flavour}_${corner_tag}_nldm_*]] {
+        read_liberty $lib
+    }
+}
+read_liberty $kit/lib/fakeram_256x64.lib
+read_liberty $kit/lib/fakeram7_256x32.lib
+
+if {[string match *.v $::env(FRC_INPUT)]} {
+    read_verilog $::env(FRC_INPUT)
+    link_design frc
+}
+
+# constraints
+set ::env(FRC_CORNER) $corner
+if {[info exists ::env(FRC_SDC)]} {
+    read_sdc $::env(FRC_SDC)
+} else {
+    read_sdc constraints/frc.sdc
+}
+
+# parasitics
+source $platform/setRC.tcl
+# The platform leaves M8 and M9 without resistance, which stops power grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# cell choice
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* DHL* DLL*}
+
+# routing layers, once tracks exist
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_layers
+}
+
+proc save_stage {name} {
+    global results
+    write_db $results/$name.odb
+    write_def $results/$name.def
+}
