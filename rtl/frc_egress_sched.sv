@@ -419,6 +419,21 @@ module frc_egress_sched
     assign back_here = current_hot[c] ? give_back : 2'd0;
     assign credits_limit = ISP_CREDIT_BITS'(max_packet[COUNT_BITS*c +: COUNT_BITS]);
 
+    // The issue decision arrives late, so every possible step of the two
+    // counters is summed ahead from the registers and the decision only selects.
+    logic [ISP_CREDIT_BITS-1:0] credits_step [6];
+    logic [COUNT_BITS-1:0]      words_step [6];
+    logic [2:0]                 credits_select;
+    logic [2:0]                 words_select;
+
+    for (genvar step = 0; step < 6; step++) begin : g_step
+      assign credits_step[step] = credits[c] + ISP_CREDIT_BITS'(step) - ISP_CREDIT_BITS'(1);
+      assign words_step[step] = visible_words[c] + COUNT_BITS'(step) - COUNT_BITS'(1);
+    end
+
+    assign credits_select = 3'd1 + 3'(credit_here) - 3'(take_here) + 3'(back_here);
+    assign words_select = 3'd1 + 3'(write_here[c]) - 3'(issue_hot[c]) + 3'(back_here);
+
     always_ff @(posedge clk) begin
       if (reset) begin
         credits[c] <= '0;
@@ -426,10 +441,8 @@ module frc_egress_sched
         complete_packets[c] <= '0;
         credits_enough[c] <= 1'b0;
       end else begin
-        credits[c] <= credits[c] + ISP_CREDIT_BITS'(credit_here) - ISP_CREDIT_BITS'(take_here)
-                    + ISP_CREDIT_BITS'(back_here);
-        visible_words[c] <= visible_words[c] + COUNT_BITS'(write_here[c]) - COUNT_BITS'(issue_hot[c])
-                          + COUNT_BITS'(back_here);
+        credits[c] <= credits_step[credits_select];
+        visible_words[c] <= words_step[words_select];
         complete_packets[c] <= complete_packets[c] + COUNT_BITS'(last_here[c]) + COUNT_BITS'(close_here[c])
                              - COUNT_BITS'(end_here);
         // One credit is held back while this context issues, since the flag is a cycle late.
