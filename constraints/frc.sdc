@@ -105,13 +105,13 @@ if {$frc_mode eq "func"} {
     set_input_delay {*}$outside -min 0 $egress_credit
 
     # scan ports
-    # The scan ports carry data only in shift, whose budget follows below. Here they keep timed
-    # paths into SI pins and out of chain ends, with the whole cycle, since a chain may end
-    # anywhere along the band.
-    set_input_delay {*}$outside -max 0 [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-    set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+    # The chip ties the scan inputs low outside test, and with scan_en low they reach no
+    # register here; the chains carry data only in shift, whose budget follows below.
+    set_case_analysis 0 [get_ports scan_in*]
+    # Chain ends drive scan_out in every mode, but only shift mode reads them, so functional
+    # mode bounds the wire to the pin like an asynchronous output and checks no hold.
+    set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
 
     # resets
     # Both resets reach only the asynchronous set pins of their synchronizers. They get a bound
