@@ -7,13 +7,15 @@ EQCHECK := eqcheck
 # laypnr reports an SDC object that matches nothing with these messages
 SDC_MISSES := STA-0366|STA-0349|STA-0351|STA-0352|STA-0353|not found
 
-# layout stage: $(call layout,STAGE,SCRIPT,INPUT)
+# layout stage: $(call layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
 define layout
 @mkdir -p $(FRC_LOGS) $(FRC_REPORTS)
 @echo "== $(1)"
-FRC_INPUT=$(3) $(LAYPNR) flow/$(2).tcl > $(FRC_LOGS)/$(1).log 2>&1 || { tail -20 $(FRC_LOGS)/$(1).log; exit 1; }
-@grep -E "^(floorplan|scan_swap|scan_stitch):|ERROR|\[WARNING (STA|ODB)" $(FRC_LOGS)/$(1).log | head -20 || true
+$(4) FRC_INPUT=$(3) $(LAYPNR) flow/$(2).tcl > $(FRC_LOGS)/$(1).log 2>&1 || { tail -20 $(FRC_LOGS)/$(1).log; exit 1; }
+@grep -E "^(floorplan|scan_swap|scan_stitch|cts|route|eco|fill):|ERROR|\[WARNING (STA|ODB)" $(FRC_LOGS)/$(1).log | head -20 || true
+@grep -E "^(worst slack|tns)" $(FRC_LOGS)/$(1).log | tail -3 || true
 endef
+REPAIR_CORNERS = FRC_CORNERS="$(FRC_REPAIR_CORNERS)"
 
 $(FRC_RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FRC_LOGS) $(FRC_REPORTS)
@@ -39,6 +41,62 @@ $(FRC_RESULTS)/6_scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 
 $(FRC_RESULTS)/7_place.odb: $(STAMPS)/place.sum
 	$(call layout,7_place,repair,$(FRC_RESULTS)/6_scan_stitch.odb)
+
+$(FRC_RESULTS)/8_cts.odb: $(STAMPS)/cts.sum
+	$(call layout,8_cts,cts,$(FRC_RESULTS)/7_place.odb)
+
+$(FRC_RESULTS)/clock_trunk.nets: $(FRC_RESULTS)/8_cts.odb
+	@test -f $@
+
+$(FRC_RESULTS)/9_post_cts.odb: $(STAMPS)/post_cts.sum
+	$(call layout,9_post_cts,post_cts,$(FRC_RESULTS)/8_cts.odb,$(REPAIR_CORNERS))
+
+$(FRC_RESULTS)/10_global_route.odb: $(STAMPS)/global_route.sum
+	$(call layout,10_global_route,global_route,$(FRC_RESULTS)/9_post_cts.odb,$(REPAIR_CORNERS))
+
+$(FRC_RESULTS)/11_route.odb: $(STAMPS)/route.sum
+	$(call layout,11_route,detail_route,$(FRC_RESULTS)/10_global_route.odb)
+
+$(FRC_RESULTS)/12_eco_func.odb: $(STAMPS)/eco_func.sum
+	$(call layout,12_eco_func,eco,$(FRC_RESULTS)/11_route.odb,$(REPAIR_CORNERS) FRC_MODE=func)
+
+$(FRC_RESULTS)/12_eco_shift.odb: $(STAMPS)/eco_shift.sum
+	$(call layout,12_eco_shift,eco,$(FRC_RESULTS)/12_eco_func.odb,$(REPAIR_CORNERS) FRC_MODE=shift)
+
+$(FRC_RESULTS)/13_fill.odb: $(STAMPS)/final.sum
+	$(call layout,13_fill,fill,$(FRC_RESULTS)/12_eco_shift.odb)
+
+$(FRC_RESULTS)/final.def $(FRC_RESULTS)/final.v: $(FRC_RESULTS)/13_fill.odb
+	@test -f $@
+
+# GDS of the final DEF with the kit's cell layouts, merged by KLayout
+GDS_LEFS = $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(FRC_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(FRC_PLATFORM)/lef/fakeram_256x64.lef $(FRC_PLATFORM)/lef/fakeram7_256x32.lef
+GDS_CELLS = $(foreach flavour,R L SL,$(FRC_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FRC_RESULTS)/final.gds: $(FRC_RESULTS)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(FRC_PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_CELLS),--cells $(gds)) --out $@ > $(FRC_LOGS)/gds.log 2>&1 || { tail -20 $(FRC_LOGS)/gds.log; exit 1; }
+	@grep "^gds:" $(FRC_LOGS)/gds.log
+
+# extracted parasitics of the final layout, for our clock checks
+$(FRC_RESULTS)/final.spef: $(FRC_RESULTS)/13_fill.odb flow/extract.tcl
+	FRC_INPUT=$< FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FRC_LOGS)/extract.log 2>&1 || { tail -20 $(FRC_LOGS)/extract.log; exit 1; }
+
+# Each clock check runs once for every corner and mode, and fails if any run does.
+define clock_check
+	@failed=0; for mode in $(FRC_CHECK_MODES); do for corner in $(FRC_CHECK_CORNERS); do \
+	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_INPUT=$(FRC_RESULTS)/13_fill.odb FRC_SPEF=$(FRC_RESULTS)/final.spef $(2) \
+	        $(LAYPNR) scripts/$(1).tcl > $(FRC_LOGS)/$(1)_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E "^$(1):|rror" $(FRC_LOGS)/$(1)_$${mode}_$$corner.log | head -8; \
+	done; done; test $$failed = 0
+endef
+
+check-clock-slew: $(FRC_RESULTS)/final.spef
+	$(call clock_check,clock_slew,FRC_CLOCK_SLEW_LIMIT=$(FRC_CLOCK_SLEW_LIMIT))
+
+check-clock-skew: $(FRC_RESULTS)/final.spef
+	$(call clock_check,clock_skew,FRC_SKEW_LIMIT=$(FRC_SKEW_LIMIT) FRC_INSERTION_LIMIT=$(FRC_INSERTION_LIMIT))
 
 $(FRC_RESULTS)/%.def: $(FRC_RESULTS)/%.odb
 	@test -f $@
@@ -81,6 +139,15 @@ eqcheck: $(FRC_RESULTS)/7_place.odb $(FRC_RESULTS)/ref.v
 report: $(FRC_RESULTS)/7_place.odb
 	FRC_INPUT=$< $(LAYPNR) flow/report.tcl > $(FRC_LOGS)/report_$(FRC_MODE).log 2>&1 || { tail -20 $(FRC_LOGS)/report_$(FRC_MODE).log; exit 1; }
 	@grep -E "^report:|^Design area|^tns|^worst" $(FRC_LOGS)/report_$(FRC_MODE).log
+
+# timing of the final layout on its extracted parasitics, in each mode at the slow and fast corners
+report-final: $(FRC_RESULTS)/final.spef
+	@for mode in func shift; do for corner in slow fast; do \
+	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_TREE=1 FRC_INPUT=$(FRC_RESULTS)/13_fill.odb FRC_SPEF=$(FRC_RESULTS)/final.spef \
+	        $(LAYPNR) flow/report.tcl > $(FRC_LOGS)/report_final_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(FRC_LOGS)/report_final_$${mode}_$$corner.log; exit 1; }; \
+	    echo "== $$mode $$corner"; grep -E "^report:|^tns|^worst" $(FRC_LOGS)/report_final_$${mode}_$$corner.log; \
+	done; done
 
 # Pictures of the placed design, with and without the power grid. OpenROAD draws them
 # without a window, where display controls are not available, so the grid is left out of a copy.
