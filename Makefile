@@ -1,4 +1,4 @@
-# FRC block: kit, synthesis and layout up to legal placement
+# FRC block: kit, synthesis and layout from RTL to GDS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -17,13 +17,30 @@ export FRC_MODE := func
 export FRC_UTILIZATION := 52
 export FRC_PLACE_DENSITY := 0.60
 
+# clock tree, repair and routing settings
+export FRC_REPAIR_CORNERS := slow fast
+export FRC_SETUP_MARGIN := 5
+export FRC_HOLD_MARGIN := 10
+export FRC_LAYER_ADJUSTMENT := 0.25
+
+# limits of our own clock and cell checks
+FRC_CLOCK_SLEW_LIMIT := 40
+FRC_SKEW_LIMIT := 80
+FRC_INSERTION_LIMIT := 350
+FRC_TRUNK_SHARE := 95
+FRC_SLVT_LIMIT := 28
+FRC_UTILIZATION_LIMIT := 70
+FRC_CHECK_CORNERS := slow typical fast
+FRC_CHECK_MODES := func shift
+
 export FRC_RTL := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 STAMPS := $(FRC_RESULTS)/stamps
 SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
-.PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place ci-flow check-floorplan eqcheck report images clean FORCE
-all: place
+.PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
+    report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks eqcheck report images clean FORCE
+all: gds
 
 kit: $(FRC_KIT)/derates.tcl
 synth: $(FRC_RESULTS)/1_synth.v
@@ -33,6 +50,13 @@ scan_swap: $(FRC_RESULTS)/4_scan_swap.odb
 global_place: $(FRC_RESULTS)/5_global_place.odb
 scan_stitch: $(FRC_RESULTS)/6_scan_stitch.odb
 place: $(FRC_RESULTS)/7_place.odb
+cts: $(FRC_RESULTS)/8_cts.odb
+post_cts: $(FRC_RESULTS)/9_post_cts.odb
+global_route: $(FRC_RESULTS)/10_global_route.odb
+route: $(FRC_RESULTS)/11_route.odb
+eco: $(FRC_RESULTS)/12_eco_shift.odb
+final: $(FRC_RESULTS)/final.def
+gds: $(FRC_RESULTS)/final.gds
 
 # content stamps
 $(FRC_KIT)/kit.sum: FORCE
@@ -51,12 +75,34 @@ $(STAMPS)/scan_stitch.sum: FORCE | $(FRC_RESULTS)/5_global_place.odb
 	@scripts/stamp.sh $@ "" flow/scan_stitch.tcl $(SETUP) $(FRC_RESULTS)/5_global_place.odb
 $(STAMPS)/place.sum: FORCE | $(FRC_RESULTS)/6_scan_stitch.odb
 	@scripts/stamp.sh $@ "" flow/repair.tcl $(SETUP) $(FRC_RESULTS)/6_scan_stitch.odb
+$(STAMPS)/cts.sum: FORCE | $(FRC_RESULTS)/7_place.odb
+	@scripts/stamp.sh $@ "" flow/cts.tcl $(SETUP) $(FRC_RESULTS)/7_place.odb
+$(STAMPS)/post_cts.sum: FORCE | $(FRC_RESULTS)/8_cts.odb
+	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/post_cts.tcl $(SETUP) $(FRC_RESULTS)/8_cts.odb
+$(STAMPS)/global_route.sum: FORCE | $(FRC_RESULTS)/9_post_cts.odb
+	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN) $(FRC_LAYER_ADJUSTMENT)" \
+	    flow/global_route.tcl $(SETUP) $(FRC_RESULTS)/9_post_cts.odb $(FRC_RESULTS)/clock_trunk.nets
+$(STAMPS)/route.sum: FORCE | $(FRC_RESULTS)/10_global_route.odb
+	@scripts/stamp.sh $@ "" flow/detail_route.tcl $(SETUP) $(FRC_RESULTS)/10_global_route.odb
+$(STAMPS)/eco_func.sum: FORCE | $(FRC_RESULTS)/11_route.odb
+	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/11_route.odb
+$(STAMPS)/eco_shift.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
+	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
+$(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_shift.odb
+	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_shift.odb
 
 $(FRC_KIT)/derates.tcl: $(FRC_KIT)/kit.sum
 	python3 kit/tighten.py --platform $(FRC_PLATFORM) --out $(FRC_KIT)
 
 check-floorplan: $(FRC_RESULTS)/7_place.def
 	python3 scripts/check_floorplan.py --def $< --platform $(FRC_PLATFORM) --chains 16
+
+# own checks on the final layout
+check-trunk: $(FRC_RESULTS)/final.def
+	python3 scripts/trunk_layers.py --def $< --nets $(FRC_RESULTS)/clock_trunk.nets --share $(FRC_TRUNK_SHARE)
+check-cells: $(FRC_RESULTS)/final.def
+	python3 scripts/cell_share.py --def $< --platform $(FRC_PLATFORM) --slvt $(FRC_SLVT_LIMIT) --utilization $(FRC_UTILIZATION_LIMIT)
+checks: check-clock-slew check-clock-skew check-trunk check-cells
 
 clean:
 	rm -rf $(FRC_RESULTS)

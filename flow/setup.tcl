@@ -26,13 +26,28 @@ if {[string match *.v $::env(FRC_INPUT)]} {
 }
 
 # timing views, macros last
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${flavour}_${corner_tag}_nldm_*]] {
-        read_liberty $lib
-    }
+# Stages after the tree load the slow and the fast corner together (FRC_CORNERS), so that
+# repair sees setup and hold at once. The macros have one typical view, read into both.
+if {[info exists ::env(FRC_CORNERS)]} {
+    set corners $::env(FRC_CORNERS)
+    define_corners {*}$corners
+} else {
+    set corners [list $corner]
 }
-read_liberty $kit/lib/fakeram_256x64.lib
-read_liberty $kit/lib/fakeram7_256x32.lib
+foreach scene $corners {
+    set tag [dict get {slow SS typical TT fast FF} $scene]
+    set options {}
+    if {[llength $corners] > 1} {
+        set options [list -corner $scene]
+    }
+    foreach flavour {LVT RVT SLVT} {
+        foreach lib [lsort [glob $kit/lib/asap7sc7p5t_*_${flavour}_${tag}_nldm_*]] {
+            read_liberty {*}$options $lib
+        }
+    }
+    read_liberty {*}$options $kit/lib/fakeram_256x64.lib
+    read_liberty {*}$options $kit/lib/fakeram7_256x32.lib
+}
 
 if {[string match *.v $::env(FRC_INPUT)]} {
     read_verilog $::env(FRC_INPUT)
@@ -52,6 +67,9 @@ source $platform/setRC.tcl
 # The platform leaves M8 and M9 without resistance, which stops power grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The platform prices clock wire at 51 ohm/um, well above any layer the tree uses. Its
+# estimates take M4 and M5 instead.
+set_wire_rc -clock -layers {M4 M5}
 
 # cell choice
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* DHL* DLL*}

@@ -1,0 +1,381 @@
+# Clock tree: own trunk on M6 and M7 down to 16 taps, leaf trees from the tree builder
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set root_cell BUFx24_ASAP7_75t_SL
+set trunk_cell BUFx24_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set leaf_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_cell ICGx4_ASAP7_75t_SL
+set macro_cell BUFx12f_ASAP7_75t_SL
+set pad_cell BUFx6f_ASAP7_75t_SL
+set gate_driver_cell BUFx16f_ASAP7_75t_SL
+set pad_step 14.0
+set macro_early 25.0
+set macro_buffer_delay 20.0
+set macro_reach 40.0
+
+proc microns {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# centre band between the macro rows
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set middle_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set band_bottom [microns [$core yMin]]
+set band_top [microns [$core yMax]]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[microns [$box yMax]] < $middle_y} {
+        set band_bottom [expr {max($band_bottom, [microns [$box yMax]])}]
+    } else {
+        set band_top [expr {min($band_top, [microns [$box yMin]])}]
+    }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2}]
+set band_height [expr {$band_top - $band_bottom}]
+puts [format "cts: centre band %.2f to %.2f um" $band_bottom $band_top]
+
+# Trunk buffers stand on a row and a site, and detailed placement settles them later.
+set site_width 0.054
+set row_height 0.270
+proc trunk_buffer {name master x y input} {
+    global block db site_width row_height
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {round($y / $row_height) * $row_height}]
+    place_inst -name $name -cell $master -location [list $x $y] -status PLACED
+    set inst [$block findInst $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# clk sinks, by kind
+set clock_net [[$block findBTerm clk] getNet]
+set macros {}
+set gates {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        lappend gates $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+puts "cts: [llength $sinks] sinks, [llength $gates] clock gates and [llength $macros] macros on clk"
+
+# The macros come off the clock for now and go onto the tap nets once the leaf trees stand.
+foreach iterm $macros {
+    $iterm disconnect
+}
+
+# root next to the clk pin
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set root_net [trunk_buffer clk_root $root_cell [expr {$core_left + 1.0}] [expr {$pin_y - $row_height / 2}] $clock_net]
+set trunk_nets [list $root_net]
+
+# Trunk as an H-tree along the band: a centre buffer, two halves, four quarters, and each
+# quarter drives four taps in two rows, which gives 8 by 2 taps.
+set core_width [expr {$core_right - $core_left}]
+set column_pitch [expr {$core_width / 8}]
+set centre_x [expr {$core_left + $core_width / 2}]
+# The 120 um from the root to the centre needs a repeater on the way for the clock slew limit.
+set feed_x [expr {($core_left + $centre_x) / 2}]
+set feed_net [trunk_buffer clk_trunk_feed $trunk_cell $feed_x $band_middle $root_net]
+set centre_net [trunk_buffer clk_trunk_centre $trunk_cell $centre_x $band_middle $feed_net]
+lappend trunk_nets $feed_net $centre_net
+
+set tap_rows [list [expr {$band_bottom + $band_height / 4}] [expr {$band_top - $band_height / 4}]]
+set taps {}
+set half_nets {}
+set quarter_nets {}
+foreach half {0 1} {
+    set half_x [expr {$core_left + (2 * $half + 1) * $core_width / 4}]
+    set half_net [trunk_buffer clk_trunk_half$half $trunk_cell $half_x $band_middle $centre_net]
+    lappend trunk_nets $half_net
+    lappend half_nets [list $half_x $half_net]
+    foreach side {0 1} {
+        set quarter [expr {2 * $half + $side}]
+        set quarter_x [expr {$core_left + (2 * $quarter + 1) * $core_width / 8}]
+        set quarter_net [trunk_buffer clk_trunk_quarter$quarter $trunk_cell $quarter_x $band_middle $half_net]
+        lappend trunk_nets $quarter_net
+        lappend quarter_nets $quarter_net
+        foreach column [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
+            set tap_x [expr {$core_left + ($column + 0.5) * $column_pitch}]
+            foreach row {0 1} {
+                set tap_y [lindex $tap_rows $row]
+                set name clk_tap_${column}_$row
+                set tap_net [trunk_buffer $name $tap_cell $tap_x $tap_y $quarter_net]
+                lappend taps [list $tap_x $tap_y $tap_net]
+            }
+        }
+    }
+}
+
+proc nearest {places x y} {
+    set best {}
+    set best_distance 1e30
+    foreach place $places {
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $place
+        }
+    }
+    return $best
+}
+
+proc iterm_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [microns $x] [microns $y]]
+}
+
+# Sinks move to their nearest tap.
+foreach iterm $sinks {
+    lassign [iterm_place $iterm] x y
+    set tap_net [lindex [nearest $taps $x $y] 2]
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+
+# Clock gates hang on the half nets through a driver for each group of nearby gates. The
+# trees behind the gates come out one level deeper than those behind the taps, and the group
+# driver and the gate together take about as long as a quarter buffer and a tap.
+set gate_groups [dict create]
+foreach iterm $gates {
+    set inst [$iterm getInst]
+    $inst swapMaster [$db findMaster $gate_cell]
+    lassign [iterm_place $iterm] x y
+    dict lappend gate_groups [list [expr {$x > $centre_x}] [expr {$y > $band_middle}]] [list $iterm $x $y]
+}
+set gate_nets {}
+set gate_drivers {}
+dict for {key group} $gate_groups {
+    lassign $key half upper
+    set x [mean [lmap item $group {lindex $item 1}]]
+    set y [mean [lmap item $group {lindex $item 2}]]
+    set name clk_gates_${half}_$upper
+    set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $half_nets $half 1]]
+    lappend gate_drivers $name
+    lappend trunk_nets $net
+    foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+        lappend gate_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+}
+set_dont_touch [get_cells $gate_drivers]
+
+# The time base clock leaves the clock mux, which takes ref_clk, or clk in scan mode. Its clk
+# input hangs on the first quarter net, so that in shift mode the time base registers land
+# among the others after the mux and their own buffer.
+set mux [$block findInst u_timebase.u_ref_clock_mux.u_mux]
+$mux swapMaster [$db findMaster [regsub {_ASAP7_75t_\w+$} [[$mux getMaster] getName] _ASAP7_75t_SL]]
+foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] eq $clock_net || [lsearch -exact [lmap tap $taps {lindex $tap 2}] [$iterm getNet]] >= 0} {
+        $iterm disconnect
+        $iterm connect [lindex $quarter_nets 0]
+    }
+}
+set ref_net [[$mux findITerm Y] getNet]
+
+# trunk layers and rule
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_dont_touch [get_nets [$net getName]]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets {$net getName}]]
+foreach name [concat clk_root clk_trunk_feed clk_trunk_centre clk_trunk_half0 clk_trunk_half1 \
+        [lmap quarter {0 1 2 3} {set quarter clk_trunk_quarter$quarter}]] {
+    set_dont_touch [get_cells $name]
+}
+
+# leaf trees under the taps, the gates and the clock mux
+set leaf_nets [concat [lmap tap $taps {[lindex $tap 2] getName}] [lmap net $gate_nets {$net getName}] [$ref_net getName]]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf BUFx16f_ASAP7_75t_SL \
+    -apply_ndr none -max_skew 20
+
+# A clock of a few registers may be left without a buffer.
+set ref_loads [llength [[[$mux findITerm Y] getNet] getITerms]]
+if {$ref_loads > 8} {
+    insert_buffer -net [[[$mux findITerm Y] getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_SL \
+        -buffer_name ref_clk_buffer -net_name ref_clk_tree
+}
+
+# Branch balance. The tree builder balances each leaf tree on its own, and the trees behind
+# taps and gates differ in depth. A branch whose registers see the clock early by more than a
+# buffer gets buffers in series after its driver.
+proc branch_arrivals {net} {
+    set arrivals {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[string match BUF* $cell]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $cell]} {
+                lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            }
+        }
+    }
+    return $arrivals
+}
+
+set branches [concat [lmap tap $taps {lindex $tap 2}] $gate_nets]
+set_propagated_clock [all_clocks]
+set padding 0
+for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach net $branches {
+        set arrivals [branch_arrivals $net]
+        if {[llength $arrivals]} {
+            lappend means [list $net [mean $arrivals]]
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap item $means {lindex $item 1}]]
+    set padded 0
+    foreach item $means {
+        lassign $item net arrival
+        if {$latest - $arrival < $pad_step} continue
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        lassign [$driver getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $pad_cell -location [list [microns $x] [microns $y]] \
+            -buffer_name clk_pad -net_name clk_pad
+        incr padded
+    }
+    puts [format "cts: balance round %d, latest branch mean %.1f ps, %d branches padded" $round $latest $padded]
+    incr padding $padded
+    if {!$padded} break
+}
+
+# Each macro gets a buffer of its own next to its clock pin. The buffer takes its clock from
+# the net of its tap's branch, within reach of the pin, that lands it closest to the
+# registers' mean less the early margin. The early clock opens the macros' 50 ps input hold.
+proc branch_nets {net} {
+    set nets [list $net]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+                lappend nets $next
+                lappend queue $next
+            }
+        }
+    }
+    return $nets
+}
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+
+estimate_parasitics -placement
+set registers {}
+foreach net $branches {
+    lappend registers {*}[branch_arrivals $net]
+}
+set register_mean [mean $registers]
+set macro_target [expr {$register_mean - $macro_early - $macro_buffer_delay}]
+puts [format "cts: register mean %.1f ps, macro buffers fed near %.1f ps" $register_mean $macro_target]
+proc feed_macro {iterm delay} {
+    global taps macro_reach macro_target
+    lassign [iterm_place $iterm] x y
+    set tap_net [lindex [nearest $taps $x $y] 2]
+    set best $tap_net
+    set best_error 1e30
+    foreach net [branch_nets $tap_net] {
+        set driver [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+        if {[string match clk_macro_* [[$driver getInst] getName]]} continue
+        lassign [iterm_place $driver] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $macro_reach} continue
+        set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        set error [expr {abs([get_property $pin arrival_max_rise] + $delay - $macro_target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    return $best
+}
+
+set macro_buffers {}
+foreach iterm $macros {
+    lassign [iterm_place $iterm] x y
+    set y [expr {min(max($y, $band_bottom + 0.5), $band_top - 1.0)}]
+    set name clk_macro_[llength $macro_buffers]
+    $iterm connect [trunk_buffer $name $macro_cell $x $y [feed_macro $iterm $macro_buffer_delay]]
+    lappend macro_buffers $name
+}
+
+# A second pass picks the feed again with each buffer's own delay, wire to the pin included.
+estimate_parasitics -placement
+foreach name $macro_buffers {
+    set buffer [$block findInst $name]
+    set input [$buffer findITerm A]
+    set output [$buffer findITerm Y]
+    set macro_pin [lindex [lmap item [[$output getNet] getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0]
+    set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set feed [feed_macro $macro_pin $delay]
+    $input disconnect
+    $input connect $feed
+}
+set_dont_touch [get_cells $macro_buffers]
+
+detailed_placement
+check_placement -verbose
+
+# trunk nets for the layer check
+set listing [open $results/clock_trunk.nets w]
+foreach net $trunk_nets {
+    puts $listing [$net getName]
+}
+close $listing
+
+# summary
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators > $reports/8_cts_electrical.rpt
+
+save_stage 8_cts

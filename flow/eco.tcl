@@ -1,0 +1,108 @@
+# Scripted ECO on the routed database: repair on extracted parasitics, then an incremental route.
+# It runs once in each mode, since shift has hold paths of its own (resets and the time base).
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set rules $platform/rcx_patterns.rules
+set stage 12_eco_$::env(FRC_MODE)
+
+proc worst_slack {kind} {
+    with_output_to_variable text { report_worst_slack -$kind }
+    if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> value]} {
+        error "eco: no $kind slack in '$text'"
+    }
+    return $value
+}
+
+# nets and their pins, to find what the repair touched
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend names "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+extract_parasitics -ext_model_file $rules
+report_tns
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+set limits_broken [regexp {VIOLATED} $electrical]
+puts [format "eco: $::env(FRC_MODE) before, setup %.2f ps, hold %.2f ps, limits %s" $setup_slack $hold_slack \
+    [expr {$limits_broken ? "broken" : "met"}]]
+
+if {$setup_slack < 0 || $hold_slack < 0 || $limits_broken} {
+    set before [net_pins]
+
+    # Unchanged cells are locked, so that only new and resized cells move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked [list [$inst getName] [[$inst getMaster] getName]]
+        }
+    }
+
+    global_route -start_incremental
+    if {$limits_broken} {
+        repair_design
+    }
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin $::env(FRC_SETUP_MARGIN)
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin $::env(FRC_HOLD_MARGIN)
+    }
+    set frozen {}
+    foreach item $locked {
+        lassign $item name master
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend frozen $inst
+        }
+    }
+    detailed_placement
+    foreach inst $frozen {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Wires of every net whose pins changed or moved are taken up and routed again.
+    set after [net_pins]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+    check_placement -verbose
+} else {
+    puts "eco: nothing to repair"
+}
+
+detailed_route -check_only -output_drc $reports/${stage}_check.rpt
+
+save_stage $stage
+
+# summary on fresh parasitics, after the database is written
+extract_parasitics -ext_model_file $rules
+report_design_area
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt

@@ -1,0 +1,25 @@
+# Repair behind the built tree, at the slow and the fast corner together
+
+# Port budgets count from the registers' mean clock arrival once the tree stands, so the
+# constraints are read with the tree marked as built.
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+repair_timing -setup -hold -setup_margin $::env(FRC_SETUP_MARGIN) -hold_margin $::env(FRC_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# summary
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $reports/9_post_cts_electrical.rpt
+
+save_stage 9_post_cts
