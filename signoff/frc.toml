@@ -2,7 +2,7 @@ include = "signoff/frc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/frc/synth.v"
+synth = "build/frc/1_synth.v"
 def = "build/frc/final.def"
 gds = "build/frc/final.gds"
 
