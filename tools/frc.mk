@@ -158,3 +158,58 @@ images: $(FRC_RESULTS)/7_place.def
 	FRC_IMAGE_DEF=$< FRC_IMAGE_PNG=$(abspath $(FRC_REPORTS))/7_place_grid.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl >> $(FRC_LOGS)/image.log 2>&1
 	rm $(FRC_RESULTS)/7_place_cells.def
+
+# hand-off views of the final layout
+HANDOFF := build/handoff
+HANDOFF_CORNERS := ss tt ff
+corner_of_ss := slow
+corner_of_tt := typical
+corner_of_ff := fast
+HANDOFF_VIEWS := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).lib $(HANDOFF)/frc_$(corner).spef) \
+    $(HANDOFF)/frc_func.sdc $(HANDOFF)/frc_shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	python3 scripts/check_handoff.py $(HANDOFF)
+
+$(HANDOFF)/frc.gds: $(FRC_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/frc.v: $(FRC_RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# write_timing_model counts the clock port's driving cell into every arc, so the views are
+# timed from a copy of the constraints without set_driving_cell.
+$(HANDOFF)/work/frc_views.sdc: constraints/frc.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# One session a corner, because with several corners loaded the fast view gets the slow
+# clock to output. The slow session also writes the abstract.
+$(HANDOFF)/frc_%.lib $(HANDOFF)/frc_%.spef: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
+	@mkdir -p $(FRC_LOGS)
+	FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< \
+	    $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_$*.log 2>&1 \
+	    || { tail -20 $(FRC_LOGS)/handoff_$*.log; exit 1; }
+	@grep -A6 "^Endpoint" $(FRC_LOGS)/handoff_$*.log | grep m_axis_tvalid || true
+
+$(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib
+	@test -f $@
+
+$(HANDOFF)/frc_%.sdc: $(FRC_RESULTS)/13_fill.odb flow/handoff_sdc.tcl $(SETUP)
+	@mkdir -p $(FRC_LOGS) $(@D)
+	FRC_MODE=$* FRC_CORNER=slow FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff_sdc.tcl \
+	    > $(FRC_LOGS)/handoff_sdc_$*.log 2>&1 || { tail -20 $(FRC_LOGS)/handoff_sdc_$*.log; exit 1; }
+
+# sign-off runs: whole for release, the RTL checks for CI, and early on the placed layout
+SIGNOFF := signoff run signoff/frc.toml
+.PHONY: signoff-run signoff-ci signoff-early
+signoff-run:
+	$(SIGNOFF) -j 8
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+signoff-early: $(FRC_RESULTS)/7_place.def
+	$(SIGNOFF) --early $< --out build/signoff-early
