@@ -39,7 +39,8 @@ STAMPS := $(FRC_RESULTS)/stamps
 SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
 .PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
-    report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks eqcheck report images clean FORCE
+    report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks eqcheck report images clean FORCE \
+    scan-sim scan-sim-mutants signoff ci
 all: gds
 
 kit: $(FRC_KIT)/derates.tcl
@@ -103,6 +104,40 @@ check-trunk: $(FRC_RESULTS)/final.def
 check-cells: $(FRC_RESULTS)/final.def
 	python3 scripts/cell_share.py --def $< --platform $(FRC_PLATFORM) --slvt $(FRC_SLVT_LIMIT) --utilization $(FRC_UTILIZATION_LIMIT)
 checks: check-clock-slew check-clock-skew check-trunk check-cells
+
+# scan shift through every chain of the final netlist
+SCAN_SIM = python3 scripts/scan_sim.py --chains $(FRC_REPORTS)/6_scan_chains.rpt --platform $(FRC_PLATFORM) \
+    --rams sim/fakeram_256x64.v sim/fakeram7_256x32.v
+scan-sim: $(FRC_RESULTS)/final.v
+	$(SCAN_SIM) --netlist $< --work build/scan_sim
+
+# The shift check must reject a netlist with two chain links swapped and a report with a wrong polarity.
+scan-sim-mutants: $(FRC_RESULTS)/final.v
+	python3 tests/cases/scan_mutants.py --netlist $< --chains $(FRC_REPORTS)/6_scan_chains.rpt --out build/scan_sim_bad
+	$(SCAN_SIM) --netlist build/scan_sim_bad/swapped_link.v --work build/scan_sim_bad/link > build/scan_sim_bad/link.out || true
+	grep "FAIL [0-9]* mismatches" build/scan_sim_bad/link.out
+	$(SCAN_SIM) --chains build/scan_sim_bad/flipped_polarity.rpt --netlist $< --work build/scan_sim_bad/polarity \
+	    > build/scan_sim_bad/polarity.out || true
+	grep "FAIL [0-9]* mismatches" build/scan_sim_bad/polarity.out
+
+# Release and CI runs go through every step and fail at the end if any step failed.
+define run_steps
++@failed=""; for step in $(1); do \
+    echo "== $(2): $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(2): failed:$$failed"; exit 1; fi; \
+echo "$(2): every step passed"
+endef
+
+# Every later step reads the layout, so a failed build stops the release run at once.
+SIGNOFF_STEPS := signoff-run scan-sim xcheck checks check-floorplan handoff
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(call run_steps,$(SIGNOFF_STEPS),signoff)
+
+CI_STEPS := signoff-ci ci-flow place eqcheck signoff-early check-floorplan
+ci:
+	$(call run_steps,$(CI_STEPS),ci)
 
 clean:
 	rm -rf $(FRC_RESULTS)
