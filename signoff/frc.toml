@@ -1,5 +1,7 @@
 include = "signoff/frc.limits.toml"
 design = "design.json"
+# The gate-level workload of about 70,000 cells takes longer to compile than the default time-outs allow.
+patience = 4
 
 [files]
 synth = "build/frc/1_synth.v"
