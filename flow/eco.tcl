@@ -34,7 +34,7 @@ proc net_pins {} {
 
 extract_parasitics -ext_model_file $rules
 report_tns
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+set electrical [electrical_violators]
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 set limits_broken [regexp {VIOLATED} $electrical]
@@ -54,7 +54,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits_broken} {
 
     global_route -start_incremental
     if {$limits_broken} {
-        repair_design
+        repair_design_all
     }
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin $::env(FRC_SETUP_MARGIN)
@@ -105,4 +105,4 @@ report_design_area
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
+puts_to_file [electrical_violators] $reports/${stage}_electrical.rpt

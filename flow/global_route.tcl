@@ -19,7 +19,7 @@ report_worst_slack -min
 
 # repair on the routes
 global_route -start_incremental
-repair_design
+repair_design_all
 repair_timing -setup -hold -setup_margin $::env(FRC_SETUP_MARGIN) -hold_margin $::env(FRC_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_repair.rpt
@@ -31,6 +31,6 @@ report_design_area
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $reports/10_global_route_electrical.rpt
+puts_to_file [electrical_violators] $reports/10_global_route_electrical.rpt
 
 save_stage 10_global_route

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design_all
 repair_timing -setup -hold -setup_margin $::env(FRC_SETUP_MARGIN) -hold_margin $::env(FRC_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
@@ -20,6 +20,6 @@ report_design_area
 report_tns
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $reports/9_post_cts_electrical.rpt
+puts_to_file [electrical_violators] $reports/9_post_cts_electrical.rpt
 
 save_stage 9_post_cts

@@ -38,7 +38,7 @@ report_checks -path_delay max -path_group clk -group_path_count 5 -endpoint_path
     -format full_clock_expanded -fields {slew capacitance fanout} > $reports/${stage}_${mode}_${corner}_worst.rpt
 report_checks -path_delay max -group_path_count 30 -format end > $reports/${stage}_${mode}_${corner}_ends.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $reports/${stage}_${mode}_${corner}_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_${mode}_${corner}_electrical.rpt
+puts_to_file [electrical_violators] $reports/${stage}_${mode}_${corner}_electrical.rpt
 report_checks -path_delay min -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"] \
     -group_path_count 5 > $reports/${stage}_${mode}_${corner}_macro_hold.rpt
 with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }

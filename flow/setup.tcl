@@ -82,6 +82,36 @@ if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_layers
 }
 
+# The test controls are constants under case analysis in both modes, which hides their loads
+# from repair and from the limit reports. Both lift it, so these nets get buffer trees of their
+# own, and put back the mode's values afterwards.
+proc test_case_analysis {} {
+    if {$::env(FRC_MODE) eq "shift"} {
+        set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    } else {
+        set_case_analysis 0 [get_ports {scan_mode scan_en scan_in*}]
+    }
+}
+
+proc repair_design_all {} {
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+    repair_design
+    test_case_analysis
+}
+
+proc electrical_violators {} {
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    test_case_analysis
+    return $text
+}
+
+proc puts_to_file {text path} {
+    set file [open $path w]
+    puts $file $text
+    close $file
+}
+
 proc save_stage {name} {
     global results
     write_db $results/$name.odb
