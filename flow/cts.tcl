@@ -164,10 +164,22 @@ foreach iterm $sinks {
 # Clock gates hang on the half nets through a driver for each group of nearby gates. The
 # trees behind the gates come out one level deeper than those behind the taps, and the group
 # driver and the gate together take about as long as a quarter buffer and a tap.
+# Each gate first moves to the middle of its registers. The placer leaves a gate beside its
+# enable logic, which put the slot gates of banks 0 and 2 some 115 um from their registers, and
+# their leaf trees then took five levels to come back. The enables have over 150 ps to spare.
 set gate_groups [dict create]
 foreach iterm $gates {
     set inst [$iterm getInst]
     $inst swapMaster [$db findMaster $gate_cell]
+    set places [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$load isInputSignal] ? [iterm_place $load] : [continue]}
+    }]
+    set x [mean [lmap place $places {lindex $place 0}]]
+    set y [mean [lmap place $places {lindex $place 1}]]
+    set y [expr {min(max($y, $band_bottom + 0.5), $band_top - 1.0)}]
+    $inst setLocation [expr {round(round($x / $site_width) * $site_width * $dbu)}] \
+        [expr {round(round($y / $row_height) * $row_height * $dbu)}]
+    $inst setPlacementStatus PLACED
     lassign [iterm_place $iterm] x y
     dict lappend gate_groups [list [expr {$x > $centre_x}] [expr {$y > $band_middle}]] [list $iterm $x $y]
 }
@@ -191,8 +203,7 @@ dict for {key group} $gate_groups {
 set_dont_touch [get_cells $gate_drivers]
 
 # The time base clock leaves the clock mux, which takes ref_clk, or clk in scan mode. Its clk
-# input hangs on the first quarter net, so that in shift mode the time base registers land
-# among the others after the mux and their own buffer.
+# input hangs on the first quarter net until the branches are balanced.
 set mux [$block findInst u_timebase.u_ref_clock_mux.u_mux]
 $mux swapMaster [$db findMaster [regsub {_ASAP7_75t_\w+$} [[$mux getMaster] getName] _ASAP7_75t_SL]]
 foreach iterm [$mux getITerms] {
@@ -302,7 +313,7 @@ proc branch_nets {net} {
 proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]/[[$iterm getMTerm] getName]
+            return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
     }
 }
@@ -359,6 +370,56 @@ foreach name $macro_buffers {
     $input connect $feed
 }
 set_dont_touch [get_cells $macro_buffers]
+
+# Time base feed in shift mode. On the quarter net the time base registers saw clk some 80 ps
+# before the others, so the mux's clk input moves to the net of the nearest tap's branch that
+# lands them closest to the registers' mean. Only nets that drive buffers are taken, to keep
+# the extra wire off the leaf nets. The delay behind the mux is measured under shift mode's
+# case analysis, and the pick is made twice so that the second sees the new wire.
+set mux_clock [lindex [lmap iterm [$mux getITerms] {
+    expr {[lsearch -exact $quarter_nets [$iterm getNet]] >= 0 ? $iterm : [continue]}
+}] 0]
+proc buffer_only {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    set feed_arrival [get_property [get_pins [driver_pin [$mux_clock getNet]]] arrival_max_rise]
+    set behind [expr {[mean [branch_arrivals $ref_net]] - $feed_arrival}]
+    test_case_analysis
+
+    lassign [iterm_place $mux_clock] x y
+    set best [$mux_clock getNet]
+    set best_error [expr {abs($feed_arrival + $behind - $register_mean)}]
+    foreach net [branch_nets [lindex [nearest $taps $x $y] 2]] {
+        if {![buffer_only $net]} continue
+        set driver [lindex [lmap item [$net getITerms] {expr {[$item isOutputSignal] ? $item : [continue]}}] 0]
+        lassign [iterm_place $driver] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $macro_reach} continue
+        set arrival [get_property [get_pins [driver_pin $net]] arrival_max_rise]
+        set error [expr {abs($arrival + $behind - $register_mean)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $net
+        }
+    }
+    puts [format "cts: time base %.1f ps behind its feed, fed from %s within %.1f ps of the register mean" \
+        $behind [$best getName] $best_error]
+    # The trunk nets are dont_touch, so the mark is lifted while the mux leaves one.
+    set current [$mux_clock getNet]
+    set held [$current isDoNotTouch]
+    $current setDoNotTouch 0
+    $mux_clock disconnect
+    $current setDoNotTouch $held
+    $mux_clock connect $best
+}
 
 detailed_placement
 check_placement -verbose
