@@ -1,0 +1,58 @@
+# Simulator commands: the testbench in Verilator and the four-state check in Poppy
+
+SIM_DIR := build/tb
+RTL_FILES := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SRAM_MODELS := sim/fakeram_256x64.v sim/fakeram7_256x32.v
+BENCH_FILES := tb/frc_tb.sv
+XCHECK_FILES := tb/frc_xcheck_tb.sv
+XCHECK_SEED ?= 1
+
+# kit models of the clock gate, inverter and AO22 cells
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+             $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v
+
+BENCH_RUNS := test=workload test=cut_through test=admission,seed=1 test=binning test=banks test=credits \
+              test=config test=protocol test=reset,seed=1 test=reset,seed=2 test=isp_limit test=mixed,seed=3
+
+.PHONY: bench xcheck
+
+# Verilator does not take the kit's cell models, so the bench build uses plain ones written here.
+$(SIM_DIR)/kit_cells.v:
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' \
+	  '  reg open;' \
+	  '  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;' \
+	  '  assign GCLK = CLK & open;' \
+	  'endmodule' \
+	  'module INVx2_ASAP7_75t_R (input A, output Y);' \
+	  '  assign Y = ~A;' \
+	  'endmodule' \
+	  'module AO22x2_ASAP7_75t_R (input A1, input A2, input B1, input B2, output Y);' \
+	  '  assign Y = (A1 & A2) | (B1 & B2);' \
+	  'endmodule' > $@
+
+$(SIM_DIR)/obj/Vfrc_tb: $(RTL_FILES) $(SRAM_MODELS) $(BENCH_FILES) $(SIM_DIR)/kit_cells.v
+	verilator --binary --timing -Wno-fatal --top-module frc_tb -Irtl -Mdir $(SIM_DIR)/obj \
+	  $(RTL_FILES) $(SRAM_MODELS) $(SIM_DIR)/kit_cells.v $(BENCH_FILES)
+
+# every run, each with +period_ns=1 last, as sign-off runs them
+bench: $(SIM_DIR)/obj/Vfrc_tb
+	mkdir -p $(SIM_DIR)/logs
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  $(SIM_DIR)/obj/Vfrc_tb $$args +period_ns=1 > $(SIM_DIR)/logs/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(SIM_DIR)/logs/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/logs/$$run.log; then \
+	    echo "pass  $$run"; else echo "FAIL  $$run"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$failed failed"; test $$failed -eq 0
+
+$(SIM_DIR)/xcheck.f: $(RTL_FILES) $(SRAM_MODELS) $(XCHECK_FILES)
+	mkdir -p $(SIM_DIR)
+	printf '%s\n' $(RTL_FILES) $(SRAM_MODELS) $(KIT_CELLS) $(XCHECK_FILES) > $@
+
+xcheck: $(SIM_DIR)/xcheck.f
+	poppy sim -f $(SIM_DIR)/xcheck.f --top frc_xcheck_tb --seed $(XCHECK_SEED) -nospecify
