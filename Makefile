@@ -144,3 +144,4 @@ clean:
 
 include tools/frc.mk
 -include tools/sim.mk
+include model/model.mk

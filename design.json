@@ -51,9 +51,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cut_through",
+      "+test=admission +seed=1",
+      "+test=binning",
+      "+test=banks",
+      "+test=credits",
+      "+test=config",
+      "+test=protocol",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=isp_limit",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
