@@ -143,5 +143,5 @@ clean:
 	rm -rf $(FRC_RESULTS)
 
 include tools/frc.mk
--include tools/sim.mk
+include tools/sim.mk
 include model/model.mk
