@@ -412,13 +412,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     puts [format "cts: time base %.1f ps behind its feed, fed from %s within %.1f ps of the register mean" \
         $behind [$best getName] $best_error]
-    # The trunk nets are dont_touch, so the mark is lifted while the mux leaves one.
+    # The trunk nets are dont_touch, so the mark is lifted while the mux leaves one or joins one.
     set current [$mux_clock getNet]
     set held [$current isDoNotTouch]
     $current setDoNotTouch 0
     $mux_clock disconnect
     $current setDoNotTouch $held
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
     $mux_clock connect $best
+    $best setDoNotTouch $held
 }
 
 detailed_placement
