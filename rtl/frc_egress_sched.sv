@@ -205,6 +205,39 @@ module frc_egress_sched
                            | (stage1_live & (stage1_context == current))
                            | (stage2_live & (stage2_context == current));
 
+  // same-context continuation
+  // When a short packet ends and no other context has won, the words read
+  // ahead already belong to this context's next packet, which starts at once
+  // if its credits cover it. They are renumbered instead of discarded, so a
+  // run of one-beat packets of one context keeps the egress busy.
+  logic [ISP_CREDIT_BITS-1:0] current_credits;
+  logic [ISP_CREDIT_BITS-1:0] current_limit;
+  logic                       cover_one;
+  logic                       cover_two;
+  logic [1:0]                 read_ahead;
+  logic                       convert;
+  logic                       ahead0;
+  logic                       ahead1;
+
+  always_comb begin
+    current_credits = '0;
+    current_limit = '0;
+    for (int c = 0; c < N; c++) begin
+      if (current_hot[c]) begin
+        current_credits = current_credits | credits[c];
+        current_limit = current_limit | ISP_CREDIT_BITS'(max_packet[COUNT_BITS*c +: COUNT_BITS]);
+      end
+    end
+  end
+
+  assign cover_one = (current_credits + 1'b1) >= current_limit;
+  assign cover_two = (current_credits + ISP_CREDIT_BITS'(2)) >= current_limit;
+  assign read_ahead = issued - 2'(summary_length);
+  assign convert = short_done & ~winner_valid & ~stall & ~current_early
+                 & (((read_ahead == 2'd1) & cover_one) | ((read_ahead == 2'd2) & cover_two));
+  assign ahead0 = stage0_live & (stage0_context == current) & (LENGTH_BITS'(stage0_position) >= summary_length);
+  assign ahead1 = stage1_live & (stage1_context == current) & (LENGTH_BITS'(stage1_position) >= summary_length);
+
   // issue decision
   logic early_done;
   logic closing_now;
@@ -220,7 +253,7 @@ module frc_egress_sched
   assign closing_now = in_packet & length_known & current_early & ~current_words & ~current_in_flight
                      & current_credit & ~early_done & ~stall;
 
-  assign issue_current = in_packet & ~short_done & ~early_done & current_words & current_credit & ~stall;
+  assign issue_current = in_packet & (~short_done | convert) & ~early_done & current_words & current_credit & ~stall;
   assign start_now = (~in_packet | short_done) & winner_valid & ~stall;
   assign issue_read = issue_current | start_now;
 
@@ -265,7 +298,7 @@ module frc_egress_sched
   logic [INDEX_BITS-1:0] short_next;
   logic [INDEX_BITS-1:0] short_sum;
 
-  assign give_back = short_done ? issued - 2'(summary_length) : 2'd0;
+  assign give_back = (short_done & ~convert) ? read_ahead : 2'd0;
   assign short_sum = header_pointer + INDEX_BITS'(summary_length);
   assign short_next = ({1'b0, header_pointer} + (INDEX_BITS + 1)'(summary_length) >= (INDEX_BITS + 1)'(RING_WORDS))
                     ? short_sum - INDEX_BITS'(RING_WORDS) : short_sum;
@@ -273,10 +306,13 @@ module frc_egress_sched
   logic kill0;
   logic kill1;
 
-  assign kill0 = short_done & stage0_live & (stage0_context == current)
-               & (LENGTH_BITS'(stage0_position) >= summary_length);
-  assign kill1 = short_done & stage1_live & (stage1_context == current)
-               & (LENGTH_BITS'(stage1_position) >= summary_length);
+  assign kill0 = short_done & ~convert & ahead0;
+  assign kill1 = short_done & ~convert & ahead1;
+
+  // position of the next read, renumbered on a continuation
+  logic [COUNT_BITS-1:0] issue_position;
+
+  assign issue_position = convert ? COUNT_BITS'(read_ahead) : position;
 
   // words left to issue, with the one-left flag kept in a register
   logic [LENGTH_BITS-1:0] remaining_at_header;
@@ -343,10 +379,17 @@ module frc_egress_sched
           in_packet <= 1'b0;
         end
         if (issue_current) begin
-          position <= position + 1'b1;
+          position <= issue_position + 1'b1;
+        end else if (convert) begin
+          position <= issue_position;
         end
         if (header_seen) begin
           length_known <= 1'b1;
+        end
+        if (convert) begin
+          in_packet <= 1'b1;
+          header_pointer <= short_next;
+          length_known <= 1'b0;
         end
       end
     end
@@ -384,18 +427,18 @@ module frc_egress_sched
         stage0_closing <= closing_now;
         stage0_context <= (start_now ? winner : current);
         stage0_index <= issue_pointer;
-        stage0_position <= start_now ? '0 : position;
+        stage0_position <= start_now ? '0 : issue_position;
         stage1_live <= stage0_live & ~kill0;
         stage1_closing <= stage0_closing;
       end
       stage1_context <= stage0_context;
       stage1_index <= stage0_index;
-      stage1_position <= stage0_position;
+      stage1_position <= (convert & ahead0) ? stage0_position - COUNT_BITS'(summary_length) : stage0_position;
       stage2_live <= stage1_live & ~kill1;
       stage2_closing <= stage1_closing;
       stage2_context <= stage1_context;
       stage2_index <= stage1_index;
-      stage2_position <= stage1_position;
+      stage2_position <= (convert & ahead1) ? stage1_position - COUNT_BITS'(summary_length) : stage1_position;
     end
   end
 

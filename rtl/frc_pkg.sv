@@ -2,7 +2,7 @@
 package frc_pkg;
 
   // sizing
-  localparam int NUM_CONTEXTS = 8;
+  localparam int NUM_CONTEXTS = 6;
   localparam int CONTEXT_BITS = 4;
   localparam int ROWS_PER_CONTEXT = 256 / NUM_CONTEXTS;
   localparam int RING_WORDS = 4 * ROWS_PER_CONTEXT;

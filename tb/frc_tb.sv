@@ -3,10 +3,16 @@
 module frc_tb;
 
   // sizes
-  localparam int N = 8;
-  localparam int RING = 128;
+  localparam int N = frc_pkg::NUM_CONTEXTS;
+  localparam int RING = frc_pkg::RING_WORDS;
   localparam int MAX_COUNT = RING - 1;
+  localparam int LONG_LINE = RING - 7;
   localparam int HIST = 64;
+
+  // The simulator mishandles a queue method called on an element of an array of queues whose size
+  // is not a power of two: it works on an empty copy and writes that back over the queue. The
+  // per-context queues are therefore sized for every tdest value, and only the first N are used.
+  localparam int DESTS = 16;
 
   // checker margins, in clk cycles
   localparam int LAG = 5;
@@ -299,7 +305,7 @@ module frc_tb;
   int gb_edge [N][HIST];
 
   // expected egress words
-  word_t eq [N][$];
+  word_t eq [DESTS][$];
   bit eg_open;
   int eg_ctx;
   int next_pkt;
@@ -397,7 +403,7 @@ module frc_tb;
   int drv_tag = 0;
   bit drv_mark = 1'b0;
   beat_t oq [$];
-  beat_t cq [N][$];
+  beat_t cq [DESTS][$];
   beat_t cur [$];
   beat_t pb [$];
   int rr_send;
@@ -1286,12 +1292,14 @@ module frc_tb;
       for (int c = 0; c < contexts; c++) begin
         bit ready = eq[c].size() > 0 && eq[c][0].head && eq[c][0].ingest <= t - VISIBLE &&
                     isp_at(c, t - 3) - sent_cum[c] >= mp_max(c);
-        if (ready) begin
-          sendable = 1'b1;
-          ready_ctx = c;
-        end
         if (ready && !(m_valid && int'(m_dest) == c)) starve[c]++;
         else starve[c] = 0;
+
+        // report the context that has waited longest
+        if (ready) begin
+          sendable = 1'b1;
+          if (ready_ctx < 0 || starve[c] > starve[ready_ctx]) ready_ctx = c;
+        end
         if (starve[c] > 1500) begin
           fail($sformatf("egress context %0d ready for 1500 cycles and never served", c));
           starve[c] = 0;
@@ -1961,7 +1969,7 @@ module frc_tb;
     max_edges = 9000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
-    for (int c = 0; c < contexts; c++) stream_frame(c, c, 1, 5, 121, 1);
+    for (int c = 0; c < contexts; c++) stream_frame(c, c, 1, 5, LONG_LINE, 1);
     drain(8000);
     in_figure = throughput(1'b0, in_tag_first[2], in_tag_last[4]);
     eg_figure = throughput(1'b1, eg_tag_first[2], eg_tag_last[4]);
@@ -2156,7 +2164,7 @@ module frc_tb;
   endtask
 
   task automatic run_binning();
-    int sizes [8] = '{121, 120, 1, 0, 2, 3, 7, 121};
+    int sizes [8] = '{LONG_LINE, LONG_LINE - 1, 1, 0, 2, 3, 7, LONG_LINE};
     max_edges = 6000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
@@ -2178,9 +2186,9 @@ module frc_tb;
       commit(-1);
     end
 
-    // a binned line of 121 beats followed at once by another context's header
-    build_line(0, 121, 7);
-    commit(-1, M_CREDIT, 0, 122);
+    // a long binned line followed at once by another context's header
+    build_line(0, LONG_LINE, 7);
+    commit(-1, M_CREDIT, 0, LONG_LINE + 1);
     build_line(1, 10, 0);
     flip_data(4, 200);
     flip_user(6, 31);
@@ -2207,7 +2215,7 @@ module frc_tb;
     for (int i = 0; i < 6; i++) begin
       build_line(0, sizes[(i + 3) % 8], i);
       commit(-1);
-      build_line(4 + i % 3, 5 + i, i);
+      build_line(N - 4 + i % 3, 5 + i, i);
       commit(-1);
     end
     build_marker(0, T_FE, 2);
@@ -2225,7 +2233,7 @@ module frc_tb;
     int w0;
     int w1;
     int recovery;
-    max_edges = 12000;
+    max_edges = 100 * RING;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
 
@@ -2249,9 +2257,11 @@ module frc_tb;
     drain(3000);
 
     // one slow ISP context while the others stream
+    // The slow context gathers MAX_PACKET credits at one per 16 cycles before each line, so the
+    // time it needs grows with the ring.
     isp_gap[5] = 16;
-    for (int c = 0; c < contexts; c++) stream_frame(c, c, 1, 2, 121, 0);
-    drain(5000);
+    for (int c = 0; c < contexts; c++) stream_frame(c, c, 1, 2, LONG_LINE, 0);
+    drain(40 * RING);
     isp_gap[5] = 0;
 
     // ISP lag with decimated and full contexts, then recovery
@@ -2260,7 +2270,7 @@ module frc_tb;
     wait_sent(400);
     ref_hold(1'b0);
     steps(40);
-    for (int c = 0; c < contexts; c++) stream_frame(c, c, 2, 3, (c < 4) ? 121 : 60, 0);
+    for (int c = 0; c < contexts; c++) stream_frame(c, c, 2, 3, (c < 4) ? LONG_LINE : 60, 0);
     steps(150);
     for (int c = 0; c < contexts; c++) isp_paused[c] = 1'b1;
     steps(400);
@@ -2331,7 +2341,7 @@ module frc_tb;
 
     // bursts of configuration reads while another context sends a long line
     for (int r = 0; r < 3; r++) begin
-      build_line(1, 127, r);
+      build_line(1, MAX_COUNT, r);
       commit(-1);
       for (int i = 0; i < 12; i++) cfg_read(5, rnd_range(0, 7));
       build_line(5, 30, r);
@@ -2351,6 +2361,7 @@ module frc_tb;
     int known [20] = '{A_CONTROL, A_RATE, A_DEPTH, A_PASS, A_DEC, A_HWM, A_LOW, A_MAXPKT, A_BUCKET, A_OCC,
                        A_ISPC, A_DECISION, A_FPASS, A_FBUF, A_FDEC, A_FSKIP, A_DROPPED, A_MERGED, A_PERR, A_BAD};
     int unknown [9] = '{'h08, 'h0f, 'h14, 'h1f, 'h27, 'h29, 'h30, 'h80, 'hff};
+    int target = N - 1;
     max_edges = 9000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
@@ -2395,45 +2406,52 @@ module frc_tb;
 
     // a configuration write followed on the next beat by a frame start that uses it
     ref_hold(1'b1);
-    bucket_setup(6, 32'hff_ffff, 0);
-    cfg_write(6, A_PASS, 5);
-    cfg_write(6, A_DEC, 0);
+    bucket_setup(target, 32'hff_ffff, 0);
+    cfg_write(target, A_PASS, 5);
+    cfg_write(target, A_DEC, 0);
     wait_sent(200);
     ref_hold(1'b0);
     for (int k = 0; k < 4; k++) begin
       wait_sent(300);
       steps(80);
       case (k)
-        0: cfg_write_then(6, A_CONTROL, 1);
-        1: cfg_write_then(6, A_PASS, 0);
+        0: cfg_write_then(target, A_CONTROL, 1);
+        1: cfg_write_then(target, A_PASS, 0);
         2: begin
-          cfg_write(6, A_PASS, 4);
-          cfg_write_then(6, A_DEC, 2);
+          cfg_write(target, A_PASS, 4);
+          cfg_write_then(target, A_DEC, 2);
         end
-        default: cfg_write_then(6, A_CONTROL, 0);
+        default: cfg_write_then(target, A_CONTROL, 0);
       endcase
-      build_marker(6, T_FS, k);
+      build_marker(target, T_FS, k);
       commit(-1);
-      cfg_read(6, A_DECISION);
-      build_line(6, 3, k);
+      cfg_read(target, A_DECISION);
+      build_line(target, 3, k);
       commit(-1);
-      build_marker(6, T_FE, k);
+      build_marker(target, T_FE, k);
       commit(-1);
     end
     drain(2000);
-    if (frames[6][SKIPPED] != 1 || frames[6][DECIMATED] != 1 || frames[6][PASS] != 2)
+    if (frames[target][SKIPPED] != 1 || frames[target][DECIMATED] != 1 || frames[target][PASS] != 2)
       fail("frame starts right after configuration writes did not follow them");
     final_reads();
   endtask
 
   task automatic run_protocol();
     int wait_edges;
+    int quiet = N - 2;
+    int waiting = N - 1;
+
+    // background contexts stay clear of the two above
+    int side_a = 4 % (N - 2);
+    int side_b = 5 % (N - 2);
+
     max_edges = 9000;
     power_on();
-    for (int c = 0; c < 6; c++) isp_owed[c] = RING;
-    for (int c = 6; c < contexts; c++) isp_auto[c] = 1'b0;
-    cfg_write(6, A_MAXPKT, 4);
-    cfg_write(6, A_HWM, 4);
+    for (int c = 0; c < quiet; c++) isp_owed[c] = RING;
+    for (int c = quiet; c < contexts; c++) isp_auto[c] = 1'b0;
+    cfg_write(quiet, A_MAXPKT, 4);
+    cfg_write(quiet, A_HWM, 4);
     wait_sent(300);
 
     for (int round = 0; round < 2; round++) begin
@@ -2445,14 +2463,14 @@ module frc_tb;
       build_line(2, 10, 0);
       cut_at(6);
       commit(-1);
-      build_line(4, 12, round);
+      build_line(side_a, 12, round);
       commit(-1);
 
       // long packet
       build_line(2, 5, 1);
       extend_by(3);
       commit(-1);
-      build_line(5, 8, round);
+      build_line(side_b, 8, round);
       commit(-1);
 
       // bad headers: parity, unknown types, count beyond the ring
@@ -2468,16 +2486,16 @@ module frc_tb;
       build_header(2, 8'hff, 8'h00, 16'h0, 32'h0, 1'b0);
       add_beat(3, 2, 1'b1);
       commit(-1);
-      build_header(2, T_LINE, 8'h00, 16'h0, 32'h0000_0080, 1'b0);
+      build_header(2, T_LINE, 8'h00, 16'h0, 32'(RING), 1'b0);
       add_beat(4, 2, 1'b1);
       commit(-1);
       build_line(1, 6, round);
       commit(-1);
 
       // tdest out of range
-      build_line(9, 2, 0);
+      build_line(N + 1, 2, 0);
       commit(-1, M_FORCE);
-      build_marker(8, T_FS, 0);
+      build_marker(N, T_FS, 0);
       commit(-1, M_FORCE);
       build_marker(15, T_FE, 0);
       commit(-1, M_FORCE);
@@ -2508,13 +2526,13 @@ module frc_tb;
 
       if (round > 0) continue;
 
-      // beats without credit: context 6 has used all its credits on words the ISP will not take
-      isp_paused[6] = 1'b1;
-      for (int settle = 0; settle < 6 && (settle == 0 || held[6] != 0); settle++) begin
+      // beats without credit: the quiet context has used all its credits on words the ISP will not take
+      isp_paused[quiet] = 1'b1;
+      for (int settle = 0; settle < 6 && (settle == 0 || held[quiet] != 0); settle++) begin
         wait_edges = 0;
-        while ((held[6] != 0 || !sender_idle()) && wait_edges < 600) begin
-          if (held[6] > 0 && ordered_empty() && cur.size() == 0) begin
-            build_marker(6, T_FS, wait_edges);
+        while ((held[quiet] != 0 || !sender_idle()) && wait_edges < 600) begin
+          if (held[quiet] > 0 && ordered_empty() && cur.size() == 0) begin
+            build_marker(quiet, T_FS, wait_edges);
             commit(-1);
           end
           step();
@@ -2522,32 +2540,32 @@ module frc_tb;
         end
         steps(30);
       end
-      if (held[6] != 0)
-        fail($sformatf("context 6 kept receiving ingress credits with its ring at HIGH_WATERMARK (holds %0d, %0d words waiting)",
-                       held[6], ingest_cum[6] - sent_cum[6]));
-      build_line(6, 3, 0);
+      if (held[quiet] != 0)
+        fail($sformatf("context %0d kept receiving ingress credits with its ring at HIGH_WATERMARK (holds %0d, %0d words waiting)",
+                       quiet, held[quiet], ingest_cum[quiet] - sent_cum[quiet]));
+      build_line(quiet, 3, 0);
       commit(-1, M_FORCE);
-      build_marker(6, T_FE, 0);
+      build_marker(quiet, T_FE, 0);
       commit(-1, M_FORCE);
       wait_sent(100);
-      isp_paused[6] = 1'b0;
-      isp_owed[6] = 8;
+      isp_paused[quiet] = 1'b0;
+      isp_owed[quiet] = 8;
       drain(1000);
 
       // a header while the context awaits its early end on the egress, which holds no credit for it
-      build_line(7, 6, 0);
+      build_line(waiting, 6, 0);
       cut_at(3);
       commit(-1);
-      build_marker(7, T_FS, 0);
+      build_marker(waiting, T_FS, 0);
       commit(-1, M_AWAIT);
-      build_line(7, 2, 1);
+      build_line(waiting, 2, 1);
       commit(-1, M_AWAIT);
       wait_sent(200);
       steps(30);
-      isp_owed[7] = RING;
-      isp_auto[7] = 1'b1;
+      isp_owed[waiting] = RING;
+      isp_auto[waiting] = 1'b1;
       drain(1500);
-      build_marker(7, T_FS, 1);
+      build_marker(waiting, T_FS, 1);
       commit(-1);
 
       // a packet started with fewer credits than beats
@@ -2648,7 +2666,7 @@ module frc_tb;
     bucket_probe();
 
     // core reset in the middle of a packet
-    build_line(rnd_range(0, N - 1), 100, 0);
+    build_line(rnd_range(0, N - 1), (MAX_COUNT < 100) ? MAX_COUNT : 100, 0);
     commit(-1);
     for (int i = 0; i < 2500 && (cur.size() < 20 || cur.size() > 80); i++) step();
     if (cur.size() < 20 || cur.size() > 80) fail("bench: the long line never started");
@@ -2674,9 +2692,9 @@ module frc_tb;
   task automatic run_isp_limit();
     max_edges = 9000;
     power_on();
-    for (int c = 0; c < contexts; c++) isp_owed[c] = (c < 2) ? 122 : RING;
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c < 2) ? LONG_LINE + 1 : RING;
     for (int c = 0; c < 2; c++) begin
-      cfg_write(c, A_MAXPKT, 122);
+      cfg_write(c, A_MAXPKT, LONG_LINE + 1);
       cfg_write(c, A_HWM, 10);
       cfg_read(c, A_HWM);
       cfg_read(c, A_MAXPKT);
@@ -2686,17 +2704,17 @@ module frc_tb;
       for (int c = 0; c < 2; c++) begin
         build_marker(c, T_FS, f);
         commit(c);
-        build_line(c, 121, 0);
+        build_line(c, LONG_LINE, 0);
         commit(c);
         build_read(c, A_ISPC);
         commit(c);
-        build_line(c, 121, 1);
+        build_line(c, LONG_LINE, 1);
         commit(c);
         build_marker(c, T_FE, f);
         commit(c);
         build_line(c, 0, 2);
         commit(c);
-        build_line(c, 121, 3);
+        build_line(c, LONG_LINE, 3);
         commit(c);
       end
       build_line(4, 50, f);
@@ -2714,10 +2732,10 @@ module frc_tb;
     isp_idle_percent = 15;
     ref_hold(1'b1);
     set_decimating(2);
-    set_decimating(5);
-    cfg_write(6, A_MAXPKT, 64);
-    cfg_write(7, A_HWM, 40);
-    cfg_write(7, A_LOW, 0);
+    set_decimating(N - 3);
+    cfg_write(N - 2, A_MAXPKT, 64);
+    cfg_write(N - 1, A_HWM, 40);
+    cfg_write(N - 1, A_LOW, 0);
     wait_sent(300);
     ref_hold(1'b0);
     for (int r = 0; r < 10; r++) begin
@@ -2727,9 +2745,9 @@ module frc_tb;
           0: build_marker(c, T_FS, r);
           1: build_marker(c, T_FE, r);
           2: build_read(c, rnd_range(0, 'h28));
-          3: build_write(c, A_LOW, rnd_range(0, 140));
+          3: build_write(c, A_LOW, rnd_range(0, RING + 12));
           default: begin
-            int n = rnd_range(0, (rnd() % 3 == 0 && c != 7) ? 127 : 30);
+            int n = rnd_range(0, (rnd() % 3 == 0 && c != N - 1) ? MAX_COUNT : 30);
             build_line(c, n, i);
             if (n > 4 && rnd() % 4 == 0) flip_user(rnd_range(1, n), rnd_range(0, 31));
           end
