@@ -1117,6 +1117,9 @@ module frc_tb;
   localparam int SNAP_LATE = 16;
   localparam int SNAP_SKEW = 8;
 
+  // ISP_CREDITS subtracts reads issued, and up to two read-ahead words past a short packet are never sent (0x12, Egress)
+  localparam int READ_AHEAD = 2;
+
   function automatic void snapshot_range(int c, int addr, int e, output int lo, output int hi);
     lo = 1 << 30;
     hi = -(1 << 30);
@@ -1129,7 +1132,7 @@ module frc_tb;
           b = ingest_at(c, u) - sent_at(c, u - SNAP_SKEW);
         end
         A_ISPC: begin
-          a = isp_at(c, u - 4) - sent_at(c, u + SNAP_SKEW);
+          a = isp_at(c, u - 4) - sent_at(c, u + SNAP_SKEW) - READ_AHEAD;
           b = isp_at(c, u) - sent_at(c, u - SNAP_SKEW);
         end
         default: begin
