@@ -161,7 +161,9 @@ foreach iterm $sinks {
     $iterm connect $tap_net
 }
 
-# Clock gates hang on the half nets through a driver for each group of nearby gates. The
+# Clock gates hang on the half nets through a driver for each group of nearby gates, in
+# columns a quarter of the core wide, since a driver for a whole quadrant left its farthest
+# gates 44 ps of clock slew at SS. The
 # trees behind the gates come out one level deeper than those behind the taps, and the group
 # driver and the gate together take about as long as a quarter buffer and a tap.
 # Each gate first moves to the middle of its registers. The placer leaves a gate beside its
@@ -181,15 +183,17 @@ foreach iterm $gates {
         [expr {round(round($y / $row_height) * $row_height * $dbu)}]
     $inst setPlacementStatus PLACED
     lassign [iterm_place $iterm] x y
-    dict lappend gate_groups [list [expr {$x > $centre_x}] [expr {$y > $band_middle}]] [list $iterm $x $y]
+    set column [expr {min(3, max(0, int(2.0 * $x / $centre_x)))}]
+    dict lappend gate_groups [list $column [expr {$y > $band_middle}]] [list $iterm $x $y]
 }
 set gate_nets {}
 set gate_drivers {}
 dict for {key group} $gate_groups {
-    lassign $key half upper
+    lassign $key column upper
+    set half [expr {$column / 2}]
     set x [mean [lmap item $group {lindex $item 1}]]
     set y [mean [lmap item $group {lindex $item 2}]]
-    set name clk_gates_${half}_$upper
+    set name clk_gates_${column}_$upper
     set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $half_nets $half 1]]
     lappend gate_drivers $name
     lappend trunk_nets $net
