@@ -206,9 +206,10 @@ $(HANDOFF)/frc_%.sdc: $(FRC_RESULTS)/13_fill.odb flow/handoff_sdc.tcl $(SETUP)
 
 # sign-off runs: whole for release, the RTL checks for CI, and early on the placed layout
 SIGNOFF := signoff run signoff/frc.toml
+SIGNOFF_RECORD ?=
 .PHONY: signoff-run signoff-ci signoff-early
 signoff-run:
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 $(SIGNOFF_RECORD)
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
 signoff-early: $(FRC_RESULTS)/7_place.def
