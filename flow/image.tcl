@@ -9,4 +9,4 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(FRC_IMAGE_DEF)
 
-save_image -width 1600 $::env(FRC_IMAGE_PNG)
+save_image -width $::env(FRC_IMAGE_WIDTH) $::env(FRC_IMAGE_PNG)
