@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at SS and
+FF in func, in ps, from the project's own reports unless the record says
+sign-off. Area is the standard-cell area without taps.
+
+=====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
+run    contexts  stage         WNS         TNS     hold   overflow     DRC  area um2   record
+=====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
+01     8         placement     +2.0        0       -8.1   3 (estimate) --   7,902      r01
+02     6         placement     -138.9      -2,664  -5.0   --           --   --         r02
+02b    6         placement     +3.9        0       -7.4   --           --   --         r02
+03     8         GDS           +26.0       0       +10.4  0            0    9,395      r03 (sign-off)
+04     6         GDS           +23.4       0       +10.6  2            0    8,215      r04
+=====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
+
+The hold figures of runs 01 and 02 are before the clock tree and hold
+repair. The picture frc_layout.png shows the final layout of run 04,
+drawn by ``make picture`` without the power grid.
