@@ -14,8 +14,9 @@ foreach flavour {R L SL} {
 # The time-base reset goes straight to its synchronizer's set pins, where no other step puts a
 # buffer behind the port.
 insert_buffer -net ref_rst_n -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ref_rst_n_buffer -net_name ref_rst_n_buffered
-# Later repairs remove buffers that no limit needs, which took this one away once.
-set_dont_touch [get_cells ref_rst_n_buffer]
+# Later repairs remove buffers that no limit needs, which took this one away once. The tool
+# appends a number to the name given.
+set_dont_touch [get_cells ref_rst_n_buffer*]
 
 repair_design_all
 
