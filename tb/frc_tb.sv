@@ -22,6 +22,14 @@ module frc_tb;
   localparam int GRANT_SLACK = 3;
   localparam int CONFIG_SETTLE = 16;
 
+  // Complete packets go first. A packet ended at edge L is complete to the scheduler from edge L+4,
+  // and a start is decided at least 4 edges before its header leaves, so a packet still open 4
+  // edges before its header leaves was chosen while it was arriving.
+  localparam int START_LEAD = 4;
+  // A rival counts only when it was surely eligible and complete at that decision: 8 edges of
+  // pipeline, a few edges of bank stalls and the one-edge credit flag fit well inside 24.
+  localparam int RIVAL_WAIT = 24;
+
   // bucket timing hypotheses: frame event offset, frame start offset, first counting ref edge
   localparam int DFE_MIN = -4;
   localparam int DFE_COUNT = 13;
@@ -309,6 +317,13 @@ module frc_tb;
   bit eg_open;
   int eg_ctx;
   int next_pkt;
+  int starts;
+  int start_ctx;
+
+  // edge at which each packet's last word or early end was sampled, by packet number
+  localparam int PKT_SLOTS = 4096;
+  int done_pkt [PKT_SLOTS];
+  int done_at [PKT_SLOTS];
 
   // early ends
   bit awaiting [N];
@@ -798,6 +813,15 @@ module frc_tb;
   // ingress model
   // ------------------------------------------------------------------
 
+  function automatic void mark_done(int p, int e);
+    done_pkt[p % PKT_SLOTS] = p;
+    done_at[p % PKT_SLOTS] = e;
+  endfunction
+
+  function automatic int done_edge(int p);
+    return (done_pkt[p % PKT_SLOTS] == p) ? done_at[p % PKT_SLOTS] : 1 << 30;
+  endfunction
+
   function automatic void push_word(int c, logic [255:0] d, logic [31:0] u, bit last, bit head, int e, int tag, bit mark);
     word_t w;
     w.data = d;
@@ -813,6 +837,7 @@ module frc_tb;
     w.snap = -1;
     w.snap_edge = e;
     eq[c].push_back(w);
+    if (last) mark_done(pkt_id, e);
   endfunction
 
   function automatic void drop_charged(bit charged, int c, int e);
@@ -923,6 +948,7 @@ module frc_tb;
     end
     awaiting[c] = 1'b1;
     await_pkt[c] = pkt_id;
+    mark_done(pkt_id, e);
   endtask
 
   task automatic ingest_beat(int e, logic [255:0] d, logic [31:0] u, int dest, bit last, int tag, bit mark);
@@ -1166,6 +1192,22 @@ module frc_tb;
     end
   endtask
 
+  // A packet still arriving starts only when no complete one waits (Egress).
+  task automatic check_preference(int t, int c, int p);
+    if (done_edge(p) <= t - START_LEAD) return;
+    for (int d = 0; d < contexts; d++) begin
+      int q;
+      int have;
+      if (d == c || eq[d].size() == 0 || !eq[d][0].head) continue;
+      q = eq[d][0].pkt;
+      have = isp_at(d, t - RIVAL_WAIT) - sent_cum[d];
+      if (done_edge(q) > t - RIVAL_WAIT || sent_at(d, t - RIVAL_WAIT) != sent_cum[d] || have < mp_max(d)) continue;
+      fail($sformatf("egress started context %0d while its packet was still arriving, but context %0d had a complete packet since edge %0d and %0d credits",
+                     c, d, done_edge(q), have));
+      return;
+    end
+  endtask
+
   task automatic check_egress(int t);
     int c;
     word_t w;
@@ -1197,6 +1239,9 @@ module frc_tb;
       have = isp_at(c, t - 2) - sent_cum[c];
       if (have < mp_min(c))
         fail($sformatf("egress started a packet of context %0d holding %0d credits, MAX_PACKET %0d", c, have, mp_min(c)));
+      if (w.head) check_preference(t, c, w.pkt);
+      starts++;
+      start_ctx = c;
     end
     have = isp_at(c, t - 1) - sent_cum[c];
     if (have < 1) fail($sformatf("egress beat of context %0d without an egress credit", c));
@@ -2221,6 +2266,14 @@ module frc_tb;
       build_line(N - 4 + i % 3, 5 + i, i);
       commit(-1);
     end
+
+    // Beats of another tdest fall between the halves of two pairs, so the held half must
+    // survive a beat that passes through. The line ends early on an even written beat.
+    build_line(0, 10, 6);
+    set_beat_dest(2, 1);
+    set_beat_dest(5, 1);
+    set_beat_gap(4, 3);
+    commit(-1);
     build_marker(0, T_FE, 2);
     commit(-1);
     drain(4000);
@@ -2232,12 +2285,89 @@ module frc_tb;
     final_reads();
   endtask
 
+  task automatic wait_started(int c, int limit);
+    int n = 0;
+    while (!(eg_open && eg_ctx == c) && n < limit) begin
+      step();
+      n++;
+    end
+    if (n >= limit) fail($sformatf("egress never started context %0d within %0d cycles", c, limit));
+  endtask
+
+  // A long line of a busy context, held in the ring until it gets its credits, keeps the egress
+  // busy while a complete packet and a slowly arriving line meet behind it. In each phase round
+  // robin alone would pick the slow line when the busy one ends.
+  task automatic start_busy(int busy);
+    isp_owed[busy] = max_packet[busy] - (isp_cum[busy] - sent_cum[busy]);
+    wait_started(busy, 2 * RING + 100);
+  endtask
+
+  task automatic expect_next(int busy, int c);
+    int seen = starts;
+    int n = 0;
+    while (starts == seen && n < 2 * RING + 100) begin
+      step();
+      n++;
+    end
+    if (start_ctx != c)
+      fail($sformatf("after the line of context %0d the egress started context %0d, not the complete packet of context %0d",
+                     busy, start_ctx, c));
+  endtask
+
+  task automatic slow_line(int c, int n);
+    build_line(c, n, 10);
+    for (int k = 1; k <= n; k++) set_beat_gap(k, 8);
+    commit(-1);
+  endtask
+
+  task automatic complete_first();
+    for (int c = 0; c < contexts; c++) begin
+      isp_auto[c] = c != 0 && c != 1 && c != N - 1;
+      isp_owed[c] = isp_auto[c] ? RING : 0;
+    end
+
+    // two long lines and sixteen answers of context 0 wait for their credits
+    cfg_write(0, A_MAXPKT, 1);
+    build_line(1, LONG_LINE, 0);
+    commit(-1);
+    build_line(N - 1, LONG_LINE, 0);
+    commit(-1);
+    for (int i = 0; i < 16; i++) cfg_read(0, A_CONTROL);
+    wait_sent(3000);
+    steps(40);
+
+    // sixteen complete answers against a slow line of context 2
+    start_busy(1);
+    isp_owed[0] = 16;
+    slow_line(2, 24);
+    expect_next(1, 0);
+    wait_sent(1000);
+    while (eq[0].size() > 0 || eq[2].size() > 0 || eg_open) step();
+
+    // a complete line of context 3 against a slow line of context 0, which ended packets before
+    cfg_write(0, A_MAXPKT, RING);
+    isp_auto[0] = 1'b1;
+    isp_auto[1] = 1'b1;
+    wait_sent(100);
+    isp_owed[0] = RING - (isp_cum[0] - sent_cum[0]);
+    steps(2 * RING);
+    start_busy(N - 1);
+    build_line(3, 4, 0);
+    commit(-1);
+    slow_line(0, 24);
+    expect_next(N - 1, 3);
+    wait_sent(1000);
+    isp_auto[N - 1] = 1'b1;
+    drain(1000);
+  endtask
+
   task automatic run_banks();
     int w0;
     int w1;
     int recovery;
     max_edges = 100 * RING;
     power_on();
+    complete_first();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
 
     // bursts of one-beat packets from many contexts between lines
@@ -2579,6 +2709,17 @@ module frc_tb;
       commit(-1);
       drain(1500);
     end
+
+    // early ends on every context but the quiet one, tlast written, between other traffic
+    for (int c = 0; c < contexts; c++) begin
+      if (c == quiet) continue;
+      build_line(c, 12, 20);
+      cut_at(4 + c % 3);
+      commit(-1);
+      build_line((c + 3) % quiet, 6, 21);
+      commit(-1);
+    end
+    drain(1500);
     final_reads();
   endtask
 
@@ -2794,9 +2935,12 @@ module frc_tb;
     end
     slot_done = -1;
     model_lost = 1'b0;
+    for (int i = 0; i < PKT_SLOTS; i++) done_pkt[i] = -1;
     in_count_at.push_back(0);
     eg_count_at.push_back(0);
     next_pkt = 0;
+    starts = 0;
+    start_ctx = -1;
     in_count_total = 0;
     eg_count_total = 0;
     rr_send = 0;
