@@ -13,6 +13,7 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 02b    6         placement     +3.9        0       -7.4   --           --   --         r02
 03     8         GDS           +26.0       0       +10.4  0            0    9,395      r03 (sign-off)
 04     6         GDS           +23.4       0       +10.6  2            0    8,215      r04
+05     6         sign-off      +30.9       0       +10.2  2            0    8,215      r05 (sign-off)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
