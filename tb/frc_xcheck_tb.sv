@@ -3,7 +3,9 @@
 module frc_xcheck_tb;
 
   localparam int SETTLE_EDGES = 5;
-  localparam int RUN_EDGES = 600;
+  // A context is served only once the ISP has returned MAX_PACKET credits, which reset to a
+  // whole ring, and the ISP below shares one credit a cycle among four contexts.
+  localparam int RUN_EDGES = 4 * frc_pkg::RING_WORDS + 200;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
