@@ -8,9 +8,9 @@ the design's own hazards. Each row below is a fault shown with its failing
 case, and the plan carries every fix. Rows S1 to S4 come from a second
 reading of the plan.
 
-The last column lists the runs as planned. Bench runs are named by their
-plusargs. Their results are in the run records under runs/, and a run that
-does not pass yet stands in tb/pending (sign-off items in signoff/pending).
+The last column names the bench run by its plusargs, or the check, that
+covers each row. Results are in the run records under runs/, and whatever
+does not pass yet stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ does not pass yet stands in tb/pending (sign-off items in signoff/pending).
      - A context is eligible only with MAX_PACKET ISP credits, and the ISP
        must advertise at least that many. The longest packet fits a ring of
        4R words, which bounds the line length by NUM_CONTEXTS.
-     - ``+test=credits``, with a slow ISP on one context and the others at
+     - ``+test=banks``, with a slow ISP on one context and the others at
        full rate
    * - R5
      - A config read takes a credit and is consumed at the ingress, so the
@@ -96,8 +96,9 @@ does not pass yet stands in tb/pending (sign-off items in signoff/pending).
      - medium
      - Complete packets go first, and a packet still arriving starts in
        cut-through only when no complete one waits.
-     - ``+test=binning``, recovering from ISP lag with decimated and full
-       contexts, egress figure printed
+     - ``+test=banks``, complete packets against a slowly arriving line,
+       and recovery from ISP lag with decimated and full contexts, egress
+       figure printed
    * - R9
      - A binned line with an odd number of pixel beats leaves half an
        output word, which either pairs across packets or breaks the
@@ -191,10 +192,13 @@ does not pass yet stands in tb/pending (sign-off items in signoff/pending).
        deadlocks in mid-packet.
      - high
      - The read-ahead is discarded and the scheduler arbitrates again, and
-       it never starts a packet without MAX_PACKET credits. This costs up
-       to two idle cycles per one-beat packet.
-     - ``+test=credits``, a frame start followed by a line with the ISP at
-       exactly MAX_PACKET credits
+       it never starts a packet without MAX_PACKET credits. When no other
+       context has won and the credits cover the next packet, the words
+       read ahead are kept as that packet's start instead, so one-beat
+       packets of one context leave no gap.
+     - ``+test=isp_limit``, a frame start followed by a line with the ISP at
+       exactly MAX_PACKET credits; ``+test=reset``, runs of one-beat status
+       packets of one context
    * - S2
      - A dropped beat carries tlast after every earlier beat of its packet
        has already left. No word is left to carry tlast, the egress packet
@@ -211,7 +215,7 @@ does not pass yet stands in tb/pending (sign-off items in signoff/pending).
      - medium
      - HIGH_WATERMARK is clamped from below to MAX_PACKET, and a write of
        MAX_PACKET above it raises it.
-     - ``+test=credits``
+     - ``+test=credits`` and ``+test=isp_limit``
    * - S4
      - The aging derate applied to data paths alone leaves the launch clock
        path fresh, so setup signs off optimistically.

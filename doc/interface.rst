@@ -282,6 +282,9 @@ A packet of one or two beats costs the egress up to two idle cycles, because
 the scheduler reads ahead in the same context before it knows the packet's
 length, and discards that read-ahead when the packet turns out to be
 shorter. It never starts the following packet without MAX_PACKET credits.
+When no other context is waiting and the same context's credits cover its
+next packet, the words read ahead are kept as the start of that packet
+instead, and no cycle is lost.
 
 Latency
 ~~~~~~~
