@@ -211,7 +211,7 @@ SIGNOFF_RECORD ?=
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_RECORD)
 signoff-ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 signoff-early: $(FRC_RESULTS)/7_place.def
 	$(SIGNOFF) --early $< --out build/signoff-early
 
