@@ -220,5 +220,5 @@ signoff-early: $(FRC_RESULTS)/7_place.def
 picture: $(FRC_RESULTS)/final.def
 	mkdir -p build/picture
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > build/picture/final_cells.def
-	FRC_IMAGE_WIDTH=900 FRC_IMAGE_DEF=build/picture/final_cells.def FRC_IMAGE_PNG=$(abspath runs/frc_layout.png) \
+	FRC_IMAGE_WIDTH=640 FRC_IMAGE_DEF=build/picture/final_cells.def FRC_IMAGE_PNG=$(abspath runs/frc_layout.png) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > build/picture/image.log 2>&1
