@@ -14,8 +14,9 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 03     8         GDS           +26.0       0       +10.4  0            0    9,395      r03 (sign-off)
 04     6         GDS           +23.4       0       +10.6  2            0    8,215      r04
 05     6         sign-off      +30.9       0       +10.2  2            0    8,215      r05 (sign-off)
+06     6         sign-off      +26.4       0       +9.7   2            0    8,243      r06 (SIGNOFF PASS)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
-repair. The picture frc_layout.png shows the final layout of run 04,
+repair. The picture frc_layout.png shows the final layout of run 06,
 drawn by ``make picture`` without the power grid.
