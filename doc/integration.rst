@@ -48,9 +48,8 @@ same parasitics.
 Outline and pins
 ----------------
 
-Run 01 (first full synthesis and placement, eight contexts) gives a die of
-241.92 x 152.01 um with a core of 239.76 x 149.85 um. Run 03 (first sign-off
-of a routed layout, eight contexts) has the same die area of 36,774 um2. The
+Run 06 (the signed-off layout, six contexts) has a die of 241.92 x 152.01 um
+with a core of 239.76 x 149.85 um, the same as every earlier run. The
 width is set by the north macro row and the keep-out rather than by
 utilization. Banks 0 and 1 form a macro row along the north edge and banks 2
 and 3 one along the south edge, and the logic sits in the centre band between

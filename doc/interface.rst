@@ -8,9 +8,9 @@ on to the image signal processor (ISP) on a second stream of the same format.
 Flow control on both streams is by credits, returned one per cycle, in place
 of TREADY. This page gives everything that can be seen at the ports and
 through the configuration packets, and is the reference for the testbench
-and the reference model. Sizes are given for ``NUM_CONTEXTS`` = N (8 in this
+and the reference model. Sizes are given for ``NUM_CONTEXTS`` = N (6 in this
 build), with R = floor(256 / N) rows per context and bank, so a ring holds
-4R words (128 at N = 8).
+4R words (168 at N = 6, 128 at N = 8).
 
 Ports
 -----
@@ -113,7 +113,7 @@ type  name            beats    header fields
 ====  ==============  =======  ===================================================
 
 The count n is the number of pixel beats after the line header, from 0 to
-4R-1, so a packet fits one ring (127 pixel beats, 2,032 pixels, at N = 8).
+4R-1, so a packet fits one ring (167 pixel beats, 2,672 pixels, at N = 6).
 A pixel beat holds sixteen 16-bit pixels, pixel j in ``tdata[16j+15:16j]``,
 in the sensor's Bayer order, so pixels j and j+2 have the same color.
 ``tlast`` is set on the last beat of every packet.
