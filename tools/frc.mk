@@ -125,7 +125,7 @@ $(FRC_RESULTS)/ref.v: $(STAMPS)/synth.sum
 
 # eqcheck refuses paths through links and inputs in its own folder: it runs in the real
 # folder behind build/, with its inputs one folder below.
-eqcheck: $(FRC_RESULTS)/7_place.odb $(FRC_RESULTS)/ref.v
+equivalence: $(FRC_RESULTS)/7_place.odb $(FRC_RESULTS)/ref.v
 	$(eval EQ := $(realpath $(FRC_RESULTS))/eq)
 	rm -rf $(EQ) && mkdir -p $(EQ)/in
 	FRC_INPUT=$(FRC_RESULTS)/7_place.odb FRC_NETLIST=$(EQ)/scan.v $(LAYPNR) tools/netlist.tcl > $(FRC_LOGS)/eq_netlist.log 2>&1
