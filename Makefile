@@ -39,7 +39,7 @@ STAMPS := $(FRC_RESULTS)/stamps
 SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
 .PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
-    report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks eqcheck report images clean FORCE \
+    report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks equivalence report images clean FORCE \
     scan-sim scan-sim-mutants signoff ci
 all: gds
 
@@ -135,7 +135,7 @@ signoff:
 	$(MAKE) --no-print-directory gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
-CI_STEPS := signoff-ci ci-flow place eqcheck signoff-early check-floorplan
+CI_STEPS := signoff-ci ci-flow place equivalence signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
