@@ -15,6 +15,7 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 04     6         GDS           +23.4       0       +10.6  2            0    8,215      r04
 05     6         sign-off      +30.9       0       +10.2  2            0    8,215      r05 (sign-off)
 06     6         sign-off      +26.4       0       +9.7   2            0    8,243      r06 (SIGNOFF PASS)
+07     6         make signoff  +26.4       0       +9.7   2            0    8,243      r07 (clean checkout)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

@@ -18,9 +18,9 @@ integration notes (doc/integration.rst).
 
 ## Targets and results
 
-Figures are from run 06: the layout of the flow at commit 9f96d3a, signed
-off whole at commit a79513a with SIGNOFF PASS (`signoff run
-signoff/frc.toml`, six contexts). Rows marked "own" come from the
+Figures are from run 06 (the layout of the flow at commit 9f96d3a, signed
+off whole at commit a79513a, six contexts), which run 07 reproduced from a
+clean checkout of commit 0604a1a with SIGNOFF PASS. Rows marked "own" come from the
 project's scripts on that same layout. Run records are in runs/.
 
 | target (specification) | limit | measured | by |
@@ -51,12 +51,13 @@ project's scripts on that same layout. Run records are in runs/.
 
 ## What is closed and what is open
 
-Sign-off passes: run 06 gave **SIGNOFF PASS** (28 checks passed, none
-failed), and the project's own scripts passed on the same layout. The one
-step not yet done is a single `make signoff` from a clean checkout of the
-final commit, which would run the build, the whole sign-off and the scripts
-in one go. The four-state check failed in the run before, for lack of
-traffic at six contexts, and passed after the fix of commit 45b88af.
+The block is **signed off**. Run 07 rebuilt everything from a clean
+checkout of commit 0604a1a with `make signoff`: the whole sign-off gave
+**SIGNOFF PASS** (29 checks passed, none failed), and every script of the
+project's own passed (scan shift, four-state check, clock slew, skew and
+insertion, trunk share, SLVT share, floorplan and scan targets, hand-off
+views). It reproduced run 06, whose figures the table gives. Later commits
+change documents and a target's name only, and CI passed on the last.
 
 Open items, each in signoff/pending with its figure:
 
