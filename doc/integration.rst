@@ -24,10 +24,14 @@ with the hand-off as its last step.
 view            file               notes
 ==============  =================  ===============================================
 GDS             frc.gds            final layout merged with the kit's cell layouts
-LEF abstract    frc.lef            written by the SS session
+LEF abstract    frc.lef            written by the SS session, open over the
+                                   keep-out below M5
 Liberty SS      frc_ss.lib         late cell derate 1.09 (5% OCV and 4% aging)
 Liberty TT      frc_tt.lib         OCV 5% early and late
 Liberty FF      frc_ff.lib         OCV 5% early and late
+Liberty shift   frc_shift_ss.lib,  scan shift mode at each corner, with the
+                frc_shift_tt.lib,  same derates
+                frc_shift_ff.lib
 netlist         frc.v              scan chains stitched, no fillers or taps
 SPEF            frc_ss.spef,       one per corner
                 frc_tt.spef,
@@ -36,14 +40,15 @@ SDC             frc_func.sdc,      the block's constraints per mode, as the fina
                 frc_shift.sdc      layout reads them
 ==============  =================  ===============================================
 
-Each Liberty view comes from a session with one corner loaded, in functional
-mode with the test controls held low. The scan ports therefore have no arcs in
-Liberty, and shift timing at chip level must use the netlist, the SPEF and the
-shift SDC. The views are timed without an input driving cell to avoid counting
-the chip's own drivers twice. The SRAM views are typical only and carry a 10%
-derate at every corner, which makes every macro path inside an estimate. The
-platform has one set of extraction rules, and the three SPEF files hold the
-same parasitics.
+Each Liberty view comes from a session with one corner and one mode loaded.
+The functional views hold the test controls low, so their scan ports have no
+arcs. The shift views hold ``scan_mode`` and ``scan_en`` high and carry the
+scan arcs (setup and hold of ``scan_in`` and clock to ``scan_out``, about
+838 ps at SS), but no functional port budget. The views are timed without an
+input driving cell to avoid counting the chip's own drivers twice. The SRAM
+views are typical only and carry a 10% derate at every corner, which makes
+every macro path inside an estimate. The platform has one set of extraction
+rules, and the three SPEF files hold the same parasitics.
 
 Outline and pins
 ----------------
@@ -81,17 +86,19 @@ Keep-out
 
 A 25 x 25 um square at the northeast corner of the die is reserved for the
 chip's process monitor and thermal sensor. With the die above it spans
-x 216.92 to 241.92 um and y 127.01 to 152.01 um. It holds no cells and no
-block routing on M1 to M4, and the chip may route there on M5 and above only.
-The keep-out belongs to the block's outline and turns with the instance's
-orientation.
+x 216.92 to 241.92 um and y 127.01 to 152.01 um. The block places no cells
+there and routes nothing on M1 to M4, so the chip can place the monitor there
+and wire it on M1 to M4. The keep-out belongs to the block's outline and turns
+with the instance's orientation.
 
-Note that the block's power grid is not cut back over the keep-out. Its M5
-and M6 straps, M7 risers and the M8 and M9 mesh all cross it, and chip routing
-there must avoid them. The abstract is written with occupied layers bloated,
-which makes each of M1 to M9 one obstruction over the whole outline, the
-keep-out included. The chip's router sees no opening there until the abstract
-is cut back over the keep-out on M5 and above.
+The block's power grid is not cut back over the keep-out. Its M5 and M6
+straps, M7 risers and the M8 and M9 mesh all cross it, and the monitor's
+wiring must stay below M5 or avoid them. The abstract is written with occupied
+layers bloated, which makes each layer one obstruction over the whole outline.
+``make handoff`` then cuts the keep-out out of the obstructions on M1 to M4
+and on the threshold-voltage layers, and checks that no pin lies there, so
+the chip's placer and router see the opening. M5 and above stay obstructed
+over the whole outline.
 
 Routing layers
 ~~~~~~~~~~~~~~
