@@ -167,11 +167,12 @@ corner_of_tt := typical
 corner_of_ff := fast
 HANDOFF_VIEWS := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).lib $(HANDOFF)/frc_$(corner).spef) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_shift_$(corner).lib) \
     $(HANDOFF)/frc_func.sdc $(HANDOFF)/frc_shift.sdc
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	python3 scripts/check_handoff.py $(HANDOFF)
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FRC_RESULTS)/final.def
 
 $(HANDOFF)/frc.gds: $(FRC_RESULTS)/final.gds
 	@mkdir -p $(@D)
@@ -187,17 +188,26 @@ $(HANDOFF)/work/frc_views.sdc: constraints/frc.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-# One session a corner, because with several corners loaded the fast view gets the slow
-# clock to output. The slow session also writes the abstract.
-$(HANDOFF)/frc_%.lib $(HANDOFF)/frc_%.spef: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
-	@mkdir -p $(FRC_LOGS)
-	FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< \
-	    $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_$*.log 2>&1 \
+# One session a corner and mode, because with several corners loaded the fast view gets the
+# slow clock to output. The slow functional session also writes the abstract.
+$(HANDOFF)/frc_%.lib: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
+	@mkdir -p $(FRC_LOGS) $(HANDOFF)/work
+	FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_VIEW=$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) \
+	    FRC_INPUT=$< $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_$*.log 2>&1 \
 	    || { tail -20 $(FRC_LOGS)/handoff_$*.log; exit 1; }
 	@grep -A6 "^Endpoint" $(FRC_LOGS)/handoff_$*.log | grep m_axis_tvalid || true
 
-$(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib
-	@test -f $@
+$(HANDOFF)/frc_shift_%.lib: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
+	@mkdir -p $(FRC_LOGS) $(HANDOFF)/work
+	FRC_MODE=shift FRC_CORNER=$(corner_of_$*) FRC_VIEW=shift_$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc \
+	    FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_shift_$*.log 2>&1 \
+	    || { tail -20 $(FRC_LOGS)/handoff_shift_$*.log; exit 1; }
+
+$(HANDOFF)/frc_%.spef: $(HANDOFF)/frc_%.lib
+	cp $(HANDOFF)/work/frc_$*.spef $@
+
+$(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib scripts/lef_keepout.py $(FRC_RESULTS)/final.def
+	python3 scripts/lef_keepout.py $(HANDOFF)/work/frc_abstract.lef --def $(FRC_RESULTS)/final.def -o $@
 
 $(HANDOFF)/frc_%.sdc: $(FRC_RESULTS)/13_fill.odb flow/handoff_sdc.tcl $(SETUP)
 	@mkdir -p $(FRC_LOGS) $(@D)
