@@ -44,3 +44,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan and the first global placement"
+
+[[extra_bench]]
+top = "frc_tb"
+files = ["tb/frc_tb.sv"]
+plusargs = ["+test=long_frame"]

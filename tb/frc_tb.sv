@@ -7,6 +7,7 @@ module frc_tb;
   localparam int RING = frc_pkg::RING_WORDS;
   localparam int MAX_COUNT = RING - 1;
   localparam int LONG_LINE = RING - 7;
+  localparam int FRAME_COUNT_MAX = 262143;
   localparam int HIST = 64;
 
   // The simulator mishandles a queue method called on an element of an array of queues whose size
@@ -115,6 +116,7 @@ module frc_tb;
   logic         ref_enable_q = 1'b1;
   wire          ref_clk = ref_free & ref_enable_q;
   logic         ref_rst_n = 1'b0;
+  logic         scan_mode = 1'b0;
   logic         s_valid = 1'b0;
   logic [255:0] s_data = '0;
   logic [31:0]  s_user = '0;
@@ -153,7 +155,7 @@ module frc_tb;
     .m_axis_credit_dest (m_credit_dest),
     .parity_error       (parity_error),
     .scan_en            (1'b0),
-    .scan_mode          (1'b0),
+    .scan_mode          (scan_mode),
     .scan_in            (16'd0),
     .scan_out           (scan_out)
   );
@@ -194,7 +196,11 @@ module frc_tb;
   int ref_since [4] = '{0, 0, 0, 0};
   int gray_sample [4] = '{0, 0, 0, 0};
 
-  always @(posedge ref_clk or negedge ref_rst_n) begin
+  // The counter moves to clk in test mode. scan_mode only changes while ref_rst_n is low, so the
+  // switch cannot add a count.
+  wire time_base_clk = scan_mode ? clk : ref_clk;
+
+  always @(posedge time_base_clk or negedge ref_rst_n) begin
     for (int j = 0; j < ref_models; j++) begin
       if (!ref_rst_n) begin
         ref_count[j] <= 0;
@@ -276,6 +282,9 @@ module frc_tb;
   bit in_reset = 1'b1;
   int rel_edge = 1 << 30;
   int accept_edge = 1 << 30;
+  int quiet_until = 1 << 30;
+  int live_edge = 1 << 30;
+  int first_grant = -1;
 
   // registers
   int    enable [N];
@@ -398,6 +407,7 @@ module frc_tb;
   bit     probe_seen [PROBES];
   int     probe_ctx [PROBES];
   int     probe_edge [PROBES];
+  int     probe_early [PROBES];
   int     probe_value [PROBES];
   bit     snap_used [PROBES];
   bit     snap_ready [PROBES];
@@ -410,6 +420,11 @@ module frc_tb;
   int     snap_hi [PROBES];
   longint probe_lo [PROBES][NHYP];
   longint probe_hi [PROBES][NHYP];
+
+  // BUCKET answers as they leave, for the runs that measure them
+  int answer_ctx [$];
+  int answer_edge [$];
+  int answer_value [$];
 
   // ------------------------------------------------------------------
   // stimulus state
@@ -710,6 +725,13 @@ module frc_tb;
       int cnt = ref_count[j];
       int since = ref_since[j];
       int p = core_prev[j];
+
+      // one tick every clk cycle in test mode
+      if (scan_mode) begin
+        for (int k = 1; k < horizon; k++) tick_pred[j][k] = ref_rst_n;
+        continue;
+      end
+
       for (int k = 1; k < horizon; k++) begin
         real edge_time = (real'(t + k) - 0.5) * period;
         real lo = (k == 1) ? real'(t) * period : (real'(t + k) - 1.5) * period;
@@ -733,32 +755,40 @@ module frc_tb;
   // one slot of every hypothesis, LAG edges behind the ports
   task automatic bucket_slot(int s);
     int alive = 0;
+    int slot = s % 32;
     if (s < 0) return;
     for (int h = 0; h < hypotheses; h++) begin
       int dfe;
       int j;
       bit tick;
+      int e1;
+      int e2;
+      int i1;
+      int i2;
       if (!hlive[h]) continue;
       dfe = h_dfe(h);
       j = h_j(h);
       tick = tick_known(j, s);
+
+      // The long runs spend most of their time here, so the ring indices are taken once per hypothesis.
+      e1 = s - dfe;
+      e2 = e1 - h_fso(h);
+      i1 = (e1 >= 0) ? e1 % HIST : 0;
+      i2 = (e2 >= 0) ? e2 % HIST : 0;
       for (int c = 0; c < contexts; c++) begin
-        int e1 = s - dfe;
-        int e2 = s - dfe - h_fso(h);
         int w = -1;
-        if (e2 >= 0 && ev_edge[c][e2 % HIST] == e2 && ev_fs[c][e2 % HIST] >= 0) begin
-          int d = decide(hb[h][c] >>> 16, ev_fs_en[c][e2 % HIST], ev_fs_pass[c][e2 % HIST],
-                         ev_fs_dec[c][e2 % HIST], ev_fs_behind[c][e2 % HIST]);
-          if (d >= 0 && d != ev_fs[c][e2 % HIST]) hlive[h] = 1'b0;
+        if (e2 >= 0 && ev_edge[c][i2] == e2 && ev_fs[c][i2] >= 0) begin
+          int d = decide(hb[h][c] >>> 16, ev_fs_en[c][i2], ev_fs_pass[c][i2], ev_fs_dec[c][i2], ev_fs_behind[c][i2]);
+          if (d >= 0 && d != ev_fs[c][i2]) hlive[h] = 1'b0;
         end
-        if (e1 >= 0 && ev_edge[c][e1 % HIST] == e1) begin
-          if (ev_rate[c][e1 % HIST] >= 0) hrate[h][c] = ev_rate[c][e1 % HIST];
-          if (ev_depth[c][e1 % HIST] >= 0) hdepth[h][c] = ev_depth[c][e1 % HIST];
-          w = ev_fe[c][e1 % HIST];
+        if (e1 >= 0 && ev_edge[c][i1] == e1) begin
+          if (ev_rate[c][i1] >= 0) hrate[h][c] = ev_rate[c][i1];
+          if (ev_depth[c][i1] >= 0) hdepth[h][c] = ev_depth[c][i1];
+          w = ev_fe[c][i1];
         end
         if (tick || w >= 0)
           hb[h][c] = clamp_bucket(hb[h][c] + (tick ? hrate[h][c] : 0) - ((w >= 0) ? (longint'(w) <<< 16) : 0), hdepth[h][c]);
-        hhist[h][c][s % 32] = hb[h][c];
+        hhist[h][c][slot] = hb[h][c];
       end
       if (hlive[h]) alive++;
     end
@@ -768,7 +798,7 @@ module frc_tb;
       for (int h = 0; h < hypotheses; h++) begin
         probe_lo[i][h] = 64'sh7fffffffffffffff;
         probe_hi[i][h] = -64'sh7fffffffffffffff;
-        for (int u = probe_edge[i] + h_dfe(h) - 2; u <= probe_edge[i] + h_dfe(h) + 3; u++) begin
+        for (int u = probe_edge[i] + h_dfe(h) - probe_early[i]; u <= probe_edge[i] + h_dfe(h) + 3; u++) begin
           longint b;
           if (u < 0 || u < s - 31) continue;
           b = hhist[h][probe_ctx[i]][u % 32] >>> 16;
@@ -1011,6 +1041,9 @@ module frc_tb;
                   probe_seen[i] = 1'b0;
                   probe_ctx[i] = c;
                   probe_edge[i] = e;
+                  // With a tick in every cycle, the cycle in which a RATE write first adds shows in
+                  // the answer, so the window reaches two cycles further back in test mode.
+                  probe_early[i] = scan_mode ? 4 : 2;
                   w.snap_edge = i;
                   break;
                 end
@@ -1082,7 +1115,7 @@ module frc_tb;
           if (pkt_binned) hd[47:32] = 16'((pkt_n + 1) / 2);
           push_word(c, hd, parity_of(hd), pkt_n == 0, 1'b1, e, tag, 1'b0);
           ingest_cum[c]++;
-          if (frame_words[c] < 262143) frame_words[c]++;
+          if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
           if (last && pkt_n > 0) early_end(c, 1'b1, e);
         end
         default: ;
@@ -1107,7 +1140,7 @@ module frc_tb;
       pkt_written++;
       push_word(c, d, u, pkt_written == pkt_n, 1'b0, e, tag, mark);
       ingest_cum[c]++;
-      if (frame_words[c] < 262143) frame_words[c]++;
+      if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
     end else begin
       logic [127:0] hd;
       logic [15:0] hu;
@@ -1117,7 +1150,7 @@ module frc_tb;
         half_data = hd;
         half_user = hu;
         ingest_cum[c]++;
-        if (frame_words[c] < 262143) frame_words[c]++;
+        if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
         if (pkt_written == pkt_n) push_word(c, {128'd0, hd}, {16'd0, hu}, 1'b1, 1'b0, e, tag, mark);
       end else begin
         merged[c]++;
@@ -1257,6 +1290,9 @@ module frc_tb;
         if (w.snap_edge >= 0) begin
           probe_value[w.snap_edge] = v;
           probe_seen[w.snap_edge] = 1'b1;
+          answer_ctx.push_back(c);
+          answer_edge.push_back(probe_edge[w.snap_edge]);
+          answer_value.push_back(v);
         end
       end else if (w.snap_edge >= 0) begin
         snap_value[w.snap_edge] = v;
@@ -1320,6 +1356,7 @@ module frc_tb;
       fail($sformatf("ingress credit for context %0d", c));
       return;
     end
+    if (first_grant < 0) first_grant = t - rel_edge + 1;
     used_lo = held[c] + ingest_cum[c] - sent_cum[c];
     if (used_lo + 1 > hwm_max(c))
       fail($sformatf("ingress credit for context %0d beyond its watermark: used %0d, HIGH_WATERMARK %0d", c, used_lo, hwm_max(c)));
@@ -1364,7 +1401,7 @@ module frc_tb;
     end
 
     // ingress credits
-    if (t < accept_edge + 2) return;
+    if (t < live_edge) return;
     for (int c = 0; c < contexts; c++) begin
       int used_hi = held[c] + ingest_cum[c] - sent_at(c, t - 2) + recent_giveback(c, t);
       if (used_hi < hwm_min(c) && edge_count - hwm_edge[c] >= CONFIG_SETTLE) begin
@@ -1533,6 +1570,10 @@ module frc_tb;
       s_valid = (rnd() % 4) != 0;
       return;
     end
+    if (e < quiet_until) begin
+      drive_idle();
+      return;
+    end
     if (cur.size() == 0) pick_packet();
     if (cur.size() == 0 || (cur[0].sop && idle_percent > 0 && int'(rnd() % 100) < idle_percent)) begin
       drive_idle();
@@ -1573,6 +1614,7 @@ module frc_tb;
     end
     m_credit_valid = 1'b0;
     m_credit_dest = 4'(rnd());
+    if (e < quiet_until) return;
     if (isp_idle_percent > 0 && int'(rnd() % 100) < isp_idle_percent) return;
     for (int i = 0; i < contexts; i++) begin
       int c = (isp_rr + i) % N;
@@ -1927,23 +1969,33 @@ module frc_tb;
     cfg_write(c, A_DEPTH, 32'(depth_value));
   endtask
 
+  // In test mode rst_n bypasses its synchronizer, so the core may accept from edge 2. Ports stay
+  // idle up to edge 4 either way, and the first credit is expected by the functional deadline.
   task automatic release_core(real offset);
     #(period / 2.0 - offset);
     rst_n = 1'b1;
     rel_edge = edge_count + 1;
-    accept_edge = rel_edge + 3;
+    accept_edge = rel_edge + (scan_mode ? 1 : 3);
+    quiet_until = rel_edge + 3;
+    live_edge = rel_edge + 5;
+    first_grant = -1;
     in_reset = 1'b0;
     @(edge_done);
   endtask
 
-  // assert at this negedge, hold low for low_cycles, release offset before the next rising edge
-  task automatic core_reset(int low_cycles, real offset, int credit_dest);
+  task automatic hold_core();
     rst_n = 1'b0;
     in_reset = 1'b1;
     accept_edge = 1 << 30;
     rel_edge = 1 << 30;
+    live_edge = 1 << 30;
     model_reset();
     for (int c = 0; c < contexts; c++) isp_owed[c] = 0;
+  endtask
+
+  // assert at this negedge, hold low for low_cycles, release offset before the next rising edge
+  task automatic core_reset(int low_cycles, real offset, int credit_dest);
+    hold_core();
     steps(low_cycles);
     if (credit_dest >= 0) begin
       force_credit_dest = credit_dest;
@@ -2775,10 +2827,85 @@ module frc_tb;
     ref_hold(1'b0);
   endtask
 
+  // Both resets are held while scan_mode changes. ref_clk stands still in test mode, so only a
+  // time base on clk can fill a bucket there.
+  task automatic switch_mode(bit test, real offset);
+    for (int c = 0; c < contexts; c++) cq[c].delete();
+    oq.delete();
+    ref_rst_n = 1'b0;
+    ref_enable = !test;
+    hold_core();
+    steps(16);
+    scan_mode = test;
+
+    // ref_rst_n low for 4 ref_clk cycles and more
+    steps(48);
+    ref_rst_n = 1'b1;
+    steps(8);
+    release_core(offset);
+    for (int c = 0; c < contexts; c++) begin
+      isp_auto[c] = 1'b1;
+      isp_owed[c] = RING;
+    end
+  endtask
+
+  // With the Gray counter on clk every sample is the successor of the last, so the core counts a
+  // tick each cycle and a bucket gains RATE per cycle, ten times its rate on a 100 MHz ref_clk.
+  task automatic test_mode_phase(real offset);
+    int first = -1;
+    int second = -1;
+    int rise;
+    int span;
+    drain(3000);
+    switch_mode(1'b1, offset);
+
+    // RATE of one word a tick, levels that only a tick per cycle reaches in time
+    cfg_write(0, A_DEPTH, 4000);
+    cfg_write(0, A_RATE, 32'h01_0000);
+    cfg_write(0, A_CONTROL, 1);
+    cfg_write(0, A_PASS, 200);
+    cfg_write(0, A_DEC, 100);
+    wait_sent(200);
+    $display("test mode: first ingress credit after edge %0d of the release", first_grant);
+
+    // refill measured between two BUCKET reads
+    answer_ctx.delete();
+    answer_edge.delete();
+    answer_value.delete();
+    cfg_read(0, A_BUCKET);
+    steps(400);
+    cfg_read(0, A_BUCKET);
+    drain(2000);
+    foreach (answer_ctx[i]) begin
+      if (answer_ctx[i] != 0) continue;
+      if (first < 0) first = i;
+      else if (second < 0) second = i;
+    end
+    if (second < 0) fail("test mode: BUCKET answers of context 0 missing");
+    else begin
+      rise = answer_value[second] - answer_value[first];
+      span = answer_edge[second] - answer_edge[first];
+      $display("test mode: BUCKET of context 0 rose by %0d over %0d cycles at RATE 1.0", rise, span);
+      if (rise < span - 2 || rise > span + 2)
+        fail($sformatf("test mode: BUCKET rose by %0d over %0d cycles, one tick per clk cycle gives %0d", rise, span, span));
+    end
+
+    // a frame start that passes only on that refill, then the debit of its frame
+    stream_frame(0, -1, 1, 3, 20, 0);
+    drain(1000);
+    if (frames[0][PASS] != 1) fail("test mode: the frame of context 0 did not pass");
+    steps(40);
+    cfg_read(0, A_BUCKET);
+    drain(2000);
+
+    // back to functional mode
+    switch_mode(1'b0, offset);
+  endtask
+
   task automatic run_reset();
     real offsets [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
-    max_edges = 9000;
+    max_edges = 12000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     reset_bucket_config();
@@ -2817,6 +2944,14 @@ module frc_tb;
     reset_with_access(4 + seed % 3, offsets[(seed + 2) % 3]);
     reset_bucket_config();
     traffic_burst(10);
+    drain(3000);
+
+    // test mode, then functional traffic again
+    test_mode_phase(offsets[seed % 3]);
+    reset_bucket_config();
+    traffic_burst(10);
+    steps(100);
+    bucket_probe();
     drain(3000);
 
     // ref resets released at a sweep of phases against clk and the Gray code transfer
@@ -2906,6 +3041,67 @@ module frc_tb;
     final_reads();
   endtask
 
+  // One passed frame on context 3 runs well past the saturation of its frame count, from a bucket
+  // held exactly at DEPTH, so a count off by a single word shows in BUCKET.
+  task automatic run_long_frame();
+    int c = 3;
+    int n = RING / 2 - 1;
+    int lines = (FRAME_COUNT_MAX + 1) / (n + 1) + 3;
+    int full = 1000;
+    int expected = full - FRAME_COUNT_MAX;
+    max_edges = 3 * FRAME_COUNT_MAX / 2;
+    power_on();
+    for (int k = 0; k < contexts; k++) isp_owed[k] = RING;
+
+    // fill to DEPTH, then stop the refill
+    cfg_write(c, A_CONTROL, 1);
+    bucket_setup(c, 32'h10_0000, full);
+    cfg_write(c, A_PASS, 500);
+    cfg_write(c, A_DEC, 500);
+    cfg_write(c, A_MAXPKT, n + 1);
+    wait_sent(300);
+    steps(1000);
+    cfg_write(c, A_RATE, 0);
+    wait_sent(100);
+    steps(40);
+    cfg_read(c, A_BUCKET);
+
+    // half-ring lines, so the sender holds the credits for the next while one streams
+    build_marker(c, T_FS, 1);
+    commit(c);
+    for (int l = 0; l < lines; l++) begin
+      while (ops.size() > 0 || cq[c].size() > 4 * (n + 1)) step();
+      build_line(c, n, l);
+      commit(c);
+      if (l == lines / 2) cfg_read(c, A_BUCKET);
+    end
+    build_marker(c, T_FE, 1);
+    commit(c);
+    wait_sent(4000);
+    $display("long frame: %0d line words on context %0d, frame count %0d", lines * (n + 1), c, frame_words[c]);
+    if (frames[c][PASS] != 1) fail($sformatf("the long frame of context %0d did not pass", c));
+
+    // the debit, and the next frame start against it
+    steps(40);
+    answer_ctx.delete();
+    answer_value.delete();
+    answer_edge.delete();
+    cfg_read(c, A_BUCKET);
+    drain(1000);
+    if (answer_value.size() != 1) fail("BUCKET answer after the long frame missing");
+    else begin
+      $display("long frame: BUCKET of context %0d after its end %0d, expected %0d", c, answer_value[0], expected);
+      if (answer_value[0] != expected)
+        fail($sformatf("BUCKET after the long frame is %0d, a saturated count gives %0d", answer_value[0], expected));
+    end
+    stream_frame(c, c, 2, 1, 4, 0);
+    build_read(c, A_DECISION);
+    commit(c);
+    drain(1000);
+    if (frames[c][SKIPPED] != 1) fail($sformatf("the frame after the long one of context %0d was not skipped", c));
+    final_reads();
+  endtask
+
   // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
@@ -2958,7 +3154,7 @@ module frc_tb;
     end
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "banks", "credits", "config",
-                            "protocol", "reset", "isp_limit", "mixed"})) begin
+                            "protocol", "reset", "isp_limit", "mixed", "long_frame"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3052,6 +3248,14 @@ module frc_tb;
     wait (started);
     if (test_name == "mixed") begin
       run_mixed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "long_frame") begin
+      run_long_frame();
       finish_run();
     end
   end
