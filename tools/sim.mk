@@ -14,7 +14,8 @@ KIT_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
              $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 BENCH_RUNS := test=workload test=cut_through test=admission,seed=1 test=binning test=banks test=credits \
-              test=config test=protocol test=reset,seed=1 test=reset,seed=2 test=isp_limit test=mixed,seed=3
+              test=config test=protocol test=reset,seed=1 test=reset,seed=2 test=isp_limit test=mixed,seed=3 \
+              test=long_frame
 
 .PHONY: bench xcheck
 
