@@ -10,7 +10,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_design_all
-repair_timing -setup -hold -setup_margin $::env(FRC_SETUP_MARGIN) -hold_margin $::env(FRC_HOLD_MARGIN)
+# Sizing alone brings setup within a few ps of the margin here, and buffering for the rest
+# added about 12,000 cells, so setup repair adds no buffers at this stage.
+repair_timing -setup -skip_buffering -setup_margin $::env(FRC_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(FRC_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
