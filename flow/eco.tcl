@@ -32,7 +32,21 @@ proc net_pins {} {
     return $pins
 }
 
-extract_parasitics -ext_model_file $rules
+# Extracted wires reach timing only through a SPEF, which each loaded corner reads.
+proc extracted_parasitics {name} {
+    global rules results corners
+    extract_parasitics -ext_model_file $rules
+    write_spef $results/$name.spef
+    foreach scene $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $scene $results/$name.spef
+        } else {
+            read_spef $results/$name.spef
+        }
+    }
+}
+
+extracted_parasitics ${stage}_before
 report_tns
 set electrical [electrical_violators]
 set setup_slack [worst_slack max]
@@ -100,7 +114,8 @@ detailed_route -check_only -output_drc $reports/${stage}_check.rpt
 save_stage $stage
 
 # summary on fresh parasitics, after the database is written
-extract_parasitics -ext_model_file $rules
+extracted_parasitics ${stage}_after
+puts [format "eco: $::env(FRC_MODE) after, setup %.2f ps, hold %.2f ps" [worst_slack max] [worst_slack min]]
 report_design_area
 report_tns
 report_worst_slack -max
