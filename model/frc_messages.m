@@ -8,6 +8,13 @@ const
   LAPS: 16;
   MAX_PIXELS: 2;
   HIGH_WATERMARK: 4;
+  MAX_PACKET: 3;
+
+  -- Longest drain, in moves, with the weights of drain_left. The sender has
+  -- at most MAX_PIXELS beats left, a ring at most HIGH_WATERMARK words (a
+  -- closing beat is owed only while it is empty) and an ISP pool at most
+  -- MAX_PACKET credits.
+  DRAIN_MOVES: 3 * MAX_PIXELS + CONTEXTS * (2 * HIGH_WATERMARK + MAX_PACKET);
 
 type
   context_t: 0..CONTEXTS-1;
@@ -16,6 +23,7 @@ type
   pixels_t: 0..MAX_PIXELS;
   beat_t: 0..MAX_PIXELS+1;
   kind_t: enum { HEADER, PIXEL };
+  moves_t: 0..DRAIN_MOVES;
 
   packet_t: enum {
     MARKER,
@@ -111,6 +119,43 @@ end;
 function ceiling_half(n: pixels_t): pixels_t;
 begin
   return (n + 1) / 2;
+end;
+
+-- drain
+
+function drained(): boolean;
+begin
+  return !sender.active & !egress.busy & !isp.open
+       & forall c: context_t do
+           occupancy(c) = 0 & !early_end[c].valid & !awaiting_end[c]
+         endforall;
+end;
+
+-- Moves left until the block is drained, at most. Every drain move lowers
+-- it by one or more. A sender beat weighs three because it can add a word or
+-- a closing beat, which weigh two each (the beat and the credit the ISP
+-- returns for it).
+function drain_left(): moves_t;
+var total: moves_t;
+begin
+  total := 0;
+  if sender.active then
+    total := 3 * (sender.stop - sender.beat + 1);
+  end;
+  for c: context_t do
+    total := total + 2 * occupancy(c) + isp_pool[c];
+    if early_end[c].valid & early_end[c].close then
+      total := total + 2;
+    end;
+  end;
+  return total;
+end;
+
+procedure check_drain_move(before: moves_t);
+begin
+  if drain_left() >= before then
+    error "drain move does not shorten the drain";
+  end;
 end;
 
 -- ingress actions
@@ -352,6 +397,37 @@ begin
   end;
 end;
 
+-- guards of the drain rules
+
+function beat_ready(c: context_t): boolean;
+begin
+  return sender.active & sender.context = c;
+end;
+
+function credit_due(c: context_t): boolean;
+begin
+  return isp_pool[c] > 0;
+end;
+
+function egress_may_start(c: context_t): boolean;
+begin
+  return eligible(c)
+       & (complete(c)
+          | !exists d: context_t do d != c & eligible(d) & complete(d) endexists);
+end;
+
+function egress_may_send(c: context_t): boolean;
+begin
+  return egress.busy & egress.context = c
+       & egress_credits[c] > 0 & occupancy(c) > 0;
+end;
+
+function egress_may_close(c: context_t): boolean;
+begin
+  return egress.busy & egress.context = c & egress_credits[c] > 0
+       & early_end[c].valid & early_end[c].close;
+end;
+
 -- rules
 
 ruleset c: context_t do
@@ -390,26 +466,32 @@ ruleset c: context_t do
   end;
 
   rule "sender sends beat"
-    sender.active & sender.context = c
+    beat_ready(c)
   ==>
+  var before: moves_t;
   begin
+    before := drain_left();
     send_beat();
+    check_drain_move(before);
   end;
 
   rule "ISP returns credit"
-    isp_pool[c] > 0
+    credit_due(c)
   ==>
+  var before: moves_t;
   begin
+    before := drain_left();
     isp_pool[c] := isp_pool[c] - 1;
     egress_credits[c] := egress_credits[c] + 1;
+    check_drain_move(before);
   end;
 
   rule "egress starts packet"
-    eligible(c)
-    & (complete(c)
-       | !exists d: context_t do d != c & eligible(d) & complete(d) endexists)
+    egress_may_start(c)
   ==>
+  var before: moves_t;
   begin
+    before := drain_left();
     if ring[c][read_number[c] % RING].kind != HEADER then
       error "ring head of an idle context is not a header";
     end;
@@ -417,21 +499,25 @@ ruleset c: context_t do
       cover "cut-through start" true;
     end;
     send_word(c);
+    check_drain_move(before);
   end;
 
   rule "egress sends next word"
-    egress.busy & egress.context = c
-    & egress_credits[c] > 0 & occupancy(c) > 0
+    egress_may_send(c)
   ==>
+  var before: moves_t;
   begin
+    before := drain_left();
     send_word(c);
+    check_drain_move(before);
   end;
 
   rule "egress sends closing beat"
-    egress.busy & egress.context = c & egress_credits[c] > 0
-    & early_end[c].valid & early_end[c].close
+    egress_may_close(c)
   ==>
+  var before: moves_t;
   begin
+    before := drain_left();
     egress_credits[c] := egress_credits[c] - 1;
     if !(isp.open & isp.context = c & close_expected[c]) then
       error "closing beat not expected";
@@ -447,12 +533,13 @@ ruleset c: context_t do
     awaiting_end[c] := false;
     undefine egress;
     egress.busy := false;
+    check_drain_move(before);
   end;
 
 end;
 
 -- MAX_PACKET is set once, and the ISP gives exactly that many credits
-ruleset m: 3..3 do
+ruleset m: MAX_PACKET..MAX_PACKET do
   startstate "reset"
   begin
     max_packet := m;
@@ -502,10 +589,7 @@ invariant "egress credits conserved"
 invariant "one packet open on the egress"
   egress.busy = isp.open & (egress.busy -> egress.context = isp.context);
 
--- Progress, checked one step ahead because rumur's liveness search does not
--- finish within the time limit at this size. An open egress packet always has
--- a word, a closing beat or a sending sender to wait for, and a waiting header
--- always has credits in hand or still to come from the ISP.
+-- progress one step ahead
 invariant "egress never waits for nothing"
   egress.busy ->
     (occupancy(egress.context) > 0
@@ -517,6 +601,20 @@ invariant "a waiting header can be served"
     (!egress.busy & occupancy(c) > 0)
       -> egress_credits[c] + isp_pool[c] >= max_packet
   endforall;
+
+-- Every state that is not drained offers a drain move, and every drain move
+-- shortens drain_left, so once the sender starts no more packets the block
+-- drains in at most DRAIN_MOVES moves, whatever their order.
+invariant "drain move offered until drained"
+  (exists c: context_t do
+     credit_due(c) | beat_ready(c)
+     | egress_may_send(c) | egress_may_close(c) | egress_may_start(c)
+   endexists)
+  | drained();
+
+-- rumur does not range-check function results, so the bound is checked here
+invariant "drain within its bound"
+  drain_left() <= DRAIN_MOVES;
 
 cover "ring at the high watermark"
   exists c: context_t do occupancy(c) = HIGH_WATERMARK endexists;
