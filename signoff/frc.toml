@@ -48,4 +48,4 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 [[extra_bench]]
 top = "frc_tb"
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=long_frame"]
+plusargs = ["+test=long_frame", "+test=counters"]

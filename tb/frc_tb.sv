@@ -8,6 +8,7 @@ module frc_tb;
   localparam int MAX_COUNT = RING - 1;
   localparam int LONG_LINE = RING - 7;
   localparam int FRAME_COUNT_MAX = 262143;
+  // a power of two, so history slots are taken with a mask
   localparam int HIST = 64;
 
   // The simulator mishandles a queue method called on an element of an array of queues whose size
@@ -319,6 +320,7 @@ module frc_tb;
   int ingest_hist [N][HIST];
   int perr_hist [N][HIST];
   int gb_hist [N][HIST];
+  int gb_last [N];
   int gb_edge [N][HIST];
 
   // expected egress words
@@ -379,6 +381,17 @@ module frc_tb;
   longint hdepth [NHYP][N];
   longint hhist [NHYP][N][32];
   bit hlive [NHYP];
+
+  // A context whose RATE, DEPTH and frame debits have all been zero since reset holds a bucket of
+  // exactly zero under every timing, so the hypotheses leave it out until that changes.
+  bit bucket_zero [N];
+
+  // A bucket with a RATE of zero, within its cap and with every event applied by every hypothesis
+  // does not move. Once its history has held that value for a whole window, slots pass it over.
+  int still_from [N];
+  int last_event [N];
+  bit slot_skip [N];
+  int ticks_edge = -1;
   int slot_done;
   bit model_lost;
 
@@ -403,6 +416,8 @@ module frc_tb;
   localparam int PROBES = 64;
   int     probes = PROBES;
   bit     probe_used [PROBES];
+  int     probes_open;
+  int     snaps_open;
   bit     probe_ready [PROBES];
   bit     probe_seen [PROBES];
   int     probe_ctx [PROBES];
@@ -425,6 +440,7 @@ module frc_tb;
   int answer_ctx [$];
   int answer_edge [$];
   int answer_value [$];
+  int perr_answers [$];
 
   // ------------------------------------------------------------------
   // stimulus state
@@ -470,10 +486,10 @@ module frc_tb;
     if (e < t - HIST + 1) e = t - HIST + 1;
     if (e < 0) return 0;
     case (which)
-      0: return isp_hist[c][e % HIST];
-      1: return sent_hist[c][e % HIST];
-      2: return ingest_hist[c][e % HIST];
-      default: return perr_hist[c][e % HIST];
+      0: return isp_hist[c][e & (HIST - 1)];
+      1: return sent_hist[c][e & (HIST - 1)];
+      2: return ingest_hist[c][e & (HIST - 1)];
+      default: return perr_hist[c][e & (HIST - 1)];
     endcase
   endfunction
 
@@ -495,8 +511,9 @@ module frc_tb;
 
   function automatic int recent_giveback(int c, int t);
     int sum = 0;
+    if (gb_last[c] < t - GIVEBACK) return 0;
     for (int e = t - GIVEBACK; e <= t; e++)
-      if (e >= 0 && gb_edge[c][e % HIST] == e) sum += gb_hist[c][e % HIST];
+      if (e >= 0 && gb_edge[c][e & (HIST - 1)] == e) sum += gb_hist[c][e & (HIST - 1)];
     return sum;
   endfunction
 
@@ -521,20 +538,24 @@ module frc_tb;
   endfunction
 
   function automatic void give_back(int c, int e);
-    if (gb_edge[c][e % HIST] != e) begin
-      gb_edge[c][e % HIST] = e;
-      gb_hist[c][e % HIST] = 0;
+    if (gb_edge[c][e & (HIST - 1)] != e) begin
+      gb_edge[c][e & (HIST - 1)] = e;
+      gb_hist[c][e & (HIST - 1)] = 0;
     end
-    gb_hist[c][e % HIST]++;
+    gb_hist[c][e & (HIST - 1)]++;
+    gb_last[c] = e;
   endfunction
 
   function automatic void ev_touch(int c, int e);
-    if (ev_edge[c][e % HIST] != e) begin
-      ev_edge[c][e % HIST] = e;
-      ev_fe[c][e % HIST] = -1;
-      ev_rate[c][e % HIST] = -1;
-      ev_depth[c][e % HIST] = -1;
-      ev_fs[c][e % HIST] = -1;
+    last_event[c] = e;
+    still_from[c] = -1;
+    if (!bucket_zero[c]) ticks_now();
+    if (ev_edge[c][e & (HIST - 1)] != e) begin
+      ev_edge[c][e & (HIST - 1)] = e;
+      ev_fe[c][e & (HIST - 1)] = -1;
+      ev_rate[c][e & (HIST - 1)] = -1;
+      ev_depth[c][e & (HIST - 1)] = -1;
+      ev_fs[c][e & (HIST - 1)] = -1;
     end
   endfunction
 
@@ -562,10 +583,14 @@ module frc_tb;
       dropped[c] = 0;
       merged[c] = 0;
       held[c] = 0;
+      bucket_zero[c] = 1'b1;
+      still_from[c] = -1;
+      last_event[c] = -1000;
       isp_cum[c] = 0;
       sent_cum[c] = 0;
       ingest_cum[c] = 0;
       perr_cum[c] = 0;
+      gb_last[c] = -1000;
       for (int i = 0; i < history; i++) begin
         isp_hist[c][i] = 0;
         sent_hist[c][i] = 0;
@@ -624,6 +649,8 @@ module frc_tb;
       probe_ready[i] = 1'b0;
       probe_seen[i] = 1'b0;
     end
+    probes_open = 0;
+    snaps_open = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -652,7 +679,32 @@ module frc_tb;
 
   function automatic bit tick_known(int j, int s);
     if (s < 0) return 1'b0;
-    return tick_edge[j][s % HIST] == s && tick_rec[j][s % HIST];
+    return tick_edge[j][s & (HIST - 1)] == s && tick_rec[j][s & (HIST - 1)];
+  endfunction
+
+  function automatic bit ticks_matter();
+    for (int c = 0; c < contexts; c++) if (!bucket_zero[c] && still_from[c] < 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Ticks are only predicted while some bucket can move. A bucket event calls this from inside the
+  // edge's own model step, so the prediction equals the one the step would have made first.
+  function automatic void ticks_now();
+    if (ticks_edge == edge_count) return;
+    ticks_edge = edge_count;
+    predict_ticks(edge_count);
+  endfunction
+
+  function automatic void bucket_wake(int c);
+    if (!bucket_zero[c]) return;
+    bucket_zero[c] = 1'b0;
+    ticks_now();
+  endfunction
+
+  function automatic bit bucket_settled(int c);
+    for (int h = 0; h < hypotheses; h++)
+      if (hlive[h] && (hrate[h][c] != 0 || clamp_bucket(hb[h][c], hdepth[h][c]) != hb[h][c])) return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic int decide(longint level, int en, longint pass_l, longint dec_l, int behind);
@@ -681,10 +733,10 @@ module frc_tb;
       if (s <= t) tick = tick_known(j, s);
       else if (s - t < 16) tick = tick_pred[j][s - t];
       else tick = 1'b0;
-      if (e1 <= t && e1 >= 0 && ev_edge[c][e1 % HIST] == e1) begin
-        if (ev_rate[c][e1 % HIST] >= 0) rt = ev_rate[c][e1 % HIST];
-        if (ev_depth[c][e1 % HIST] >= 0) dp = ev_depth[c][e1 % HIST];
-        w = ev_fe[c][e1 % HIST];
+      if (e1 <= t && e1 >= 0 && ev_edge[c][e1 & (HIST - 1)] == e1) begin
+        if (ev_rate[c][e1 & (HIST - 1)] >= 0) rt = ev_rate[c][e1 & (HIST - 1)];
+        if (ev_depth[c][e1 & (HIST - 1)] >= 0) dp = ev_depth[c][e1 & (HIST - 1)];
+        w = ev_fe[c][e1 & (HIST - 1)];
       end
       if (tick || w >= 0) b = clamp_bucket(b + (tick ? rt : 0) - ((w >= 0) ? (longint'(w) <<< 16) : 0), dp);
     end
@@ -709,6 +761,11 @@ module frc_tb;
     if (enable[c] == 0) return PASS;
     if (model_lost) return -1;
     behind = behind_state(c, edge_count);
+    if (bucket_zero[c]) begin
+      for (int h = 0; h < hypotheses; h++)
+        if (hlive[h]) return decide(0, enable[c], pass_level[c], dec_level[c], behind);
+      return -1;
+    end
     for (int h = 0; h < hypotheses; h++) begin
       int d;
       if (!hlive[h]) continue;
@@ -755,9 +812,22 @@ module frc_tb;
   // one slot of every hypothesis, LAG edges behind the ports
   task automatic bucket_slot(int s);
     int alive = 0;
-    int slot = s % 32;
+    int slot = s & 31;
+    bit live = 1'b0;
     if (s < 0) return;
-    for (int h = 0; h < hypotheses; h++) begin
+
+    // buckets that cannot move in this slot
+    for (int c = 0; c < contexts; c++) begin
+      slot_skip[c] = bucket_zero[c];
+      if (!bucket_zero[c]) begin
+        if (rate[c] != 0 || last_event[c] >= s - DFE_MIN - DFE_COUNT) still_from[c] = -1;
+        else if (still_from[c] < 0 && bucket_settled(c)) still_from[c] = s;
+        slot_skip[c] = still_from[c] >= 0 && s - still_from[c] >= slots;
+      end
+      if (!slot_skip[c]) live = 1'b1;
+    end
+
+    for (int h = 0; h < hypotheses && live; h++) begin
       int dfe;
       int j;
       bit tick;
@@ -773,10 +843,11 @@ module frc_tb;
       // The long runs spend most of their time here, so the ring indices are taken once per hypothesis.
       e1 = s - dfe;
       e2 = e1 - h_fso(h);
-      i1 = (e1 >= 0) ? e1 % HIST : 0;
-      i2 = (e2 >= 0) ? e2 % HIST : 0;
+      i1 = (e1 >= 0) ? e1 & (HIST - 1) : 0;
+      i2 = (e2 >= 0) ? e2 & (HIST - 1) : 0;
       for (int c = 0; c < contexts; c++) begin
         int w = -1;
+        if (slot_skip[c]) continue;
         if (e2 >= 0 && ev_edge[c][i2] == e2 && ev_fs[c][i2] >= 0) begin
           int d = decide(hb[h][c] >>> 16, ev_fs_en[c][i2], ev_fs_pass[c][i2], ev_fs_dec[c][i2], ev_fs_behind[c][i2]);
           if (d >= 0 && d != ev_fs[c][i2]) hlive[h] = 1'b0;
@@ -793,7 +864,7 @@ module frc_tb;
       if (hlive[h]) alive++;
     end
     slot_done = s;
-    for (int i = 0; i < probes; i++) begin
+    for (int i = 0; i < probes && probes_open > 0; i++) begin
       if (!probe_used[i] || probe_ready[i] || s < probe_edge[i] + DFE_MIN + DFE_COUNT - 1 + 3) continue;
       for (int h = 0; h < hypotheses; h++) begin
         probe_lo[i][h] = 64'sh7fffffffffffffff;
@@ -801,21 +872,21 @@ module frc_tb;
         for (int u = probe_edge[i] + h_dfe(h) - probe_early[i]; u <= probe_edge[i] + h_dfe(h) + 3; u++) begin
           longint b;
           if (u < 0 || u < s - 31) continue;
-          b = hhist[h][probe_ctx[i]][u % 32] >>> 16;
+          b = hhist[h][probe_ctx[i]][u & 31] >>> 16;
           if (b < probe_lo[i][h]) probe_lo[i][h] = b;
           if (b > probe_hi[i][h]) probe_hi[i][h] = b;
         end
       end
       probe_ready[i] = 1'b1;
     end
-    if (alive == 0 && !model_lost) begin
+    if (live && alive == 0 && !model_lost) begin
       model_lost = 1'b1;
       fail("no timing of ticks against frame events explains the frame decisions seen so far");
     end
   endtask
 
   task automatic check_bucket_answers();
-    for (int i = 0; i < probes; i++) begin
+    for (int i = 0; i < probes && probes_open > 0; i++) begin
       int ok_count = 0;
       longint lo = 64'sh7fffffffffffffff;
       longint hi = -64'sh7fffffffffffffff;
@@ -836,6 +907,7 @@ module frc_tb;
             hlive[h] = 1'b0;
       end
       probe_used[i] = 1'b0;
+      probes_open--;
     end
   endtask
 
@@ -911,13 +983,15 @@ module frc_tb;
       A_CONTROL: enable[c] = v[0];
       A_RATE: begin
         rate[c] = value & 64'hffffff;
+        if (rate[c] != 0) bucket_wake(c);
         ev_touch(c, e);
-        ev_rate[c][e % HIST] = rate[c];
+        ev_rate[c][e & (HIST - 1)] = rate[c];
       end
       A_DEPTH: begin
         depth[c] = value & 64'h7ffff;
+        if (depth[c] != 0) bucket_wake(c);
         ev_touch(c, e);
-        ev_depth[c][e % HIST] = depth[c];
+        ev_depth[c][e & (HIST - 1)] = depth[c];
       end
       A_PASS: pass_level[c] = value & 64'h7ffff;
       A_DEC: dec_level[c] = value & 64'h7ffff;
@@ -1037,6 +1111,7 @@ module frc_tb;
               for (int i = 0; i < probes; i++)
                 if (!probe_used[i]) begin
                   probe_used[i] = 1'b1;
+                  probes_open++;
                   probe_ready[i] = 1'b0;
                   probe_seen[i] = 1'b0;
                   probe_ctx[i] = c;
@@ -1053,6 +1128,7 @@ module frc_tb;
               for (int i = 0; i < probes; i++)
                 if (!snap_used[i]) begin
                   snap_used[i] = 1'b1;
+                  snaps_open++;
                   snap_ready[i] = 1'b0;
                   snap_seen[i] = 1'b0;
                   snap_ctx[i] = c;
@@ -1076,11 +1152,11 @@ module frc_tb;
           end
           if (enable[c] != 0) begin
             ev_touch(c, e);
-            ev_fs[c][e % HIST] = dc;
-            ev_fs_en[c][e % HIST] = enable[c];
-            ev_fs_pass[c][e % HIST] = pass_level[c];
-            ev_fs_dec[c][e % HIST] = dec_level[c];
-            ev_fs_behind[c][e % HIST] = behind_state(c, e);
+            ev_fs[c][e & (HIST - 1)] = dc;
+            ev_fs_en[c][e & (HIST - 1)] = enable[c];
+            ev_fs_pass[c][e & (HIST - 1)] = pass_level[c];
+            ev_fs_dec[c][e & (HIST - 1)] = dec_level[c];
+            ev_fs_behind[c][e & (HIST - 1)] = behind_state(c, e);
           end
           if (trace_from >= 0 && enable[c] != 0) begin
             int alive = 0;
@@ -1100,7 +1176,8 @@ module frc_tb;
           push_word(c, md, parity_of(md), 1'b1, 1'b1, e, tag, 1'b0);
           ingest_cum[c]++;
           ev_touch(c, e);
-          ev_fe[c][e % HIST] = frame_words[c];
+          ev_fe[c][e & (HIST - 1)] = frame_words[c];
+          if (frame_words[c] > 0) bucket_wake(c);
         end
         T_LINE: begin
           logic [255:0] hd = d;
@@ -1206,7 +1283,7 @@ module frc_tb;
   endfunction
 
   task automatic check_snapshots(int t);
-    for (int i = 0; i < probes; i++) begin
+    for (int i = 0; i < probes && snaps_open > 0; i++) begin
       bit ok;
       if (!snap_used[i]) continue;
       if (!snap_ready[i] && t >= snap_edge[i] + SNAP_LATE + SNAP_SKEW + 2) begin
@@ -1215,13 +1292,14 @@ module frc_tb;
       end
       if (!snap_ready[i] || !snap_seen[i]) continue;
       if (snap_addr[i] == A_PERR)
-        ok = (snap_value[i] >= (snap_lo[i] & 16'hffff) && snap_value[i] <= (snap_hi[i] & 16'hffff)) || snap_hi[i] > 16'hffff;
+        ok = snap_hi[i] - snap_lo[i] >= 'hffff || ((snap_value[i] - snap_lo[i]) & 'hffff) <= snap_hi[i] - snap_lo[i];
       else
         ok = snap_value[i] >= snap_lo[i] && snap_value[i] <= snap_hi[i];
       if (!ok)
         fail($sformatf("status of context %0d address %02h read at edge %0d: %0d, expected %0d..%0d",
                        snap_ctx[i], snap_addr[i], snap_edge[i], snap_value[i], snap_lo[i], snap_hi[i]));
       snap_used[i] = 1'b0;
+      snaps_open--;
     end
   endtask
 
@@ -1297,6 +1375,7 @@ module frc_tb;
       end else if (w.snap_edge >= 0) begin
         snap_value[w.snap_edge] = v;
         snap_seen[w.snap_edge] = 1'b1;
+        if (w.snap == A_PERR) perr_answers.push_back(v);
       end
     end else if (m_data !== w.data || m_user !== w.user) begin
       fail($sformatf("egress word of context %0d differs (ingress edge %0d, header %0d): data %h user %h, expected %h user %h",
@@ -1455,11 +1534,11 @@ module frc_tb;
         tick = (v != core_prev[j]) && (v == (core_prev[j] + 1) % 256);
         core_prev[j] = v;
       end
-      tick_rec[j][t % HIST] = tick;
-      tick_edge[j][t % HIST] = t;
+      tick_rec[j][t & (HIST - 1)] = tick;
+      tick_edge[j][t & (HIST - 1)] = t;
     end
 
-    predict_ticks(t);
+    if (ticks_matter()) ticks_now();
 
     // inputs sampled at this edge
     if (accepting) begin
@@ -1488,10 +1567,10 @@ module frc_tb;
 
     // histories
     for (int c = 0; c < contexts; c++) begin
-      isp_hist[c][t % HIST] = isp_cum[c];
-      sent_hist[c][t % HIST] = sent_cum[c];
-      ingest_hist[c][t % HIST] = ingest_cum[c];
-      perr_hist[c][t % HIST] = perr_cum[c];
+      isp_hist[c][t & (HIST - 1)] = isp_cum[c];
+      sent_hist[c][t & (HIST - 1)] = sent_cum[c];
+      ingest_hist[c][t & (HIST - 1)] = ingest_cum[c];
+      perr_hist[c][t & (HIST - 1)] = perr_cum[c];
     end
     in_count_at.push_back(in_count_total);
     eg_count_at.push_back(eg_count_total);
@@ -2413,13 +2492,79 @@ module frc_tb;
     drain(1000);
   endtask
 
+  function automatic int isp_held(int c);
+    return isp_cum[c] + isp_owed[c] - sent_cum[c];
+  endfunction
+
+  // For every context in turn, a slowly arriving line meets a complete packet of the next context
+  // behind a long line of the context before, where round robin alone would pick the slow line.
+  // The complete packet ends before the slow line's header is sampled, and its credits are in hand
+  // before either is sent, so the scheduler never sees the slow header without an eligible
+  // complete packet beside it. The complete packet must therefore start next, whatever the cycle
+  // of the decision, and the slow line after it.
+  task automatic complete_first_each();
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b0;
+    for (int slow = 0; slow < contexts; slow++) begin
+      int busy = (slow + N - 1) % N;
+      int ready = (slow + 1) % N;
+      int seen;
+      int n = 0;
+      for (int t = 5; t < 8; t++) begin
+        in_tag_first[t] = -1;
+        in_tag_last[t] = -1;
+        eg_tag_first[t] = -1;
+        eg_tag_last[t] = -1;
+      end
+
+      // spend the credits of the busy context, so its long line waits in the ring
+      while (isp_held(busy) >= max_packet[busy] && n < 2 * RING) begin
+        cfg_read(busy, A_CONTROL);
+        wait_sent(100);
+        while (eq[busy].size() > 0 || eg_open) step();
+        n++;
+      end
+      build_line(busy, LONG_LINE, slow);
+      commit(-1, M_CREDIT, 7);
+      wait_sent(3000);
+      for (int c = 0; c < contexts; c++)
+        if (c != busy && isp_held(c) < max_packet[c]) isp_owed[c] += max_packet[c] - isp_held(c);
+      while (isp_cum[ready] - sent_cum[ready] < max_packet[ready] || isp_cum[slow] - sent_cum[slow] < max_packet[slow]) step();
+      if (eq[busy].size() != LONG_LINE + 1 || eg_open)
+        fail($sformatf("bench: the long line of context %0d did not wait for its credits", busy));
+      isp_owed[busy] += max_packet[busy] - isp_held(busy);
+      wait_started(busy, 2 * RING + 100);
+
+      // the complete packet, then the slow line
+      build_line(ready, 4, 0);
+      commit(-1, M_CREDIT, 5);
+      build_line(slow, 30, 10);
+      for (int k = 1; k <= 30; k++) set_beat_gap(k, 8);
+      commit(-1, M_CREDIT, 6);
+      expect_next(busy, ready);
+      seen = starts;
+      while (starts == seen) step();
+      if (start_ctx != slow)
+        fail($sformatf("after the complete packet of context %0d the egress started context %0d, not the slow line of context %0d",
+                       ready, start_ctx, slow));
+      wait_sent(1000);
+      while (!egress_idle()) step();
+
+      // the slow header was in the ring before the long line ended, and the slow line still open
+      if (in_tag_last[5] >= in_tag_first[6] || in_tag_first[6] + 8 >= eg_tag_last[7] || in_tag_last[6] <= eg_tag_last[7])
+        fail($sformatf("bench: the preference of context %0d over %0d was not set up (ends %0d, %0d..%0d, long line out %0d)",
+                       ready, slow, in_tag_last[5], in_tag_first[6], in_tag_last[6], eg_tag_last[7]));
+    end
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+  endtask
+
   task automatic run_banks();
     int w0;
     int w1;
     int recovery;
-    max_edges = 100 * RING;
+    max_edges = 100 * RING + 1500 * N;
     power_on();
     complete_first();
+    complete_first_each();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
 
     // bursts of one-beat packets from many contexts between lines
@@ -2542,12 +2687,58 @@ module frc_tb;
     final_reads();
   endtask
 
+  // every register of every context
+  task automatic read_all_registers();
+    int known [20] = '{A_CONTROL, A_RATE, A_DEPTH, A_PASS, A_DEC, A_HWM, A_LOW, A_MAXPKT, A_BUCKET, A_OCC,
+                       A_ISPC, A_DECISION, A_FPASS, A_FBUF, A_FDEC, A_FSKIP, A_DROPPED, A_MERGED, A_PERR, A_BAD};
+    for (int c = 0; c < contexts; c++) foreach (known[i]) cfg_read(c, known[i]);
+  endtask
+
+  // Sweep values differ between every pair of registers and contexts, even as the clamps and the
+  // field widths store them, and all but CONTROL are odd. CONTROL is written as zero, so a stray
+  // write of any other value shows in its bit 0, and a stray all-ones write shows everywhere.
+  // The clamped registers take three bands of odd values below 4R, MAX_PACKET in the lowest.
+  function automatic logic [31:0] sweep_value(int c, int a, int pass);
+    case (a)
+      A_CONTROL: return 0;
+      A_RATE: return 32'ha5_0001 + (c << 4) + (pass << 8);
+      A_DEPTH: return 32'h3_0001 + (c << 4) + (pass << 8);
+      A_PASS: return 32'h6_0001 + (c << 4) + (pass << 8);
+      A_DEC: return 32'h1_0001 + (c << 4) + (pass << 8);
+      A_HWM: return RING - 1 - 2 * c;
+      A_LOW: return RING - 1 - 2 * N - 2 * c;
+      default: return RING - 1 - 4 * N - 2 * c;
+    endcase
+  endfunction
+
+  // A write must land on its own register of its own context and nowhere else. The writable
+  // registers are written in rising and then falling address order, since a stray write to a
+  // register written later in the same group would be hidden. Every other address then takes
+  // all ones. Every register of every context is read back after each group.
+  task automatic register_sweep();
+    for (int c = 0; c < contexts; c++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 8; i++) begin
+          int a = pass ? 7 - i : i;
+          cfg_write(c, a, sweep_value(c, a, pass));
+        end
+        read_all_registers();
+        drain(3000);
+      end
+      for (int a = 8; a < 256; a++) cfg_write(c, a, 32'hffff_ffff);
+      read_all_registers();
+      for (int a = 8; a < 256; a++)
+        if (!(a inside {['h10:'h13], ['h20:'h26], 'h28})) cfg_read(c, a);
+      drain(3000);
+    end
+  endtask
+
   task automatic run_config();
     int known [20] = '{A_CONTROL, A_RATE, A_DEPTH, A_PASS, A_DEC, A_HWM, A_LOW, A_MAXPKT, A_BUCKET, A_OCC,
                        A_ISPC, A_DECISION, A_FPASS, A_FBUF, A_FDEC, A_FSKIP, A_DROPPED, A_MERGED, A_PERR, A_BAD};
     int unknown [9] = '{'h08, 'h0f, 'h14, 'h1f, 'h27, 'h29, 'h30, 'h80, 'hff};
     int target = N - 1;
-    max_edges = 9000;
+    max_edges = 40000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
 
@@ -2619,6 +2810,11 @@ module frc_tb;
     drain(2000);
     if (frames[target][SKIPPED] != 1 || frames[target][DECIMATED] != 1 || frames[target][PASS] != 2)
       fail("frame starts right after configuration writes did not follow them");
+
+    // the whole register space of every context, with the time base held so buckets stay put
+    ref_hold(1'b1);
+    register_sweep();
+    ref_hold(1'b0);
     final_reads();
   endtask
 
@@ -2902,10 +3098,95 @@ module frc_tb;
     switch_mode(1'b0, offset);
   endtask
 
+  // A core reset falls in each cycle from the edge that samples a header until its word has left
+  // the egress. The interface resets every register, so the packet must leave no trace, and we
+  // take the strictest reading: every register of every context reads its reset value, a line
+  // before the next frame start passes unbinned, the next frame is decided from a bucket of
+  // exactly zero and its end debits exactly its own words.
+  localparam int SWEEP_EDGES = 10;
+
+  task automatic reset_in_flight(int kind, int k, real phase, real offset);
+    int c = (kind + k) % N;
+    int n = 0;
+
+    // a decimating frame, so a decision that survived the reset would show
+    cfg_write(c, A_CONTROL, 1);
+    cfg_write(c, A_PASS, 1);
+    if (kind > 0) begin
+      build_marker(c, T_FS, k);
+      commit(-1);
+    end
+    wait_sent(300);
+    steps(20);
+
+    // the header in flight: frame start, line or configuration read
+    in_tag_first[6] = -1;
+    case (kind)
+      0: build_marker(c, T_FS, 100 + k);
+      1: build_line(c, 6, k);
+      default: build_read(c, A_FDEC);
+    endcase
+    commit(-1, M_CREDIT, 6);
+    while (in_tag_first[6] < 0 && n < 500) begin
+      step();
+      n++;
+    end
+    if (in_tag_first[6] < 0) fail("bench: the header for the reset sweep was never sent");
+    steps(k);
+
+    // Asserted part way into the cycle, the reset is held a cycle longer to keep its minimum.
+    if (phase > 0.0) #(phase);
+    for (int d = 0; d < contexts; d++) cq[d].delete();
+    oq.delete();
+    core_reset((phase > 0.0) ? 5 : 4, offset, -1);
+    for (int d = 0; d < contexts; d++) begin
+      isp_auto[d] = 1'b1;
+      isp_owed[d] = RING;
+    end
+
+    // reset state, and a line before any frame start
+    read_all_registers();
+    build_line(c, 3, 0);
+    commit(-1);
+    drain(3000);
+
+    // the next frame: decimated from zero, debited by its header and two binned words, then skipped
+    cfg_write(c, A_CONTROL, 1);
+    cfg_write(c, A_PASS, 1);
+    stream_frame(c, -1, 1, 1, 4, 0);
+    drain(1000);
+    steps(40);
+    answer_ctx.delete();
+    answer_edge.delete();
+    answer_value.delete();
+    cfg_read(c, A_BUCKET);
+    build_marker(c, T_FS, 2);
+    commit(-1);
+    cfg_read(c, A_DECISION);
+    for (int a = A_FPASS; a <= A_MERGED; a++) cfg_read(c, a);
+    drain(1000);
+    if (answer_value.size() != 1 || answer_value[0] != -3)
+      fail($sformatf("reset %0d edges after a header of kind %0d: BUCKET of context %0d after the next frame is %0d, not -3",
+                     k, kind, c, (answer_value.size() > 0) ? answer_value[0] : 0));
+    if (frames[c][DECIMATED] != 1 || frames[c][SKIPPED] != 1 || frames[c][PASS] != 0 || frames[c][BUFFERED] != 0)
+      fail($sformatf("reset %0d edges after a header of kind %0d: context %0d did not decimate and then skip", k, kind, c));
+  endtask
+
+  task automatic reset_sweep(real phase, real offset);
+    drain(3000);
+    core_reset(4, offset, -1);
+    for (int d = 0; d < contexts; d++) begin
+      isp_auto[d] = 1'b1;
+      isp_owed[d] = RING;
+    end
+    for (int kind = 0; kind < 3; kind++)
+      for (int k = 0; k < SWEEP_EDGES; k++) reset_in_flight(kind, k, phase, offset);
+  endtask
+
   task automatic run_reset();
     real offsets [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
-    max_edges = 12000;
+    max_edges = 12000 + 3 * SWEEP_EDGES * 1500;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     reset_bucket_config();
@@ -2964,6 +3245,9 @@ module frc_tb;
       bucket_probe();
       drain(2000);
     end
+
+    // core resets with a header in flight, at the falling clock edge or just before the rising one
+    reset_sweep((seed % 2) ? 0.0 : 0.35 * period, offsets[(seed + 1) % 3]);
     final_reads();
   endtask
 
@@ -3102,6 +3386,179 @@ module frc_tb;
     final_reads();
   endtask
 
+
+  // ------------------------------------------------------------------
+  // counters through their top bits
+  // ------------------------------------------------------------------
+
+  // Every per-context counter goes just past bit 15, and those of the last context and BAD_BEATS
+  // go once round their top as well.
+  localparam int COUNT_HIGH = 'h8001;
+  localparam int COUNT_ROUND = 'h10001;
+
+  // reads every 4096 counts, on both sides of bit 15 and of the wrap, and at the end
+  function automatic bit count_milestone(int n, int last);
+    return (n & 'hfff) == 0 || n == 'h7fff || n == 'hffff || n == last;
+  endfunction
+
+  function automatic int next_milestone(int n, int last);
+    int m = n + 1;
+    while (!count_milestone(m, last)) m++;
+    return m;
+  endfunction
+
+  // the queue is kept short, so beats are built only as they are needed
+  task automatic stream_room(int where);
+    while (ops.size() > 0 || ((where < 0) ? oq.size() : cq[where].size()) > 48) step();
+  endtask
+
+  task automatic settle_context(int c);
+    while (cq[c].size() > 0 || ops.size() > 0 || cur.size() > 0 || eq[c].size() > 0 || eg_open) step();
+    steps(40);
+  endtask
+
+  task automatic count_bad();
+    for (int i = 1; i <= COUNT_ROUND; i++) begin
+      stream_room(-1);
+      build_marker(N + i % (DESTS - N), T_FS, i);
+      commit(-1, M_FORCE);
+      if (count_milestone(i, COUNT_ROUND)) cfg_read(0, A_BAD);
+    end
+    wait_sent(200);
+    if (bad_beats != COUNT_ROUND) fail($sformatf("bench: BAD_BEATS driven to %0d, not %0d", bad_beats, COUNT_ROUND));
+  endtask
+
+  task automatic count_passed(int c, int last);
+    for (int i = 1; i <= last; i++) begin
+      stream_room(c);
+      build_marker(c, T_FS, i);
+      commit(c);
+      if (count_milestone(i, last)) begin
+        build_read(c, A_FPASS);
+        commit(c);
+      end
+    end
+  endtask
+
+  // A bucket that never leaves zero skips every frame against levels of one, and the lines of a
+  // skipped frame are dropped whole, so a line with no pixel beats is one dropped beat.
+  task automatic count_skipped(int c, int last);
+    build_write(c, A_CONTROL, 1);
+    commit(c);
+    build_write(c, A_PASS, 1);
+    commit(c);
+    build_write(c, A_DEC, 1);
+    commit(c);
+    for (int i = 1; i <= last; i++) begin
+      stream_room(c);
+      build_marker(c, T_FS, i);
+      commit(c);
+      build_line(c, 0, i);
+      commit(c);
+      if (count_milestone(i, last)) begin
+        build_read(c, A_FSKIP);
+        commit(c);
+        build_read(c, A_DROPPED);
+        commit(c);
+      end
+    end
+  endtask
+
+  // Every binned pair carries one byte fault, so it adds one to BEATS_MERGED at the ingress and one
+  // to PARITY_ERRORS at the egress. PARITY_ERRORS is read once the egress is quiet, where its
+  // snapshot is exact.
+  task automatic count_decimated(int c, int last);
+    int pairs = MAX_COUNT / 2;
+    int total = 0;
+    build_write(c, A_DEC, 0);
+    commit(c);
+    for (int i = 1; i <= last; i++) begin
+      stream_room(c);
+      build_marker(c, T_FS, i);
+      commit(c);
+      if (count_milestone(i, last)) begin
+        build_read(c, A_FDEC);
+        commit(c);
+      end
+      if (total < last) begin
+        int m = next_milestone(total, last) - total;
+        if (m > pairs) m = pairs;
+        build_line(c, 2 * m, i);
+        for (int k = 1; k < 2 * m; k += 2) flip_user(k, (k / 2) % 32);
+        commit(c);
+        total += m;
+        if (count_milestone(total, last)) begin
+          build_read(c, A_MERGED);
+          commit(c);
+        end
+        if (total == 'h7fff || total == 'h8000 || total == 'hffff || total == 'h10000 || total == last) begin
+          settle_context(c);
+          perr_answers.delete();
+          build_read(c, A_PERR);
+          commit(c);
+          settle_context(c);
+          if (perr_answers.size() != 1 || perr_answers[0] != (total & 'hffff))
+            fail($sformatf("PARITY_ERRORS of context %0d after %0d faulty binned words: %0d answers, first %0d",
+                           c, total, perr_answers.size(), (perr_answers.size() > 0) ? perr_answers[0] : -1));
+        end
+      end
+    end
+  endtask
+
+  // A frame is buffered only while the ISP is behind, so the ring is kept above a LOW_WATERMARK of
+  // zero. The ISP stops until the context's credits are spent and a backlog has built up, and then
+  // returns one credit for each beat sent, which holds the backlog steady.
+  task automatic count_buffered(int c, int last);
+    build_write(c, A_PASS, 0);
+    commit(c);
+    build_write(c, A_LOW, 0);
+    commit(c);
+    settle_context(c);
+    isp_paused[c] = 1'b1;
+    while (ingest_cum[c] - sent_cum[c] < RING / 4) begin
+      stream_room(c);
+      build_read(c, A_CONTROL);
+      commit(c);
+      step();
+    end
+    for (int i = 1; i <= last; i++) begin
+      stream_room(c);
+      if (isp_paused[c] && ingest_cum[c] - sent_cum[c] > RING / 2) isp_paused[c] = 1'b0;
+      build_marker(c, T_FS, i);
+      commit(c);
+      if (count_milestone(i, last)) begin
+        build_read(c, A_FBUF);
+        commit(c);
+      end
+    end
+    isp_paused[c] = 1'b0;
+    settle_context(c);
+  endtask
+
+  task automatic run_counters();
+    int start;
+    max_edges = 3 * COUNT_ROUND + 7 * (COUNT_ROUND - COUNT_HIGH) + (7 * COUNT_HIGH + 3000) * N;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = 3 * RING;
+    start = edge_count;
+    count_bad();
+    for (int c = 0; c < contexts; c++) begin
+      int last = (c == N - 1) ? COUNT_ROUND : COUNT_HIGH;
+      count_passed(c, last);
+      count_skipped(c, last);
+      count_decimated(c, last);
+      count_buffered(c, last);
+      $display("counters: context %0d at edge %0d: passed %0d, buffered %0d, decimated %0d, skipped %0d, dropped %0d, merged %0d, parity errors %0d",
+               c, edge_count, frames[c][PASS], frames[c][BUFFERED], frames[c][DECIMATED], frames[c][SKIPPED],
+               dropped[c], merged[c], perr_cum[c]);
+      if (frames[c][PASS] != last || frames[c][BUFFERED] != last || frames[c][DECIMATED] != last ||
+          frames[c][SKIPPED] != last || dropped[c] != last || merged[c] != last || perr_cum[c] != last)
+        fail($sformatf("bench: the counters of context %0d were not all driven to %0d", c, last));
+    end
+    $display("FIGURE counter_cycles %0d", edge_count - start);
+    final_reads();
+  endtask
+
   // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
@@ -3154,7 +3611,7 @@ module frc_tb;
     end
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "banks", "credits", "config",
-                            "protocol", "reset", "isp_limit", "mixed", "long_frame"})) begin
+                            "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3256,6 +3713,14 @@ module frc_tb;
     wait (started);
     if (test_name == "long_frame") begin
       run_long_frame();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "counters") begin
+      run_counters();
       finish_run();
     end
   end
