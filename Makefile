@@ -145,3 +145,4 @@ clean:
 include tools/frc.mk
 include tools/sim.mk
 include model/model.mk
+include tb/proofs/proofs.mk
