@@ -340,6 +340,7 @@ module frc_tb;
   bit awaiting [N];
   int await_pkt [N];
   int await_clear [N];
+  int closes_expected;
 
   // ingress packet state
   bit in_pkt;
@@ -1045,6 +1046,7 @@ module frc_tb;
       eq[c][eq[c].size() - 1] = w;
     end else begin
       word_t w;
+      closes_expected++;
       push_word(c, '0, 32'hffff_ffff, 1'b1, 1'b0, e, 0, 1'b0);
       w = eq[c][eq[c].size() - 1];
       w.close = 1'b1;
@@ -2968,6 +2970,31 @@ module frc_tb;
       commit(-1);
     end
     drain(1500);
+
+    // closing beat on every context
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    isp_topup();
+    for (int c = 0; c < contexts; c++) begin
+      int closes = closes_expected;
+      int cut = 1 + c % 3;
+
+      // The header must find MAX_PACKET egress credits, so that its words leave at once.
+      for (int n = 0; n < 300 && isp_cum[c] - sent_cum[c] < max_packet[c]; n++) step();
+
+      // The packets stay within four beats, the quiet context's MAX_PACKET. The pause before the
+      // dropped tlast beat lets every earlier word leave first, so the model knows a closing beat
+      // must follow rather than a tlast on the last word.
+      build_line(c, 3, 30 + c);
+      cut_at(cut);
+      set_beat_gap(cut, 20);
+      set_beat_dest(cut, (c % 2) ? 15 : (c + 1) % N);
+      commit(-1);
+      build_line(c, 3, 40 + c);
+      commit(-1);
+      drain(600);
+      if (closes_expected != closes + 1)
+        fail($sformatf("bench: the dropped tlast beat of context %0d came before its earlier words had left", c));
+    end
     final_reads();
   endtask
 
@@ -3023,13 +3050,12 @@ module frc_tb;
     ref_hold(1'b0);
   endtask
 
-  // Both resets are held while scan_mode changes. ref_clk stands still in test mode, so only a
-  // time base on clk can fill a bucket there.
-  task automatic switch_mode(bit test, real offset);
+  // Both resets are held while scan_mode changes.
+  task automatic switch_mode(bit test, bit ref_running, real offset);
     for (int c = 0; c < contexts; c++) cq[c].delete();
     oq.delete();
     ref_rst_n = 1'b0;
-    ref_enable = !test;
+    ref_enable = !test || ref_running;
     hold_core();
     steps(16);
     scan_mode = test;
@@ -3047,13 +3073,18 @@ module frc_tb;
 
   // With the Gray counter on clk every sample is the successor of the last, so the core counts a
   // tick each cycle and a bucket gains RATE per cycle, ten times its rate on a 100 MHz ref_clk.
-  task automatic test_mode_phase(real offset);
+  // The phase runs with ref_clk at 100 MHz and again with it stopped. A time base clocked by clk OR
+  // ref_clk misses the clk edges that fall while ref_clk is high, and one left on ref_clk gains
+  // nothing while ref_clk stands still. Both BUCKET reads take the same path through the block,
+  // and the rise between them must equal the cycles between them exactly.
+  task automatic test_mode_phase(real offset, bit ref_running);
+    string label = ref_running ? "ref_clk running" : "ref_clk stopped";
     int first = -1;
     int second = -1;
     int rise;
     int span;
     drain(3000);
-    switch_mode(1'b1, offset);
+    switch_mode(1'b1, ref_running, offset);
 
     // RATE of one word a tick, levels that only a tick per cycle reaches in time
     cfg_write(0, A_DEPTH, 4000);
@@ -3062,7 +3093,7 @@ module frc_tb;
     cfg_write(0, A_PASS, 200);
     cfg_write(0, A_DEC, 100);
     wait_sent(200);
-    $display("test mode: first ingress credit after edge %0d of the release", first_grant);
+    $display("test mode, %s: first ingress credit after edge %0d of the release", label, first_grant);
 
     // refill measured between two BUCKET reads
     answer_ctx.delete();
@@ -3077,25 +3108,26 @@ module frc_tb;
       if (first < 0) first = i;
       else if (second < 0) second = i;
     end
-    if (second < 0) fail("test mode: BUCKET answers of context 0 missing");
+    if (second < 0) fail($sformatf("test mode, %s: BUCKET answers of context 0 missing", label));
     else begin
       rise = answer_value[second] - answer_value[first];
       span = answer_edge[second] - answer_edge[first];
-      $display("test mode: BUCKET of context 0 rose by %0d over %0d cycles at RATE 1.0", rise, span);
-      if (rise < span - 2 || rise > span + 2)
-        fail($sformatf("test mode: BUCKET rose by %0d over %0d cycles, one tick per clk cycle gives %0d", rise, span, span));
+      $display("test mode, %s: BUCKET of context 0 rose by %0d over %0d cycles at RATE 1.0", label, rise, span);
+      if (rise != span)
+        fail($sformatf("test mode, %s: BUCKET rose by %0d over %0d cycles, one tick per clk cycle gives exactly %0d",
+                       label, rise, span, span));
     end
 
     // a frame start that passes only on that refill, then the debit of its frame
     stream_frame(0, -1, 1, 3, 20, 0);
     drain(1000);
-    if (frames[0][PASS] != 1) fail("test mode: the frame of context 0 did not pass");
+    if (frames[0][PASS] != 1) fail($sformatf("test mode, %s: the frame of context 0 did not pass", label));
     steps(40);
     cfg_read(0, A_BUCKET);
     drain(2000);
 
     // back to functional mode
-    switch_mode(1'b0, offset);
+    switch_mode(1'b0, 1'b1, offset);
   endtask
 
   // A core reset falls in each cycle from the edge that samples a header until its word has left
@@ -3186,7 +3218,7 @@ module frc_tb;
   task automatic run_reset();
     real offsets [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
-    max_edges = 12000 + 3 * SWEEP_EDGES * 1500;
+    max_edges = 16000 + 3 * SWEEP_EDGES * 1500;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     reset_bucket_config();
@@ -3227,8 +3259,9 @@ module frc_tb;
     traffic_burst(10);
     drain(3000);
 
-    // test mode, then functional traffic again
-    test_mode_phase(offsets[seed % 3]);
+    // test mode with ref_clk running and then stopped, then functional traffic again
+    test_mode_phase(offsets[seed % 3], 1'b1);
+    test_mode_phase(offsets[seed % 3], 1'b0);
     reset_bucket_config();
     traffic_burst(10);
     steps(100);
