@@ -20,6 +20,18 @@ case $name in
     before="port_last <= s_axis_tlast;"
     after="port_last <= ~s_axis_tlast;"
     ;;
+  frame_start_reset)
+    before="beat_frame_start <= 1'b0;"
+    after="beat_frame_start <= header_ok & decode_frame_start;"
+    ;;
+  frame_start_hold)
+    before="beat_frame_start <= 1'b0;"
+    after="beat_frame_start <= beat_frame_start;"
+    ;;
+  frame_start_inverse)
+    before="beat_frame_start <= header_ok & decode_frame_start;"
+    after="beat_frame_start <= ~(header_ok & decode_frame_start);"
+    ;;
   *)
     echo "mutate.sh: unknown mutant $name" >&2
     exit 1
@@ -42,7 +54,11 @@ if [ "$matches" != 1 ]; then
   exit 1
 fi
 line=$(grep -nF -- "$before" "$target" | cut -d: -f1)
-sed -i "${line}s/$before/$after/" "$target"
+
+# Bash replaces the text literally, where sed would read & and ~ in it.
+mapfile -t text < "$target"
+text[line - 1]=${text[line - 1]/"$before"/"$after"}
+printf '%s\n' "${text[@]}" > "$target"
 
 sed -E 's/\b(frc[a-z0-9_]*)\b/\1_mutant/g' "$rtl/frc_ingress.sv" > "$out/reference.sv"
 changed=$(diff "$out/reference.sv" "$target" | grep -c '^>' || true)

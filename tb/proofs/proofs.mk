@@ -1,15 +1,37 @@
-# Formal proof that the port_last reset mutant is equivalent, and its bad-input runs
+# Formal proofs that two reset mutants are equivalent, and their bad-input runs
 
 PROOF_DIR := build/proofs
-PROOF_TASKS := ingress binning ring egress_sched
-PROOF_COVER_TASKS := ingress_cover
-PROOF_BAD_TASKS := ingress_port_last_inverse ingress_port_valid_reset
-PROOF_MUTANTS := port_last_reset port_last_inverse port_valid_reset
+PROOF_TASKS := ingress binning ring egress_sched \
+  frame_start_ingress frame_start_tracker frame_start_csr frame_start_binning frame_start_bank \
+  reset_sync_functional reset_sync_test
+PROOF_COVER_TASKS := ingress_cover frame_start_ingress_cover frame_start_binning_cover frame_start_bank_cover
+PROOF_BAD_TASKS := ingress_port_last_inverse ingress_port_valid_reset \
+  frame_start_ingress_inverse frame_start_ingress_hold frame_start_binning_one_edge
+PROOF_MUTANTS := port_last_reset port_last_inverse port_valid_reset \
+  frame_start_reset frame_start_inverse frame_start_hold
 PROOF_JOBS := 4
 
+# register lists, each named for its module or its proof
+PROOF_STATES := frc_ingress frc_binning frc_ring frc_egress_sched \
+  frame_start_ingress frame_start_tracker frame_start_csr frame_start_binning frame_start_bank
+PROOF_MODULE_frame_start_ingress := frc_ingress
+PROOF_MODULE_frame_start_tracker := frc_tracker
+PROOF_MODULE_frame_start_csr := frc_csr
+PROOF_MODULE_frame_start_binning := frc_binning
+PROOF_MODULE_frame_start_bank := frc_bank
+
 # registers each proof lets differ
-PROOF_EXCEPT_ingress := port_last decode_last beat_last beat_early
-PROOF_EXCEPT_binning := ring_write_last ring_write_early
+PROOF_EXCEPT_frc_ingress := port_last decode_last beat_last beat_early
+PROOF_EXCEPT_frc_binning := ring_write_last ring_write_early
+PROOF_EXCEPT_frame_start_ingress := beat_frame_start
+PROOF_EXCEPT_frame_start_binning := ring_write_word
+PROOF_EXCEPT_frame_start_bank := g_slot[0].word g_slot[1].word
+
+# nets on each mutant's path, whose readers are held to the lists in tb/proofs
+PROOF_READ_port_last := u_ingress.port_last u_ingress.decode_last u_ingress.beat_last u_ingress.beat_early \
+  u_binning.ring_write_last u_binning.ring_write_early
+PROOF_READ_frame_start := u_ingress.beat_frame_start u_tracker.marker_decision u_binning.ring_write_word \
+  $(foreach bank,0 1 2 3,$(foreach slot,0 1,u_bank_$(bank).g_slot[$(slot)].word))
 
 .PHONY: proofs
 
@@ -35,24 +57,28 @@ proofs:
 # mutated copies
 	for mutant in $(PROOF_MUTANTS); do tb/proofs/mutate.sh $$mutant $(PROOF_DIR)/mutants/$$mutant; done
 # register lists
-	$(foreach module,$(PROOF_TASKS), \
-	  yosys -q -l $(PROOF_DIR)/logs/state_$(module).log -p "read_slang rtl/frc_pkg.sv rtl/frc_$(module).sv \
-	    rtl/frc_clock_gate.sv $(PROOF_DIR)/kit_cells.sv --top frc_$(module); proc; flatten; memory_collect; \
-	    write_json $(PROOF_DIR)/state/frc_$(module).json" > /dev/null && \
-	  python3 tb/proofs/state_list.py --json $(PROOF_DIR)/state/frc_$(module).json --top frc_$(module) \
-	    --out $(PROOF_DIR)/state/frc_$(module)_state.svh --except $(PROOF_EXCEPT_$(module)) &&) true
-# readers of the mutant's path in the whole block
-	tb/proofs/readers.sh $(PROOF_DIR)/kit_cells.sv $(PROOF_DIR)/readers > $(PROOF_DIR)/readers.txt
-	diff tb/proofs/readers.txt $(PROOF_DIR)/readers.txt
-# the proof
+	$(foreach state,$(PROOF_STATES), \
+	  yosys -q -l $(PROOF_DIR)/logs/state_$(state).log -p "read_slang rtl/frc_pkg.sv \
+	    rtl/$(or $(PROOF_MODULE_$(state)),$(state)).sv rtl/frc_clock_gate.sv $(PROOF_DIR)/kit_cells.sv \
+	    tb/proofs/sram_box.sv --top $(or $(PROOF_MODULE_$(state)),$(state)); proc; flatten; memory_collect; \
+	    write_json $(PROOF_DIR)/state/$(state).json" > /dev/null && \
+	  python3 tb/proofs/state_list.py --json $(PROOF_DIR)/state/$(state).json \
+	    --top $(or $(PROOF_MODULE_$(state)),$(state)) --out $(PROOF_DIR)/state/$(state)_state.svh \
+	    --except $(foreach name,$(PROOF_EXCEPT_$(state)),'$(name)') &&) true
+# readers of each mutant's path in the whole block
+	$(foreach mutant,port_last frame_start, \
+	  tb/proofs/readers.sh $(PROOF_DIR)/kit_cells.sv $(PROOF_DIR)/readers_$(mutant) $(foreach net,$(PROOF_READ_$(mutant)),'$(net)') \
+	    > $(PROOF_DIR)/readers_$(mutant).txt && \
+	  diff tb/proofs/readers_$(mutant).txt $(PROOF_DIR)/readers_$(mutant).txt &&) true
+# the proofs
 	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_DIR)/proof tb/proofs/proofs.sby $(PROOF_TASKS) $(PROOF_COVER_TASKS) \
 	  > $(PROOF_DIR)/logs/proof.log 2>&1 || { tail -20 $(PROOF_DIR)/logs/proof.log; exit 1; }
 	grep 'DONE' $(PROOF_DIR)/logs/proof.log
-# Each bad mutant must end in a failed assertion, not in a pass or a tool error.
+# Each bad input must end in a failed assertion, not in a pass or a tool error.
 	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_DIR)/proof tb/proofs/proofs.sby $(PROOF_BAD_TASKS) \
 	  > $(PROOF_DIR)/logs/bad.log 2>&1 || true
 	for task in $(PROOF_BAD_TASKS); do \
 	  grep -q '^FAIL' $(PROOF_DIR)/proof_$$task/status || { echo "proofs: $$task did not fail"; exit 1; }; \
 	  grep 'failed assertion' $(PROOF_DIR)/proof_$$task/logfile.txt; \
 	done
-	@echo "proofs: every proof passed and every bad mutant failed"
+	@echo "proofs: every proof passed and every bad input failed"
