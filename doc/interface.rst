@@ -408,7 +408,10 @@ Test mode
 ---------
 
 With ``scan_mode`` high, the Gray counter runs on ``clk``, and both resets act
-directly (unsynchronized) from their ports. With ``scan_en`` high every scan
+directly (unsynchronized) from their ports. ``ref_clk`` may keep running and
+is ignored. ``scan_mode`` may change only while ``rst_n`` and ``ref_rst_n``
+are both low, and ``rst_n`` is held low for at least 4 cycles of ``clk`` in
+test mode too. With ``scan_en`` high every scan
 flop shifts: chain k runs from ``scan_in[k]`` to ``scan_out[k]``, sixteen
 chains at up to 100 MHz. A scan flop of the kit gives its inverted output,
 so a chain may invert the shifted data; the chain's order and polarity are
