@@ -205,8 +205,9 @@ Test
 In functional mode the chip must hold scan_mode and scan_en low and tie
 scan_in low, because the block's functional timing takes all three as
 constant. With scan_mode high, the time base runs on clk through the clock mux
-and both resets act directly from their ports. With scan_en high every scan
-flop shifts. Shift runs at up to 100 MHz on clk alone, and the chains need no
+and both resets act directly from their ports. The tester must change
+scan_mode only while rst_n and ref_rst_n are both low, and may leave ref_clk
+running. With scan_en high every scan flop shifts. Shift runs at up to 100 MHz on clk alone, and the chains need no
 lockup latches.
 
 There are 16 chains, chain k running from scan_in[k] to scan_out[k]. Every
