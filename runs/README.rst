@@ -16,8 +16,11 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 05     6         sign-off      +30.9       0       +10.2  2            0    8,215      r05 (sign-off)
 06     6         sign-off      +26.4       0       +9.7   2            0    8,243      r06 (SIGNOFF PASS)
 07     6         make signoff  +26.4       0       +9.7   2            0    8,243      r07 (clean checkout)
+08     6         GDS           +32.9       0       +11.9  2            0    7,919      r08 (sign-off slack)
+09     6         make signoff  +32.9       0       +11.9  2            0    7,919      r09 (clean checkout)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
-repair. The picture frc_layout.png shows the final layout of run 06,
-drawn by ``make picture`` without the power grid.
+repair. The picture frc_layout.png shows the final layout of run 09,
+drawn by ``make picture`` without the power grid. From run 08 on, WNS and
+hold are sign-off's, at SS and at the worst corner.

@@ -18,79 +18,92 @@ integration notes (doc/integration.rst).
 
 ## Targets and results
 
-Figures are from run 06 (the layout of the flow at commit 9f96d3a, signed
-off whole at commit a79513a, six contexts), which run 07 reproduced from a
-clean checkout of commit 0604a1a with SIGNOFF PASS. Rows marked "own" come from the
-project's scripts on that same layout. Run records are in runs/.
+Figures are from run 09, a `make signoff` from a clean checkout of commit
+1cf0332 with an empty build folder, which gave SIGNOFF PASS. Rows marked
+"own" come from the project's scripts on that same layout. Run records are
+in runs/.
 
 | target (specification) | limit | measured | by |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +26.4 ps | sign-off slack, func SS |
-| hold, fresh silicon, both corners | 0 ps | +9.7 ps (FF) | sign-off slack |
-| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,960 ps, hold +9.7 ps; 9,197 bits shifted through all chains | sign-off slack; own scan shift simulation |
+| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +32.9 ps | sign-off slack, func SS |
+| hold, fresh silicon, both corners | 0 ps | +11.9 ps (FF) | sign-off slack |
+| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,926 ps, hold +11.9 ps; 9,197 bits shifted through all chains | sign-off slack; own scan shift simulation |
 | uncertainty setup / hold | 30 / 10 ps | as set | sign-off sdc |
 | ingress input / credit output budget | 400 / 450 ps | met | sign-off slack, sdc |
 | egress output budget | 500 ps | met | sign-off slack, sdc |
-| clock skew over every sink of clk, macros included | 80 ps | 65.6 ps (SS) | own clock check |
-| insertion delay at SS | 350 ps | 303.7 ps | own clock check |
-| clock slew at every tree pin, every corner and mode | 40 ps | 35.2 ps | own clock check |
+| clock skew over every sink of clk, macros included | 80 ps | 64.2 ps (SS) | own clock check |
+| insertion delay at SS | 350 ps | 305.2 ps | own clock check |
+| clock slew at every tree pin, every corner and mode | 40 ps | 35.7 ps | own clock check |
 | data slew | 60 ps | no miss | sign-off electrical |
-| clock trunk on M6 and M7 | 95% | 99.38% | own trunk check |
-| SLVT share | 28% | 7.32% | own cell check |
-| starting utilization | 52% | 48.0% (58.5% final) | floorplan log (open) |
+| clock trunk on M6 and M7 | 95% | 99.48% | own trunk check |
+| SLVT share | 28% | 9.18% | own cell check |
+| starting utilization | 52% | 48.0% (57.6% final) | floorplan log (open) |
 | outline, wider than tall | 1.6:1 | core 239.76 x 149.85 um | floorplan |
-| keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held | own floorplan check |
+| keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held, and the abstract is open there below M5 | own floorplan and hand-off checks |
 | signal / supply layers | M1-M7 / M8-M9 | M2-M7 / M9 pins | sign-off routing |
 | static IR drop per rail | 3% | 1.70% | sign-off ir (an estimate: SRAM power from Liberty and the limits' additions) |
 | throughput, ingress / egress | 1,000 per 1,000 cycles | 1,000 / 1,000 | bench workload |
 | cut-through into an empty ring | 10 cycles | 8 | bench cut_through |
-| placed cells | about 48,000 | 68,883 | sign-off placement (open) |
-| power on the workload, TT | none | 132.0 mW (109.5 in the macros) | sign-off power, an estimate |
-| line / branch coverage | 90% | 99.0% / 97.3% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 90.0% / 95.0% | sign-off mutants |
+| placed cells | about 48,000 | 55,991 | sign-off placement (open) |
+| power on the workload, TT | none | 132.4 mW (109.5 in the macros) | sign-off power, an estimate |
+| line / branch coverage | 90% | 99.0% / 98.0% | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
 
 ## What is closed and what is open
 
-The block is **signed off**. Run 07 rebuilt everything from a clean
-checkout of commit 0604a1a with `make signoff`: the whole sign-off gave
-**SIGNOFF PASS** (29 checks passed, none failed), and every script of the
+The block is **signed off**. Run 09 rebuilt everything from a clean
+checkout of commit 1cf0332 with `make signoff`: the whole sign-off gave
+**SIGNOFF PASS** (28 checks passed, none failed), and every script of the
 project's own passed (scan shift, four-state check, clock slew, skew and
 insertion, trunk share, SLVT share, floorplan and scan targets, hand-off
-views). It reproduced run 06, whose figures the table gives. Later commits
-change documents and a target's name only, and CI passed on the last.
+views). Later commits change documents, the mutant proofs and the
+interface text on test-mode entry only.
 
 Open items, each in signoff/pending with its figure:
 
 - The specification's limits file sets a cell limit twice the plan
   (`limit_cells`). It is kept as given.
-- The block places 68,883 cells against the plan's about 48,000
-  (`placed_cells`). Six contexts, the fewest accepted, come nearest, and
-  the excess is buffering for the 60 ps transition limit.
+- The block places 55,991 cells against the plan's about 48,000
+  (`placed_cells`), 17% over. Six contexts, the fewest accepted, come
+  nearest. Run 08 took out two buffering passes that had brought the count
+  to 68,883, and what is left is mostly buffering for the 60 ps transition
+  limit and hold buffers.
 - The floorplan starts at 48.0% utilization against 52%
   (`utilization_start`), because the macro rows and the keep-out set the
   core width.
 
 Known weaknesses, found by probes or reasoning and not covered by a check:
 
-- The LEF abstract blocks every layer over the whole outline, the
-  northeast keep-out included, and the block's M5 to M9 power straps cross
-  the keep-out. The chip must cut the abstract back there before it routes
-  in it (doc/integration.rst).
-- The Liberty views are written in functional mode, so they hold no scan
-  shift arcs.
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
-- The bench ran at six and eight contexts only. The message model's
-  liveness proof did not finish (it checks deadlock one step ahead), and
-  both protocol models run at two contexts.
-- The bench's complete-first check leaves out a context that sent within
-  the last 24 edges, so the egress may start a slow line of another
-  context right after one of that context's short packets while more of
-  them wait.
-- Three mutants survive: a reset value seen only in a cycle without a beat,
-  a clock-mux fault seen only in test mode, and the saturation of the
-  18-bit frame counter, which needs a frame of over 262,000 words.
-- Sign-off's DRC ran on 80 of the die's 400 windows.
+- The block's M5 to M9 power straps cross the northeast keep-out, which the
+  specification allows (it bars cells and routing below M5). The chip's
+  monitor must be wired below M5 there. The abstract is open over the
+  keep-out below M5 and obstructed above.
+- The three hand-off SPEF files hold one extraction, because the platform
+  has a single set of extraction rules.
+- The bench ran at six and eight contexts only. Both protocol models run at
+  two contexts, and the message model shows that every state drains once
+  the sender stops starting packets, but not that a context makes progress
+  while the other keeps sending.
+- The bench's random complete-first check leaves out a context that sent
+  within the last 24 edges. A directed check in the banks run covers every
+  context as the slow one, but only in that arrangement.
+- Only context 3's frame counter is taken to its saturation at 262,143
+  words, and on contexts 0 to 4 the status counters are driven past 2^15
+  but not through their 16-bit wrap.
+- Mutants: sign-off's own draw leaves one survivor, the reset value of the
+  ingress port_last register, which `make proofs` shows equivalent at every
+  port. A second draw (seed 2, bench of commit 9edaa33) left two. One
+  removes the reset of the time-base reset synchronizer's second stage,
+  which the interface's tolerance of up to three lost ticks admits. The
+  other removes the reset of the ingress frame-start register, which
+  `make proofs` shows equivalent under the interface's reset rules. Both
+  proofs are k-induction proofs of single modules, and how they compose is
+  argued in tb/proofs/README.rst rather than proved.
+- Sign-off's DRC runs on 80 of the die's 400 windows a draw. Four more
+  draws (seeds 2 to 5) passed on the same GDS (run 08), which still need
+  not cover every window.
 
 ## Building and checking
 
@@ -104,9 +117,10 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 | `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and the floorplan check |
 | `make gds` | RTL to GDS, every stage saved in build/frc/ |
 | `make signoff` | rebuilds to GDS, runs `signoff run signoff/frc.toml` whole, then the scan shift simulation, the four-state check, the clock, trunk and cell checks, the floorplan check and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at SS (aged), TT and FF, netlist, SPEF and SDC by mode in build/handoff/ |
-| `make bench`, `make xcheck` | the testbench's twelve runs, and the four-state check after reset |
-| `make model`, `make model-test` | the two protocol models (outside CI) and the reference model's self-test |
+| `make handoff` | GDS, LEF abstract opened over the keep-out, Liberty at SS (aged), TT and FF in functional and in shift mode, netlist, SPEF and SDC by mode in build/handoff/ |
+| `make bench`, `make xcheck` | the testbench's twelve runs and its two long runs, and the four-state check after reset |
+| `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
+| `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
 build/ is meant to be a link to a cache folder, and every result is rebuilt
 from committed files. Stages rerun when the content of their inputs changes.
