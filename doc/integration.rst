@@ -44,7 +44,7 @@ Each Liberty view comes from a session with one corner and one mode loaded.
 The functional views hold the test controls low, so their scan ports have no
 arcs. The shift views hold ``scan_mode`` and ``scan_en`` high and carry the
 scan arcs (setup and hold of ``scan_in`` and clock to ``scan_out``, about
-838 ps at SS), but no functional port budget. The views are timed without an
+784 ps at SS in run 09), but no functional port budget. The views are timed without an
 input driving cell to avoid counting the chip's own drivers twice. The SRAM
 views are typical only and carry a 10% derate at every corner, which makes
 every macro path inside an estimate. The platform has one set of extraction
@@ -53,7 +53,7 @@ rules, and the three SPEF files hold the same parasitics.
 Outline and pins
 ----------------
 
-Run 06 (the signed-off layout, six contexts) has a die of 241.92 x 152.01 um
+Run 09 (the signed-off layout, six contexts) has a die of 241.92 x 152.01 um
 with a core of 239.76 x 149.85 um, the same as every earlier run. The
 width is set by the north macro row and the keep-out rather than by
 utilization. Banks 0 and 1 form a macro row along the north edge and banks 2
