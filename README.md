@@ -94,7 +94,7 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   but not through their 16-bit wrap.
 - Mutants: sign-off's own draw leaves one survivor, the reset value of the
   ingress port_last register, which `make proofs` shows equivalent at every
-  port. A second draw (seed 2, bench of commit 9edaa33) left two. One
+  port. A second draw (seed 2), run on the bench of run 09, left two. One
   removes the reset of the time-base reset synchronizer's second stage,
   which the interface's tolerance of up to three lost ticks admits. The
   other removes the reset of the ingress frame-start register, which
