@@ -360,6 +360,8 @@ module frc_tb;
   int first_perr;
 
   // liveness tracking
+  int stall_limit = STALL_LIMIT;
+  int long_idle_runs;
   int stall_run;
   int starve [N];
   int qualify_run [N];
@@ -821,8 +823,12 @@ module frc_tb;
     for (int c = 0; c < contexts; c++) begin
       slot_skip[c] = bucket_zero[c];
       if (!bucket_zero[c]) begin
+        // The settled test is nested because the simulator calls it even when the first operand of
+        // && is false, which cost every long run a full pass over the hypotheses in each cycle.
         if (rate[c] != 0 || last_event[c] >= s - DFE_MIN - DFE_COUNT) still_from[c] = -1;
-        else if (still_from[c] < 0 && bucket_settled(c)) still_from[c] = s;
+        else if (still_from[c] < 0) begin
+          if (bucket_settled(c)) still_from[c] = s;
+        end
         slot_skip[c] = still_from[c] >= 0 && s - still_from[c] >= slots;
       end
       if (!slot_skip[c]) live = 1'b1;
@@ -1474,7 +1480,8 @@ module frc_tb;
     end
     if (sendable && !m_valid) stall_run++;
     else stall_run = 0;
-    if (stall_run > STALL_LIMIT) begin
+    if (stall_run == STALL_LIMIT + 1) long_idle_runs++;
+    if (stall_run > stall_limit) begin
       if (!eg_open) eg_ctx = ready_ctx;
       fail($sformatf("egress idle for %0d cycles with a packet ready (open %0d, context %0d, header from edge %0d, %0d credits, MAX_PACKET %0d)",
                      stall_run, eg_open, eg_ctx, eq[eg_ctx][0].ingest, isp_cum[eg_ctx] - sent_cum[eg_ctx], max_packet[eg_ctx]));
@@ -2559,11 +2566,91 @@ module frc_tb;
     for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
   endtask
 
+  // one word of context c: a header-only line or a status answer
+  task automatic one_word(int c, int i);
+    if (i % 2) build_read(c, A_MAXPKT);
+    else build_line(c, 0, i);
+    commit(-1);
+  endtask
+
+  // Every context gets a backlog of one-word packets whose length brings its write pointer to bank
+  // b, while its read pointer stays where the last trial left it. Rounds of one-word packets from
+  // every context in turn then write bank b in N consecutive cycles, and later banks after it,
+  // while the egress reads the backlogs from staggered pointers with their read-ahead. The ports
+  // cannot show whether a holding queue filled, so the trials vary the backlogs and the release.
+  task automatic queue_pressure(int trials, int rounds);
+    int backlog [N];
+    int waited;
+    // Each of the three reads of a one-word packet may wait a cycle behind a full queue, on top of
+    // the two idle cycles that the packet costs anyway, so the idle limit grows by three.
+    stall_limit = STALL_LIMIT + 3;
+    for (int c = 0; c < contexts; c++) begin
+      isp_auto[c] = 1'b0;
+      isp_owed[c] = 0;
+      cfg_write(c, A_MAXPKT, 1);
+    end
+    wait_sent(300);
+    steps(40);
+
+    // spend every egress credit, so that each trial releases its own
+    for (int c = 0; c < contexts; c++)
+      for (int i = 0; i < isp_cum[c] - sent_cum[c]; i++) one_word(c, i);
+    wait_sent(4000);
+    for (waited = 0; waited < 4000 && !egress_idle(); waited++) step();
+    for (int c = 0; c < contexts; c++)
+      if (isp_cum[c] != sent_cum[c]) fail($sformatf("bench: context %0d still holds egress credits", c));
+    long_idle_runs = 0;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      int bank = trial % 4;
+      for (int c = 0; c < contexts; c++) begin
+        backlog[c] = 4 * rnd_range(1, 3) + (bank - ingest_cum[c] % 4 + 4) % 4;
+        for (int i = 0; i < backlog[c]; i++) one_word(c, i);
+      end
+      wait_sent(2000);
+      for (waited = 0; waited < 400; waited++) begin
+        bit ready = 1'b1;
+        for (int c = 0; c < contexts; c++) if (held[c] < rounds) ready = 1'b0;
+        if (ready) break;
+        step();
+      end
+      steps(10);
+      for (int c = 0; c < contexts; c++)
+        if (ingest_cum[c] % 4 != bank) fail($sformatf("bench: context %0d does not write bank %0d next", c, bank));
+
+      // release the backlogs and write the rounds
+      for (int c = 0; c < contexts; c++) isp_owed[c] = backlog[c] + rounds;
+      steps(rnd_range(0, 12));
+      for (int r = 0; r < rounds; r++)
+        for (int c = 0; c < contexts; c++) one_word(c, r);
+      wait_sent(2000);
+      for (waited = 0; waited < 4000 && !egress_idle(); waited++) step();
+      if (!egress_idle()) fail($sformatf("egress did not empty after write queue trial %0d", trial));
+    end
+
+    $display("queue pressure: %0d trials, %0d egress idle runs beyond %0d cycles with a packet ready", trials, long_idle_runs, STALL_LIMIT);
+    for (int c = 0; c < contexts; c++) begin
+      cfg_write(c, A_MAXPKT, RING);
+      isp_auto[c] = 1'b1;
+      isp_owed[c] = RING;
+    end
+
+    // the slow ISP phase after this one expects every context to hold a ring of credits
+    for (waited = 0; waited < 3000; waited++) begin
+      bit owed = 1'b0;
+      for (int c = 0; c < contexts; c++) if (isp_owed[c] > 0) owed = 1'b1;
+      if (!owed) break;
+      step();
+    end
+    drain(3000);
+    stall_limit = STALL_LIMIT;
+  endtask
+
   task automatic run_banks();
     int w0;
     int w1;
     int recovery;
-    max_edges = 100 * RING + 1500 * N;
+    max_edges = 100 * RING + 1500 * N + 30000;
     power_on();
     complete_first();
     complete_first_each();
@@ -2587,6 +2674,9 @@ module frc_tb;
       end
     end
     drain(3000);
+
+    // rounds of one-word packets meet staggered reads on one bank
+    queue_pressure(24, 8);
 
     // one slow ISP context while the others stream
     // The slow context gathers MAX_PACKET credits at one per 16 cycles before each line, so the
@@ -2653,6 +2743,24 @@ module frc_tb;
     cfg_read(2, A_LOW);
     cfg_write(2, A_LOW, 5);
     cfg_read(2, A_LOW);
+    drain(2000);
+
+    // MAX_PACKET above HIGH_WATERMARK raises it, at or below leaves it
+    for (int c = 0; c < contexts; c++) begin
+      cfg_write(c, A_MAXPKT, 8);
+      cfg_write(c, A_HWM, 10 + c);
+      cfg_read(c, A_HWM);
+      cfg_write(c, A_MAXPKT, 10 + c);
+      cfg_read(c, A_HWM);
+      cfg_write(c, A_MAXPKT, 11 + c);
+      cfg_read(c, A_MAXPKT);
+      cfg_read(c, A_HWM);
+      cfg_write(c, A_MAXPKT, 6);
+      cfg_read(c, A_HWM);
+      cfg_write(c, A_MAXPKT, 32'h200);
+      cfg_read(c, A_MAXPKT);
+      cfg_read(c, A_HWM);
+    end
     drain(2000);
 
     // credits granted and used in one cycle
@@ -2829,7 +2937,7 @@ module frc_tb;
     int side_a = 4 % (N - 2);
     int side_b = 5 % (N - 2);
 
-    max_edges = 9000;
+    max_edges = 16000;
     power_on();
     for (int c = 0; c < quiet; c++) isp_owed[c] = RING;
     for (int c = quiet; c < contexts; c++) isp_auto[c] = 1'b0;
@@ -2995,6 +3103,35 @@ module frc_tb;
       if (closes_expected != closes + 1)
         fail($sformatf("bench: the dropped tlast beat of context %0d came before its earlier words had left", c));
     end
+
+    // a header 1 to 6 edges after the dropped tlast beat, dropped whole while the close is pending
+    for (int c = 0; c < contexts; c++)
+      for (int k = 1; k <= 6; k++) begin
+        int closes = closes_expected;
+        int drops = dropped[c];
+        int cut = 1 + (c + k) % 2;
+
+        for (int n = 0; n < 300 && isp_cum[c] - sent_cum[c] < max_packet[c]; n++) step();
+
+        // The closing packet holds a credit for the header too, so that the header is charged and
+        // only the pending close can drop it. Both stay within the quiet context's HIGH_WATERMARK of 4.
+        build_line(c, 3, 50 + k);
+        cut_at(cut);
+        set_beat_gap(cut, 20);
+        set_beat_dest(cut, (k % 2) ? 15 : (c + 1) % N);
+        commit(-1, M_CREDIT, 0, cut + 2);
+        if (k % 2) build_read(c, A_HWM);
+        else build_line(c, 0, 60 + k);
+        set_beat_gap(0, k - 1);
+        commit(-1, M_FORCE);
+        build_line(c, 3, 70 + k);
+        commit(-1);
+        drain(600);
+        if (closes_expected != closes + 1)
+          fail($sformatf("bench: the dropped tlast beat of context %0d came before its earlier words had left", c));
+        if (dropped[c] != drops + 2)
+          fail($sformatf("bench: the header of context %0d sent %0d edges after the dropped tlast beat was not charged before the close", c, k));
+      end
     final_reads();
   endtask
 
@@ -3358,64 +3495,79 @@ module frc_tb;
     final_reads();
   endtask
 
-  // One passed frame on context 3 runs well past the saturation of its frame count, from a bucket
-  // held exactly at DEPTH, so a count off by a single word shows in BUCKET.
+  // One passed frame on every context runs well past the saturation of its frame count, from a
+  // bucket held exactly at DEPTH, so a count off by a single word shows in BUCKET. The frames are
+  // interleaved line by line, so every count saturates while the others are still counting.
   task automatic run_long_frame();
-    int c = 3;
     int n = RING / 2 - 1;
     int lines = (FRAME_COUNT_MAX + 1) / (n + 1) + 3;
     int full = 1000;
     int expected = full - FRAME_COUNT_MAX;
-    max_edges = 3 * FRAME_COUNT_MAX / 2;
+    max_edges = contexts * (FRAME_COUNT_MAX + FRAME_COUNT_MAX / 4) + 100000;
     power_on();
     for (int k = 0; k < contexts; k++) isp_owed[k] = RING;
 
     // fill to DEPTH, then stop the refill
-    cfg_write(c, A_CONTROL, 1);
-    bucket_setup(c, 32'h10_0000, full);
-    cfg_write(c, A_PASS, 500);
-    cfg_write(c, A_DEC, 500);
-    cfg_write(c, A_MAXPKT, n + 1);
+    for (int c = 0; c < contexts; c++) begin
+      cfg_write(c, A_CONTROL, 1);
+      bucket_setup(c, 32'h10_0000, full);
+      cfg_write(c, A_PASS, 500);
+      cfg_write(c, A_DEC, 500);
+      cfg_write(c, A_MAXPKT, n + 1);
+    end
     wait_sent(300);
     steps(1000);
-    cfg_write(c, A_RATE, 0);
+    for (int c = 0; c < contexts; c++) cfg_write(c, A_RATE, 0);
     wait_sent(100);
     steps(40);
-    cfg_read(c, A_BUCKET);
+    for (int c = 0; c < contexts; c++) cfg_read(c, A_BUCKET);
 
     // half-ring lines, so the sender holds the credits for the next while one streams
-    build_marker(c, T_FS, 1);
-    commit(c);
-    for (int l = 0; l < lines; l++) begin
-      while (ops.size() > 0 || cq[c].size() > 4 * (n + 1)) step();
-      build_line(c, n, l);
+    for (int c = 0; c < contexts; c++) begin
+      build_marker(c, T_FS, 1);
       commit(c);
-      if (l == lines / 2) cfg_read(c, A_BUCKET);
     end
-    build_marker(c, T_FE, 1);
-    commit(c);
-    wait_sent(4000);
-    $display("long frame: %0d line words on context %0d, frame count %0d", lines * (n + 1), c, frame_words[c]);
-    if (frames[c][PASS] != 1) fail($sformatf("the long frame of context %0d did not pass", c));
+    for (int l = 0; l < lines; l++)
+      for (int c = 0; c < contexts; c++) begin
+        while (ops.size() > 0 || cq[c].size() > 4 * (n + 1)) step();
+        build_line(c, n, l);
+        commit(c);
+        if (l == lines / 2) cfg_read(c, A_BUCKET);
+      end
+    for (int c = 0; c < contexts; c++) begin
+      build_marker(c, T_FE, 1);
+      commit(c);
+    end
+    wait_sent(4000 * contexts);
+    for (int c = 0; c < contexts; c++) begin
+      $display("long frame: %0d line words on context %0d, frame count %0d", lines * (n + 1), c, frame_words[c]);
+      if (frames[c][PASS] != 1) fail($sformatf("the long frame of context %0d did not pass", c));
+    end
 
-    // the debit, and the next frame start against it
+    // the debits, and the next frame start against each
     steps(40);
     answer_ctx.delete();
     answer_value.delete();
     answer_edge.delete();
-    cfg_read(c, A_BUCKET);
+    for (int c = 0; c < contexts; c++) cfg_read(c, A_BUCKET);
     drain(1000);
-    if (answer_value.size() != 1) fail("BUCKET answer after the long frame missing");
-    else begin
-      $display("long frame: BUCKET of context %0d after its end %0d, expected %0d", c, answer_value[0], expected);
-      if (answer_value[0] != expected)
-        fail($sformatf("BUCKET after the long frame is %0d, a saturated count gives %0d", answer_value[0], expected));
+    if (answer_value.size() != contexts)
+      fail($sformatf("%0d BUCKET answers after the long frames, expected %0d", answer_value.size(), contexts));
+    foreach (answer_value[i]) begin
+      int c = answer_ctx[i];
+      $display("long frame: BUCKET of context %0d after its end %0d, expected %0d", c, answer_value[i], expected);
+      if (answer_value[i] != expected)
+        fail($sformatf("BUCKET of context %0d after the long frame is %0d, a saturated count gives %0d",
+                       c, answer_value[i], expected));
     end
-    stream_frame(c, c, 2, 1, 4, 0);
-    build_read(c, A_DECISION);
-    commit(c);
+    for (int c = 0; c < contexts; c++) begin
+      stream_frame(c, c, 2, 1, 4, 0);
+      build_read(c, A_DECISION);
+      commit(c);
+    end
     drain(1000);
-    if (frames[c][SKIPPED] != 1) fail($sformatf("the frame after the long one of context %0d was not skipped", c));
+    for (int c = 0; c < contexts; c++)
+      if (frames[c][SKIPPED] != 1) fail($sformatf("the frame after the long one of context %0d was not skipped", c));
     final_reads();
   endtask
 
