@@ -20,8 +20,10 @@ integration notes (doc/integration.rst).
 
 Figures are from run 09, a `make signoff` from a clean checkout of commit
 1cf0332 with an empty build folder, which gave SIGNOFF PASS. Rows marked
-"own" come from the project's scripts on that same layout. Run records are
-in runs/.
+"own" come from the project's scripts on that same layout. Run 10 ran
+sign-off's bench, coverage, mutant and gate-level checks again on the
+later bench of commit e451d53, which answers more mutant draws, and all
+passed. Run records are in runs/.
 
 | target (specification) | limit | measured | by |
 |---|---|---|---|
@@ -46,8 +48,8 @@ in runs/.
 | cut-through into an empty ring | 10 cycles | 8 | bench cut_through |
 | placed cells | about 48,000 | 55,991 | sign-off placement (open) |
 | power on the workload, TT | none | 132.4 mW (109.5 in the macros) | sign-off power, an estimate |
-| line / branch coverage | 90% | 99.0% / 98.0% | sign-off coverage |
-| mutants, all / control | 85% / 70% | 96.7% / 100% | sign-off mutants |
+| line / branch coverage | 90% | 99.0% / 98.0% (run 09), 99.7% / 99.3% (run 10) | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (runs 09 and 10) | sign-off mutants |
 
 ## What is closed and what is open
 
@@ -89,18 +91,25 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
 - The bench's random complete-first check leaves out a context that sent
   within the last 24 edges. A directed check in the banks run covers every
   context as the slow one, but only in that arrangement.
-- Only context 3's frame counter is taken to its saturation at 262,143
-  words, and on contexts 0 to 4 the status counters are driven past 2^15
-  but not through their 16-bit wrap.
+- On contexts 0 to 4 the status counters are driven past 2^15 but not
+  through their 16-bit wrap.
+- A beat carrying tlast that is dropped in a binned line while half a pair
+  is held is not tested. A trial gave the egress words that the interface
+  states, but the bench's model books that pair's credits and BEATS_MERGED
+  differently from the design and was not reworked in time. One mutant of
+  the third draw survives for this reason.
 - Mutants: sign-off's own draw leaves one survivor, the reset value of the
   ingress port_last register, which `make proofs` shows equivalent at every
-  port. A second draw (seed 2), run on the bench of run 09, left two. One
+  port. Two review draws (seeds 2 and 3, run 10) leave three more. One
   removes the reset of the time-base reset synchronizer's second stage,
-  which the interface's tolerance of up to three lost ticks admits. The
-  other removes the reset of the ingress frame-start register, which
-  `make proofs` shows equivalent under the interface's reset rules. Both
-  proofs are k-induction proofs of single modules, and how they compose is
-  argued in tb/proofs/README.rst rather than proved.
+  which the interface's tolerance of up to three lost ticks admits. One
+  removes the reset of the ingress frame-start register, which
+  `make proofs` shows equivalent under the interface's reset rules. The
+  third is the untested case above. Both proofs are k-induction proofs of
+  single modules, and how they compose is argued in tb/proofs/README.rst
+  rather than proved.
+- The full-queue trials of the banks run make a full write-holding queue
+  very likely but cannot show from the ports that it filled (run 10).
 - Sign-off's DRC runs on 80 of the die's 400 windows a draw. Four more
   draws (seeds 2 to 5) passed on the same GDS (run 08), which still need
   not cover every window.
