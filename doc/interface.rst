@@ -371,7 +371,9 @@ egress credit in the cycle a packet starts        counted from the next decision
                                                   credits)
 read and write of one bank in one cycle           the read wins, the write waits in the bank's
                                                   two-entry queue; with the queue full the oldest
-                                                  write goes and the read waits one cycle
+                                                  write goes and the read waits one cycle, and
+                                                  again in each further cycle of a write burst
+                                                  (at most N writes, so up to about N-2 cycles)
 read of a word still in a write queue             returns the queued word (newest match)
 egress send and a credit grant of one context     both applied; the used count moves by their sum
 in one cycle

@@ -171,8 +171,13 @@ write goes and the read waits one cycle. A word is visible to the egress as
 soon as it enters the queue, and a read of a row that is still queued takes
 the newest queued copy. With one line in and one line out, writer and reader
 move through the banks at the same rate, so a conflict parks one write for a
-cycle and clears on the next. Only bursts of one-beat packets from several
-contexts can fill a queue, and only then does the egress lose a cycle.
+cycle and clears on the next. Only bursts of one-word packets or frame
+markers from several contexts can fill a queue. The rule then applies in
+every cycle of the burst, so a read that meets a full queue waits until the
+burst ends. A context writes the banks in turn, so a burst into one bank is
+at most N writes long and a read waits up to about N-2 cycles. The bench
+saw waits of up to 4 cycles at N = 6 in its full-queue trials and none in
+the sustained workload (FRC testbench, Other sizes).
 
 Each bank drives its read register onto one shared 288-bit AND-OR bus
 through a one-hot select. Banks 0 and 2 are ORed in the west half, and that
