@@ -3355,7 +3355,8 @@ module frc_tb;
   task automatic run_reset();
     real offsets [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
-    max_edges = 16000 + 3 * SWEEP_EDGES * 1500;
+    // Each sweep step reads back the registers of all N contexts, so the budget grows with N.
+    max_edges = 16000 + 3 * SWEEP_EDGES * (900 + 100 * N);
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     reset_bucket_config();
