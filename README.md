@@ -58,8 +58,12 @@ checkout of commit 1cf0332 with `make signoff`: the whole sign-off gave
 **SIGNOFF PASS** (28 checks passed, none failed), and every script of the
 project's own passed (scan shift, four-state check, clock slew, skew and
 insertion, trunk share, SLVT share, floorplan and scan targets, hand-off
-views). Later commits change documents, the mutant proofs and the
-interface text on test-mode entry only.
+views). Later commits leave the RTL, the constraints and the flow as they
+were. They add checks to the testbench (run 10, whose bench, coverage,
+mutant and gate-level checks passed on commit e451d53), size the reset
+run's time budget by the context count, add the mutant proofs, and change
+documents, the interface among them (test-mode entry and reads behind a
+full write queue). CI (`.ci/run`) passed on commit 5c37663 in 651 s.
 
 Open items, each in signoff/pending with its figure:
 
@@ -84,9 +88,14 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   keep-out below M5 and obstructed above.
 - The three hand-off SPEF files hold one extraction, because the platform
   has a single set of extraction rules.
-- The bench ran at six and eight contexts only. Both protocol models run at
-  two contexts, and the message model shows that every state drains once
-  the sender stops starting packets, but not that a context makes progress
+- The block is built at six contexts. The bench ran at every count from 6
+  to 12 on copies of the RTL, and at 8 and more contexts the workload
+  (12), banks and long-frame runs (8 to 12) miss. A read can wait behind a
+  full write queue for up to about N-2 cycles, longer than the bench's idle
+  allowance, which the plan and the interface now state but the bench does
+  not yet take (tb/README.rst, Other sizes). Both protocol models run at two
+  contexts, and the message model shows that every state drains once the
+  sender stops starting packets, but not that a context makes progress
   while the other keeps sending.
 - The bench's random complete-first check leaves out a context that sent
   within the last 24 edges. A directed check in the banks run covers every
