@@ -110,3 +110,13 @@ min = 1000
 [[goal]]
 figure = "bench_cut_through_cycles"
 max = 10
+
+# Outline at the specification's starting utilization of 52% and 1.6:1. The
+# occupied area at the floorplan, 12,640 um2 of macros and about 4,605 um2 of
+# synthesized cells (run 09, 48.0% of a 239.76 x 149.85 um core), gives a core
+# of about 230.3 x 143.9 um and, with the 1.08 um core margin, a die of about
+# 33,950 um2. The bound leaves about 1.3% for row snapping and a justified RTL
+# change; the starting utilization itself stays at 52%.
+[[goal]]
+figure = "die_area_um2"
+max = 34400
