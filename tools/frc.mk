@@ -1,7 +1,9 @@
 # Tool command lines for the FRC flow; the root Makefile includes this file
 
 GATESYN := gatesyn
-LAYPNR := laypnr -threads 8 -no_splash -exit
+# Runs repeat exactly at a fixed thread count, so trials side by side pin theirs.
+FRC_THREADS ?= 8
+LAYPNR := laypnr -threads $(FRC_THREADS) -no_splash -exit
 EQCHECK := eqcheck
 
 # laypnr reports an SDC object that matches nothing with these messages
