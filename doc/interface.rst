@@ -196,8 +196,11 @@ Rings
 -----
 
 Context c owns rows c*R to c*R+R-1 of each of the four banks. Word i of its
-ring (counting every word written since reset, modulo 4R) goes to bank i mod 4
-at row c*R + (i div 4) mod R. A word is visible to the egress from the cycle
+ring (counting every word written since reset, modulo 4R) goes to bank
+(i + c) mod 4 at row c*R + (i div 4) mod R. The bank offset by context means
+that contexts whose rings have taken the same number of words (sensors that
+run in step) write different banks, so their frame markers, sent back to back,
+spread over the four banks instead of queueing in one. A word is visible to the egress from the cycle
 after it reaches the ring, and stays in the ring until it is sent. Words of
 one context leave in the order they were written.
 
@@ -373,7 +376,9 @@ read and write of one bank in one cycle           the read wins, the write waits
                                                   two-entry queue; with the queue full the oldest
                                                   write goes and the read waits one cycle, and
                                                   again in each further cycle of a write burst
-                                                  (at most N writes, so up to about N-2 cycles)
+                                                  into that bank (at most N writes, so up to about
+                                                  N-2 cycles, and only where the contexts' ring
+                                                  indices differ so as to meet in one bank)
 read of a word still in a write queue             returns the queued word (newest match)
 egress send and a credit grant of one context     both applied; the used count moves by their sum
 in one cycle

@@ -75,8 +75,9 @@ Rings and credits
 -----------------
 
 Context c owns R = floor(256 / N) rows of each bank, with N = NUM_CONTEXTS.
-Word i of a ring goes to bank i mod 4, row c*R + (i div 4) mod R, so a ring
-holds 4R words. A line packet is a header and up to 4R-1 pixel beats of
+Word i of a ring goes to bank (i + c) mod 4, row c*R + (i div 4) mod R, so a
+ring holds 4R words. The bank offset by context keeps contexts that run in
+step (equal ring indices, as with synchronized sensors) on different banks. A line packet is a header and up to 4R-1 pixel beats of
 16 pixels each, so the longest line is 16(4R-1) pixels.
 
 ====  ==  ==========  =================  ==============  ===========
