@@ -16,6 +16,7 @@ export FRC_MODE := func
 # floorplan and placement settings
 export FRC_UTILIZATION := 52
 export FRC_PLACE_DENSITY := 0.60
+export FRC_CHANNEL_USE := 0.55
 
 # clock tree, repair and routing settings
 export FRC_REPAIR_CORNERS := slow fast
@@ -40,7 +41,7 @@ SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
 .PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
     report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks equivalence report images clean FORCE \
-    scan-sim scan-sim-mutants signoff ci
+    scan-sim scan-sim-mutants signoff ci congestion
 all: gds
 
 kit: $(FRC_KIT)/derates.tcl
@@ -65,7 +66,7 @@ $(FRC_KIT)/kit.sum: FORCE
 $(STAMPS)/synth.sum: FORCE | $(FRC_KIT)/derates.tcl
 	@scripts/stamp.sh $@ "$(FRC_RTL)" tools/synth.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl $(FRC_RTL)
 $(STAMPS)/floorplan.sum: FORCE | $(FRC_RESULTS)/1_synth.v
-	@scripts/stamp.sh $@ "$(FRC_UTILIZATION)" flow/floorplan.tcl $(SETUP) $(FRC_RESULTS)/1_synth.v
+	@scripts/stamp.sh $@ "$(FRC_UTILIZATION) $(FRC_CHANNEL_USE)" flow/floorplan.tcl $(SETUP) $(FRC_RESULTS)/1_synth.v
 $(STAMPS)/pdn.sum: FORCE | $(FRC_RESULTS)/2_floorplan.odb
 	@scripts/stamp.sh $@ "" flow/pdn.tcl $(SETUP) $(FRC_RESULTS)/2_floorplan.odb
 $(STAMPS)/scan_swap.sum: FORCE | $(FRC_RESULTS)/3_pdn.odb
@@ -119,6 +120,12 @@ scan-sim-mutants: $(FRC_RESULTS)/final.v
 	$(SCAN_SIM) --chains build/scan_sim_bad/flipped_polarity.rpt --netlist $< --work build/scan_sim_bad/polarity \
 	    > build/scan_sim_bad/polarity.out || true
 	grep "FAIL [0-9]* mismatches" build/scan_sim_bad/polarity.out
+
+# Congestion of the global routes, drawn for the run records
+.PHONY: congestion
+congestion: $(FRC_RESULTS)/10_global_route.odb
+	python3 scripts/congestion_map.py --guides $(FRC_REPORTS)/10_route.guide --def $(FRC_RESULTS)/10_global_route.def \
+	    --tech $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef --adjustment $(FRC_LAYER_ADJUSTMENT) --png runs/frc_congestion.png
 
 # Release and CI runs go through every step and fail at the end if any step failed.
 define run_steps

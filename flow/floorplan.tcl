@@ -22,29 +22,57 @@ foreach inst [$block getInsts] {
 set utilization [expr {$::env(FRC_UTILIZATION) / 100.0}]
 set aspect 1.6
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 set margin 1.08
+
+# The die has the aspect ratio and the core sits inside it by the margin, so the die height h
+# solves (aspect h - 2 margin) (h - 2 margin) = core_target.
+set edge [expr {2 * $margin}]
+set linear [expr {($aspect + 1) * $edge}]
+set die_height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * ($edge * $edge - $core_target))) / (2 * $aspect)}]
+set core_height [expr {round(($die_height - $edge) / $row_height) * $row_height}]
+set core_width [expr {round(($aspect * ($core_height + $edge) - $edge) / $site_width) * $site_width}]
+
+# Channel between the pin edges of a pair. The macros block M1 to M4 only, so a pin leaves on
+# M4 into the channel and turns onto a vertical layer there. We size the channel so that the
+# vertical tracks on M3, M5 and M7 that the straps leave free take the pair's signal pins at
+# the routing share FRC_CHANNEL_USE.
+set data_master [[ord::get_db] findMaster fakeram_256x64]
+set pair_pins 0
+foreach mterm [$data_master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr pair_pins 2
+    }
+}
+set strap_share {M3 0.0 M5 [expr {2 * 0.12 / 5.4}] M7 [expr {2 * 0.544 / 21.6}]}
+set tracks_per_um 0.0
+foreach {layer_name share} [subst $strap_share] {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set pitch [expr {double([$layer getPitch]) / $dbu}]
+    set tracks_per_um [expr {$tracks_per_um + (1.0 - $share) / $pitch}]
+}
+set channel_use $::env(FRC_CHANNEL_USE)
+set channel [expr {ceil($pair_pins / ($channel_use * $tracks_per_um) / $site_width) * $site_width}]
+puts [format "floorplan: %d signal pins a pair, %.1f free vertical tracks a um, channel %.2f um" \
+    $pair_pins $tracks_per_um $channel]
 
 # A macro row is four big pairs and the parity pair, and it must end west of the keep-out.
 set macro_height 42.0
 set data_width 16.72
 set parity_width 8.36
-set channel 12.0
 set pair_gap 1.08
 set keepout 25.0
 set row_length [expr {4 * (2 * $data_width + $channel) + 2 * $parity_width + $channel + 4 * $pair_gap}]
 set least_width [expr {$row_length + $keepout - $margin + 1.0}]
 if {$core_width < $least_width} {
-    puts [format "floorplan: the macro rows set the width, %.2f um against %.2f um from the area" $least_width $core_width]
-    set core_width [expr {ceil($least_width / $site_width) * $site_width}]
-    set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+    error [format "floorplan: the macro rows need a core %.2f um wide, more than the %.2f um of the utilization target" \
+        $least_width $core_width]
 }
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.1f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.2f%%, die %.2f x %.2f um, %.1f um2" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -217,7 +245,8 @@ set_io_pin_constraint -pin_names [port_names {scan_in* scan_en scan_mode}] \
     -region left:[expr {$core_bottom + $edge_gap}]-[expr {$core_bottom + 20}]
 set_io_pin_constraint -pin_names [port_names {scan_out*}] \
     -region left:[expr {$core_top - 20}]-[expr {$core_top - $edge_gap}]
-# Stream pins sit on every fourth M4 track, which the 299 of an edge fill in about 58 um.
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# Stream pins sit on every third M4 track. The upper half of the west band takes 155 of them
+# in about 22 um, inside the 28 um that the band leaves it.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 save_stage 2_floorplan

@@ -33,4 +33,7 @@ report_worst_slack -max
 report_worst_slack -min
 puts_to_file [electrical_violators] $reports/10_global_route_electrical.rpt
 
+# guides for the congestion picture
+write_guides $reports/10_route.guide
+
 save_stage 10_global_route

@@ -8,13 +8,14 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 52.0
-UTILIZATION_TOLERANCE = 1.5
+ASPECT = 1.6
+SITE_WIDTH = 0.054
 KEEPOUT = 25.0
 KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4"}
 TAP_REACH = 30.0
 ROW_HEIGHT = 0.27
 MACRO_HEIGHT = 42.0
-CHANNEL = 12.0
+CHANNEL_RANGE = (2.16, 12.0)
 SIGNAL_LAYERS = ("M2", "M7")
 CLOCK_AND_RESET = {"clk", "rst_n", "ref_clk", "ref_rst_n"}
 FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
@@ -180,18 +181,26 @@ def main():
     boxes = [(x1, y, x2, y + 0.27) for x1, y, x2 in layout.rows] + [c["placed"] for c in macros.values() if c["placed"]]
     core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(c["size"][0] * c["size"][1] for c in layout.components.values())
+    # Taps come with the rows, so the starting utilization counts the netlist's cells and macros only.
+    used = sum(c["size"][0] * c["size"][1] for c in layout.components.values() if not c["master"].startswith("TAPCELL"))
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
     utilization = 100.0 * used / core_area
-    detail = f"{utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core"
-    # Below some 6,100 um2 of cells the north row and the keep-out set the width instead.
+    detail = f"{utilization:.2f}% of a {core_width:.2f} x {core_height:.2f} um core"
     middle = (die_bottom + die_top) / 2
-    north_end = max((c["placed"][2] for c in macros.values() if c["placed"] and c["placed"][1] > middle), default=0.0)
-    rows_bind = abs((die_right - KEEPOUT) - (north_end + 1.0)) < 0.06
     if args.stage == "floorplan":
-        passed = abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE or (rows_bind and utilization < UTILIZATION)
-        report.check("utilization", passed, detail + f", target {UTILIZATION:g}%" + (", width set by the macro rows" if rows_bind else ""))
+        # The core snaps to whole rows and sites, which moves the utilization by up to one of each.
+        tolerance = UTILIZATION * (ROW_HEIGHT / core_height + SITE_WIDTH / core_width)
+        passed = abs(utilization - UTILIZATION) <= tolerance
+        report.check("utilization", passed, detail + f", target {UTILIZATION:g}% within {tolerance:.2f}")
     else:
         print(f"INFO utilization: {detail}")
+
+    # outline
+    die_width, die_height = die_right - die_left, die_top - die_bottom
+    aspect = die_width / die_height
+    tolerance = ASPECT * (ROW_HEIGHT / die_height + SITE_WIDTH / die_width)
+    report.check("outline", die_width > die_height and abs(aspect - ASPECT) <= tolerance,
+                 f"die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, {aspect:.4f}:1, target {ASPECT:g}:1 within {tolerance:.4f}")
 
     # keep-out at the northeast corner
     keepout = (die_right - KEEPOUT, die_top - KEEPOUT, die_right, die_top)
@@ -217,25 +226,27 @@ def main():
             wrong.append(f"{name} {c['orient']} in the {'north' if north else 'south'} row")
     report.check("macro orientation", not wrong, "; ".join(wrong[:4]) or "north row MX/R180, south row R0/MY")
 
-    unpaired = []
+    # Each macro with its pins to the west faces the nearest macro to its west, pins east, across
+    # one channel, and every channel has the same width.
+    unpaired, widths = [], []
     for name, c in macros.items():
-        if not c["placed"]:
+        if not c["placed"] or c["orient"] not in {"R0", "MX"}:
             continue
-        pins_west = c["orient"] in {"R0", "MX"}
-        edge = c["placed"][0] if pins_west else c["placed"][2]
-        partner = edge - CHANNEL if pins_west else edge + CHANNEL
-        found = False
-        for other_name, other in macros.items():
-            if other_name == name or not other["placed"]:
-                continue
-            other_west = other["orient"] in {"R0", "MX"}
-            other_edge = other["placed"][0] if other_west else other["placed"][2]
-            same_row = abs(other["placed"][1] - c["placed"][1]) < 1.0
-            if same_row and other_west != pins_west and abs(other_edge - partner) < 0.1:
-                found = True
-        if not found:
+        row = [other for other in macros.values() if other["placed"] and abs(other["placed"][1] - c["placed"][1]) < 1.0
+               and other["placed"][2] <= c["placed"][0] + 0.01]
+        partner = max(row, key=lambda other: other["placed"][2], default=None)
+        if partner is None or partner["orient"] not in {"MY", "R180"}:
             unpaired.append(name)
-    report.check("macro pin edges face a channel", not unpaired, f"{len(unpaired)} macros without a facing partner" + (f", first {unpaired[0]}" if unpaired else ""))
+            continue
+        widths.append(c["placed"][0] - partner["placed"][2])
+    if widths and not unpaired:
+        lowest, highest = min(widths), max(widths)
+        passed = highest - lowest < 0.06 and CHANNEL_RANGE[0] - 0.01 <= lowest and highest <= CHANNEL_RANGE[1] + 0.01
+        detail = f"{len(widths)} channels of {lowest:.2f} to {highest:.2f} um, allowed {CHANNEL_RANGE[0]:g} to {CHANNEL_RANGE[1]:g}"
+    else:
+        passed = False
+        detail = f"{len(unpaired)} macros without a facing partner" + (f", first {unpaired[0]}" if unpaired else "")
+    report.check("macro pin edges face a channel", passed, detail)
 
     north_bottom = min((c["placed"][1] for c in macros.values() if c["placed"] and c["placed"][1] > middle), default=die_top)
     south_top = max((c["placed"][3] for c in macros.values() if c["placed"] and c["placed"][3] < middle), default=die_bottom)
