@@ -3,10 +3,14 @@ design = "design.json"
 # The gate-level workload of about 70,000 cells takes longer to compile than the default time-outs allow.
 patience = 4
 
+# layout folder; trials pass their own with -D results=...
+[vars]
+results = "build/frc"
+
 [files]
-synth = "build/frc/1_synth.v"
-def = "build/frc/final.def"
-gds = "build/frc/final.gds"
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 # modes
 [[mode]]
