@@ -170,11 +170,49 @@ corner_of_ff := fast
 HANDOFF_VIEWS := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_$(corner).lib $(HANDOFF)/frc_$(corner).spef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/frc_shift_$(corner).lib) \
-    $(HANDOFF)/frc_func.sdc $(HANDOFF)/frc_shift.sdc
+    $(HANDOFF)/frc_func.sdc $(HANDOFF)/frc_shift.sdc \
+    $(HANDOFF)/frc_scan.json $(HANDOFF)/frc_kit.txt $(HANDOFF)/tighten.py \
+    $(HANDOFF)/frc_trunk_layers.rpt $(HANDOFF)/trunk_layers.py
 
-.PHONY: handoff
+.PHONY: handoff handoff-bad
 handoff: $(HANDOFF_VIEWS)
 	python3 scripts/check_handoff.py $(HANDOFF) --def $(FRC_RESULTS)/final.def
+
+# The hand-off check must reject every bad folder that the case script makes from the good views,
+# each with the message that cases.txt gives for it.
+HANDOFF_BAD := $(HANDOFF)_bad
+handoff-bad: $(HANDOFF_VIEWS)
+	python3 tests/cases/handoff_bad.py --views $(HANDOFF) --out $(HANDOFF_BAD)
+	@passed=""; while IFS=$$'\t' read -r case message; do \
+	    if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$$case --def $(FRC_RESULTS)/final.def > $(HANDOFF_BAD)/$$case.out; then \
+	        passed="$$passed $$case"; \
+	    elif ! grep -m1 -E "FAIL $$message" $(HANDOFF_BAD)/$$case.out; then \
+	        passed="$$passed $$case"; \
+	    fi; \
+	done < $(HANDOFF_BAD)/cases.txt; \
+	if [ -n "$$passed" ]; then echo "handoff-bad: not rejected as expected:$$passed"; exit 1; fi; \
+	echo "handoff-bad: every bad folder rejected"
+
+$(HANDOFF)/frc_scan.json: $(FRC_RESULTS)/final.v $(FRC_REPORTS)/6_scan_chains.rpt scripts/scan_description.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_description.py --chains $(FRC_REPORTS)/6_scan_chains.rpt --netlist $< -o $@
+
+$(HANDOFF)/frc_kit.txt: $(FRC_KIT)/derates.tcl scripts/kit_summary.py
+	@mkdir -p $(@D)
+	python3 scripts/kit_summary.py --platform $(FRC_PLATFORM) --kit $(FRC_KIT) -o $@
+
+$(HANDOFF)/frc_trunk_layers.rpt: $(FRC_RESULTS)/final.def $(FRC_RESULTS)/clock_trunk.nets scripts/trunk_layers.py
+	@mkdir -p $(@D)
+	python3 scripts/trunk_layers.py --def $< --nets $(FRC_RESULTS)/clock_trunk.nets --share $(FRC_TRUNK_SHARE) > $@
+	@tail -1 $@
+
+$(HANDOFF)/tighten.py: kit/tighten.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/trunk_layers.py: scripts/trunk_layers.py
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/frc.gds: $(FRC_RESULTS)/final.gds
 	@mkdir -p $(@D)
