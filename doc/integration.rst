@@ -1,129 +1,117 @@
 FRC integration
 ===============
 
-The FRC block sits between the camera ingress and one image signal processor
-(ISP). It takes one 256-bit credit-controlled stream from up to twelve camera
-contexts, decides per frame whether each frame passes, is decimated or is
-skipped, spills the admitted words into four banks of SRAM macros (20 macros
-in all), and sends them on to the ISP on a second stream of the same format.
-It runs at 1.0 GHz on ASAP7 for automotive grade. The chip carries two
-instances, one in front of each ISP. Port behaviour is specified in the FRC
-interface, and the reasons behind the floorplan, clocks and power are given in
-the FRC design plan.
+FRC is the frame-rate arbiter that sits between the camera ingress and one
+image signal processor (ISP). It takes one 256-bit credit-controlled stream
+from the sensor contexts, decides per frame whether each frame passes, is
+decimated or is skipped, spills the admitted words into four banks of SRAM
+macros (20 macros in all), and sends them on to the ISP on a second stream
+of the same format. It is built at six contexts for 1.0 GHz at the slow
+corner on ASAP7, for automotive grade. Port behaviour is specified in the FRC
+interface, and the reasons behind the floorplan, clocks and power are given
+in the FRC design plan.
 
-Hand-off views
---------------
+Figures below name the run they come from. Run 09 is the signed-off layout,
+rebuilt from a clean checkout by ``make signoff``. Where a figure was read
+from that layout by a later hand-off or clock check, the text says so.
 
-``make handoff`` writes every view into build/handoff/ from the filled layout
-and then checks that each one is present and sane. A single view is rebuilt by
-naming its file, for example ``make build/handoff/frc_tt.lib``. The layout
-itself is built by ``make gds``, and ``make signoff`` runs the whole release
-with the hand-off as its last step.
+Two instances
+-------------
 
-==============  =================  ===============================================
-view            file               notes
-==============  =================  ===============================================
-GDS             frc.gds            final layout merged with the kit's cell layouts
-LEF abstract    frc.lef            written by the SS session, open over the
-                                   keep-out below M5
-Liberty SS      frc_ss.lib         late cell derate 1.09 (5% OCV and 4% aging)
-Liberty TT      frc_tt.lib         OCV 5% early and late
-Liberty FF      frc_ff.lib         OCV 5% early and late
-Liberty shift   frc_shift_ss.lib,  scan shift mode at each corner, with the
-                frc_shift_tt.lib,  same derates
-                frc_shift_ff.lib
-netlist         frc.v              scan chains stitched, no fillers or taps
-SPEF            frc_ss.spef,       one per corner
-                frc_tt.spef,
-                frc_ff.spef
-SDC             frc_func.sdc,      the block's constraints per mode, as the final
-                frc_shift.sdc      layout reads them
-==============  =================  ===============================================
+The chip carries two instances, one in front of each ISP. They share nothing,
+and each needs the following of the chip:
 
-Each Liberty view comes from a session with one corner and one mode loaded.
-The functional views hold the test controls low, so their scan ports have no
-arcs. The shift views hold ``scan_mode`` and ``scan_en`` high and carry the
-scan arcs (setup and hold of ``scan_in`` and clock to ``scan_out``, about
-784 ps at SS in run 09), but no functional port budget. The views are timed without an
-input driving cell to avoid counting the chip's own drivers twice. The SRAM
-views are typical only and carry a 10% derate at every corner, which makes
-every macro path inside an estimate. The platform has one set of extraction
-rules, and the three SPEF files hold the same parasitics.
+* its own branch of the core clock, balanced to the instance's insertion
+  delay (Clocks), and a 100 MHz ``ref_clk``, which may come from a source
+  shared by both instances because the block treats it as asynchronous,
+* its own ``rst_n``, asserted together with the reset of its own sender and
+  ISP, and its own ``ref_rst_n`` (Resets),
+* its 16 scan chains wired to the chip's test controller, and its test
+  controls held low in functional mode (Test),
+* one supply pair connected to its M9 straps (Power),
+* the keep-out at its northeast corner kept free of chip routing above M4
+  (Keep-out).
+
+The instances may be clocked and reset separately. The keep-out belongs to
+the block's outline and turns with the instance's orientation.
 
 Outline and pins
 ----------------
 
-Run 09 (the signed-off layout, six contexts) has a die of 241.92 x 152.01 um
-with a core of 239.76 x 149.85 um, the same as every earlier run. The
-width is set by the north macro row and the keep-out rather than by
-utilization. Banks 0 and 1 form a macro row along the north edge and banks 2
-and 3 one along the south edge, and the logic sits in the centre band between
-them.
+The block is being redrawn to a smaller outline (a core of about 230.3 x
+143.9 um at 52% starting utilization). Until that layout is signed off, the
+figures of run 09 below stand. They all sit in this one table, and the
+abstract (``frc.lef``) of the same run gives every pin's exact shape.
 
-Every signal pin is on M4, on the west or east edge at every fourth track.
-Nothing is pinned on the north or south edge. The abstract gives the exact
-positions.
+==========================================  =================================
+item (run 09)                               value
+==========================================  =================================
+die                                         241.92 x 152.01 um
+core                                        239.76 x 149.85 um, 1.08 um in
+                                            from the die edge
+keep-out, northeast corner                  x 216.92 to 241.92 um,
+                                            y 127.01 to 152.01 um
+west, scan_in, scan_mode, scan_en           y 1.69 to 20.89 um
+west, s_axis_tdata, s_axis_tuser            y 47.00 to 106.91 um
+west, clk, rst_n, ref_clk, ref_rst_n        y 75.80 to 76.96 um
+west, s_axis_credit_dest and _valid         y 77.53 to 78.30 um
+west, s_axis_tdest, s_axis_tlast            y 103.07 to 103.84 um
+west, s_axis_tvalid                         y 107.10 um
+west, scan_out                              y 131.10 to 133.98 um
+east, m_axis_*, m_axis_credit_*,            y 50.84 to 108.25 um
+parity_error
+M9 supply straps, first VSS and VDD         x 4.28 and 7.48 um, 1.6 um wide,
+                                            every 21.6 um, y 1.071 to
+                                            150.939 um
+==========================================  =================================
 
-====  ============================  ============================================
-edge  place                         ports
-====  ============================  ============================================
-west  middle of the centre band     clk, rst_n, ref_clk, ref_rst_n
-west  centre band, below the        s_axis_tdata[127:0], s_axis_tuser[15:0]
-      clocks
-west  centre band, above the        s_axis_tdata[255:128], s_axis_tuser[31:16],
-      clocks                        s_axis_tdest, s_axis_tvalid, s_axis_tlast,
-                                    s_axis_credit_valid, s_axis_credit_dest
-west  lowest 20 um of the core      scan_in, scan_en, scan_mode
-west  highest 20 um of the core     scan_out
-east  centre band, below the        m_axis_tvalid, m_axis_tdata, m_axis_tuser,
-      keep-out                      m_axis_tdest, m_axis_tlast,
-                                    m_axis_credit_valid, m_axis_credit_dest,
-                                    parity_error
-====  ============================  ============================================
+Every signal pin is a 0.084 x 0.024 um shape on M4 at the die edge, at
+every fourth track. The west edge carries 337 signal pins and the east edge
+300, and nothing is pinned on the north or south edge. The macro rows run
+along the north and south edges, and the stream pins face the centre band
+between them.
 
-Keep-out
-~~~~~~~~
+Ports and budgets
+-----------------
 
-A 25 x 25 um square at the northeast corner of the die is reserved for the
-chip's process monitor and thermal sensor. With the die above it spans
-x 216.92 to 241.92 um and y 127.01 to 152.01 um. The block places no cells
-there and routes nothing on M1 to M4, so the chip can place the monitor there
-and wire it on M1 to M4. The keep-out belongs to the block's outline and turns
-with the instance's orientation.
+Each budget is the external delay in ps that the chip may spend on the port.
+Budgets count from the mean clock arrival at the block's registers (macros
+and clock gates left out), and the hand-off SDC names the register nearest
+that mean as its reference pin. Every input is assumed to be driven by a
+BUFx2_ASAP7_75t_R and every output to see 10 fF. Setup uncertainty is 30 ps
+and hold uncertainty 10 ps on both clocks.
 
-The block's power grid is not cut back over the keep-out. Its M5 and M6
-straps, M7 risers and the M8 and M9 mesh all cross it, and the monitor's
-wiring must stay below M5 or avoid them. The abstract is written with occupied
-layers bloated, which makes each layer one obstruction over the whole outline.
-``make handoff`` then cuts the keep-out out of the obstructions on M1 to M4
-and on the threshold-voltage layers, and checks that no pin lies there, so
-the chip's placer and router see the opening. M5 and above stay obstructed
-over the whole outline.
+====  ====================================  ===  ==============  ===========
+edge  ports                                 dir  func max / min  shift max /
+                                                                 min
+====  ====================================  ===  ==============  ===========
+west  clk                                   in   1,000 ps        10,000 ps
+                                                 period          period
+west  ref_clk                               in   10,000 ps       ignored
+                                                 period
+west  rst_n, ref_rst_n                      in   1,000 to the    2,000 / 0
+                                                 synchronizers,
+                                                 no hold
+west  s_axis_tvalid, s_axis_tdata,          in   400 / 0         2,000 / 0
+      s_axis_tuser, s_axis_tdest,
+      s_axis_tlast
+west  s_axis_credit_valid,                  out  450 / 0         2,000 / 0
+      s_axis_credit_dest
+west  scan_in[15:0], scan_en, scan_mode     in   held low        2,000 / 0
+west  scan_out[15:0]                        out  1,000 from the  2,000 / 0
+                                                 chain ends,
+                                                 no hold
+east  m_axis_tvalid, m_axis_tdata,          out  500 / 0         2,000 / 0
+      m_axis_tuser, m_axis_tdest,
+      m_axis_tlast, parity_error
+east  m_axis_credit_valid,                  in   400 / 0         2,000 / 0
+      m_axis_credit_dest
+====  ====================================  ===  ==============  ===========
 
-Routing layers
-~~~~~~~~~~~~~~
-
-Signals stay on M1 to M7 inside the block. M8 and M9 carry the block's power
-mesh, and chip signals must not cross the block on any layer outside the
-keep-out.
-
-Power
------
-
-The block has one supply pair, VDD and VSS. The grid uses M1 and M2 rails
-under the rows, M5 and M6 straps, M7 risers and an M8 and M9 mesh. The
-vertical M9 straps are the block's supply pins. They are 1.6 um wide with
-1.6 um between a VDD and a VSS strap, and each net repeats every 21.6 um. The
-chip's grid connects to these straps.
-
-The static IR budget is 3% per rail inside the block, from its supply pins
-down to the cells. It assumes every macro active at 6 mW per 256x64 and 3 mW
-per 256x32 macro, which is 108 mW for the 16 large and 4 small macros. The
-logic's power comes from the workload run, and the run record gives it. In
-the chip the drops of the levels add, and the chip's own grid drop down to the
-block's M9 straps must be budgeted on top of the block's 3%. For example, a
-chip that allowed 5% from its supply to any cell would have 2% left for its
-own grid over each FRC instance.
+In shift mode ``scan_en`` and ``scan_mode`` are held high. The Liberty views
+give the block's side of every budget. In run 09 the clock to
+``m_axis_tvalid`` is 706.7 ps at SS, 506.2 ps at TT and 395.7 ps at FF, and
+the clock to ``scan_out[0]`` in shift 784.2, 606.0 and 522.8 ps.
 
 Clocks
 ------
@@ -136,16 +124,33 @@ ref_clk  100 MHz    8-bit Gray time-base counter and its reset synchronizer
 =======  =========  =======================================================
 
 The two clocks are asynchronous. Their only crossing is the Gray bus into a
-two-stage synchronizer, which the block bounds internally, and the chip has
-nothing to constrain between them. The ref_clk domain is tiny and reaches its
-registers through a clock mux that selects clk when scan_mode is high.
+two-stage synchronizer, which the block bounds internally, so the chip has
+nothing to constrain between them. In test mode the time base runs on clk
+through a clock mux, and ``ref_clk`` reaches no register.
 
-The block's tree is limited to 350 ps of insertion at SS and 80 ps of skew
-over every sink, with 40 ps clock slew. The measured insertion delay at each
-corner is given by the run record, and the Liberty views carry it as the clock
-tree path of clk. The chip's clock tree must balance to that insertion delay,
-to bring the mean arrival at the block's registers in line with the sender's
-and the ISP's registers. The port budgets below hold only with that balance.
+The chip's tree must treat each instance's clk pin as a sink with the
+block's own insertion delay, so that the block's register mean sees the
+clock at the same time as the registers of the sender and the ISP. The port
+budgets above hold only with that balance. The Liberty views carry the
+insertion as the clock tree path of clk, and the own clock check measures it
+from the port to every sink, with the constraints' BUFx2 driving the port.
+
+======  ======================  ========  ========  ==========  ========
+corner  Liberty clock tree      earliest  register  latest      skew
+        path at 40 ps slew      sink      mean      sink
+======  ======================  ========  ========  ==========  ========
+SS      210.5 to 298.5 ps       241.0 ps  286.9 ps  305.2 ps    64.2 ps
+TT      169.4 to 231.8 ps       185.2 ps  218.3 ps  232.0 ps    46.7 ps
+FF      147.5 to 197.3 ps       159.9 ps  187.1 ps  199.0 ps    39.1 ps
+======  ======================  ========  ========  ==========  ========
+
+The Liberty columns come from the hand-off views of the run 09 layout. The
+other columns come from the own clock check on the same layout with its
+hand-off extraction. Its SS figures are those that run 09 recorded, and the
+TT and FF figures were read in the same way. The earliest sinks are macro
+clock pins, which are tapped early on purpose (by 23.0 ps at SS) to open
+the macros' input hold. The ``ref_clk`` tree is 93.0 to 113.7 ps at SS,
+72.1 to 88.5 ps at TT and 60.8 to 75.4 ps at FF in the same views.
 
 Resets
 ------
@@ -163,72 +168,184 @@ ref_rst_n  4 cycles of ref_clk  Gray counter from zero, tokens again from the
                                 next successor code that the core samples
 =========  ===================  ================================================
 
-Edge 1 is the first rising edge of clk at least 100 ps after rst_n rises.
+Edge 1 is the first rising edge of clk at least 100 ps after ``rst_n`` rises.
 Beats and ISP credits sampled before edge 4 are ignored. A core reset clears
-every credit count in both directions, and the chip must therefore reset the
-sender and the ISP together with the block. Removal is not checked from the
-reset ports.
-
-Port timing
------------
-
-Each budget is the external delay in ps that the chip may spend on the port,
-with 30 ps of setup and 10 ps of hold uncertainty on every clock. Budgets count
-from the mean clock arrival at the block's registers (macros and clock gates
-left out), and the hand-off SDC names the register nearest that mean as its
-reference pin. Every input is assumed to be driven by a BUFx2_ASAP7_75t_R and
-every output to see 10 fF.
-
-Functional mode, with clk at 1000 ps:
-
-===  ========  ========  ====================================================
-dir  max (ps)  min (ps)  ports
-===  ========  ========  ====================================================
-in   400       0         s_axis_tvalid, s_axis_tdata, s_axis_tuser,
-                         s_axis_tdest, s_axis_tlast
-in   400       0         m_axis_credit_valid, m_axis_credit_dest
-out  450       0         s_axis_credit_valid, s_axis_credit_dest
-out  500       0         m_axis_tvalid, m_axis_tdata, m_axis_tuser,
-                         m_axis_tdest, m_axis_tlast, parity_error
-===  ========  ========  ====================================================
-
-In functional mode the resets are bounded to 1000 ps from their ports to their
-synchronizers, and scan_out to 1000 ps from the chain ends, with no hold check
-on either. scan_mode, scan_en and every scan_in bit are held low.
-
-In shift mode clk runs at 10,000 ps, and every input other than the clocks and
-every output has a budget of 2000 ps with a minimum of 0 ps.
+every credit count in both directions, so the chip must reset the sender and
+the ISP together with the block. Removal is not checked from the reset
+ports, and the synchronizers take a release that lands near a clock edge.
 
 Test
 ----
 
-In functional mode the chip must hold scan_mode and scan_en low and tie
-scan_in low, because the block's functional timing takes all three as
-constant. With scan_mode high, the time base runs on clk through the clock mux
-and both resets act directly from their ports. The tester must change
-scan_mode only while rst_n and ref_rst_n are both low, and may leave ref_clk
-running. With scan_en high every scan flop shifts. Shift runs at up to 100 MHz on clk alone, and the chains need no
-lockup latches.
+In functional mode the chip must hold ``scan_mode`` and ``scan_en`` low and
+tie every ``scan_in`` bit low, because the block's functional timing takes
+all three as constant. The functional views give ``scan_in`` no arcs.
 
-There are 16 chains, chain k running from scan_in[k] to scan_out[k]. Every
-flop is a scan flop except the reset synchronizers and the first stage of each
-data synchronizer. The kit's SDFH scan flop has only an inverted output, and
-the data therefore inverts from stage to stage along a chain. The scan stage's
-report (build/frc/reports/6_scan_chains.rpt) lists each chain's flops in order
-with their load and unload inversions. It is rewritten by every layout run and
-is not among the hand-off views, and it must be taken from the same run as the
-netlist. ``make scan-sim`` shifts every chain of the final netlist against it.
+Test mode is entered and left as follows:
 
-Two instances
--------------
+1. Assert ``rst_n`` and ``ref_rst_n``.
+2. Change ``scan_mode`` while both are low. ``ref_clk`` may keep running.
+3. Hold ``rst_n`` low for at least 4 cycles of clk in test mode too.
+4. With ``scan_mode`` high, raise ``scan_en`` to shift. Both resets then act
+   directly from their ports.
 
-The two instances share nothing. Each has its own ports, resets, scan chains,
-keep-out and ref_clk synchronizer, and they can be clocked and reset
-separately. A core reset of one instance must still take its own sender and
-ISP with it.
+Shift runs at up to 100 MHz on clk alone, and the chains need no lockup
+latches. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Run 09 has
+8,147 scan flops in chains of 509 or 510 flops. The only flops outside the
+chains are the four reset synchronizer flops and the eight first stages of
+the Gray synchronizer. The kit's SDFH scan flop has only an inverted output,
+so the data inverts from stage to stage, and 13 of the 16 chains invert end
+to end. ``frc_scan.json`` describes every chain (Hand-off files).
 
-Open items
-----------
+Keep-out
+--------
 
-Known open items are not repeated here. The pending lists kept with the
-testbench and with the sign-off configuration hold them.
+A 25 x 25 um square at the northeast corner of the die is reserved for the
+chip's process monitor and thermal sensor. The block places no cells there
+and routes no signal through it on any layer (run 09), so the chip can place
+the monitor there and wire it on M1 to M4, coming in across the block's
+north or east edge.
+
+The block's power grid is not cut back over the keep-out. Its M5 and M6
+straps, M7 risers and M8 and M9 mesh all cross it, among them one VSS and
+one VDD strap on M9 (x 220.28 to 225.08 um in run 09). The chip must
+therefore route nothing over the keep-out on M5 or above. The abstract is
+open over the keep-out on M1 to M4 and on the threshold-voltage layers and
+obstructed on M5 and above, and no pin lies in the keep-out.
+
+Outside the keep-out the abstract obstructs every layer over the whole
+outline. Signals stay on M2 to M7 inside the block and M8 and M9 carry its
+power mesh, so chip signals must not cross the block.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. The grid as built has M1 and M2
+rails under the rows, M5 and M6 straps every 5.4 um, M7 risers and M8 straps
+every 21.6 um, and vertical M9 straps. The M9 straps are the block's supply
+pins: 11 for each net, 1.6 um wide with 1.6 um between a VSS and a VDD
+strap, each net repeating every 21.6 um. The chip's grid connects to these
+straps along their length.
+
+The static IR budget is 3% per rail inside the block, from the M9 straps
+down to the cells. Run 09 measured 1.70%, so the block uses about 57% of its
+own budget. The figure assumes every macro active at 6 mW per 256x64 and
+3 mW per 256x32 macro. In the chip the drops add, and the chip's own grid
+down to the M9 straps must be budgeted on top of the block's 3%. A chip that
+allowed 5% from its supply to any cell, for example, would have 2% left for
+its own grid over each instance.
+
+On the bench workload at TT the block draws 132.4 mW, of which 109.5 mW is
+in the macros (run 09, an estimate from the macros' typical views and the
+specified macro power). The two instances together draw about 265 mW.
+
+Derates in the views
+--------------------
+
+Every Liberty view is timed with the block's derates folded into its arcs,
+so the chip must not derate the block's arcs again.
+
+======  =============  ===========  ===========  ==================
+corner  cell, late     cell, early  net          SRAM macros
+======  =============  ===========  ===========  ==================
+SS      1.09           0.95         1.05 / 0.95  1.10 / 0.90
+TT      1.05           0.95         1.05 / 0.95  1.10 / 0.90
+FF      1.05           0.95         1.05 / 0.95  1.10 / 0.90
+======  =============  ===========  ===========  ==================
+
+The SS late derate is 5% OCV plus 4% aging for the 15-year mission profile.
+It applies to clock and data cells alike, because the launch clock ages as
+well. Hold is checked on fresh silicon at FF, and the SS hold check carries
+the aged capture clock, which is pessimistic. The macros have a typical view
+only, and their 10% derate covers the corners. ``frc_kit.txt`` lists these
+values as the kit tightening wrote them.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file into build/handoff/ from the filled layout
+and then checks each one against that layout. One file is rebuilt by naming
+it, for example ``make build/handoff/frc_tt.lib``. ``make handoff-bad`` runs
+the same check on seven bad copies of the folder (a pin removed, a pin moved
+to another layer, the keep-out closed, SS and FF swapped, a port budget
+changed, two scan flops swapped, a summary missing) and fails unless each is
+rejected.
+
+=========================  ===================================================
+file                       content
+=========================  ===================================================
+frc.gds                    final layout merged with the kit's cell layouts
+frc.lef                    abstract, open over the keep-out below M5
+frc_ss.lib, frc_tt.lib,    functional mode at each corner, scan controls
+frc_ff.lib                 held low
+frc_shift_ss.lib,          scan shift mode at each corner, with the setup
+frc_shift_tt.lib,          and hold of every scan_in and the clock to every
+frc_shift_ff.lib           scan_out
+frc.v                      netlist with the chains stitched, without fillers
+                           or taps
+frc_ss.spef, frc_tt.spef,  parasitics of the netlist (one extraction)
+frc_ff.spef
+frc_func.sdc,              the block's constraints per mode, as the final
+frc_shift.sdc              layout reads them
+frc_scan.json              scan chain description, generated from the scan
+                           stage's chain report and checked link by link
+                           against frc.v
+frc_kit.txt                what the kit tightening changed, by library, and
+                           the derates
+tighten.py                 the kit tightening script that made it
+frc_trunk_layers.rpt       clock trunk wire by layer, 99.48% on M6 and M7 in
+                           run 09
+trunk_layers.py            the script that measured it
+=========================  ===================================================
+
+Each Liberty view comes from a session with one corner and one mode loaded,
+timed without an input driving cell so that the chip's own drivers are not
+counted twice. The cell area in the views (20,626.6 um2 in run 09) is the sum
+of the cell and macro areas, and the outline is that of the abstract. The
+check compares the abstract's, the netlist's, every Liberty view's and every
+SPEF file's pins with the layout's (names, directions, sides, layers), the
+corners' operating points and their order from SS to FF, each mode's clocks,
+budgets and constants, and the scan description with the netlist.
+
+The scan description is one JSON object. ``shift`` gives the clock, the
+enable and the test-mode port with their active value, and ``chains`` lists
+the 16 chains in order with these fields:
+
+==============  ===============================================================
+field           meaning
+==============  ===============================================================
+chain           chain number k
+scan_in         the chain's input port, ``scan_in[k]``
+scan_out        the chain's output port, ``scan_out[k]``
+length          number of flops
+inverting       true when a bit shifted in at scan_in leaves scan_out inverted
+flops           the flops from scan_in to scan_out, each with its instance
+                name as in frc.v, its cell, and ``load_inverted``, true when
+                the flop holds the inverse of the bit shifted in at scan_in
+==============  ===============================================================
+
+A chain link runs from a flop's QN to the next flop's SI through buffers
+and, on some links, inverters, which the inversion fields count. As an
+example, the first flop of every chain holds the bit as shifted in, the
+second its inverse, and a chain of 509 flops inverts end to end.
+
+Weaknesses at chip level
+------------------------
+
+* The SRAM views are typical only, so paths through the macros, and power
+  and IR drop, are estimates.
+* The platform has no aged cell libraries. The SS view models aging as the
+  4% derate above, not as characterized aged cells.
+* The platform has one set of extraction rules, so the three SPEF files
+  hold one extraction. They differ only in the rounding of a few values.
+* Both SDC files are written at SS and carry the SS derates. Timing the
+  netlist at TT or FF needs the late cell derate of 1.05.
+* The SDC budgets count from a register clock pin inside the block, so they
+  apply with the netlist and its parasitics, not with the Liberty model.
+* The block's power grid covers the keep-out from M5 up, so the monitor's
+  wiring must stay on M1 to M4.
+* The outline of run 09 (36,774 um2 of die) is larger than the die-area goal
+  of 34,400 um2, and the redrawn outline will move every pin.
+* A read can wait behind a full write queue for up to about N-2 cycles
+  (4 at six contexts). Bursts of one-word packets from several contexts can
+  therefore open short gaps on the egress, which the ISP must tolerate.
