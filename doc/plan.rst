@@ -199,10 +199,11 @@ The ref_clk domain is reached through frc_clock_mux, which selects clk when
 scan_mode is high. Scan shift therefore has one clock, clk at 10 ns, and the
 chains need no lockup latches.
 
-Clock gates (ICGx1 behind frc_clock_gate) cover the configuration registers,
-the holding queues and the binning registers. Each gate's enable is ORed
-with the synchronized reset, because a register with a synchronous reset
-only takes it on a clock edge, and the logic that drives the enable is
+Clock gates (frc_clock_gate, 21 in the build) cover the configuration
+registers, the holding queues and the binning registers. Synthesis maps them
+to ICGx1, and the clock stage makes each an ICGx4 in SLVT. Each gate's enable
+is ORed with the synchronized reset, because a register with a synchronous
+reset only takes it on a clock edge, and the logic that drives the enable is
 itself in reset. The test enable is scan_en. The macro clocks are not gated.
 
 Both resets assert asynchronously and release through a two-stage
@@ -233,13 +234,92 @@ register from any start state. ref_rst_n uses the same count in ref_clk,
 although its domain has no port to accept. The core sees the counter jump
 to zero and adds no tokens until the next successor code.
 
-Scan uses 16 chains, shifted at 100 MHz. Every flop is a scan flop except
-the reset synchronizers, which need the asynchronous set, and the first
-stage of each data synchronizer, whose output drives nothing but the second
-stage to give it the most time to settle. With the planned 10,500 flops
-that is about 660 flops a chain. The kit's SDFH scan flop has only a QN
-output, so a chain inverts the data from flop to flop, and the scan stage's
-report gives each chain's order and polarity.
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The clock stage builds the trunk itself and leaves only the leaf trees to
+the tree builder. Every clock cell is SLVT, and the counts below are those
+of the run 09 layout, 618 cells in all.
+
+========================  =====  ================  ==========================
+stage                     count  cell              place
+========================  =====  ================  ==========================
+root                      1      BUFx24            next to the clk pin
+feed repeater             1      BUFx24            halfway from the root to
+                                                   the centre
+centre, halves, quarters  7      BUFx24            middle of the band
+taps                      16     BUFx16f           8 by 2, a quarter of the
+                                                   band height in from its
+                                                   edges
+clock gate drivers        6      BUFx16f           middle of their gates
+leaf trees                529    BUFx4f to         tree builder, 20 ps skew
+                                 BUFx16f           target
+balance pads              38     BUFx6f            after a branch's driver
+macro clock buffers       20     BUFx12f           next to each macro's
+                                                   clock pin
+========================  =====  ================  ==========================
+
+The root's net and the eight trunk nets below it, and the six gate-driver
+nets, get a rule of double width and spacing, are kept on M6 and M7 and are
+left alone by later repair. The feed repeater is needed because the 120 um
+from the root to the centre would otherwise break the 40 ps clock slew
+limit. Every register that no clock gate drives hangs on its nearest tap.
+
+The 21 clock gates first move to the middle of their registers, because the
+placer leaves a gate beside its enable logic, which had put some of them
+about 115 um from their registers. They hang on the half nets through one
+driver for each group of gates in a quarter-wide column and half of the
+band. The trees behind the gates come out one level deeper than those
+behind the taps, and the driver and the gate together take about as long as
+a quarter buffer and a tap.
+
+A branch whose registers see the clock at least 14 ps before the latest
+branch gets a pad buffer in series after its driver, in up to six rounds.
+Each macro's clock buffer is fed from the net of its tap's branch, within
+40 um of the pin, that lands it closest to 25 ps ahead of the registers'
+mean, to open the macros' 50 ps input hold. The time base's clock mux takes
+clk for scan mode from the branch net that brings the time base registers
+closest to that mean.
+
+Run 09 measured 99.48% of the 996.9 um of trunk wire on M6 and M7, a skew
+of 64.2 ps and an insertion delay of 305.2 ps at SS, and a worst clock slew
+of 35.7 ps. The own clock check on the same layout puts the macros 23.0 ps
+ahead of the registers' mean at SS.
+
+Scan
+~~~~
+
+Scan uses 16 chains, shifted at 100 MHz on clk alone. Every flop is a scan
+flop except the reset synchronizers, which need the asynchronous set, and
+the first stage of each data synchronizer, whose output drives nothing but
+the second stage to give it the most time to settle. Synthesis maps plain
+flops, and two layout stages insert scan:
+
+* After the power grid, the scan swap replaces every DFFHQN with the SDFH
+  of the same drive and threshold voltage, under the same name, and ties
+  its SE to scan_en.
+* After the first global placement, the stitch sorts the scan flops by x
+  into 16 strips of equal count. Each chain snakes up its strip in 2 um
+  bands, from the south edge to the north edge, and each flop's SI takes
+  the QN of the one before. The last QN drives scan_out, which the RTL
+  ties low.
+
+The build has 8,159 flops, and 8,147 of them are scan flops in chains of
+509 or 510 (run 09), against the about 10,500 flops and 660 a chain that
+the plan counted on at eight contexts. The four reset synchronizer flops
+and the eight first stages of the Gray synchronizer stay outside the
+chains. The kit's SDFH has only a QN output, so the data inverts from flop
+to flop, and the 13 chains of odd length invert end to end. Later repair
+puts buffers on 5,418 of the 8,163 links and 328 inverters, in pairs, on a
+few of them (run 09 netlist). The scan stage's report gives each chain's
+order and polarity, and the hand-off's scan description is generated from
+it and checked link by link against the final netlist.
+
+In shift mode scan_mode and scan_en are held high and clk runs at 10 ns.
+The ECO in shift mode repairs the hold misses that the wires show, with
+1,661 hold buffers in run 08. Run 09 shifted 9,197 bits through every chain
+of the final netlist without a mismatch, and sign-off gave a shift setup
+slack of +6,926 ps and a hold slack of +11.9 ps.
 
 Derates
 ~~~~~~~
@@ -288,6 +368,38 @@ clock                  skew within 80 ps over every sink, insertion under
                        350 ps at SS
 static IR              3% per rail
 =====================  ======================================================
+
+Power grid
+----------
+
+The grid is one mesh over the whole core. It has the layers that the
+floorplan gives, and M7 risers join the M6 straps to the M8 mesh.
+
+=====  ========  ======  ========  ===========================
+layer  width um  gap um  pitch um  use
+=====  ========  ======  ========  ===========================
+M1     0.018             0.54      rails on the cell rows
+M2     0.018             0.54      rails over the M1 rails
+M5     0.12      0.072   5.4       straps
+M6     0.288     0.096   5.4       straps
+M7     0.544     0.544   21.6      risers
+M8     1.6       1.6     21.6      mesh
+M9     1.6       1.6     21.6      mesh and the supply pins
+=====  ========  ======  ========  ===========================
+
+The gap is between a VDD and a VSS stripe, and the pitch is that of one
+net. Vias join M1 to M2, M2 up to M5 through M3 and M4, and each pair of
+layers above. The vias from M6 to M7 and from M8 to M9 stand too close at
+the default pitch for the deck's cut spacing, so their cut pitch is opened
+to 0.078 and 0.114 um. The macros join the grid through their own M4
+supply pins, which connect up to the M5 straps, with a 1.08 um halo. The
+grid is not cut back over the keep-out, whose routing blockages cover M1 to
+M4 only.
+
+Run 09 gave a static IR drop of 1.70% per rail against the 3% budget, with
+every macro at its specified 6 or 3 mW, and 132.4 mW on the workload at TT,
+109.5 mW of it in the macros. Both are estimates, because the macro views
+are typical only.
 
 Floorplan
 ---------
@@ -393,16 +505,34 @@ layer rule is applied by the clock stage and measured by our own script.
 Sizing
 ------
 
-NUM_CONTEXTS is 8 in the plan, and 6 to 12 are accepted. Most per-context
-state (bucket, tracker, pointers, credits, registers and counters) scales
-with it, at roughly 1,100 to 1,500 cells a context, while throughput does
-not depend on it. About 48,000 placed cells are planned. The flow adds many
-cells after synthesis (macro input drivers, bus repeaters, hold buffers on
-shift paths, and the clock, scan enable and reset trees), so the parameter
-is set from the cell count of the first placement with repair and not from
-synthesis alone.
+NUM_CONTEXTS can be 6 to 12. Most per-context state (bucket, tracker,
+pointers, credits, registers and counters) scales with it, while throughput
+does not depend on it. The flow adds many cells after synthesis, so the
+parameter is set from the cell count of the first placement with repair and
+not from synthesis alone.
 
-.. note::
+The plan first counted on about 48,000 placed cells. A context costs only
+about 1,200 placed cells (run 02), so no accepted count comes near that,
+and the block is built at six, the fewest accepted. It places 55,991 cells
+from a synthesized netlist of 31,164 (runs 08 and 09, whose final layouts
+are the same). By instance name that layout holds:
 
-   The value chosen and the cell counts at synthesis and after placement
-   that chose it are in the run record in runs/.
+==================================================  =======
+cells                                               count
+==================================================  =======
+logic and flops from synthesis                      22,853
+buffers and inverters from synthesis                7,487
+buffers for the 60 ps transition and load limits    13,508
+(``load_slew``)
+buffers from setup repair (``rebuffer``)            6,475
+gates restructured by setup repair (``remap``)      511
+hold buffers (``hold``)                             4,539
+clock tree                                          618
+placed cells                                        55,991
+==================================================  =======
+
+The 20 macros come on top. Most of the difference from the plan is
+buffering for the 60 ps transition limit on the long wires of the band and
+into the 5 fF macro pins, and the hold buffers, 1,661 of which sit on shift
+paths (run 08). The planned size is therefore about 56,000 placed cells at
+six contexts, and about 1,200 more for each further context.
