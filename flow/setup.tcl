@@ -64,6 +64,19 @@ if {[info exists ::env(FRC_SDC)]} {
 
 # parasitics
 source $platform/setRC.tcl
+# The technology LEF gives the cuts no resistance, so extraction would leave the vias out and
+# read setup about 20 ps better than the layout has. The cuts take the platform's own figures,
+# which it gives in kohm for its estimates. V9 has none and keeps V8's.
+set rc_file [open $platform/setRC.tcl]
+set cut_ohms 0.0
+foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {set_layer_rc -via (V\d) -resistance (\S+)} $line -> cut kohms]} {
+        set cut_ohms [expr {$kohms * 1000.0}]
+        [[ord::get_db_tech] findLayer $cut] setResistance $cut_ohms
+    }
+}
+close $rc_file
+[[ord::get_db_tech] findLayer V9] setResistance $cut_ohms
 # The platform leaves M8 and M9 without resistance, which stops power grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
