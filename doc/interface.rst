@@ -262,7 +262,17 @@ A binned line that ends early on an odd pixel beat writes the held half
 with its high half zero, and that word is the recorded early end. If the
 beat carrying ``tlast`` is dropped while a half is held, the held half is
 written as the last word with that beat's credit when the beat is charged,
-and the packet is closed as above when it is not.
+and the packet is closed as above when it is not. Every charged beat of
+such a line is then counted once, in a written word, in BEATS_MERGED or in
+BEATS_DROPPED. With the beat charged, the held half leaves on its own like
+the last beat of an odd line, so BEATS_MERGED counts only the completed
+pairs, and the dropped beat counts in BEATS_DROPPED. Without a credit the
+held half is lost and counts in BEATS_MERGED, since its credit went back
+when it was held, and the dropped beat counts in BAD_BEATS. For example,
+three written pixel beats followed by a charged ``tlast`` beat of another
+``tdest`` leave as the header and two words, the second holding the third
+beat's pixels in its low half with ``m_axis_tlast``, and add one to
+BEATS_MERGED and one to BEATS_DROPPED.
 
 Egress
 ------
