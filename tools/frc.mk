@@ -59,14 +59,17 @@ $(FRC_RESULTS)/10_global_route.odb: $(STAMPS)/global_route.sum
 $(FRC_RESULTS)/11_route.odb: $(STAMPS)/route.sum
 	$(call layout,11_route,detail_route,$(FRC_RESULTS)/10_global_route.odb)
 
-$(FRC_RESULTS)/12_eco_func.odb: $(STAMPS)/eco_func.sum
-	$(call layout,12_eco_func,eco,$(FRC_RESULTS)/11_route.odb,$(REPAIR_CORNERS) FRC_MODE=func)
-
+# Shift goes first, at the fast corner alone: with both corners loaded the fast corner takes the
+# slow clock latency behind the time-base mux and the aged derate, and its hold repair put about
+# 1,600 buffers on paths that the fast corner alone finds met, some of them on functional setup paths.
 $(FRC_RESULTS)/12_eco_shift.odb: $(STAMPS)/eco_shift.sum
-	$(call layout,12_eco_shift,eco,$(FRC_RESULTS)/12_eco_func.odb,$(REPAIR_CORNERS) FRC_MODE=shift)
+	$(call layout,12_eco_shift,eco,$(FRC_RESULTS)/11_route.odb,FRC_CORNER=fast FRC_MODE=shift)
+
+$(FRC_RESULTS)/12_eco_func.odb: $(STAMPS)/eco_func.sum
+	$(call layout,12_eco_func,eco,$(FRC_RESULTS)/12_eco_shift.odb,$(REPAIR_CORNERS) FRC_MODE=func)
 
 $(FRC_RESULTS)/13_fill.odb: $(STAMPS)/final.sum
-	$(call layout,13_fill,fill,$(FRC_RESULTS)/12_eco_shift.odb)
+	$(call layout,13_fill,fill,$(FRC_RESULTS)/12_eco_func.odb)
 
 $(FRC_RESULTS)/final.def $(FRC_RESULTS)/final.v: $(FRC_RESULTS)/13_fill.odb
 	@test -f $@
