@@ -56,7 +56,7 @@ cts: $(FRC_RESULTS)/8_cts.odb
 post_cts: $(FRC_RESULTS)/9_post_cts.odb
 global_route: $(FRC_RESULTS)/10_global_route.odb
 route: $(FRC_RESULTS)/11_route.odb
-eco: $(FRC_RESULTS)/12_eco_shift.odb
+eco: $(FRC_RESULTS)/12_eco_func.odb
 final: $(FRC_RESULTS)/final.def
 gds: $(FRC_RESULTS)/final.gds
 
@@ -86,12 +86,12 @@ $(STAMPS)/global_route.sum: FORCE | $(FRC_RESULTS)/9_post_cts.odb
 	    flow/global_route.tcl $(SETUP) $(FRC_RESULTS)/9_post_cts.odb $(FRC_RESULTS)/clock_trunk.nets
 $(STAMPS)/route.sum: FORCE | $(FRC_RESULTS)/10_global_route.odb
 	@scripts/stamp.sh $@ "" flow/detail_route.tcl $(SETUP) $(FRC_RESULTS)/10_global_route.odb
-$(STAMPS)/eco_func.sum: FORCE | $(FRC_RESULTS)/11_route.odb
-	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/11_route.odb
-$(STAMPS)/eco_shift.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
-	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
-$(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_shift.odb
-	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_shift.odb
+$(STAMPS)/eco_shift.sum: FORCE | $(FRC_RESULTS)/11_route.odb
+	@scripts/stamp.sh $@ "$(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/11_route.odb
+$(STAMPS)/eco_func.sum: FORCE | $(FRC_RESULTS)/12_eco_shift.odb
+	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_shift.odb
+$(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
+	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
 
 $(FRC_KIT)/derates.tcl: $(FRC_KIT)/kit.sum
 	python3 kit/tighten.py --platform $(FRC_PLATFORM) --out $(FRC_KIT)
