@@ -160,7 +160,7 @@ class Credits:
 
 def ring_place(context, word, rows):
     row = context * rows + (word // 4) % rows
-    return word % 4, row
+    return (word + context) % 4, row
 
 
 # egress framing
@@ -273,7 +273,9 @@ def self_test(wrong_expectation=False):
     check("grants stop at the watermark", granted, 5, results)
     credits.cycle(sent=1)
     check("send and grant in one cycle", (credits.cycle(True, sent=1), credits.used), (True, 4), results)
-    check("ring place of word 13, context 1", ring_place(1, 13, rows=2), (1, 3), results)
+    check("ring place of word 13, context 1", ring_place(1, 13, rows=2), (2, 3), results)
+    check("contexts in step write different banks",
+          sorted(ring_place(c, 40, rows=2)[0] for c in range(4)), [0, 1, 2, 3], results)
 
     # egress framing
     header = line_header(2)

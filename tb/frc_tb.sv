@@ -19,7 +19,9 @@ module frc_tb;
   // checker margins, in clk cycles
   localparam int LAG = 5;
   localparam int VISIBLE = 12;
-  localparam int STALL_LIMIT = 4;
+  // A read behind a full write queue may wait up to N-2 cycles (FRC interface, Ordering where
+  // requests meet), which also covers the two idle cycles of a short packet.
+  localparam int STALL_LIMIT = N - 2;
   localparam int GIVEBACK = 12;
   localparam int GRANT_SLACK = 3;
   localparam int CONFIG_SETTLE = 16;
@@ -220,6 +222,8 @@ module frc_tb;
   int unsigned seed = 1;
   int unsigned rng_state = 32'h1234_5678;
   int errors = 0;
+  int longest_idle = 0;
+  int phase_idle = 0;
   int trace_from = -1;
   int trace_length = 80;
   int max_edges = 20000;
@@ -261,6 +265,7 @@ module frc_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FIGURE longest_ready_idle_cycles %0d", longest_idle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -314,6 +319,7 @@ module frc_tb;
   int isp_cum [N];
   int sent_cum [N];
   int ingest_cum [N];
+  int ring_index [N];
   int perr_cum [N];
   int isp_hist [N][HIST];
   int sent_hist [N][HIST];
@@ -592,6 +598,7 @@ module frc_tb;
       isp_cum[c] = 0;
       sent_cum[c] = 0;
       ingest_cum[c] = 0;
+      ring_index[c] = 0;
       perr_cum[c] = 0;
       gb_last[c] = -1000;
       for (int i = 0; i < history; i++) begin
@@ -949,6 +956,18 @@ module frc_tb;
     if (last) mark_done(pkt_id, e);
   endfunction
 
+  // a word written into the ring of context c, counted for the frame's debit when it belongs to a line
+  function automatic void ring_word(int c, bit line_word);
+    ring_index[c] = (ring_index[c] + 1) % RING;
+    ingest_cum[c]++;
+    if (line_word && frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
+  endfunction
+
+  // Word i of context c goes to bank (i + c) mod 4 (FRC interface, Rings).
+  function automatic int next_bank(int c);
+    return (ring_index[c] + c) % 4;
+  endfunction
+
   function automatic void drop_charged(bit charged, int c, int e);
     if (charged) begin
       dropped[c]++;
@@ -1149,7 +1168,7 @@ module frc_tb;
             end
             eq[c][eq[c].size() - 1] = w;
           end
-          ingest_cum[c]++;
+          ring_word(c, 1'b0);
         end
         T_FS: begin
           int dc = settled_decision(c, e);
@@ -1176,13 +1195,13 @@ module frc_tb;
           frame_words[c] = 0;
           md[15:8] = 8'(dc);
           push_word(c, md, parity_of(md), 1'b1, 1'b1, e, tag, 1'b0);
-          ingest_cum[c]++;
+          ring_word(c, 1'b0);
         end
         T_FE: begin
           logic [255:0] md = d;
           md[15:8] = 8'(decision[c]);
           push_word(c, md, parity_of(md), 1'b1, 1'b1, e, tag, 1'b0);
-          ingest_cum[c]++;
+          ring_word(c, 1'b0);
           ev_touch(c, e);
           ev_fe[c][e & (HIST - 1)] = frame_words[c];
           if (frame_words[c] > 0) bucket_wake(c);
@@ -1199,8 +1218,7 @@ module frc_tb;
           hd[15:8] = pkt_binned ? 8'h01 : 8'h00;
           if (pkt_binned) hd[47:32] = 16'((pkt_n + 1) / 2);
           push_word(c, hd, parity_of(hd), pkt_n == 0, 1'b1, e, tag, 1'b0);
-          ingest_cum[c]++;
-          if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
+          ring_word(c, 1'b1);
           if (last && pkt_n > 0) early_end(c, 1'b1, e);
         end
         default: ;
@@ -1224,8 +1242,7 @@ module frc_tb;
     if (!pkt_binned) begin
       pkt_written++;
       push_word(c, d, u, pkt_written == pkt_n, 1'b0, e, tag, mark);
-      ingest_cum[c]++;
-      if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
+      ring_word(c, 1'b1);
     end else begin
       logic [127:0] hd;
       logic [15:0] hu;
@@ -1234,8 +1251,7 @@ module frc_tb;
       if (pkt_written % 2 == 1) begin
         half_data = hd;
         half_user = hu;
-        ingest_cum[c]++;
-        if (frame_words[c] < FRAME_COUNT_MAX) frame_words[c]++;
+        ring_word(c, 1'b1);
         if (pkt_written == pkt_n) push_word(c, {128'd0, hd}, {16'd0, hu}, 1'b1, 1'b0, e, tag, mark);
       end else begin
         merged[c]++;
@@ -1480,6 +1496,8 @@ module frc_tb;
     end
     if (sendable && !m_valid) stall_run++;
     else stall_run = 0;
+    if (stall_run > longest_idle) longest_idle = stall_run;
+    if (stall_run > phase_idle) phase_idle = stall_run;
     if (stall_run == STALL_LIMIT + 1) long_idle_runs++;
     if (stall_run > stall_limit) begin
       if (!eg_open) eg_ctx = ready_ctx;
@@ -2595,8 +2613,8 @@ module frc_tb;
     // spend every egress credit, so that each trial releases its own
     for (int c = 0; c < contexts; c++)
       for (int i = 0; i < isp_cum[c] - sent_cum[c]; i++) one_word(c, i);
-    wait_sent(4000);
-    for (waited = 0; waited < 4000 && !egress_idle(); waited++) step();
+    wait_sent(700 * N);
+    for (waited = 0; waited < 700 * N && !egress_idle(); waited++) step();
     for (int c = 0; c < contexts; c++)
       if (isp_cum[c] != sent_cum[c]) fail($sformatf("bench: context %0d still holds egress credits", c));
     long_idle_runs = 0;
@@ -2604,7 +2622,7 @@ module frc_tb;
     for (int trial = 0; trial < trials; trial++) begin
       int bank = trial % 4;
       for (int c = 0; c < contexts; c++) begin
-        backlog[c] = 4 * rnd_range(1, 3) + (bank - ingest_cum[c] % 4 + 4) % 4;
+        backlog[c] = 4 * rnd_range(1, 3) + (bank - next_bank(c) + 4) % 4;
         for (int i = 0; i < backlog[c]; i++) one_word(c, i);
       end
       wait_sent(2000);
@@ -2616,7 +2634,7 @@ module frc_tb;
       end
       steps(10);
       for (int c = 0; c < contexts; c++)
-        if (ingest_cum[c] % 4 != bank) fail($sformatf("bench: context %0d does not write bank %0d next", c, bank));
+        if (next_bank(c) != bank) fail($sformatf("bench: context %0d does not write bank %0d next", c, bank));
 
       // release the backlogs and write the rounds
       for (int c = 0; c < contexts; c++) isp_owed[c] = backlog[c] + rounds;
