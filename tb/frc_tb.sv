@@ -2169,10 +2169,43 @@ module frc_tb;
   // runs
   // ------------------------------------------------------------------
 
+  // Synchronized sensors: every ring stands at the same index when the frame starts of all
+  // contexts arrive back to back, and again for the frame ends. Under a bank of i mod 4 each burst
+  // would queue in one bank. A line on every context keeps the egress reading ahead of each burst.
+  task automatic synchronized_markers();
+    int apart = 0;
+    for (int t = 6; t < 8; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+    phase_idle = 0;
+    for (int burst = 0; burst < 2; burst++) begin
+      for (int c = 0; c < contexts; c++) begin
+        build_line(c, LONG_LINE, 10 + burst);
+        commit(-1);
+      end
+      for (int c = 0; c < contexts; c++) begin
+        build_marker(c, burst ? T_FE : T_FS, 2);
+        commit(-1, M_CREDIT, 6 + burst);
+      end
+    end
+    drain(4 * N * RING);
+
+    // the bursts took N consecutive ingress cycles each, from rings at one index
+    for (int c = 1; c < contexts; c++) if (ring_index[c] != ring_index[0]) apart++;
+    if (apart > 0) fail($sformatf("bench: %0d rings are not at the index of context 0 after the markers", apart));
+    for (int t = 6; t < 8; t++)
+      if (in_tag_last[t] - in_tag_first[t] != N - 1)
+        fail($sformatf("bench: frame markers of all contexts took edges %0d..%0d, not %0d in a row", in_tag_first[t], in_tag_last[t], N));
+    $display("synchronized markers: frame starts at edges %0d..%0d, frame ends at edges %0d..%0d",
+             in_tag_first[6], in_tag_last[6], in_tag_first[7], in_tag_last[7]);
+    $display("FIGURE synchronized_ready_idle_cycles %0d", phase_idle);
+  endtask
+
   task automatic run_workload();
     int in_figure;
     int eg_figure;
-    max_edges = 9000;
+    max_edges = 9000 + 4 * N * RING;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     for (int c = 0; c < contexts; c++) stream_frame(c, c, 1, 5, LONG_LINE, 1);
@@ -2186,6 +2219,7 @@ module frc_tb;
     $display("FIGURE cycles %0d", edge_count);
     if (in_figure < 1000 || eg_figure < 1000)
       fail($sformatf("sustained rate below one beat per cycle: ingress %0d, egress %0d per 1000 cycles", in_figure, eg_figure));
+    synchronized_markers();
     final_reads();
   endtask
 
