@@ -130,6 +130,21 @@ def bin_line(beats):
     return out, len(beats) // 2
 
 
+def bin_line_cut(beats, charged):
+    """A binned line whose tlast beat is dropped after the written pixel beats in beats.
+
+    With the beat charged, a held half leaves as the last word and only completed pairs count as
+    merged. Without a credit the held half is lost and counts as merged. Returns the output beats,
+    BEATS_MERGED, BEATS_DROPPED and BAD_BEATS added by the line.
+    """
+    pairs = len(beats) // 2
+    held = len(beats) % 2 == 1
+    out, _ = bin_line(beats)
+    if held and not charged:
+        return out[:-1], pairs + 1, 0, 1
+    return out, pairs, int(charged), int(not charged)
+
+
 # ring credits
 
 class Credits:
@@ -256,6 +271,17 @@ def self_test(wrong_expectation=False):
     check("three beats give two", len(out), 2, results)
     check("merged credits", merged, 1, results)
     check("odd last beat", out[1], (0x0202, 0b11), results)
+
+    # tlast beat dropped after three written beats, the third held
+    three = [(low, parity_bits(low)), (high, parity_bits(high)), (odd, parity_bits(odd))]
+    out, merged, dropped, bad = bin_line_cut(three, charged=True)
+    check("charged cut writes the held half last", out, bin_line(three)[0], results)
+    check("charged cut counts", (merged, dropped, bad), (1, 1, 0), results)
+    check("charged cut counts each charged beat once", len(out) + merged + dropped, len(three) + 1, results)
+    out, merged, dropped, bad = bin_line_cut(three, charged=False)
+    check("uncharged cut loses the held half", len(out), 1, results)
+    check("uncharged cut counts", (merged, dropped, bad), (2, 0, 1), results)
+    check("uncharged cut counts each charged beat once", len(out) + merged + dropped, len(three), results)
 
     # credits and clamps
     credits = Credits(rows=2)

@@ -1232,9 +1232,22 @@ module frc_tb;
     if (charged) held[c]--;
     pkt_k++;
     if (pkt_drop || pkt_type != T_LINE || pkt_k > pkt_n || dest != c || !charged) begin
+      bit half_held = !pkt_drop && pkt_type == T_LINE && pkt_binned && pkt_written % 2 == 1;
+
+      // dropped tlast beat with half a pair held (FRC interface, Ingress checks)
+      if (last && half_held && charged) begin
+        dropped[c]++;
+        push_word(c, {128'd0, half_data}, {16'd0, half_user}, 1'b1, 1'b0, e, tag, 1'b0);
+        ring_word(c, 1'b1);
+        in_pkt = 1'b0;
+        early_end(c, 1'b1, e);
+        return;
+      end
+
       drop_charged(charged, c, e);
       if (last) begin
         in_pkt = 1'b0;
+        if (half_held) merged[c]++;
         if (!pkt_drop && pkt_type == T_LINE && pkt_written < pkt_n) early_end(c, 1'b0, e);
       end
       return;
@@ -1248,20 +1261,24 @@ module frc_tb;
       logic [15:0] hu;
       bin_half(d, u, hd, hu);
       pkt_written++;
-      if (pkt_written % 2 == 1) begin
+
+      // A held half has given its credit back, so the beat that completes or ends the pair pays
+      // for the word (FRC interface, Ingress checks).
+      if (pkt_written % 2 == 0) begin
+        merged[c]++;
+        push_word(c, {hd, half_data}, {hu, half_user}, pkt_written == pkt_n, 1'b0, e, tag, mark);
+        ring_word(c, 1'b1);
+      end else if (pkt_written == pkt_n || last) begin
+        push_word(c, {128'd0, hd}, {16'd0, hu}, pkt_written == pkt_n, 1'b0, e, tag, mark);
+        ring_word(c, 1'b1);
+      end else begin
         half_data = hd;
         half_user = hu;
-        ring_word(c, 1'b1);
-        if (pkt_written == pkt_n) push_word(c, {128'd0, hd}, {16'd0, hu}, 1'b1, 1'b0, e, tag, mark);
-      end else begin
-        merged[c]++;
         give_back(c, e);
-        push_word(c, {hd, half_data}, {hu, half_user}, pkt_written == pkt_n, 1'b0, e, tag, mark);
       end
     end
     if (last) begin
       in_pkt = 1'b0;
-      // Early ends are only sent in passed lines, so the pending half of a binned pair is never left over.
       if (pkt_written < pkt_n) early_end(c, 1'b1, e);
     end
   endtask
@@ -1401,6 +1418,10 @@ module frc_tb;
         snap_seen[w.snap_edge] = 1'b1;
         if (w.snap == A_PERR) perr_answers.push_back(v);
       end
+    end else if (w.head && w.data[7:0] == T_ST && {m_data[255:64], m_data[31:0]} === {w.data[255:64], w.data[31:0]} &&
+                 m_data[63:32] !== w.data[63:32]) begin
+      fail($sformatf("status of context %0d address %02h (read at ingress edge %0d): %0d, expected %0d",
+                     c, w.data[15:8], w.ingest, m_data[63:32], w.data[63:32]));
     end else if (m_data !== w.data || m_user !== w.user) begin
       fail($sformatf("egress word of context %0d differs (ingress edge %0d, header %0d): data %h user %h, expected %h user %h",
                      c, w.ingest, w.head, m_data, m_user, w.data, w.user));
@@ -2403,9 +2424,77 @@ module frc_tb;
     cfg_write(c, A_DEC, 0);
   endtask
 
+  // A tlast beat is dropped in a binned line while half a pair is held (FRC interface, Ingress
+  // checks). Charged, as a beat of another tdest after 1, 3 or 5 written pixel beats, it lets the
+  // held half leave as the last word. Half the contexts pause before it, so that the earlier
+  // words have left. A binned line follows and must not pick up the half.
+  task automatic held_half_charged(int c);
+    int written = 2 * (c % 3) + 1;
+    build_line(c, 8, 80);
+    cut_at(written + 1);
+    set_beat_dest(written + 1, (c % 2) ? 15 : (c + 1) % N);
+    if (c % 2) set_beat_gap(written + 1, 20);
+    commit(-1);
+    build_line(c, 4, 81);
+    commit(-1);
+    wait_sent(600);
+    cfg_read(c, A_MERGED);
+    cfg_read(c, A_DROPPED);
+    drain(1000);
+  endtask
+
+  // Without a credit the packet is closed and the held half is lost. The context gets a watermark
+  // of 2 and spends its spare credits on writes, which give them back, so it holds credits for the
+  // header and one pixel beat only, and the tlast beat right after that beat finds none.
+  task automatic held_half_uncharged(int c);
+    int waited = 0;
+    cfg_write(c, A_MAXPKT, 2);
+    cfg_write(c, A_HWM, 2);
+    wait_sent(300);
+    while (!egress_idle() && waited < 500) begin
+      step();
+      waited++;
+    end
+    steps(20);
+    while (held[c] > 2) begin
+      for (int i = held[c]; i > 2; i--) cfg_write(c, A_DEC, 0);
+      wait_sent(300);
+      steps(20);
+    end
+    if (held[c] != 2) fail($sformatf("bench: context %0d holds %0d ingress credits before the uncharged cut, not 2", c, held[c]));
+    build_line(c, 8, 82);
+    cut_at(2);
+    commit(-1, M_CREDIT, 0, 2);
+    cfg_write(c, A_MAXPKT, RING);
+    cfg_write(c, A_HWM, RING);
+    build_line(c, 3, 83);
+    commit(-1);
+    wait_sent(600);
+    cfg_read(c, A_MERGED);
+    cfg_read(c, A_DROPPED);
+    cfg_read(c, A_BAD);
+    drain(1000);
+  endtask
+
+  // every context decimating, each in a frame of its own around the cuts
+  task automatic held_half_cuts(bit charged);
+    ref_hold(1'b1);
+    for (int c = 0; c < contexts; c++) set_decimating(c);
+    wait_sent(400);
+    ref_hold(1'b0);
+    for (int c = 0; c < contexts; c++) begin
+      build_marker(c, T_FS, 3);
+      commit(-1);
+      if (charged) held_half_charged(c);
+      else held_half_uncharged(c);
+      build_marker(c, T_FE, 3);
+      commit(-1);
+    end
+  endtask
+
   task automatic run_binning();
     int sizes [8] = '{LONG_LINE, LONG_LINE - 1, 1, 0, 2, 3, 7, LONG_LINE};
-    max_edges = 6000;
+    max_edges = 6000 + 800 * N;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     ref_hold(1'b1);
@@ -2474,6 +2563,24 @@ module frc_tb;
     cfg_read(1, A_PERR);
     cfg_read(0, A_MERGED);
     cfg_read(2, A_DROPPED);
+
+    held_half_cuts(1'b0);
+    final_reads();
+  endtask
+
+  function automatic bit all_credits_returned();
+    for (int c = 0; c < contexts; c++) if (isp_owed[c] > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic run_held_half();
+    max_edges = 3000 + 500 * N;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
+
+    // every context holds MAX_PACKET egress credits before its first packet
+    while (!all_credits_returned()) step();
+    held_half_cuts(1'b1);
     final_reads();
   endtask
 
@@ -3848,8 +3955,8 @@ module frc_tb;
       isp_gap[c] = 0;
     end
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
-    if (!(test_name inside {"workload", "cut_through", "admission", "binning", "banks", "credits", "config",
-                            "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters"})) begin
+    if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
+                            "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3887,6 +3994,14 @@ module frc_tb;
     wait (started);
     if (test_name == "binning") begin
       run_binning();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "held_half") begin
+      run_held_half();
       finish_run();
     end
   end
