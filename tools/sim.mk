@@ -15,9 +15,9 @@ KIT_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 
 BENCH_RUNS := test=workload test=cut_through test=admission,seed=1 test=binning test=banks test=credits \
               test=config test=protocol test=reset,seed=1 test=reset,seed=2 test=isp_limit test=mixed,seed=3 \
-              test=long_frame test=counters
+              test=long_frame test=counters test=held_half
 
-.PHONY: bench xcheck
+.PHONY: bench xcheck bench-sizes
 
 # Verilator does not take the kit's cell models, so the bench build uses plain ones written here.
 $(SIM_DIR)/kit_cells.v:
@@ -57,3 +57,51 @@ $(SIM_DIR)/xcheck.f: $(RTL_FILES) $(SRAM_MODELS) $(XCHECK_FILES)
 
 xcheck: $(SIM_DIR)/xcheck.f
 	poppy sim -f $(SIM_DIR)/xcheck.f --top frc_xcheck_tb --seed $(XCHECK_SEED) -nospecify
+
+# The bench at every accepted context count, each on a copy of SIZES_RTL with only NUM_CONTEXTS
+# changed. Four sizes build and run side by side, each build on one thread.
+SIZES := 6 8 10 12
+SIZES_DIR := build/sizes
+SIZES_RTL := rtl
+SIZES_JOBS := 4
+SIZES_FILES = frc_pkg.sv $(filter-out frc_pkg.sv,$(sort $(notdir $(wildcard $(SIZES_RTL)/*.sv))))
+
+$(SIZES_DIR)/%/obj/Vfrc_tb: $(wildcard $(SIZES_RTL)/*.sv) $(SRAM_MODELS) $(BENCH_FILES) $(SIM_DIR)/kit_cells.v
+	rm -rf $(SIZES_DIR)/$*/rtl $(SIZES_DIR)/$*/obj
+	mkdir -p $(SIZES_DIR)/$*/rtl
+	cp $(SIZES_RTL)/*.sv $(SIZES_DIR)/$*/rtl/
+	sed -i 's/^\(  localparam int NUM_CONTEXTS = \)[0-9]*;/\1$*;/' $(SIZES_DIR)/$*/rtl/frc_pkg.sv
+	grep -q '^  localparam int NUM_CONTEXTS = $*;' $(SIZES_DIR)/$*/rtl/frc_pkg.sv
+	verilator --binary --timing -Wno-fatal --build-jobs 1 --top-module frc_tb -I$(SIZES_DIR)/$*/rtl -Mdir $(SIZES_DIR)/$*/obj \
+	  $(addprefix $(SIZES_DIR)/$*/rtl/,$(SIZES_FILES)) $(SRAM_MODELS) $(SIM_DIR)/kit_cells.v $(BENCH_FILES) \
+	  > $(SIZES_DIR)/$*/build.log 2>&1 || { tail -n 20 $(SIZES_DIR)/$*/build.log; exit 1; }
+
+# one line a run (result and longest ready idle), then the workload's figures
+$(SIZES_DIR)/%/summary: $(SIZES_DIR)/%/obj/Vfrc_tb
+	mkdir -p $(SIZES_DIR)/$*/logs
+	rm -f $@.tmp
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  log=$(SIZES_DIR)/$*/logs/$$run.log; \
+	  $< $$args +period_ns=1 > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=miss; fi; \
+	  idle=$$(sed -n 's/^FIGURE longest_ready_idle_cycles //p' $$log); \
+	  echo "$$run $$result $${idle:-none}" >> $@.tmp; \
+	done
+	for figure in ingress_beats_per_kcycle egress_beats_per_kcycle synchronized_ready_idle_cycles; do \
+	  value=$$(sed -n "s/^FIGURE $$figure //p" $(SIZES_DIR)/$*/logs/test=workload.log); \
+	  echo "$$figure $${value:-none}" >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+bench-sizes:
+	$(MAKE) --no-print-directory -j $(SIZES_JOBS) $(SIZES:%=$(SIZES_DIR)/%/summary)
+	@printf '%-34s' "run (longest ready idle)"; for n in $(SIZES); do printf '%-12s' "N = $$n"; done; echo
+	@for row in $(BENCH_RUNS) ingress_beats_per_kcycle egress_beats_per_kcycle synchronized_ready_idle_cycles; do \
+	  printf '%-34s' $$row; \
+	  for n in $(SIZES); do printf '%-12s' "$$(sed -n "s/^$$row //p" $(SIZES_DIR)/$$n/summary)"; done; echo; \
+	done
+	@printf '%-34s' longest_ready_idle_cycles; \
+	for n in $(SIZES); do printf '%-12s' $$(awk '$$2 == "pass" || $$2 == "miss" { print $$3 }' $(SIZES_DIR)/$$n/summary | sort -n | tail -n 1); done; echo
+	@misses=$$(cat $(SIZES:%=$(SIZES_DIR)/%/summary) | grep -c ' miss ' || true); \
+	echo "$$misses runs missed"; test $$misses -eq 0
