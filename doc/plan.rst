@@ -77,8 +77,9 @@ Rings and credits
 Context c owns R = floor(256 / N) rows of each bank, with N = NUM_CONTEXTS.
 Word i of a ring goes to bank (i + c) mod 4, row c*R + (i div 4) mod R, so a
 ring holds 4R words. The bank offset by context keeps contexts that run in
-step (equal ring indices, as with synchronized sensors) on different banks. A line packet is a header and up to 4R-1 pixel beats of
-16 pixels each, so the longest line is 16(4R-1) pixels.
+step (equal ring indices, as with synchronized sensors) on different banks. A
+line packet is a header and up to 4R-1 pixel beats of 16 pixels each, so the
+longest line is 16(4R-1) pixels.
 
 ====  ==  ==========  =================  ==============  ===========
 N     R   ring (4R)   longest line,      longest line,   rows unused
@@ -404,46 +405,47 @@ are typical only.
 Floorplan
 ---------
 
-The outline is 1.6:1, wider than tall, and sized for 52% utilization, with
-standard cells and macros both counted over the core area:
+The die is 1.6:1, wider than tall, and sized so that standard cells and
+macros fill 52% of the core at the floorplan. The core sits inside the die by
+a 1.08 um margin, so with a die height h and the synthesized areas:
 
 .. code-block:: text
 
    core area = (cell area + macro area) / 0.52
-   height    = sqrt(core area / 1.6)
-   width     = 1.6 x height
+   (1.6 h - 2.16) (h - 2.16) = core area
 
-The macro area is 16 x 16.72 x 42 + 4 x 8.36 x 42 = 12,640 um2. The cell area
-comes from the first synthesis.
-
-.. note::
-
-   The flow computes the outline from the synthesized cell area, and the run
-   record in runs/ gives the figures.
-
-The macros also set a floor on the width. A row holds two banks, which is
-four mirrored pairs of 256x64 macros and one pair of 256x32 macros. A big
-pair is 16.72 + 12 + 16.72 = 45.4 um wide and the small pair 28.7 um, so a
-row is about 215 um with gaps. The north row must end west of the 25 um
-keep-out, so the core must be at least about 240 um wide and 150 um tall.
-Below about 6,100 um2 of cells the 52% outline would be narrower than that,
-and the row would set the width instead.
+The macro area is 16 x 16.72 x 42 + 4 x 8.36 x 42 = 12,640 um2, and the
+first synthesis at six contexts gives about 4,615 um2 of cells. The core is
+then 231.12 x 143.64 um (532 rows) in a die of 233.28 x 145.80 um, about
+34,010 um2 against the limit of 34,400 um2. The flow computes all of this
+from the netlist (flow/floorplan.tcl) and stops if the macro rows do not fit
+the width that results.
 
 Banks 0 and 1 form a macro row along the north edge and banks 2 and 3 a row
 along the south edge, with banks 0 and 2 in the west half. The macro pins
 are on each macro's west edge on M4, read data in the lower 18 um, write
 data above it, and address, enables and clock at the top (the top 4 um of a
-256x64, 7 um of a 256x32). Macros are
-placed in mirrored pairs whose pins face a shared 12 um channel, R0 and MY
-in the south row and MX and R180 in the north row. In both rows the address,
-enable and clock pins then face the band, and the read data, which has
-slack, is at the far end. The 12 um channel has about 330 vertical M3 tracks
-and 250 M5 tracks for the 278 signal pins of a pair.
+256x64, 7 um of a 256x32). Macros are placed in mirrored pairs whose pins
+face a shared channel, R0 and MY in the south row and MX and R180 in the
+north row. In both rows the address, enable and clock pins then face the
+band, and the read data, which has slack, is at the far end.
 
-The centre band, about 68 um tall once the two 42 um rows and their halos
-are taken out, holds the logic. Ingress, tracker, admission and binning sit
-at the west end, each bank's queue and read register below or above its own
-macros, and the egress at the east end where the read bus ends.
+The channel is sized from the pins it serves. The macros block M1 to M4
+only, so a pin leaves on M4 into the channel and turns onto a vertical layer
+there. A pair has 278 signal pins, and M3, M5 and M7 offer 62.5 vertical
+tracks per micron once the straps are taken off. At a routing share of 0.55
+that gives a channel of 8.1 um, and a row of four big pairs and one small
+pair is 195.3 um long. The north row therefore ends about 13 um west of the
+keep-out. Run 12 tried shares of 0.45, 0.55 and 0.65 (channels of 9.8, 8.1
+and 6.8 um) and judged them at global route. The channels stayed nearly
+empty at every width, and 0.55 left no overflow and the least wire, because
+the shorter rows give the crowded east end of the band more room.
+
+The centre band, 59.6 um tall between the two 42 um rows, holds the logic.
+Ingress, tracker, admission and binning sit at the west end, each bank's
+queue and read register below or above its own macros, and the egress at
+the east end where the read bus ends. East of the rows the band widens to
+the full core height in the south and up to the keep-out in the north.
 
 The 25 x 25 um keep-out at the northeast corner is for the chip's process
 monitor and thermal sensor. It gets a placement blockage and routing
@@ -459,8 +461,9 @@ clk, rst_n, ref_clk, ref_rst_n      middle of the west edge
 scan_*                              both ends of the west edge
 ==================================  =========================================
 
-The west edge carries 299 stream pins and the east edge 300. At every fourth
-M4 track (0.192 um) they need about 58 um, which fits in the band. The scan
+The west edge carries 299 stream pins and the east edge 300. They sit on
+every third M4 track (0.144 um), so the 155 pins of the upper half of the
+west band take about 22 um of the 28 um that half offers. The scan
 pins have a 2 ns budget, so the detour around the macro rows does not matter.
 
 Power uses M1 and M2 rails under the cell rows, M5 and M6 straps, and an M8
