@@ -124,6 +124,7 @@ module frc_egress_sched
   logic [7:0]             current_base;
   logic [INDEX_BITS-1:0]  current_pointer;
   logic [7:0]             current_row;
+  logic [1:0]             current_bank;
   logic [INDEX_BITS-1:0]  header_pointer;
   logic [COUNT_BITS-1:0]  position;
   logic                   length_known;
@@ -142,6 +143,7 @@ module frc_egress_sched
   logic                   stage0_closing;
   logic [3:0]             stage0_context;
   logic [INDEX_BITS-1:0]  stage0_index;
+  logic [1:0]             stage0_bank;
   logic [COUNT_BITS-1:0]  stage0_position;
   logic                   stage1_live;
   logic                   stage1_closing;
@@ -157,7 +159,7 @@ module frc_egress_sched
   // bank hold
   logic stall;
 
-  assign stall = stage0_access & queue_full[stage0_index[1:0]];
+  assign stall = stage0_access & queue_full[stage0_bank];
 
   // header summary at the read holding register
   logic [COUNT_BITS-1:0] summary_count;
@@ -264,14 +266,17 @@ module frc_egress_sched
   logic [INDEX_BITS-1:0] winner_pointer;
   logic [7:0]            winner_row;
   logic [7:0]            winner_base;
+  logic [1:0]            winner_bank;
 
   always_comb begin
     winner_pointer = '0;
     winner_row = '0;
+    winner_bank = '0;
     for (int c = 0; c < N; c++) begin
       if (winner_hot[c]) begin
         winner_pointer = winner_pointer | read_pointer[c];
         winner_row = winner_row | read_pointer_row[c];
+        winner_bank = winner_bank | 2'(read_pointer[c][1:0] + 2'(c));
       end
     end
   end
@@ -282,13 +287,19 @@ module frc_egress_sched
   logic [INDEX_BITS-1:0] issue_pointer;
   logic [7:0]            issue_row;
   logic [N-1:0]          issue_hot;
+  logic [1:0]            issue_bank;
 
   assign issue_pointer = start_now ? winner_pointer : current_pointer;
   assign issue_row = start_now ? winner_row : current_row;
   assign issue_hot = issue_read ? (start_now ? winner_hot : current_hot) : '0;
 
+  // Word i of context c sits in bank (i + c) mod 4. The current bank is kept in
+  // a register beside its pointer and the winner's offset is a constant per
+  // context, so the late start_now select gains no adder.
+  assign issue_bank = start_now ? winner_bank : current_bank;
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_read
-    assign read_valid[bank] = issue_read & (issue_pointer[1:0] == 2'(bank));
+    assign read_valid[bank] = issue_read & (issue_bank == 2'(bank));
   end
 
   assign read_row = issue_row;
@@ -335,16 +346,20 @@ module frc_egress_sched
   // current packet registers
   logic [INDEX_BITS-1:0] current_pointer_next;
   logic [7:0]            current_row_next;
+  logic [1:0]            current_bank_next;
 
   always_comb begin
     current_pointer_next = current_pointer;
     current_row_next = current_row;
+    current_bank_next = current_bank;
     if (start_now) begin
       current_pointer_next = next_index(winner_pointer);
       current_row_next = next_row(winner_row, winner_pointer, winner_base);
+      current_bank_next = winner_bank + 1'b1;
     end else if (issue_current) begin
       current_pointer_next = next_index(current_pointer);
       current_row_next = next_row(current_row, current_pointer, current_base);
+      current_bank_next = current_bank + 1'b1;
     end
   end
 
@@ -356,6 +371,7 @@ module frc_egress_sched
       current_base <= '0;
       current_pointer <= '0;
       current_row <= '0;
+      current_bank <= '0;
       header_pointer <= '0;
       position <= '0;
       length_known <= 1'b0;
@@ -366,6 +382,7 @@ module frc_egress_sched
       remaining_one <= remaining_one_next;
       current_pointer <= current_pointer_next;
       current_row <= current_row_next;
+      current_bank <= current_bank_next;
       if (start_now) begin
         in_packet <= 1'b1;
         current <= winner;
@@ -403,6 +420,7 @@ module frc_egress_sched
       stage0_closing <= 1'b0;
       stage0_context <= '0;
       stage0_index <= '0;
+      stage0_bank <= '0;
       stage0_position <= '0;
       stage1_live <= 1'b0;
       stage1_closing <= 1'b0;
@@ -427,6 +445,7 @@ module frc_egress_sched
         stage0_closing <= closing_now;
         stage0_context <= (start_now ? winner : current);
         stage0_index <= issue_pointer;
+        stage0_bank <= issue_bank;
         stage0_position <= start_now ? '0 : issue_position;
         stage1_live <= stage0_live & ~kill0;
         stage1_closing <= stage0_closing;

@@ -1,7 +1,7 @@
 // Ring manager: write pointers, occupancy, used counts, ingress credit grants
 // and early-end records for every context.
 //
-// A word written for context c goes to bank (index mod 4) at row
+// A word written for context c goes to bank (index + c) mod 4 at row
 // c*R + index/4, and the pointer wraps at RING_WORDS by compare. The used
 // count rises with each grant and falls with each returned credit and each
 // word sent on the egress. Grants go round robin to contexts below their high
@@ -71,7 +71,7 @@ module frc_ring
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    assign bank_write_valid[bank] = ring_write_valid & (write_index[1:0] == 2'(bank));
+    assign bank_write_valid[bank] = ring_write_valid & (2'(write_index[1:0] + ring_write_context[1:0]) == 2'(bank));
   end
 
   assign bank_write_row = write_base + 8'(write_index[INDEX_BITS-1:2]);
