@@ -52,9 +52,9 @@ var
   r1: read_t;
   r2: hold_t;
 
-function bank_of(n: number_t): bank_t;
+function bank_of(c: context_t; n: number_t): bank_t;
 begin
-  return n % BANKS;
+  return (n + c) % BANKS;
 end;
 
 function row_of(c: context_t; n: number_t): row_t;
@@ -69,7 +69,7 @@ end;
 
 function read_stalls(): boolean;
 begin
-  return r1.valid & WRITE_WINS_WHEN_FULL & depth[bank_of(r1.number)] = QUEUE;
+  return r1.valid & WRITE_WINS_WHEN_FULL & depth[bank_of(r1.context, r1.number)] = QUEUE;
 end;
 
 procedure drain(b: bank_t);
@@ -137,7 +137,7 @@ ruleset w: choice_t; r: choice_t do
     -- R1 macro access, the read has priority unless the queue is full
     stall := false;
     if r1.valid then
-      b := bank_of(r1.number);
+      b := bank_of(r1.context, r1.number);
       if depth[b] = QUEUE & WRITE_WINS_WHEN_FULL then
         if r1.waited then
           error "read waited more than one cycle";
@@ -166,7 +166,7 @@ ruleset w: choice_t; r: choice_t do
 
     -- new write joins its bank queue
     if w != CONTEXTS then
-      b := bank_of(write_number[w]);
+      b := bank_of(w, write_number[w]);
       if depth[b] = QUEUE then
         error "write queue overflow";
       end;
