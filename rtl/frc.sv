@@ -299,6 +299,7 @@ module frc
     .frame_decision      (frame_decision),
     .count_dropped       (count_dropped),
     .count_merged        (count_merged),
+    .count_merged_context(beat_context),
     .count_bad           (count_bad),
     .parity_event_valid  (parity_event_valid),
     .parity_event_context(parity_event_context),

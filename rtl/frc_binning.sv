@@ -266,7 +266,10 @@ module frc_binning
   assign end_next_context = beat_context;
   assign line_word = write & ~(beat_frame_start | beat_frame_end | beat_config_read);
   assign count_dropped = dropped & beat_charged;
-  assign count_merged = merge;
+  // A pair counts as merged once its second half arrives, or once its held
+  // half is lost at an unpaid close. A held half that a dropped tlast writes
+  // out was not merged with anything, so it does not count.
+  assign count_merged = write_pair | (close & beat_binned & pending);
   assign count_bad = dropped & ~beat_charged;
 
 endmodule

@@ -23,6 +23,7 @@ module frc_csr
   input  logic [1:0]                                           frame_decision,
   input  logic                                                 count_dropped,
   input  logic                                                 count_merged,
+  input  logic [3:0]                                           count_merged_context,
   input  logic                                                 count_bad,
   input  logic                                                 parity_event_valid,
   input  logic [3:0]                                           parity_event_context,
@@ -51,6 +52,12 @@ module frc_csr
   logic [NUM_CONTEXTS-1:0] parity_select;
 
   assign parity_select = NUM_CONTEXTS'(1) << parity_event_context;
+
+  // A lost half is counted at a close that no context paid for, so the
+  // merged count goes by the packet's context rather than the charge.
+  logic [NUM_CONTEXTS-1:0] merged_select;
+
+  assign merged_select = NUM_CONTEXTS'(1) << count_merged_context;
 
   // clamps shared by every context
   logic [COUNT_BITS-1:0] value_capped;
@@ -171,7 +178,7 @@ module frc_csr
         if (count_dropped & beat_select[c]) begin
           beats_dropped <= beats_dropped + 1'b1;
         end
-        if (count_merged & beat_select[c]) begin
+        if (count_merged & merged_select[c]) begin
           beats_merged <= beats_merged + 1'b1;
         end
         if (parity_event_valid & parity_select[c]) begin
