@@ -66,7 +66,14 @@ SIZES_RTL := rtl
 SIZES_JOBS := 4
 SIZES_FILES = frc_pkg.sv $(filter-out frc_pkg.sv,$(sort $(notdir $(wildcard $(SIZES_RTL)/*.sv))))
 
-$(SIZES_DIR)/%/obj/Vfrc_tb: $(wildcard $(SIZES_RTL)/*.sv) $(SRAM_MODELS) $(BENCH_FILES) $(SIM_DIR)/kit_cells.v
+# Content stamps, since the RTL may change while a size builds. Make would delete the chained
+# binaries and stamps as intermediate files, so they are kept.
+.PRECIOUS: $(SIZES_DIR)/%/inputs.sum $(SIZES_DIR)/%/obj/Vfrc_tb
+
+$(SIZES_DIR)/%/inputs.sum: FORCE
+	@scripts/stamp.sh $@ "$* $(BENCH_RUNS)" $(wildcard $(SIZES_RTL)/*.sv) $(SRAM_MODELS) $(BENCH_FILES)
+
+$(SIZES_DIR)/%/obj/Vfrc_tb: $(SIZES_DIR)/%/inputs.sum $(SIM_DIR)/kit_cells.v
 	rm -rf $(SIZES_DIR)/$*/rtl $(SIZES_DIR)/$*/obj
 	mkdir -p $(SIZES_DIR)/$*/rtl
 	cp $(SIZES_RTL)/*.sv $(SIZES_DIR)/$*/rtl/
@@ -77,7 +84,7 @@ $(SIZES_DIR)/%/obj/Vfrc_tb: $(wildcard $(SIZES_RTL)/*.sv) $(SRAM_MODELS) $(BENCH
 	  > $(SIZES_DIR)/$*/build.log 2>&1 || { tail -n 20 $(SIZES_DIR)/$*/build.log; exit 1; }
 
 # one line a run (result and longest ready idle), then the workload's figures
-$(SIZES_DIR)/%/summary: $(SIZES_DIR)/%/obj/Vfrc_tb
+$(SIZES_DIR)/%/summary: $(SIZES_DIR)/%/obj/Vfrc_tb $(SIZES_DIR)/%/inputs.sum
 	mkdir -p $(SIZES_DIR)/$*/logs
 	rm -f $@.tmp
 	for run in $(BENCH_RUNS); do \
