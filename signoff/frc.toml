@@ -52,4 +52,4 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 [[extra_bench]]
 top = "frc_tb"
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=long_frame", "+test=counters"]
+plusargs = ["+test=long_frame", "+test=counters", "+test=held_half"]
