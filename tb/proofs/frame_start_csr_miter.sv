@@ -13,6 +13,7 @@ module frame_start_csr_miter
   input  logic [1:0]                                          frame_decision,
   input  logic                                                count_dropped,
   input  logic                                                count_merged,
+  input  logic [3:0]                                          count_merged_context,
   input  logic                                                count_bad,
   input  logic                                                parity_event_valid,
   input  logic [3:0]                                          parity_event_context,
@@ -52,6 +53,7 @@ module frame_start_csr_miter
     .frame_decision      (frame_decision), \
     .count_dropped       (count_dropped), \
     .count_merged        (count_merged), \
+    .count_merged_context(count_merged_context), \
     .count_bad           (count_bad), \
     .parity_event_valid  (parity_event_valid), \
     .parity_event_context(parity_event_context), \
