@@ -96,8 +96,10 @@ $(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
 $(FRC_KIT)/derates.tcl: $(FRC_KIT)/kit.sum
 	python3 kit/tighten.py --platform $(FRC_PLATFORM) --out $(FRC_KIT)
 
-check-floorplan: $(FRC_RESULTS)/7_place.def
-	python3 scripts/check_floorplan.py --def $< --platform $(FRC_PLATFORM) --chains 16
+# the starting utilization and outline on the floorplan, the rest on the placed design
+check-floorplan: $(FRC_RESULTS)/2_floorplan.def $(FRC_RESULTS)/7_place.def
+	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/2_floorplan.def --platform $(FRC_PLATFORM) --stage floorplan --chains 0
+	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/7_place.def --platform $(FRC_PLATFORM) --chains 16
 
 # own checks on the final layout
 check-trunk: $(FRC_RESULTS)/final.def

@@ -224,3 +224,64 @@ does not pass yet stands in signoff/pending.
        Hold stays fresh at FF, and the SS hold check carries the aged
        capture clock, which is pessimistic.
      - sign-off setup at SS, the derate lines of the constraints
+
+Findings on the first full pass
+-------------------------------
+
+These rows were read from the signed-off layout of run 09, its records and
+its picture, once the design had been built through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - F1
+     - The floorplan starts at 48.0% (core 239.76 x 149.85 um) against 52%.
+       With 12 um pin channels a macro row is 214.8 um, and the north row
+       must end west of the keep-out, so the row and not the area set the
+       width.
+     - high
+     - The die is sized at 1.6:1 for 52% of the synthesized area, and the
+       channels from the pins they serve (8.1 um at a routing share of
+       0.55, chosen from three widths at global route). The floorplan stops
+       if the rows do not fit. The limits bound the die to 34,400 um2.
+     - floorplan check, seen failing on run 09's floorplan (run 12); global
+       route overflow and congestion picture (run 12); ``make signoff``
+       (run 13), die 33,886 um2 at 52.06%
+   * - F2
+     - N one-word packets of different contexts into one bank fill its write
+       queue, and a read then waits up to about N-2 cycles. Synchronized
+       sensors send their frame markers back to back from rings at one
+       index, so all of them hit one bank, and the bench missed at N >= 8.
+     - medium
+     - Word i of context c goes to bank (i + c) mod 4, so rings at one index
+       spread over the banks. The bench allows the interface's bound of N-2
+       idle cycles for rings at other offsets.
+     - ``make bench-sizes`` at N = 6, 8, 10 and 12 with the synchronized
+       phase of ``+test=workload``: 1,000 beats per 1,000 cycles and 2 idle
+       cycles at every N, against 2, 3, 4 and 7 before (run 11)
+   * - F3
+     - A tlast beat dropped in a binned line while half a pair is held. The
+       bench model and the design counted BEATS_MERGED differently, and a
+       mutant of review draw 3 survived there.
+     - medium
+     - The interface now states the counters. The design counted the held
+       half as merged even when it was written out, one above the
+       interface, and counts a pair once its second half arrives or its
+       held half is lost.
+     - ``+test=held_half`` with a credit and ``+test=binning`` without, on
+       every context; draw 3 caught whole (run 11)
+   * - F4
+     - The cells bar (a ceiling at twice the plan) was listed as a
+       misstatement, and the placed count stood as a miss against an
+       uncorrected plan.
+     - low
+     - The row is gone. The plan gives the placed count with its breakdown
+       by cause, and the count against the requirements' about 48,000
+       stays listed.
+     - placed count on the final floorplan, 55,634 (run 13)

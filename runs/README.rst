@@ -18,9 +18,18 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 07     6         make signoff  +26.4       0       +9.7   2            0    8,243      r07 (clean checkout)
 08     6         GDS           +32.9       0       +11.9  2            0    7,919      r08 (sign-off slack)
 09     6         make signoff  +32.9       0       +11.9  2            0    7,919      r09 (clean checkout)
+11     6 to 12   bench         --          --      --     --           --   --         r11
+12a    6         global route  +17.5       0       +10.3  17           --   --         r12 (channel 9.8 um)
+12b    6         global route  +13.6       0       +10.0  0            --   --         r12 (channel 8.1 um)
+12c    6         global route  +14.0       0       +10.0  5            --   --         r12 (channel 6.8 um)
+12d    6         GDS           +13.4       0       +10.5  0            --   --         r12 (sign-off slack)
+13     6         make signoff  +14.0       0       +11.3  0            0    7,991      r13 (clean checkout)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
-repair. The picture frc_layout.png shows the final layout of run 09,
-drawn by ``make picture`` without the power grid. From run 08 on, WNS and
-hold are sign-off's, at SS and at the worst corner.
+repair. The picture frc_layout.png shows the final layout of run 13,
+drawn by ``make picture`` without the power grid, and frc_congestion.png
+the congestion of its global routes, drawn by ``make congestion``. From run
+08 on, WNS and hold are sign-off's, at SS and at the worst corner, except
+for the global-route rows of run 12, which are the flow's own. The overflow
+of run 12a to 12c is what the router left after its rerouting passes.
