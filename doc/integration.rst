@@ -11,9 +11,11 @@ corner on ASAP7, for automotive grade. Port behaviour is specified in the FRC
 interface, and the reasons behind the floorplan, clocks and power are given
 in the FRC design plan.
 
-Figures below name the run they come from. Run 09 is the signed-off layout,
-rebuilt from a clean checkout by ``make signoff``. Where a figure was read
-from that layout by a later hand-off or clock check, the text says so.
+Figures below name the run they come from. Run 13 is the signed-off layout,
+rebuilt from a clean checkout by ``make signoff``. The same make writes the
+hand-off views and runs the hand-off check and the own clock checks at every
+corner, and the figures read from the views or the clock tree come from
+those checks.
 
 Two instances
 -------------
@@ -38,35 +40,34 @@ the block's outline and turns with the instance's orientation.
 Outline and pins
 ----------------
 
-The block is being redrawn to a smaller outline (a core of about 230.3 x
-143.9 um at 52% starting utilization). Until that layout is signed off, the
-figures of run 09 below stand. They all sit in this one table, and the
-abstract (``frc.lef``) of the same run gives every pin's exact shape.
+The outline and pin positions of run 13 sit in this one table, and the
+abstract (``frc.lef``) of the same run gives every pin's exact shape. Pin
+positions are the centres of the pin shapes.
 
 ==========================================  =================================
-item (run 09)                               value
+item (run 13)                               value
 ==========================================  =================================
-die                                         241.92 x 152.01 um
-core                                        239.76 x 149.85 um, 1.08 um in
+die                                         232.85 x 145.53 um
+core                                        230.69 x 143.37 um, 1.08 um in
                                             from the die edge
-keep-out, northeast corner                  x 216.92 to 241.92 um,
-                                            y 127.01 to 152.01 um
-west, scan_in, scan_mode, scan_en           y 1.69 to 20.89 um
-west, s_axis_tdata, s_axis_tuser            y 47.00 to 106.91 um
-west, clk, rst_n, ref_clk, ref_rst_n        y 75.80 to 76.96 um
-west, s_axis_credit_dest and _valid         y 77.53 to 78.30 um
-west, s_axis_tdest, s_axis_tlast            y 103.07 to 103.84 um
-west, s_axis_tvalid                         y 107.10 um
-west, scan_out                              y 131.10 to 133.98 um
-east, m_axis_*, m_axis_credit_*,            y 50.84 to 108.25 um
+keep-out, northeast corner                  x 207.85 to 232.85 um,
+                                            y 120.53 to 145.53 um
+west, scan_in, scan_mode, scan_en           y 1.60 to 21.04 um
+west, s_axis_tdata, s_axis_tuser            y 50.56 to 96.35 um
+west, clk, ref_clk, ref_rst_n, rst_n        y 72.73 to 73.74 um
+west, s_axis_credit_dest and _valid         y 90.30 to 91.60 um
+west, s_axis_tdest, s_axis_tlast            y 93.47 to 94.04 um
+west, s_axis_tvalid                         y 96.49 um
+west, scan_out                              y 124.57 to 126.73 um
+east, m_axis_*, m_axis_credit_*,            y 43.64 to 88.43 um
 parity_error
 M9 supply straps, first VSS and VDD         x 4.28 and 7.48 um, 1.6 um wide,
                                             every 21.6 um, y 1.071 to
-                                            150.939 um
+                                            144.459 um
 ==========================================  =================================
 
 Every signal pin is a 0.084 x 0.024 um shape on M4 at the die edge, at
-every fourth track. The west edge carries 337 signal pins and the east edge
+every third track. The west edge carries 337 signal pins and the east edge
 300, and nothing is pinned on the north or south edge. The macro rows run
 along the north and south edges, and the stream pins face the centre band
 between them.
@@ -108,10 +109,14 @@ east  m_axis_credit_valid,                  in   400 / 0         2,000 / 0
       m_axis_credit_dest
 ====  ====================================  ===  ==============  ===========
 
-In shift mode ``scan_en`` and ``scan_mode`` are held high. The Liberty views
-give the block's side of every budget. In run 09 the clock to
-``m_axis_tvalid`` is 706.7 ps at SS, 506.2 ps at TT and 395.7 ps at FF, and
-the clock to ``scan_out[0]`` in shift 784.2, 606.0 and 522.8 ps.
+In shift mode ``scan_en`` and ``scan_mode`` are held high. The budgets above
+are those of the hand-off SDC files of run 13, and the Liberty views give
+the block's side of every budget. The hand-off check of run 13 reads the
+largest entry of each view's clock-to-output tables, which lies at the
+heaviest load the tables cover. It is 863.8 ps to ``m_axis_tvalid`` at SS,
+632.8 ps at TT and 523.3 ps at FF, and 802.3, 616.5 and 530.4 ps to
+``scan_out[0]`` in shift. At the 10 fF of the constraints the delays are
+shorter.
 
 Clocks
 ------
@@ -139,18 +144,21 @@ from the port to every sink, with the constraints' BUFx2 driving the port.
 corner  Liberty clock tree      earliest  register  latest      skew
         path at 40 ps slew      sink      mean      sink
 ======  ======================  ========  ========  ==========  ========
-SS      210.5 to 298.5 ps       241.0 ps  286.9 ps  305.2 ps    64.2 ps
-TT      169.4 to 231.8 ps       185.2 ps  218.3 ps  232.0 ps    46.7 ps
-FF      147.5 to 197.3 ps       159.9 ps  187.1 ps  199.0 ps    39.1 ps
+SS      227.6 to 309.9 ps       259.8 ps  301.5 ps  316.4 ps    56.6 ps
+TT      182.2 to 241.3 ps       199.0 ps  229.2 ps  240.9 ps    42.0 ps
+FF      157.9 to 205.6 ps       171.1 ps  196.1 ps  206.7 ps    35.6 ps
 ======  ======================  ========  ========  ==========  ========
 
-The Liberty columns come from the hand-off views of the run 09 layout. The
-other columns come from the own clock check on the same layout with its
-hand-off extraction. Its SS figures are those that run 09 recorded, and the
-TT and FF figures were read in the same way. The earliest sinks are macro
-clock pins, which are tapped early on purpose (by 23.0 ps at SS) to open
-the macros' input hold. The ``ref_clk`` tree is 93.0 to 113.7 ps at SS,
-72.1 to 88.5 ps at TT and 60.8 to 75.4 ps at FF in the same views.
+The Liberty columns are those that the hand-off check of run 13 read from
+its views. The other columns come from the own clock check of run 13, which
+``make signoff`` runs at all three corners in both modes on the extraction
+of the final layout, the one the hand-off SPEF files carry. The table gives
+the functional mode, and shift mode differs by at most 0.1 ps. The earliest
+sinks are macro clock pins, which are tapped early on purpose to open the
+macros' input hold. The macros' mean arrival is 21.1 ps ahead of the
+registers' mean at SS, 15.1 ps at TT and 12.6 ps at FF. The ``ref_clk``
+tree is 86.6 to 106.1 ps at SS, 67.0 to 82.4 ps at TT and 56.2 to 69.7 ps
+at FF in the same views.
 
 Resets
 ------
@@ -190,11 +198,11 @@ Test mode is entered and left as follows:
    directly from their ports.
 
 Shift runs at up to 100 MHz on clk alone, and the chains need no lockup
-latches. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Run 09 has
-8,147 scan flops in chains of 509 or 510 flops. The only flops outside the
+latches. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Run 13 has
+8,151 scan flops in chains of 509 or 510 flops. The only flops outside the
 chains are the four reset synchronizer flops and the eight first stages of
 the Gray synchronizer. The kit's SDFH scan flop has only an inverted output,
-so the data inverts from stage to stage, and 13 of the 16 chains invert end
+so the data inverts from stage to stage, and 9 of the 16 chains invert end
 to end. ``frc_scan.json`` describes every chain (Hand-off files).
 
 Keep-out
@@ -202,13 +210,13 @@ Keep-out
 
 A 25 x 25 um square at the northeast corner of the die is reserved for the
 chip's process monitor and thermal sensor. The block places no cells there
-and routes no signal through it on any layer (run 09), so the chip can place
+and routes no signal through it on any layer (run 13), so the chip can place
 the monitor there and wire it on M1 to M4, coming in across the block's
 north or east edge.
 
 The block's power grid is not cut back over the keep-out. Its M5 and M6
 straps, M7 risers and M8 and M9 mesh all cross it, among them one VSS and
-one VDD strap on M9 (x 220.28 to 225.08 um in run 09). The chip must
+one VDD strap on M9 (x 220.28 to 225.08 um in run 13). The chip must
 therefore route nothing over the keep-out on M5 or above. The abstract is
 open over the keep-out on M1 to M4 and on the threshold-voltage layers and
 obstructed on M5 and above, and no pin lies in the keep-out.
@@ -228,16 +236,16 @@ strap, each net repeating every 21.6 um. The chip's grid connects to these
 straps along their length.
 
 The static IR budget is 3% per rail inside the block, from the M9 straps
-down to the cells. Run 09 measured 1.70%, so the block uses about 57% of its
-own budget. The figure assumes every macro active at 6 mW per 256x64 and
-3 mW per 256x32 macro. In the chip the drops add, and the chip's own grid
-down to the M9 straps must be budgeted on top of the block's 3%. A chip that
-allowed 5% from its supply to any cell, for example, would have 2% left for
-its own grid over each instance.
+down to the cells. Run 13 measured 1.61% on VDD and 1.60% on VSS, so the
+block uses about 54% of its own budget. The figure assumes every macro
+active at 6 mW per 256x64 and 3 mW per 256x32 macro. In the chip the drops
+add, and the chip's own grid down to the M9 straps must be budgeted on top
+of the block's 3%. A chip that allowed 5% from its supply to any cell, for
+example, would have 2% left for its own grid over each instance.
 
-On the bench workload at TT the block draws 132.4 mW, of which 109.5 mW is
-in the macros (run 09, an estimate from the macros' typical views and the
-specified macro power). The two instances together draw about 265 mW.
+On the bench workload at TT the block draws 133.8 mW, of which 109.6 mW is
+in the macros (run 13, an estimate from the macros' typical views and the
+specified macro power). The two instances together draw about 268 mW.
 
 Derates in the views
 --------------------
@@ -269,7 +277,7 @@ it, for example ``make build/handoff/frc_tt.lib``. ``make handoff-bad`` runs
 the same check on seven bad copies of the folder (a pin removed, a pin moved
 to another layer, the keep-out closed, SS and FF swapped, a port budget
 changed, two scan flops swapped, a summary missing) and fails unless each is
-rejected.
+rejected. The hand-off check of run 13 passed on all 19 files below.
 
 =========================  ===================================================
 file                       content
@@ -293,14 +301,14 @@ frc_scan.json              scan chain description, generated from the scan
 frc_kit.txt                what the kit tightening changed, by library, and
                            the derates
 tighten.py                 the kit tightening script that made it
-frc_trunk_layers.rpt       clock trunk wire by layer, 99.48% on M6 and M7 in
-                           run 09
+frc_trunk_layers.rpt       clock trunk wire by layer, 99.26% on M6 and M7 in
+                           run 13
 trunk_layers.py            the script that measured it
 =========================  ===================================================
 
 Each Liberty view comes from a session with one corner and one mode loaded,
 timed without an input driving cell so that the chip's own drivers are not
-counted twice. The cell area in the views (20,626.6 um2 in run 09) is the sum
+counted twice. The cell area in the views (20,374.9 um2 in run 13) is the sum
 of the cell and macro areas, and the outline is that of the abstract. The
 check compares the abstract's, the netlist's, every Liberty view's and every
 SPEF file's pins with the layout's (names, directions, sides, layers), the
@@ -344,8 +352,6 @@ Weaknesses at chip level
   apply with the netlist and its parasitics, not with the Liberty model.
 * The block's power grid covers the keep-out from M5 up, so the monitor's
   wiring must stay on M1 to M4.
-* The outline of run 09 (36,774 um2 of die) is larger than the die-area goal
-  of 34,400 um2, and the redrawn outline will move every pin.
 * A read can wait behind a full write queue for up to about N-2 cycles
   (4 at six contexts). Bursts of one-word packets from several contexts can
   therefore open short gaps on the egress, which the ISP must tolerate.
