@@ -516,26 +516,32 @@ not from synthesis alone.
 
 The plan first counted on about 48,000 placed cells. A context costs only
 about 1,200 placed cells (run 02), so no accepted count comes near that,
-and the block is built at six, the fewest accepted. It places 55,991 cells
-from a synthesized netlist of 31,164 (runs 08 and 09, whose final layouts
-are the same). By instance name that layout holds:
+and the block is built at six, the fewest accepted. On the 52% floorplan it
+places 55,634 cells from a synthesized netlist of 30,920 (run 13), against
+55,991 from 31,164 in runs 08 and 09. By instance name the run 13 layout
+holds:
 
 ==================================================  =======
 cells                                               count
 ==================================================  =======
-logic and flops from synthesis                      22,853
-buffers and inverters from synthesis                7,487
-buffers for the 60 ps transition and load limits    13,508
+logic and flops from synthesis                      22,956
+inverters from synthesis                            7,679
+buffers for the 60 ps transition and load limits    15,297
 (``load_slew``)
-buffers from setup repair (``rebuffer``)            6,475
-gates restructured by setup repair (``remap``)      511
-hold buffers (``hold``)                             4,539
-clock tree                                          618
-placed cells                                        55,991
+buffers and inverters from setup repair             4,148
+(``rebuffer``)
+hold buffers (``hold``)                             4,856
+clock tree                                          697
+port buffer on ref_rst_n (``ref_rst_n_buffer``)     1
+placed cells                                        55,634
 ==================================================  =======
 
-The 20 macros come on top. Most of the difference from the plan is
-buffering for the 60 ps transition limit on the long wires of the band and
-into the 5 fF macro pins, and the hold buffers, 1,661 of which sit on shift
-paths (run 08). The planned size is therefore about 56,000 placed cells at
-six contexts, and about 1,200 more for each further context.
+The 20 macros come on top, and fillers and taps are not counted. The layout
+keeps 30,635 of the synthesized cells. Setup repair took its restructuring
+step back, so no ``remap`` gates remain, where run 08 had 511. Against runs
+08 and 09 there are 1,789 more ``load_slew`` buffers, 2,327 fewer from
+setup repair and 317 more hold buffers. Most of the difference from the
+plan is buffering for the 60 ps transition limit on the long wires of the
+band and into the 5 fF macro pins, and the hold buffers, 1,346 of which sit
+on shift paths (run 13). The planned size is therefore about 56,000 placed
+cells at six contexts, and about 1,200 more for each further context.
