@@ -240,7 +240,7 @@ Clock tree as built
 
 The clock stage builds the trunk itself and leaves only the leaf trees to
 the tree builder. Every clock cell is SLVT, and the counts below are those
-of the run 09 layout, 618 cells in all.
+of the run 13 layout, 697 cells in all.
 
 ========================  =====  ================  ==========================
 stage                     count  cell              place
@@ -252,15 +252,15 @@ centre, halves, quarters  7      BUFx24            middle of the band
 taps                      16     BUFx16f           8 by 2, a quarter of the
                                                    band height in from its
                                                    edges
-clock gate drivers        6      BUFx16f           middle of their gates
-leaf trees                529    BUFx4f to         tree builder, 20 ps skew
+clock gate drivers        7      BUFx16f           middle of their gates
+leaf trees                561    BUFx4f to         tree builder, 20 ps skew
                                  BUFx16f           target
-balance pads              38     BUFx6f            after a branch's driver
+balance pads              84     BUFx6f            after a branch's driver
 macro clock buffers       20     BUFx12f           next to each macro's
                                                    clock pin
 ========================  =====  ================  ==========================
 
-The root's net and the eight trunk nets below it, and the six gate-driver
+The root's net and the eight trunk nets below it, and the seven gate-driver
 nets, get a rule of double width and spacing, are kept on M6 and M7 and are
 left alone by later repair. The feed repeater is needed because the 120 um
 from the root to the centre would otherwise break the 40 ps clock slew
@@ -282,10 +282,10 @@ mean, to open the macros' 50 ps input hold. The time base's clock mux takes
 clk for scan mode from the branch net that brings the time base registers
 closest to that mean.
 
-Run 09 measured 99.48% of the 996.9 um of trunk wire on M6 and M7, a skew
-of 64.2 ps and an insertion delay of 305.2 ps at SS, and a worst clock slew
-of 35.7 ps. The own clock check on the same layout puts the macros 23.0 ps
-ahead of the registers' mean at SS.
+Run 13 measured 99.26% of the 936.8 um of trunk wire on M6 and M7, a skew
+of 56.6 ps and an insertion delay of 316.4 ps at SS, and a worst clock slew
+of 38.8 ps, at the input of a clock-gate driver. The own clock check on the
+same layout puts the macros 21.1 ps ahead of the registers' mean at SS.
 
 Scan
 ~~~~
@@ -305,22 +305,22 @@ flops, and two layout stages insert scan:
   the QN of the one before. The last QN drives scan_out, which the RTL
   ties low.
 
-The build has 8,159 flops, and 8,147 of them are scan flops in chains of
-509 or 510 (run 09), against the about 10,500 flops and 660 a chain that
+The build has 8,163 flops, and 8,151 of them are scan flops in chains of
+509 or 510 (run 13), against the about 10,500 flops and 660 a chain that
 the plan counted on at eight contexts. The four reset synchronizer flops
 and the eight first stages of the Gray synchronizer stay outside the
 chains. The kit's SDFH has only a QN output, so the data inverts from flop
-to flop, and the 13 chains of odd length invert end to end. Later repair
-puts buffers on 5,418 of the 8,163 links and 328 inverters, in pairs, on a
-few of them (run 09 netlist). The scan stage's report gives each chain's
+to flop, and the 9 chains of odd length invert end to end. Later repair
+puts buffers on many links and inverters, in pairs, on a few of them. The scan stage's report gives each chain's
 order and polarity, and the hand-off's scan description is generated from
 it and checked link by link against the final netlist.
 
 In shift mode scan_mode and scan_en are held high and clk runs at 10 ns.
-The ECO in shift mode repairs the hold misses that the wires show, with
-1,661 hold buffers in run 08. Run 09 shifted 9,197 bits through every chain
-of the final netlist without a mismatch, and sign-off gave a shift setup
-slack of +6,926 ps and a hold slack of +11.9 ps.
+The ECO in shift mode runs first, at the fast corner alone, and repairs the
+hold misses that the wires show, with 1,346 hold buffers in run 13. Run 13
+shifted 9,193 bits through every chain of the final netlist without a
+mismatch, and sign-off gave a shift setup slack of +6,965 ps and a hold
+slack of +11.3 ps.
 
 Derates
 ~~~~~~~
@@ -397,9 +397,9 @@ supply pins, which connect up to the M5 straps, with a 1.08 um halo. The
 grid is not cut back over the keep-out, whose routing blockages cover M1 to
 M4 only.
 
-Run 09 gave a static IR drop of 1.70% per rail against the 3% budget, with
-every macro at its specified 6 or 3 mW, and 132.4 mW on the workload at TT,
-109.5 mW of it in the macros. Both are estimates, because the macro views
+Run 13 gave a static IR drop of 1.61% per rail against the 3% budget, with
+every macro at its specified 6 or 3 mW, and 133.8 mW on the workload at TT,
+109.6 mW of it in the macros. Both are estimates, because the macro views
 are typical only.
 
 Floorplan
