@@ -23,7 +23,8 @@ run    contexts  stage         WNS         TNS     hold   overflow     DRC  area
 12b    6         global route  +13.6       0       +10.0  0            --   --         r12 (channel 8.1 um)
 12c    6         global route  +14.0       0       +10.0  5            --   --         r12 (channel 6.8 um)
 12d    6         GDS           +13.4       0       +10.5  0            --   --         r12 (sign-off slack)
-13     6         make signoff  +14.0       0       +11.3  0            0    7,991      r13 (clean checkout)
+13     6         make signoff  +14.0       0       +11.3  6            0    7,991      r13 (clean checkout)
+14     6         release       +14.0       0       +11.3  6            0    7,991      r14 (clean checkout, release bars)
 =====  ========  ============  ==========  ======  =====  ===========  ===  =========  ===========
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

@@ -34,6 +34,13 @@ floorplan stage (52.10% by its own count, 52.06% by the floorplan's) was run
 by hand on this layout, and ``make check-floorplan`` runs it from the next
 commit on.
 
+Global routing left 6 tracks of overflow on 6 gcell edges after its
+rerouting passes, and 4 edges after the repair's incremental routes, where
+trial b of run 12 had left none on the netlist of run 09. Detailed routing
+finished with no violation and sign-off's routing and DRC checks passed, so
+the overflow was local. The congestion picture (runs/frc_congestion.png)
+shows the same hot spot as the trials, in the east half of the band.
+
 Worst paths
 -----------
 

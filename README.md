@@ -14,114 +14,116 @@ aging derate. The chip carries two instances.
 
 The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
-integration notes (doc/integration.rst).
+integration notes (doc/integration.rst). The congestion of the final global
+routes is drawn in runs/frc_congestion.png.
+
+**Release 1.0** is commit 9e8657f. A clean checkout of it, with an empty
+build folder, ran `make signoff` with sign-off's release bars
+(`signoff run signoff/frc.toml --release`) and gave SIGNOFF PASS, and every
+own check passed (run 14, runs/r14_release_1_0.rst).
 
 ## Targets and results
 
-Figures are from run 09, a `make signoff` from a clean checkout of commit
-1cf0332 with an empty build folder, which gave SIGNOFF PASS. Rows marked
-"own" come from the project's scripts on that same layout. Run 10 ran
-sign-off's bench, coverage, mutant and gate-level checks again on the
-later bench of commit e451d53, which answers more mutant draws, and all
-passed. Run records are in runs/.
+Figures are from run 13, a `make signoff` from a clean checkout of commit
+1de4e9b with an empty build folder, which gave SIGNOFF PASS. Run 14 rebuilt
+the same layout for the release and gave the same figures. Rows marked
+"own" come from the project's scripts on that layout.
 
-| target (specification) | limit | measured | by |
+| target (specification) | limit | measured (run 13) | by |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +32.9 ps | sign-off slack, func SS |
-| hold, fresh silicon, both corners | 0 ps | +11.9 ps (FF) | sign-off slack |
-| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,926 ps, hold +11.9 ps; 9,197 bits shifted through all chains | sign-off slack; own scan shift simulation |
+| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +14.0 ps | sign-off slack, func SS |
+| hold, fresh silicon, both corners | 0 ps | +11.3 ps (FF) | sign-off slack |
+| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,965 ps, hold +11.3 ps; 9,193 bits shifted through all chains | sign-off slack; own scan shift simulation |
 | uncertainty setup / hold | 30 / 10 ps | as set | sign-off sdc |
 | ingress input / credit output budget | 400 / 450 ps | met | sign-off slack, sdc |
 | egress output budget | 500 ps | met | sign-off slack, sdc |
-| clock skew over every sink of clk, macros included | 80 ps | 64.2 ps (SS) | own clock check |
-| insertion delay at SS | 350 ps | 305.2 ps | own clock check |
-| clock slew at every tree pin, every corner and mode | 40 ps | 35.7 ps | own clock check |
+| clock skew over every sink of clk, macros included | 80 ps | 56.6 ps (SS) | own clock check |
+| insertion delay at SS | 350 ps | 316.4 ps | own clock check |
+| clock slew at every tree pin, every corner and mode | 40 ps | 38.8 ps | own clock check |
 | data slew | 60 ps | no miss | sign-off electrical |
-| clock trunk on M6 and M7 | 95% | 99.48% | own trunk check |
-| SLVT share | 28% | 9.18% | own cell check |
-| starting utilization | 52% | 48.0% (57.6% final) | floorplan log (open) |
-| outline, wider than tall | 1.6:1 | core 239.76 x 149.85 um | floorplan |
+| clock trunk on M6 and M7 | 95% | 99.26% | own trunk check |
+| SLVT share | 28% | 8.56% | own cell check |
+| starting utilization | 52% | 52.06% | own floorplan check |
+| outline, wider than tall | 1.6:1 | die 232.85 x 145.53 um, 1.600:1 | own floorplan check |
+| die area (limits' goal) | 34,400 um2 | 33,886 um2 | sign-off goals |
 | keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held, and the abstract is open there below M5 | own floorplan and hand-off checks |
 | signal / supply layers | M1-M7 / M8-M9 | M2-M7 / M9 pins | sign-off routing |
-| static IR drop per rail | 3% | 1.70% | sign-off ir (an estimate: SRAM power from Liberty and the limits' additions) |
-| throughput, ingress / egress | 1,000 per 1,000 cycles | 1,000 / 1,000 | bench workload |
+| static IR drop per rail | 3% | 1.61% | sign-off ir (an estimate: SRAM power from Liberty and the limits' additions) |
+| throughput, ingress / egress | 1,000 per 1,000 cycles | 1,000 / 1,000 at N = 6, 8, 10 and 12 | bench workload; `make bench-sizes` (run 11) |
+| read wait after synchronized frame markers | none | 2 idle cycles at every N | bench workload (runs 11 and 13) |
 | cut-through into an empty ring | 10 cycles | 8 | bench cut_through |
-| placed cells | about 48,000 | 55,991 | sign-off placement (open) |
-| power on the workload, TT | none | 132.4 mW (109.5 in the macros) | sign-off power, an estimate |
-| line / branch coverage | 90% | 99.0% / 98.0% (run 09), 99.7% / 99.3% (run 10) | sign-off coverage |
-| mutants, all / control | 85% / 70% | 96.7% / 100% (runs 09 and 10) | sign-off mutants |
+| placed cells | about 48,000 | 55,634 | sign-off placement (open) |
+| power on the workload, TT | none | 133.8 mW (109.6 in the macros) | sign-off power, an estimate |
+| line / branch coverage | 90% | 99.7% / 99.3% (99.7% / 99.0% by the design's own bench) | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (93.3% / 100% by the design's own bench, which binds at a release) | sign-off mutants |
 
 ## What is closed and what is open
 
-The block is **signed off**. Run 09 rebuilt everything from a clean
-checkout of commit 1cf0332 with `make signoff`: the whole sign-off gave
-**SIGNOFF PASS** (28 checks passed, none failed), and every script of the
-project's own passed (scan shift, four-state check, clock slew, skew and
-insertion, trunk share, SLVT share, floorplan and scan targets, hand-off
-views). Later commits leave the RTL, the constraints and the flow as they
-were. They add checks to the testbench (run 10, whose bench, coverage,
-mutant and gate-level checks passed on commit e451d53), size the reset
-run's time budget by the context count, add the mutant proofs, and change
-documents, the interface among them (test-mode entry and reads behind a
-full write queue). CI (`.ci/run`) passed on commit 5c37663 in 651 s.
+The block is **signed off** at 52% starting utilization on a 1.6:1 die of
+33,886 um2. Run 13 rebuilt everything from a clean checkout with `make
+signoff`: the whole sign-off gave **SIGNOFF PASS** (28 checks passed, none
+failed), and every script of the project's own passed (scan shift,
+four-state check, clock slew, skew and insertion, trunk share, SLVT share,
+floorplan and scan targets, hand-off views). CI (`.ci/run`) passed on commit
+1460428 in 628 s with an empty HOME, and its build files are those of the
+release commit.
 
-Open items, each in signoff/pending with its figure:
+Since run 09 the floorplan was redrawn (run 12), each context's ring stripe
+now starts on its own bank, so that sensors running in step spread their
+frame markers over the four banks (review F2), and BEATS_MERGED no longer
+counts a held half that a dropped tlast writes out (review F3). Both RTL
+changes carry their failing figure in their commit message.
 
-- The specification's limits file sets a cell limit twice the plan
-  (`limit_cells`). It is kept as given.
-- The block places 55,991 cells against the plan's about 48,000
-  (`placed_cells`), 17% over. Six contexts, the fewest accepted, come
-  nearest. Run 08 took out two buffering passes that had brought the count
-  to 68,883, and what is left is mostly buffering for the 60 ps transition
-  limit and hold buffers.
-- The floorplan starts at 48.0% utilization against 52%
-  (`utilization_start`), because the macro rows and the keep-out set the
-  core width.
+Open item, in signoff/pending with its figure:
+
+- The block places 55,634 cells against the requirements' about 48,000
+  (`placed_cells`), 16% over. Six contexts, the fewest accepted, come
+  nearest. What is left above the synthesized netlist is mostly buffering
+  for the 60 ps transition limit, setup repair and hold buffers, and the
+  design plan gives the breakdown (FRC design plan, Sizing).
 
 Known weaknesses, found by probes or reasoning and not covered by a check:
 
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
+- Setup closes with 14.0 ps to spare at SS, on the admission bucket loop,
+  and the clock slew with 1.2 ps (38.8 ps at the input of a clock-gate
+  driver). Both pass, but little margin is left for the chip's own
+  variation.
 - The block's M5 to M9 power straps cross the northeast keep-out, which the
   specification allows (it bars cells and routing below M5). The chip's
   monitor must be wired below M5 there. The abstract is open over the
   keep-out below M5 and obstructed above.
 - The three hand-off SPEF files hold one extraction, because the platform
-  has a single set of extraction rules.
-- The block is built at six contexts. The bench ran at every count from 6
-  to 12 on copies of the RTL, and at 8 and more contexts the workload
-  (12), banks and long-frame runs (8 to 12) miss. A read can wait behind a
-  full write queue for up to about N-2 cycles, longer than the bench's idle
-  allowance, which the plan and the interface now state but the bench does
-  not yet take (tb/README.rst, Other sizes). Both protocol models run at two
-  contexts, and the message model shows that every state drains once the
-  sender stops starting packets, but not that a context makes progress
-  while the other keeps sending.
+  has a single set of extraction rules, and the SS Liberty view is fresh SS
+  cells with the 9% late derate, since the kit has no aged libraries.
+- The bank offset by context spreads contexts whose ring indices agree.
+  Rings at other offsets can still put up to N writes into one bank in a
+  row, and a read then waits up to about N-2 cycles, as the interface
+  states. The write queue trials of `test=banks` reach 11 idle cycles at
+  N = 12, within the bench's allowance (run 11).
+- That a write queue actually filled rests on the idle cycles seen at the
+  ports, not on a direct observation.
+- Both protocol models run at two contexts, and the message model shows
+  that every state drains once the sender stops starting packets, but not
+  that a context makes progress while the other keeps sending.
 - The bench's random complete-first check leaves out a context that sent
   within the last 24 edges. A directed check in the banks run covers every
   context as the slow one, but only in that arrangement.
 - On contexts 0 to 4 the status counters are driven past 2^15 but not
   through their 16-bit wrap.
-- A beat carrying tlast that is dropped in a binned line while half a pair
-  is held is not tested. A trial gave the egress words that the interface
-  states, but the bench's model books that pair's credits and BEATS_MERGED
-  differently from the design and was not reworked in time. One mutant of
-  the third draw survives for this reason.
 - Mutants: sign-off's own draw leaves one survivor, the reset value of the
   ingress port_last register, which `make proofs` shows equivalent at every
-  port. Two review draws (seeds 2 and 3, run 10) leave three more. One
-  removes the reset of the time-base reset synchronizer's second stage,
-  which the interface's tolerance of up to three lost ticks admits. One
-  removes the reset of the ingress frame-start register, which
-  `make proofs` shows equivalent under the interface's reset rules. The
-  third is the untested case above. Both proofs are k-induction proofs of
-  single modules, and how they compose is argued in tb/proofs/README.rst
-  rather than proved.
-- The full-queue trials of the banks run make a full write-holding queue
-  very likely but cannot show from the ports that it filled (run 10).
-- Sign-off's DRC runs on 80 of the die's 400 windows a draw. Four more
-  draws (seeds 2 to 5) passed on the same GDS (run 08), which still need
-  not cover every window.
+  port. The review draw of seed 3 is now caught whole (run 11). Of earlier
+  review draws, one mutant removes the reset of the time-base reset
+  synchronizer's second stage, which the interface's tolerance of up to
+  three lost ticks admits, and one removes the reset of the ingress
+  frame-start register, which `make proofs` shows equivalent under the
+  interface's reset rules. Both proofs are k-induction proofs of single
+  modules, and how they compose is argued in tb/proofs/README.rst rather
+  than proved.
+- Sign-off's DRC runs on a sample of the die's windows in each draw, so a
+  draw need not cover every window.
 
 ## Building and checking
 
@@ -134,9 +136,10 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 |---|---|
 | `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and the floorplan check |
 | `make gds` | RTL to GDS, every stage saved in build/frc/ |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/frc.toml` whole, then the scan shift simulation, the four-state check, the clock, trunk and cell checks, the floorplan check and the hand-off views |
-| `make handoff` | GDS, LEF abstract opened over the keep-out, Liberty at SS (aged), TT and FF in functional and in shift mode, netlist, SPEF and SDC by mode in build/handoff/ |
-| `make bench`, `make xcheck` | the testbench's twelve runs and its two long runs, and the four-state check after reset |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/frc.toml` whole, then the scan shift simulation, the four-state check, the clock, trunk and cell checks, the floorplan check and the hand-off views (`SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_RECORD=--release` applies the release bars) |
+| `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
+| `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
+| `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
 | `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
