@@ -344,9 +344,26 @@ address  name              bits  reset   meaning
 0x23     FRAMES_SKIPPED    16    0
 0x24     BEATS_DROPPED     16    0
 0x25     BEATS_MERGED      16    0
-0x26     PARITY_ERRORS     16    0
-0x28     BAD_BEATS         16    0       beats charged to no context (any context reads it)
+0x26     PARITY_ERRORS     16    0       counter, saturating at 0xFFFF (read only)
+0x28     BAD_BEATS         16    0       beats charged to no context, saturating at
+                                         0xFFFF (any context reads it)
 =======  ================  ====  ======  ============================================
+
+The six event counters from FRAMES_PASSED to BEATS_MERGED wrap from 0xFFFF
+to 0, since software reads them as differences between two samples.
+PARITY_ERRORS (of each context) and BAD_BEATS are the block's evidence of
+faults, and they saturate: an event at 0xFFFF leaves the count at 0xFFFF,
+and only a core reset clears it. A wrapping error count would read a small
+number, or zero, while faults go on, and a reader that samples once per
+fault-tolerant interval could not tell 1 fault from 65,537. The sticky
+``parity_error`` output is not affected. A core reset clears a saturated
+count like any other: an event in the cycle in which ``rst_n`` falls is lost
+with the reset, and an event on the first beat accepted after the reset
+(edge 4 below) counts as 1.
+
+Release 1.1 wraps PARITY_ERRORS and BAD_BEATS like the other counters (an
+event at 0xFFFF gives 0). Release 1.2 changes only this, as a metal-only
+change on release 1.1's spare cells.
 
 Writes are clamped as they are stored. MAX_PACKET is clamped to 1..4R.
 HIGH_WATERMARK is clamped to MAX_PACKET..4R, and a write of MAX_PACKET above
