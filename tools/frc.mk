@@ -88,22 +88,22 @@ $(FRC_RESULTS)/final.gds: $(FRC_RESULTS)/final.def flow/gds.py
 	@grep "^gds:" $(FRC_LOGS)/gds.log
 
 # extracted parasitics of the final layout, for our clock checks
-$(FRC_RESULTS)/final.spef: $(FRC_RESULTS)/13_fill.odb flow/extract.tcl
-	FRC_INPUT=$< FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FRC_LOGS)/extract.log 2>&1 || { tail -20 $(FRC_LOGS)/extract.log; exit 1; }
+$(FINAL_DIR)/final.spef: $(FINAL_ODB) flow/extract.tcl
+	FRC_INPUT=$< FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FINAL_DIR)/logs/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/extract.log; exit 1; }
 
 # Each clock check runs once for every corner and mode, and fails if any run does.
 define clock_check
 	@failed=0; for mode in $(FRC_CHECK_MODES); do for corner in $(FRC_CHECK_CORNERS); do \
-	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_INPUT=$(FRC_RESULTS)/13_fill.odb FRC_SPEF=$(FRC_RESULTS)/final.spef $(2) \
-	        $(LAYPNR) scripts/$(1).tcl > $(FRC_LOGS)/$(1)_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E "^$(1):|rror" $(FRC_LOGS)/$(1)_$${mode}_$$corner.log | head -8; \
+	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$(FINAL_DIR)/final.spef FRC_REPORTS=$(FINAL_DIR)/reports $(2) \
+	        $(LAYPNR) scripts/$(1).tcl > $(FINAL_DIR)/logs/$(1)_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E "^$(1):|rror" $(FINAL_DIR)/logs/$(1)_$${mode}_$$corner.log | head -8; \
 	done; done; test $$failed = 0
 endef
 
-check-clock-slew: $(FRC_RESULTS)/final.spef
+check-clock-slew: $(FINAL_DIR)/final.spef
 	$(call clock_check,clock_slew,FRC_CLOCK_SLEW_LIMIT=$(FRC_CLOCK_SLEW_LIMIT))
 
-check-clock-skew: $(FRC_RESULTS)/final.spef
+check-clock-skew: $(FINAL_DIR)/final.spef
 	$(call clock_check,clock_skew,FRC_SKEW_LIMIT=$(FRC_SKEW_LIMIT) FRC_INSERTION_LIMIT=$(FRC_INSERTION_LIMIT))
 
 $(FRC_RESULTS)/%.def: $(FRC_RESULTS)/%.odb
@@ -149,12 +149,12 @@ report: $(FRC_RESULTS)/7_place.odb
 	@grep -E "^report:|^Design area|^tns|^worst" $(FRC_LOGS)/report_$(FRC_MODE).log
 
 # timing of the final layout on its extracted parasitics, in each mode at the slow and fast corners
-report-final: $(FRC_RESULTS)/final.spef
+report-final: $(FINAL_DIR)/final.spef
 	@for mode in func shift; do for corner in slow fast; do \
-	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_TREE=1 FRC_INPUT=$(FRC_RESULTS)/13_fill.odb FRC_SPEF=$(FRC_RESULTS)/final.spef \
-	        $(LAYPNR) flow/report.tcl > $(FRC_LOGS)/report_final_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(FRC_LOGS)/report_final_$${mode}_$$corner.log; exit 1; }; \
-	    echo "== $$mode $$corner"; grep -E "^report:|^tns|^worst" $(FRC_LOGS)/report_final_$${mode}_$$corner.log; \
+	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_TREE=1 FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$(FINAL_DIR)/final.spef \
+	        FRC_REPORTS=$(FINAL_DIR)/reports $(LAYPNR) flow/report.tcl > $(FINAL_DIR)/logs/report_final_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(FINAL_DIR)/logs/report_final_$${mode}_$$corner.log; exit 1; }; \
+	    echo "== $$mode $$corner"; grep -E "^report:|^tns|^worst" $(FINAL_DIR)/logs/report_final_$${mode}_$$corner.log; \
 	done; done
 
 # Pictures of the placed design, with and without the power grid. OpenROAD draws them
@@ -168,7 +168,7 @@ images: $(FRC_RESULTS)/7_place.def
 	rm $(FRC_RESULTS)/7_place_cells.def
 
 # hand-off views of the final layout
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS := ss tt ff
 corner_of_ss := slow
 corner_of_tt := typical
@@ -182,7 +182,7 @@ HANDOFF_VIEWS := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v \
 
 .PHONY: handoff handoff-bad
 handoff: $(HANDOFF_VIEWS)
-	python3 scripts/check_handoff.py $(HANDOFF) --def $(FRC_RESULTS)/final.def
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL_DIR)/final.def
 
 # The hand-off check must reject every bad folder that the case script makes from the good views,
 # each with the message that cases.txt gives for it.
@@ -190,7 +190,7 @@ HANDOFF_BAD := $(HANDOFF)_bad
 handoff-bad: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_bad.py --views $(HANDOFF) --out $(HANDOFF_BAD)
 	@passed=""; while IFS=$$'\t' read -r case message; do \
-	    if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$$case --def $(FRC_RESULTS)/final.def > $(HANDOFF_BAD)/$$case.out; then \
+	    if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$$case --def $(FINAL_DIR)/final.def > $(HANDOFF_BAD)/$$case.out; then \
 	        passed="$$passed $$case"; \
 	    elif ! grep -m1 -E "FAIL $$message" $(HANDOFF_BAD)/$$case.out; then \
 	        passed="$$passed $$case"; \
@@ -199,7 +199,7 @@ handoff-bad: $(HANDOFF_VIEWS)
 	if [ -n "$$passed" ]; then echo "handoff-bad: not rejected as expected:$$passed"; exit 1; fi; \
 	echo "handoff-bad: every bad folder rejected"
 
-$(HANDOFF)/frc_scan.json: $(FRC_RESULTS)/final.v $(FRC_REPORTS)/9_scan_chains.rpt scripts/scan_description.py
+$(HANDOFF)/frc_scan.json: $(FINAL_DIR)/final.v $(FRC_REPORTS)/9_scan_chains.rpt scripts/scan_description.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_description.py --chains $(FRC_REPORTS)/9_scan_chains.rpt --netlist $< -o $@
 
@@ -207,7 +207,7 @@ $(HANDOFF)/frc_kit.txt: $(FRC_KIT)/derates.tcl scripts/kit_summary.py
 	@mkdir -p $(@D)
 	python3 scripts/kit_summary.py --platform $(FRC_PLATFORM) --kit $(FRC_KIT) -o $@
 
-$(HANDOFF)/frc_trunk_layers.rpt: $(FRC_RESULTS)/final.def $(FRC_RESULTS)/clock_trunk.nets scripts/trunk_layers.py
+$(HANDOFF)/frc_trunk_layers.rpt: $(FINAL_DIR)/final.def $(FRC_RESULTS)/clock_trunk.nets scripts/trunk_layers.py
 	@mkdir -p $(@D)
 	python3 scripts/trunk_layers.py --def $< --nets $(FRC_RESULTS)/clock_trunk.nets --share $(FRC_TRUNK_SHARE) > $@
 	@tail -1 $@
@@ -220,11 +220,11 @@ $(HANDOFF)/trunk_layers.py: scripts/trunk_layers.py
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/frc.gds: $(FRC_RESULTS)/final.gds
+$(HANDOFF)/frc.gds: $(FINAL_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/frc.v: $(FRC_RESULTS)/final.v
+$(HANDOFF)/frc.v: $(FINAL_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -236,29 +236,29 @@ $(HANDOFF)/work/frc_views.sdc: constraints/frc.sdc
 
 # One session a corner and mode, because with several corners loaded the fast view gets the
 # slow clock to output. The slow functional session also writes the abstract.
-$(HANDOFF)/frc_%.lib: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
-	@mkdir -p $(FRC_LOGS) $(HANDOFF)/work
+$(HANDOFF)/frc_%.lib: $(FINAL_ODB) $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
+	@mkdir -p $(FINAL_DIR)/logs $(HANDOFF)/work
 	FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_VIEW=$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) \
-	    FRC_INPUT=$< $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_$*.log 2>&1 \
-	    || { tail -20 $(FRC_LOGS)/handoff_$*.log; exit 1; }
-	@grep -A6 "^Endpoint" $(FRC_LOGS)/handoff_$*.log | grep m_axis_tvalid || true
+	    FRC_INPUT=$< $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FINAL_DIR)/logs/handoff_$*.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/logs/handoff_$*.log; exit 1; }
+	@grep -A6 "^Endpoint" $(FINAL_DIR)/logs/handoff_$*.log | grep m_axis_tvalid || true
 
-$(HANDOFF)/frc_shift_%.lib: $(FRC_RESULTS)/13_fill.odb $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
-	@mkdir -p $(FRC_LOGS) $(HANDOFF)/work
+$(HANDOFF)/frc_shift_%.lib: $(FINAL_ODB) $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
+	@mkdir -p $(FINAL_DIR)/logs $(HANDOFF)/work
 	FRC_MODE=shift FRC_CORNER=$(corner_of_$*) FRC_VIEW=shift_$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc \
-	    FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff.tcl > $(FRC_LOGS)/handoff_shift_$*.log 2>&1 \
-	    || { tail -20 $(FRC_LOGS)/handoff_shift_$*.log; exit 1; }
+	    FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff.tcl > $(FINAL_DIR)/logs/handoff_shift_$*.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/logs/handoff_shift_$*.log; exit 1; }
 
 $(HANDOFF)/frc_%.spef: $(HANDOFF)/frc_%.lib
 	cp $(HANDOFF)/work/frc_$*.spef $@
 
-$(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib scripts/lef_keepout.py $(FRC_RESULTS)/final.def
-	python3 scripts/lef_keepout.py $(HANDOFF)/work/frc_abstract.lef --def $(FRC_RESULTS)/final.def -o $@
+$(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib scripts/lef_keepout.py $(FINAL_DIR)/final.def
+	python3 scripts/lef_keepout.py $(HANDOFF)/work/frc_abstract.lef --def $(FINAL_DIR)/final.def -o $@
 
-$(HANDOFF)/frc_%.sdc: $(FRC_RESULTS)/13_fill.odb flow/handoff_sdc.tcl $(SETUP)
-	@mkdir -p $(FRC_LOGS) $(@D)
+$(HANDOFF)/frc_%.sdc: $(FINAL_ODB) flow/handoff_sdc.tcl $(SETUP)
+	@mkdir -p $(FINAL_DIR)/logs $(@D)
 	FRC_MODE=$* FRC_CORNER=slow FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff_sdc.tcl \
-	    > $(FRC_LOGS)/handoff_sdc_$*.log 2>&1 || { tail -20 $(FRC_LOGS)/handoff_sdc_$*.log; exit 1; }
+	    > $(FINAL_DIR)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/handoff_sdc_$*.log; exit 1; }
 
 # sign-off runs: whole for release, the RTL checks for CI, and early on the placed layout
 SIGNOFF := signoff run signoff/frc.toml

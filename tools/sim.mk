@@ -112,3 +112,16 @@ bench-sizes:
 	for n in $(SIZES); do printf '%-12s' $$(awk '$$2 == "pass" || $$2 == "miss" { print $$3 }' $(SIZES_DIR)/$$n/summary | sort -n | tail -n 1); done; echo
 	@misses=$$(cat $(SIZES:%=$(SIZES_DIR)/%/summary) | grep -c ' miss ' || true); \
 	echo "$$misses runs missed"; test $$misses -eq 0
+
+# The four-state check on a final netlist (XCHECK_NETLIST), with the kit's cell models in every
+# flavour. The package comes from the RTL, since the bench reads the ring size from it.
+XCHECK_NETLIST ?= $(FINAL_DIR)/final.v
+XCHECK_WORK ?= $(FINAL_DIR)/xcheck
+.PHONY: xcheck-netlist
+xcheck-netlist: $(XCHECK_NETLIST)
+	python3 scripts/sim_cells.py --netlist $< --platform $(FRC_PLATFORM) --work $(XCHECK_WORK)
+	printf '%s\n' rtl/frc_pkg.sv $< $(SRAM_MODELS) $(XCHECK_WORK)/cells.v $(XCHECK_FILES) > $(XCHECK_WORK)/files.f
+	poppy sim -f $(XCHECK_WORK)/files.f --top frc_xcheck_tb --seed $(XCHECK_SEED) -nospecify > $(XCHECK_WORK)/xcheck.log 2>&1 \
+	    || { tail -20 $(XCHECK_WORK)/xcheck.log; exit 1; }
+	@tail -3 $(XCHECK_WORK)/xcheck.log
+	@grep -q '^XCHECK PASS' $(XCHECK_WORK)/xcheck.log
