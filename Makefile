@@ -40,6 +40,11 @@ FRC_CHECK_MODES := func shift
 export FRC_RTL := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 STAMPS := $(FRC_RESULTS)/stamps
+
+# The own checks and hand-off views read release 1.1's layout, or with these set the ECO's.
+FINAL_DIR ?= $(FRC_RESULTS)
+FINAL_ODB ?= $(FINAL_DIR)/13_fill.odb
+SCAN_WORK ?= build/scan_sim
 SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
 .PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
@@ -107,17 +112,17 @@ check-floorplan: $(FRC_RESULTS)/2_floorplan.def $(FRC_RESULTS)/7_place.def $(FRC
 	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/9_post_cts.def --platform $(FRC_PLATFORM) --chains 16
 
 # own checks on the final layout
-check-trunk: $(FRC_RESULTS)/final.def
+check-trunk: $(FINAL_DIR)/final.def
 	python3 scripts/trunk_layers.py --def $< --nets $(FRC_RESULTS)/clock_trunk.nets --share $(FRC_TRUNK_SHARE)
-check-cells: $(FRC_RESULTS)/final.def
+check-cells: $(FINAL_DIR)/final.def
 	python3 scripts/cell_share.py --def $< --platform $(FRC_PLATFORM) --slvt $(FRC_SLVT_LIMIT) --utilization $(FRC_UTILIZATION_LIMIT)
 checks: check-clock-slew check-clock-skew check-trunk check-cells
 
 # scan shift through every chain of the final netlist
 SCAN_SIM = python3 scripts/scan_sim.py --chains $(FRC_REPORTS)/9_scan_chains.rpt --platform $(FRC_PLATFORM) \
     --rams sim/fakeram_256x64.v sim/fakeram7_256x32.v
-scan-sim: $(FRC_RESULTS)/final.v
-	$(SCAN_SIM) --netlist $< --work build/scan_sim
+scan-sim: $(FINAL_DIR)/final.v
+	$(SCAN_SIM) --netlist $< --work $(SCAN_WORK)
 
 # The shift check must reject a netlist with two chain links swapped and a report with a wrong polarity.
 scan-sim-mutants: $(FRC_RESULTS)/final.v
@@ -143,13 +148,15 @@ if [ -n "$$failed" ]; then echo "$(2): failed:$$failed"; exit 1; fi; \
 echo "$(2): every step passed"
 endef
 
-# Every later step reads the layout, so a failed build stops the release run at once.
-SIGNOFF_STEPS := signoff-run scan-sim xcheck checks check-floorplan handoff
+# Every later step reads the layouts, so a failed build stops the release run at once. Release
+# 1.1's level goes first, then the ECO of release 1.2 on its layout.
+SIGNOFF_STEPS := signoff-run scan-sim xcheck checks check-floorplan handoff \
+    eco-equivalence eco-wiring eco-masks eco-bench eco-signoff-run eco-checks
 signoff:
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds eco-gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
-CI_STEPS := signoff-ci ci-flow place equivalence signoff-early check-floorplan
+CI_STEPS := signoff-ci ci-flow place equivalence signoff-early check-floorplan eco-ci
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
@@ -158,5 +165,6 @@ clean:
 
 include tools/frc.mk
 include tools/sim.mk
+include tools/eco.mk
 include model/model.mk
 include tb/proofs/proofs.mk
