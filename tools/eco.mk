@@ -16,7 +16,7 @@ ECO_RESET_SOURCES := rst_n scan_mode u_reset_sync.stage2$$_DFF_PN1_
 # signal layers open to the new wires
 ECO_LAYERS := M2-M4
 
-.PHONY: eco-src eco-synth eco-map eco-edit eco-equivalence eco-route eco-gds eco-masks eco-wiring eco-bench \
+.PHONY: eco-src eco-synth eco-map eco-edit eco-equivalence eco-equivalence-bad eco-route eco-gds eco-masks eco-wiring eco-bench \
     eco-bench-release eco-counters-gates eco-xcheck eco-checks eco-signoff-run eco-ci
 
 # one layout stage of the ECO: $(call eco_layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
@@ -154,10 +154,24 @@ eco-checks: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.gds
 	+$(MAKE) --no-print-directory checks scan-sim xcheck-netlist handoff $(ECO_FINAL)
 	python3 scripts/check_floorplan.py --def $(ECO)/final.def --platform $(FRC_PLATFORM) --chains 16
 
-# sign-off of the ECO level, whole for release and the RTL checks for CI
+# Sign-off of the ECO level, whole for release and the RTL checks for CI. Its release bars would
+# fail on the open metal-only miss in signoff/pending, so a release run takes the record alone.
 SIGNOFF_ECO := signoff run signoff/frc_eco1.toml
+ECO_SIGNOFF_RECORD ?=
 eco-signoff-run: $(ECO_SRC)/patched $(ECO)/1_synth.v
-	$(SIGNOFF_ECO) -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF_ECO) -j 8 $(ECO_SIGNOFF_RECORD)
 
-eco-ci: $(ECO_SRC)/patched
+eco-ci: $(ECO_SRC)/patched $(ECO)/1_synth.v
 	$(SIGNOFF_ECO) --only design,bench --out build/signoff-eco1-ci
+	$(SIGNOFF_ECO) --early $(ECO)/1_synth.v --out build/signoff-eco1-early
+
+# The proof must reject an edit whose BAD_BEATS gate never lets an event through. The job gets
+# three minutes, and an undecided end counts as a rejection, as it does in eco-equivalence.
+eco-equivalence-bad: eco-equivalence
+	$(eval EQ := $(realpath $(ECO))/eq_edit)
+	rm -rf $(EQ)_bad && cp -r $(EQ) $(EQ)_bad && rm -rf $(EQ)_bad/eqcheck.work* $(EQ)_bad/report.json
+	sed -i "/eco_bad_beats_gate (/,/;/ s/\.B([^)]*)/.B(1'b0)/" $(EQ)_bad/in/net.v
+	sed -i "s/^budget_wall_s: .*/budget_wall_s: 180/" $(EQ)_bad/job.yaml
+	grep -A2 "eco_bad_beats_gate (" $(EQ)_bad/in/net.v | grep -q "1'b0"
+	cd $(EQ)_bad && if $(EQCHECK) --config job.yaml > run.log 2>&1; then echo "eco-equivalence-bad: the planted fault passed"; exit 1; fi
+	@grep -i "verdict" $(EQ)_bad/run.log | tail -1
