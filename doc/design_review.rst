@@ -285,3 +285,86 @@ its picture, once the design had been built through.
        by cause, and the count against the requirements' about 48,000
        stays listed.
      - placed count on the final floorplan, 55,634 (run 13)
+
+Findings on the release 1.2 plan
+--------------------------------
+
+These rows were read from the plan of the release 1.2 change (the error
+counters saturate, made on release 1.1's layout), the RTL, bench, spare
+cells and sign-off configuration, before any netlist was opened. One more
+row (E6) came from the first routed trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - E1
+     - The incrementer's carry into bit 15 is true at 0x7FFF, so a counter
+       gated by it alone stops there, and a carry that includes the
+       increment enable, used to block that enable, is a loop. Without a
+       usable carry a 16-input detect takes about 15 two-input gates.
+     - high
+     - All-ones is taken from every bit: each carry and top-bit net that
+       the first map tapped was checked to depend on the counter's bits
+       alone, and the built detect reads the 16 QN outputs. Release 1.1's
+       netlist was read for each counter before any wiring (run 19).
+     - sign-off structure (no loop) and equivalence on the ECO level; the
+       patched counters run reads every counter at 0x7FFF, 0x8000, 0xFFFE,
+       0xFFFF and past it (run 19)
+   * - E2
+     - An incremental route of the changed nets on the routed database also
+       moves neighbouring wires and the clock trunk.
+     - high
+     - The changed nets are routed in a session where every other net is
+       held as special wiring, on M2 to M4, and their wiring is spliced
+       back. A net that only gained pins keeps its wires and grows
+       branches. The wiring check holds every other net byte for byte.
+     - ``make eco-wiring``; sign-off's frozen check with M5 to M9 and their
+       vias held; the layer-by-layer GDS comparison (``make eco-masks``);
+       trunk share and clock slew on the ECO layout (run 19)
+   * - E3
+     - A metal-only change resizes nothing, so a tapped net or a spare
+       output that reaches too far breaks the 60 ps limit at SS.
+     - high
+     - Every tapped and new net is estimated (present wire and pins, 0.18
+       fF per um of new route) against its driver's load at 60 ps. With
+       spare gates 8 of the 18 tapped carry and top-bit nets were over it,
+       which is one reason the change was made with new cells. A net over
+       90% of its driver's load (60% past 20 um) gets a new buffer beside
+       the driver.
+     - the estimate table of run 19; sign-off's electrical check on the
+       extracted ECO layout at SS, TT and FF
+   * - E4
+     - With the design file of release 1.1 the ECO level would judge the
+       changed netlist against the frozen RTL and bench.
+     - medium
+     - The ECO level has its own design file, which names the patched
+       copies that make writes from eco/.
+     - ``signoff run signoff/frc_eco1.toml`` with its logic and function
+       checks (run 19)
+   * - E5
+     - Gating the combined next-state term (reset or event) would hold a
+       saturated counter through a core reset.
+     - medium
+     - The all-ones term blocks the event at an input of its driver, ahead
+       of the gates where the reset joins (named for each counter in run
+       19).
+     - the patched counters run: every saturating counter through 0xFFFE,
+       0xFFFF and two more events, a reset of saturated counters with
+       events at both edges, the last context's six other counters through
+       their wrap; seen failing on release 1.1's RTL; sign-off's gate-level
+       runs of it on both netlists; four-state check on the ECO netlist
+   * - E6
+     - The carries that E1 allows ripple through OR2 gates and arrive at up
+       to 954 ps at SS. An enable gated by them, feeding all 16 next-state
+       terms, missed setup by 256 ps on the first routed trial.
+     - high
+     - Each counter's all-ones term comes from four OR4 and one OR4 of the
+       QN outputs beside the counter, which has no spare cells of these
+       kinds within reach; the counters then keep 179 to 242 ps of slack.
+     - routed trial and final timing by counter at SS (run 19)

@@ -264,7 +264,40 @@ flops of all three flavours, inputs tied low through each group's own tie
 cell, outputs open, the flops on clk and on no chain. They let a later
 functional fix be made in the metal layers alone (FRC design plan, Spare
 cells and decaps). They are in the netlist and the views, and the chip
-needs to do nothing for them.
+needs to do nothing for them. Release 1.2 uses none of them, and all 396
+remain.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one register behaviour: PARITY_ERRORS (each context)
+and BAD_BEATS stop at 0xFFFF and stay there until the core reset, where
+release 1.1 wraps them to 0 (FRC interface, Registers). The other six
+counters wrap as before, and the ports, pins, outline, clock tree and every
+release 1.1 cell's place are unchanged. Software that reads these two
+counts as differences between samples must treat 0xFFFF as "at least
+65,535".
+
+The change adds 66 cells in former filler sites, so it is not metal-only.
+These GDS layers differ from release 1.1's, and their masks respin (run 19,
+``make eco-masks``):
+
+=================  ===================================================
+group              layers
+=================  ===================================================
+base               well, fin, Gate, GCut, Active, Nselect, Pselect,
+                   LIG, LISD, V0, SDT, SLVT, LVT, BOUNDARY
+metal              M1, V1, M2, V2, M3, V3, M4
+unchanged          V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
+=================  ===================================================
+
+Its hand-off views are written by ``make eco-checks`` into
+build/handoff_eco1/, with the same files and checks as release 1.1's, and
+the hand-off check passed on them (run 19). Pins, outline and port budgets
+are release 1.1's. The clock to output of m_axis_tvalid is 566.9 ps at SS
+in both releases' views, and the arcs of the first output pins read within
+half a ps; the views were not compared arc by arc, since the tables' break
+points differ between the two writes.
 
 Derates in the views
 --------------------

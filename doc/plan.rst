@@ -448,14 +448,21 @@ A metal-only fix works as follows. The new logic is mapped onto spare
 cells near the registers it serves, in the flavour of its neighbours. In
 the routed database, the inputs that the fix uses are cut from the group's
 tie net and wired to their new drivers, and the changed functional nets are
-cut at the old pins and joined to the spare outputs. The wires of every
-touched net are then removed and routed again incrementally with the base
-layers unchanged, and the result is timed on fresh extraction. A spare flop
-gives one new register on clk once its D is cut from the tie net. The
-kit's scan flop has only QN, so a fix that needs the true value takes a
-spare inverter too. The
-fix's RTL and netlist must still pass the equivalence check against each
-other, and the spare groups that remain keep their ties.
+cut at the old pins and joined to the spare outputs. Only the changed nets
+are routed, in a session where every other net is held as special wiring
+(an incremental route also moves neighbouring wires and the clock trunk),
+and the result is timed on fresh extraction. A spare flop gives one new
+register on clk once its D is cut from the tie net. The kit's scan flop
+has only QN, so a fix that needs the true value takes a spare inverter too.
+The fix's RTL and netlist must still pass the equivalence check against
+each other, and the spare groups that remain keep their ties.
+
+The first fix after release 1.1 (release 1.2, below) found the limits of
+this plan. Register outputs near a counter's top bits already drive four
+to six pins on x1 and x2 cells, so a branch to a group 8 to 15 um away
+breaks the 60 ps limit, and a 16-input term needs more two-input gates
+than the groups within reach hold. A next plan would put spare 4-input
+gates and buffers beside the register banks rather than on a fixed grid.
 
 Decap cells fill part of the free sites before detailed routing, so that
 the router works around them. The standard cells draw about 24 mW of the
@@ -469,6 +476,35 @@ ECO stages still find room for hold cells, and gaps under ten sites get no
 decap. The kit has no Liberty view of the decaps, so their leakage is not
 in the power figures, and the SRAMs' share of the ripple is left to their
 own arrays.
+
+Release 1.2
+-----------
+
+Release 1.2 makes PARITY_ERRORS (each context) and BAD_BEATS saturate at
+0xFFFF (FRC interface, Registers). It is built as an ECO on release 1.1's
+routed layout: rtl/, tb/ and model/ stay at release 1.1, and eco/ holds the
+patches that make applies to copies for the ECO level (signoff/frc_eco1.toml).
+
+In each counter the all-ones term blocks the event at one input of the
+gate that drives the event, ahead of the gates where the reset joins, so a
+saturated counter still clears at reset. The driver passes the blocked
+value through (an AND input held low, or an OR input held high, forces its
+output), which ``scripts/eco_map.py`` checks for every driver. Blocking the
+pin rather than the event net keeps the event nets' wires, which run to the
+counters on M5 to M7.
+
+The term is not the incrementer's carry. The carries ripple through OR2
+gates and reach up to 954 ps at SS, and gated into the event they arrive a
+quarter of a cycle late at the next-state terms. Each counter instead gets
+four OR4x1 of its QN outputs and an OR4x2 over them, beside the counter,
+which holds 179 ps or more of setup on every counter. The spare cells hold
+no 4-input gates, and 15 two-input gates a counter would take more groups
+than lie within reach, so the 66 cells of the change (45 in the terms and
+gates, 21 buffers for nets that the estimate puts near their limit) go into
+filler sites, every release 1.1 cell staying in place. The change is
+therefore not metal-only, and the masks up to M4 respin. M5 to M9 keep
+release 1.1's masks, since the changed nets are routed on M2 to M4 alone.
+Run 19 records the trials and the layout.
 
 Floorplan
 ---------

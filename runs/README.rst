@@ -33,6 +33,9 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 16k    6         sign-off      +27.6       0       +13.8  16            --   7,531      r16 (SDFHx4 barred)
 17     6         make signoff  +27.6       0       +13.8  16            0    7,535      r17 (record)
 18     6         release       +27.6       0       +13.8  16            0    7,535      r18 (clean checkout, release bars)
+19a    6         ECO routed    --          --      --     0             --   --         r19 (spares at the counters)
+19b    6         ECO routed    -255.7      -4,148  +14.3  0             --   --         r19 (spares at the drivers)
+19     6         sign-off      +27.6       0       +13.8  0             0    7,541      r19 (new cells, sign-off)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -44,3 +47,6 @@ the global-route rows of runs 12 and 16e, which are the flow's own. The
 overflow of runs 12a to 12c is what the router left after its rerouting
 passes, and that of run 16 and later what global routing left after its
 repair.
+Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
+flow's own timing of a routed trial, and the overflow of run 19 is that of
+the ECO route, which routes only the changed nets.
