@@ -17,70 +17,98 @@ The specification is in doc/: the design plan (doc/plan.rst), the interface
 integration notes (doc/integration.rst). The congestion of the final global
 routes is drawn in runs/frc_congestion.png.
 
+**Release 1.2** (run 19, runs/r19_eco_counters.rst) changes one register
+behaviour: PARITY_ERRORS and BAD_BEATS now stop at
+0xFFFF instead of wrapping (FRC interface, Registers). The change is an ECO
+on release 1.1's routed layout: rtl/, tb/ and model/ stay at release 1.1,
+eco/ holds the patches that make applies to copies, and the ECO level has
+its own sign-off configuration, signoff/frc_eco1.toml. It was meant to be
+metal-only on the spare cells, but the spares could not carry it (run 19),
+so it adds 66 cells in filler sites, with every release 1.1 cell in its
+place, and respins the masks up to M4 (mask list below). That miss is the
+one open item.
+
 **Release 1.1** is commit 1ce15de. It keeps the RTL, synthesized netlist
 and outline of release 1.0 and removes repair buffering at its causes:
 47,611 placed cells against 55,634, with spare cells and decaps in the base
-layers. A clean checkout of it, with an empty build folder, ran `make
-signoff` with sign-off's release bars (`signoff run signoff/frc.toml
---release`) and gave SIGNOFF PASS with 29 checks, record included, and every
-own check passed, on a layout byte for byte that of run 17 (run 18,
-runs/r18_release_1_1.rst). Commits after it change only the README and
-the run records.
+layers. A clean checkout of it ran `make signoff` with sign-off's release
+bars and gave SIGNOFF PASS with 29 checks, record included, and every own
+check passed (run 18, runs/r18_release_1_1.rst). `make` in this checkout
+still builds release 1.1's layout.
 
 **Release 1.0** is commit 9e8657f, which run 14 built and released from a
-clean checkout (runs/r14_release_1_0.rst). It was not rebuilt for release
-1.1.
+clean checkout (runs/r14_release_1_0.rst). It was not rebuilt since.
 
 ## Targets and results
 
-Figures are from run 17, a `make signoff` of the flow and RTL of commit
-4c60910, which gave SIGNOFF PASS and wrote runs/signoff.csv (its hand-off
-step ran again on commit 15bbb59, which only teaches the scan description
-to pass delay cells). Run 18 rebuilt the same layout from a clean checkout
-of the release commit and gave the same figures. Rows marked "own" come
-from the project's scripts on that layout, and the last column gives
-release 1.0 (run 13) for comparison.
+Figures of release 1.2 are from run 19: sign-off of the ECO level
+(`signoff run signoff/frc_eco1.toml`, which wrote its rows of
+runs/signoff.csv) and the project's own scripts on the ECO layout, built
+on release 1.1's layout from commit 051d122. Release 1.1's come from runs
+17 and 18. Rows marked "own" come from the project's scripts.
 
-| target (specification) | limit | measured (run 17) | by | release 1.0 |
+| target (specification) | limit | release 1.2 (run 19) | by | release 1.1 |
 |---|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +27.6 ps | sign-off slack, func SS | +14.0 ps |
-| hold, fresh silicon, both corners | 0 ps | +13.8 ps (FF) | sign-off slack | +11.3 ps |
-| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,886 ps, hold +13.8 ps; 9,193 bits shifted through all chains | sign-off slack; own scan shift simulation | +6,965 / +11.3 ps |
+| core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +27.6 ps; the saturating counters +178.6 ps or more | sign-off slack, func SS; own timing by counter (run 19) | +27.6 ps; counters +205.8 ps or more |
+| hold, fresh silicon, both corners | 0 ps | +13.8 ps (FF) | sign-off slack | +13.8 ps |
+| scan shift at 100 MHz, 16 chains | 10 ns | setup +6,886 ps, hold +13.8 ps; 9,193 bits shifted through all chains | sign-off slack; own scan shift simulation | same |
 | uncertainty setup / hold | 30 / 10 ps | as set | sign-off sdc | as set |
-| ingress input / credit output budget | 400 / 450 ps | met | sign-off slack, sdc | met |
-| egress output budget | 500 ps | met | sign-off slack, sdc | met |
-| clock skew over every sink of clk, macros included | 80 ps | 51.3 ps (SS) | own clock check | 56.6 ps |
-| insertion delay at SS | 350 ps | 307.9 ps | own clock check | 316.4 ps |
-| clock slew at every tree pin, every corner and mode | 40 ps | 39.2 ps | own clock check | 38.8 ps |
-| data slew | 60 ps | no miss | sign-off electrical | no miss |
-| clock trunk on M6 and M7 | 95% | 99.32% | own trunk check | 99.26% |
-| SLVT share | 28% | 9.54% | own cell check | 8.56% |
-| starting utilization | 52% | 52.06% (52.10% by the check's own count) | floorplan log; own floorplan check | same |
-| outline, wider than tall | 1.6:1 | die 232.85 x 145.53 um, 1.600:1 | own floorplan check | same |
-| die area (limits' goal) | 34,400 um2 | 33,886 um2 | sign-off goals | same |
-| keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held, and the abstract is open there below M5 | own floorplan and hand-off checks | held |
-| signal / supply layers | M1-M7 / M8-M9 | M2-M7 / M9 pins | sign-off routing | same |
-| static IR drop per rail | 3% | 1.61% | sign-off ir (an estimate: SRAM power from Liberty and the limits' additions) | 1.61% |
-| throughput, ingress / egress | 1,000 per 1,000 cycles | 1,000 / 1,000 at N = 6, 8, 10 and 12 | bench workload; `make bench-sizes` (run 11) | same |
-| egress idle after synchronized frame markers | independent of N | 2 cycles at N = 6, 8, 10 and 12 | bench workload (runs 11 and 17) | same |
-| cut-through into an empty ring | 10 cycles | 8 | bench cut_through | 8 |
-| placed cells, spares, decaps, fillers and taps apart | about 48,000 | 47,611 | own count by instance name (scripts/buffer_census.py) | 55,634 |
-| cell area | none | 7,535 um2 | sign-off figures | 7,991 um2 |
-| power on the workload, TT | none | 132.4 mW (109.5 in the macros) | sign-off power, an estimate | 133.8 mW |
-| spare cells / decaps | about 1% of the logic | 396 in 44 groups / 14,565 cells, about 80 pF | fill stage log | none |
-| line / branch coverage | 90% | 99.7% / 99.3% (99.7% / 99.0% by the design's own bench) | sign-off coverage | same |
-| mutants, all / control | 85% / 70% | 96.7% / 100% (93.3% / 100% by the design's own bench, which binds at a release) | sign-off mutants | same |
+| ingress, egress and credit budgets | 400 / 450 / 500 ps | met | sign-off slack, sdc | met |
+| clock skew over every sink of clk, macros included | 80 ps | 51.3 ps (SS) | own clock check | 51.3 ps |
+| insertion delay at SS | 350 ps | 307.9 ps | own clock check | 307.9 ps |
+| clock slew at every tree pin, every corner and mode | 40 ps | 39.2 ps | own clock check | 39.2 ps |
+| data slew | 60 ps | no miss, worst 56.5 ps | sign-off electrical | same |
+| clock trunk on M6 and M7 | 95% | 99.32% | own trunk check | 99.32% |
+| SLVT share | 28% | 9.53% | own cell check | 9.54% |
+| starting utilization, outline, die area | 52%, 1.6:1, 34,400 um2 | release 1.1's floorplan: 52.06%, 232.85 x 145.53 um, 33,886 um2 | own floorplan check; sign-off goals | same |
+| keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held | own floorplan and hand-off checks | held |
+| static IR drop per rail | 3% | 1.61% | sign-off ir (an estimate) | 1.61% |
+| throughput, idle after synchronized markers, cut-through | 1,000 per 1,000 cycles; independent of N; 10 cycles | 1,000 / 1,000; 2 cycles; 8 | bench (patched) | same |
+| error counts saturate, other counters wrap | FRC interface, Registers | every saturating counter through 0xFFFE, 0xFFFF and two more events, reset at saturation, wrap kept | bench `+test=counters` on RTL and on both netlists | release 1.1 wraps |
+| placed cells, spares, decaps, fillers and taps apart | about 48,000 | 47,677 | sign-off placed_cells less the 396 spares | 47,611 |
+| cell area | none | 7,541 um2 | sign-off figures | 7,535 um2 |
+| power on the workload, TT | none | 132.4 mW (109.5 in the macros) | sign-off power, an estimate | 132.4 mW |
+| cells added, removed, moved; nets rerouted | metal-only (release 1.2 plan) | 66 added in filler sites, 0 removed, 0 moved; 184 nets | sign-off frozen | -- |
+| line / branch coverage | 90% | 99.7% / 99.3% | sign-off coverage | same |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (93.3% / 100% by the design's own bench) | sign-off mutants | same |
+
+The masks that release 1.2 respins, from a layer-by-layer comparison of
+the two GDS files (`make eco-masks`, run 19): the base layers (well, fin,
+Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT,
+BOUNDARY), and M1, V1, M2, V2, M3, V3 and M4. V4 and M5 to M9 with their
+vias, the clock trunk and the supply grid are unchanged.
 
 ## What is closed and what is open
 
-The block is **signed off** at 52% starting utilization on a 1.6:1 die of
-33,886 um2. Run 17 ran `make signoff` on the release 1.1 flow: the whole
-sign-off gave **SIGNOFF PASS** (28 checks passed, none failed), and every
-script of the project's own passed (scan shift, four-state check, clock
-slew, skew and insertion, trunk share, SLVT share, floorplan and scan
-targets, hand-off views). Run 18 repeated it from a clean checkout of the
-release commit 1ce15de with the release bars, and every step passed. CI
-(`.ci/run`) passed on commit 1ce15de in 746 s with an empty HOME.
+Release 1.1's level, `signoff/frc.toml`, is **signed off** (runs 17 and
+18: SIGNOFF PASS with the release bars, every own script passing).
+
+Release 1.2's level, `signoff/frc_eco1.toml`, gives **SIGNOFF OPEN** (run
+19): every check passes but one item of [frozen], base_layers, since the
+change adds 66 cells where release 1.2 was to be metal-only. That miss
+stands in signoff/pending with its reason, so the ECO level is **not
+signed off**, and its sign-off runs without the release bars, which allow
+nothing open. Everything else of the ECO holds: ports, pins, pin order,
+outline, placement and clock tree unchanged; M5 to M9 and their vias
+unchanged; equivalence with the patched RTL resynthesized; the patched
+bench at RTL and on both netlists; and every own script on the ECO layout
+(scan shift through all 16 chains, four-state check on the ECO netlist,
+clock slew, skew and insertion, trunk share, SLVT share, floorplan, hand-off
+views). Before wiring, the edited netlist was proved against the patched
+RTL from the core reset (`make eco-equivalence`), and a routing check holds
+every net but the 184 changed ones to release 1.1's wiring byte for byte
+(`make eco-wiring`).
+
+Why the spares did not serve (run 19): the nets that the all-ones term
+must tap, the carries and the outputs of bits 14 and 15, already drive four
+to six pins on x1 and x2 cells, and 8 of 18 were over the 60 ps load at
+the 8 to 15 um to the nearest spare group. The carries also ripple through
+OR2 gates and arrive at up to 954 ps at SS, so an event gated by them missed
+setup by up to 256 ps on a routed trial. A term read from the 16 QN outputs
+needs 15 two-input gates a counter, more than the groups in reach hold.
+
+The second open row in signoff/pending is an early-run item of the ECO
+level in CI, whose synthesized netlist has no scan chains yet.
 
 Release 1.1 changes the flow only. A census of release 1.0 (run 15) found
 that 20,301 of its 55,634 placed cells were repair buffers, and why; each
@@ -107,10 +135,10 @@ stripe starts on its own bank (review F2), and BEATS_MERGED no longer counts
 a held half that a dropped tlast writes out (review F3). Both RTL changes
 carry their failing figure in their commit message.
 
-Nothing is open in signoff/pending. The placed cell count that stood open in
-release 1.0 is met, and six contexts remain the count nearest the plan's
-48,000: the same flow at eight places 52,542 cells on a larger die than the
-die-area goal allows (run 16, FRC design plan, Sizing).
+The placed cell count that stood open in release 1.0 is met, and six
+contexts remain the count nearest the plan's 48,000: the same flow at eight
+places 52,542 cells on a larger die than the die-area goal allows (run 16,
+FRC design plan, Sizing).
 
 Known weaknesses, found by probes or reasoning and not covered by a check:
 
@@ -122,8 +150,23 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   0.2 ps (run 16).
 - The decaps have no Liberty view, so their leakage is not in the power
   figure, and their 80 pF rests on a count of device pairs at the input
-  capacitance of INVx1, not on a characterized value. The spare cells are
-  placed and tied but no metal-only fix has been tried on them.
+  capacitance of INVx1, not on a characterized value.
+- The spare cells did not serve release 1.2 (above). All 396 remain, but a
+  fix that taps loaded register outputs or needs wide gates will miss them
+  in the same way.
+- Release 1.2's proof before wiring holds from the core reset only, which
+  claims less than release 1.1's proof with free registers; that job ended
+  undecided on routed netlists. A planted fault (the BAD_BEATS gate held
+  shut) was rejected as undecided within three minutes
+  (`make eco-equivalence-bad`), not with a counterexample. Sign-off's
+  equivalence and rtl checks of the ECO layout compare register by
+  register.
+- The ECO's drive estimate lumps the wire, which read up to 83 ps where a
+  60 um route ended (run 19). New routes past 20 um are therefore held to
+  60% of their driver's load; sign-off's electrical check found no miss.
+- The patched counters run takes contexts 0 to 4 only through their
+  error count's saturation; their six other counters pass 2^15 only in
+  release 1.1's bench, on the same counter RTL.
 - The flow's own extraction and sign-off's read some nets' slew a few
   percent apart, either way (run 16). The ECO aims 5% inside the 60 ps
   limit and repeats up to three rounds while a limit is broken, which
@@ -149,7 +192,7 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
 - The bench's random complete-first check leaves out a context that sent
   within the last 24 edges. A directed check in the banks run covers every
   context as the slow one, but only in that arrangement.
-- On contexts 0 to 4 the status counters are driven past 2^15 but not
+- In release 1.1's bench, the status counters of contexts 0 to 4 are driven past 2^15 but not
   through their 16-bit wrap.
 - Mutants: sign-off's own draw leaves one survivor, the reset value of the
   ingress port_last register, which `make proofs` shows equivalent at every
@@ -176,9 +219,11 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
-| `make gds` | RTL to GDS, every stage saved in build/frc/ |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/frc.toml` whole, then the scan shift simulation, the four-state check, the clock, trunk and cell checks, the floorplan check and the hand-off views (`SIGNOFF_RECORD=--record` renews runs/signoff.csv, `SIGNOFF_RECORD=--release` applies the release bars) |
+| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, the floorplan check (which builds on through the chain order behind the clock tree), and for release 1.2 the design and bench checks of the ECO level on the patched copies and its early run on the patched RTL's synthesized netlist |
+| `make gds` | release 1.1: RTL to GDS, every stage saved in build/frc/ |
+| `make eco-gds` | release 1.2 on release 1.1's layout, in build/frc_eco1/: patched copies of RTL, bench and model, the patched RTL synthesized, the counter edit (`eco-map`, `eco-edit`), the changed nets routed alone (`eco-route`) and the GDS |
+| `make eco-equivalence`, `eco-equivalence-bad`, `eco-wiring`, `eco-masks`, `eco-bench` | the edit proved against the patched RTL before wiring, and the same proof seen rejecting a planted fault; every other net's wiring byte for byte; the mask list; the patched bench's fifteen runs |
+| `make signoff` | rebuilds both layouts, runs `signoff run signoff/frc.toml` whole and the own checks on release 1.1's layout, then the release 1.2 checks above, `signoff run signoff/frc_eco1.toml` whole and the own checks on the ECO layout (`eco-checks`: clock, trunk and cell checks, scan shift, four-state check on the netlist, floorplan check, hand-off views in build/handoff_eco1/). `SIGNOFF_RECORD=--record` or `--release` goes to release 1.1's level, `ECO_SIGNOFF_RECORD=--record` to the ECO's |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
