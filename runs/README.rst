@@ -36,6 +36,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 19a    6         ECO routed    --          --      --     0             --   --         r19 (spares at the counters)
 19b    6         ECO routed    -255.7      -4,148  +14.3  0             --   --         r19 (spares at the drivers)
 19     6         sign-off      +27.6       0       +13.8  0             0    7,541      r19 (new cells, sign-off)
+20     6         release       +27.6       0       +13.8  --            0    7,541      r20 (clean checkout, both levels)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

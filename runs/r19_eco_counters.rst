@@ -245,6 +245,13 @@ The project's own checks on the ECO layout (``make eco-checks``) all passed:
   PASS scan chains: 16 of 16 stitched, lengths 509 to 510
   PASS: 0 failures                                  (floorplan check of the ECO DEF)
 
+Sign-off's coverage and mutants ran on the patched RTL with the design
+file's runs, the counters run among them. Coverage gave 99.7% of lines and
+99.3% of branches, missing only the two points that release 1.1 misses, so
+the new lines are reached. The control draw put one mutant into the new
+logic, ``parity_errors_full`` of context 2 stuck at 0, and the counters run
+caught it; no mutant survived there.
+
 ``make eco-bench`` ran the patched bench's fifteen runs on the patched RTL,
 all passing. ``make eco-equivalence-bad`` held the BAD_BEATS gate shut in
 a copy of the edited netlist; the proof ended undecided after its three

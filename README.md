@@ -17,8 +17,12 @@ The specification is in doc/: the design plan (doc/plan.rst), the interface
 integration notes (doc/integration.rst). The congestion of the final global
 routes is drawn in runs/frc_congestion.png.
 
-**Release 1.2** (run 19, runs/r19_eco_counters.rst) changes one register
-behaviour: PARITY_ERRORS and BAD_BEATS now stop at
+**Release 1.2** is commit 0ead738. A clean checkout of it ran `make
+signoff` (run 20, runs/r20_release_1_2.rst): it rebuilt release 1.1's
+layout byte for byte as run 18's, and the ECO's byte for byte as run 19's,
+every step passed, and CI (`.ci/run`, empty HOME) passed on it in 933 s.
+Commits after it change only the README and the run records. It changes
+one register behaviour: PARITY_ERRORS and BAD_BEATS now stop at
 0xFFFF instead of wrapping (FRC interface, Registers). The change is an ECO
 on release 1.1's routed layout: rtl/, tb/ and model/ stay at release 1.1,
 eco/ holds the patches that make applies to copies, and the ECO level has
@@ -41,13 +45,14 @@ clean checkout (runs/r14_release_1_0.rst). It was not rebuilt since.
 
 ## Targets and results
 
-Figures of release 1.2 are from run 19: sign-off of the ECO level
+Figures of release 1.2 are from run 19, sign-off of the ECO level
 (`signoff run signoff/frc_eco1.toml`, which wrote its rows of
-runs/signoff.csv) and the project's own scripts on the ECO layout, built
-on release 1.1's layout from commit 051d122. Release 1.1's come from runs
-17 and 18. Rows marked "own" come from the project's scripts.
+runs/signoff.csv) and the project's own scripts on the ECO layout. Run 20,
+the clean checkout of release commit 0ead738, rebuilt the same layout and
+gave the same figures, its record check included. Release 1.1's come from
+runs 17 and 18. Rows marked "own" come from the project's scripts.
 
-| target (specification) | limit | release 1.2 (run 19) | by | release 1.1 |
+| target (specification) | limit | release 1.2 (runs 19, 20) | by | release 1.1 |
 |---|---|---|---|---|
 | core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 1.0 ns | setup +27.6 ps; the saturating counters +178.6 ps or more | sign-off slack, func SS; own timing by counter (run 19) | +27.6 ps; counters +205.8 ps or more |
 | hold, fresh silicon, both corners | 0 ps | +13.8 ps (FF) | sign-off slack | +13.8 ps |
@@ -80,11 +85,12 @@ vias, the clock trunk and the supply grid are unchanged.
 
 ## What is closed and what is open
 
-Release 1.1's level, `signoff/frc.toml`, is **signed off** (runs 17 and
-18: SIGNOFF PASS with the release bars, every own script passing).
+Release 1.1's level, `signoff/frc.toml`, is **signed off**: run 20 gave
+**SIGNOFF PASS** with the release bars (29 checks, record included) and
+every own script passed, as in runs 17 and 18.
 
-Release 1.2's level, `signoff/frc_eco1.toml`, gives **SIGNOFF OPEN** (run
-19): every check passes but one item of [frozen], base_layers, since the
+Release 1.2's level, `signoff/frc_eco1.toml`, gives **SIGNOFF OPEN** (runs
+19 and 20): every check passes but one item of [frozen], base_layers, since the
 change adds 66 cells where release 1.2 was to be metal-only. That miss
 stands in signoff/pending with its reason, so the ECO level is **not
 signed off**, and its sign-off runs without the release bars, which allow
