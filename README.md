@@ -21,7 +21,7 @@ routes is drawn in runs/frc_congestion.png.
 signoff` (run 20, runs/r20_release_1_2.rst): it rebuilt release 1.1's
 layout byte for byte as run 18's, and the ECO's byte for byte as run 19's,
 every step passed, and CI (`.ci/run`, empty HOME) passed on it in 933 s.
-Commits after it change only the README and the run records. It changes
+Commits after it change only README files and run records. It changes
 one register behaviour: PARITY_ERRORS and BAD_BEATS now stop at
 0xFFFF instead of wrapping (FRC interface, Registers). The change is an ECO
 on release 1.1's routed layout: rtl/, tb/ and model/ stay at release 1.1,
