@@ -8,6 +8,27 @@ The spares could not carry it, for drive and for timing, so the release is
 built with new cells in filler sites and every release 1.1 cell in its
 place. The run record of each step follows, then the layout as built.
 
+The patched bench first
+-----------------------
+
+The counters run of the patched bench (eco/tb.patch) was written from the
+interface specification before the ECO. Built against release 1.1's RTL it
+fails at the first read past 0xFFFF, after the reads at 0xFFFE and 0xFFFF
+pass:
+
+::
+
+  ERROR edge 65596: status of context 0 address 28 (read at ingress edge 65588): 0, expected 65535
+
+It was also seen failing on two broken copies of the patched RTL, kept out
+of the repository: PARITY_ERRORS stopping at 0x7FFF (``address 26 read at
+edge 99304: 32767, expected 32768..32768``), and the saturation gate put
+after the reset term, so that a saturated counter survives the reset
+(``address 28 ...: 65535, expected 1``). On the patched RTL all fifteen
+runs pass; the counters run takes 873,689 cycles, against 1,704,546 for
+release 1.1's, because contexts 0 to 4 now take only their error count
+past 2^15.
+
 Event terms and carries in release 1.1's netlist
 ------------------------------------------------
 
