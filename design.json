@@ -63,7 +63,7 @@
       "+test=config",
       "+test=protocol",
       "+test=reset +seed=1",
-      "+test=reset +seed=2",
+      "+test=counters",
       "+test=isp_limit",
       "+test=mixed +seed=3"
     ]

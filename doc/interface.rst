@@ -21,7 +21,7 @@ edge of ``clk``, except the clocks, the resets and ``ref_clk``'s own domain.
 ======================  ===  =====  ====================================================
 port                    dir  width  meaning
 ======================  ===  =====  ====================================================
-clk                     in   1      core clock, 1.0 GHz
+clk                     in   1      core clock, 1.0 GHz, or 1.1 GHz in the faster grade
 rst_n                   in   1      core reset, active low, asynchronous assertion
 ref_clk                 in   1      time-base clock, 100 MHz, asynchronous to clk
 ref_rst_n               in   1      time-base reset, active low, asynchronous assertion
@@ -361,9 +361,8 @@ count like any other: an event in the cycle in which ``rst_n`` falls is lost
 with the reset, and an event on the first beat accepted after the reset
 (edge 4 below) counts as 1.
 
-Release 1.1 wraps PARITY_ERRORS and BAD_BEATS like the other counters (an
-event at 0xFFFF gives 0). Release 1.2 changes only this, as a metal-only
-change on release 1.1's spare cells.
+Releases 1.0 and 1.1 wrap PARITY_ERRORS and BAD_BEATS like the other
+counters (an event at 0xFFFF gives 0). They saturate from release 1.2 on.
 
 Writes are clamped as they are stored. MAX_PACKET is clamped to 1..4R.
 HIGH_WATERMARK is clamped to MAX_PACKET..4R, and a write of MAX_PACKET above

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""FRC reference model: admission, binning with parity, ring credits and egress framing."""
+"""FRC reference model: admission, binning with parity, ring credits, egress framing and counters."""
 
 import argparse
 import sys
@@ -201,6 +201,18 @@ def egress_frame(words, early_end=None, left_before_end=False):
     return beats
 
 
+# counters
+
+COUNTER_TOP = 0xFFFF
+
+
+def count_event(count, saturating):
+    """One event of a 16-bit counter. PARITY_ERRORS and BAD_BEATS saturate, the others wrap."""
+    if saturating:
+        return min(count + 1, COUNTER_TOP)
+    return (count + 1) & COUNTER_TOP
+
+
 # self-test
 
 def line_header(count, flags=0, line=0):
@@ -314,6 +326,13 @@ def self_test(wrong_expectation=False):
           all(byte_check(closed[-1][0], closed[-1][1], i) for i in range(32)), True, results)
     marker = MARKER_START | 7 << 16
     check("one-beat packet", egress_frame([(marker, parity_bits(marker))])[0][2], True, results)
+
+    # counters through bit 15 and the top
+    check("wrapping counter into bit 15", count_event(0x7FFF, False), 0x8000, results)
+    check("saturating counter into bit 15", count_event(0x7FFF, True), 0x8000, results)
+    check("wrapping counter at the top", count_event(0xFFFF, False), 0, results)
+    check("saturating counter reaches the top", count_event(0xFFFE, True), 0xFFFF, results)
+    check("saturating counter holds at the top", count_event(0xFFFF, True), 0xFFFF, results)
 
     if wrong_expectation:
         check("deliberately wrong: binned pixel 1", data & 0xFFFF0000, 26 << 16, results)

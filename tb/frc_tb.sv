@@ -977,6 +977,11 @@ module frc_tb;
     end
   endfunction
 
+  // PARITY_ERRORS and BAD_BEATS hold at their top until a core reset.
+  function automatic int saturated(int count);
+    return (count > 'hffff) ? 'hffff : count;
+  endfunction
+
   function automatic int register_value(int c, int addr);
     case (addr)
       A_CONTROL: return enable[c];
@@ -994,7 +999,7 @@ module frc_tb;
       A_FSKIP: return frames[c][SKIPPED] & 16'hffff;
       A_DROPPED: return dropped[c] & 16'hffff;
       A_MERGED: return merged[c] & 16'hffff;
-      A_BAD: return bad_beats & 16'hffff;
+      A_BAD: return saturated(bad_beats);
       default: return 0;
     endcase
   endfunction
@@ -1313,8 +1318,8 @@ module frc_tb;
           b = isp_at(c, u) - sent_at(c, u - SNAP_SKEW);
         end
         default: begin
-          a = perr_at(c, u - SNAP_SKEW);
-          b = perr_at(c, u + SNAP_SKEW);
+          a = saturated(perr_at(c, u - SNAP_SKEW));
+          b = saturated(perr_at(c, u + SNAP_SKEW));
         end
       endcase
       if (a < 0) a = 0;
@@ -1332,10 +1337,7 @@ module frc_tb;
         snap_ready[i] = 1'b1;
       end
       if (!snap_ready[i] || !snap_seen[i]) continue;
-      if (snap_addr[i] == A_PERR)
-        ok = snap_hi[i] - snap_lo[i] >= 'hffff || ((snap_value[i] - snap_lo[i]) & 'hffff) <= snap_hi[i] - snap_lo[i];
-      else
-        ok = snap_value[i] >= snap_lo[i] && snap_value[i] <= snap_hi[i];
+      ok = snap_value[i] >= snap_lo[i] && snap_value[i] <= snap_hi[i];
       if (!ok)
         fail($sformatf("status of context %0d address %02h read at edge %0d: %0d, expected %0d..%0d",
                        snap_ctx[i], snap_addr[i], snap_edge[i], snap_value[i], snap_lo[i], snap_hi[i]));
@@ -3736,14 +3738,18 @@ module frc_tb;
   // counters through their top bits
   // ------------------------------------------------------------------
 
-  // Every per-context counter goes just past bit 15, and those of the last context and BAD_BEATS
-  // go once round their top as well.
-  localparam int COUNT_HIGH = 'h8001;
+  // BAD_BEATS and PARITY_ERRORS of every context run two events past their saturation, and the
+  // six wrapping counters of the last context go once round their top.
   localparam int COUNT_ROUND = 'h10001;
 
-  // reads every 4096 counts, on both sides of bit 15 and of the wrap, and at the end
+  // reads every 4096 counts, on both sides of bit 15 and of the top, and at the end
   function automatic bit count_milestone(int n, int last);
-    return (n & 'hfff) == 0 || n == 'h7fff || n == 'hffff || n == last;
+    return (n & 'hfff) == 0 || n == 'h7fff || n == 'hfffe || n == 'hffff || n == last;
+  endfunction
+
+  // exact PARITY_ERRORS reads
+  function automatic bit parity_milestone(int n);
+    return n == 'h7fff || n == 'h8000 || n == 'hfffe || n == 'hffff || n == 'h10000 || n == COUNT_ROUND;
   endfunction
 
   function automatic int next_milestone(int n, int last);
@@ -3760,6 +3766,34 @@ module frc_tb;
   task automatic settle_context(int c);
     while (cq[c].size() > 0 || ops.size() > 0 || cur.size() > 0 || eq[c].size() > 0 || eg_open) step();
     steps(40);
+  endtask
+
+  // PARITY_ERRORS is read once the egress is quiet, where its snapshot is exact.
+  task automatic check_parity_count(int c, int expected);
+    settle_context(c);
+    perr_answers.delete();
+    build_read(c, A_PERR);
+    commit(c);
+    settle_context(c);
+    if (perr_answers.size() != 1 || perr_answers[0] != expected)
+      fail($sformatf("PARITY_ERRORS of context %0d after %0d faulty words: %0d answers, first %0d, expected %0d",
+                     c, perr_cum[c], perr_answers.size(), (perr_answers.size() > 0) ? perr_answers[0] : -1, expected));
+  endtask
+
+  // A line with a byte fault in every pixel beat adds one to PARITY_ERRORS per beat. Half-ring
+  // lines let the sender collect the credits for the next line while the last one streams.
+  task automatic count_parity(int c, int last);
+    int total = 0;
+    while (total < last) begin
+      int m = next_milestone(total, last) - total;
+      if (m > RING / 2 - 1) m = RING / 2 - 1;
+      stream_room(c);
+      build_line(c, m, total);
+      for (int k = 1; k <= m; k++) flip_user(k, k % 32);
+      commit(c);
+      total += m;
+      if (parity_milestone(total)) check_parity_count(c, saturated(total));
+    end
   endtask
 
   task automatic count_bad();
@@ -3810,8 +3844,7 @@ module frc_tb;
   endtask
 
   // Every binned pair carries one byte fault, so it adds one to BEATS_MERGED at the ingress and one
-  // to PARITY_ERRORS at the egress. PARITY_ERRORS is read once the egress is quiet, where its
-  // snapshot is exact.
+  // to PARITY_ERRORS at the egress.
   task automatic count_decimated(int c, int last);
     int pairs = MAX_COUNT / 2;
     int total = 0;
@@ -3836,16 +3869,7 @@ module frc_tb;
           build_read(c, A_MERGED);
           commit(c);
         end
-        if (total == 'h7fff || total == 'h8000 || total == 'hffff || total == 'h10000 || total == last) begin
-          settle_context(c);
-          perr_answers.delete();
-          build_read(c, A_PERR);
-          commit(c);
-          settle_context(c);
-          if (perr_answers.size() != 1 || perr_answers[0] != (total & 'hffff))
-            fail($sformatf("PARITY_ERRORS of context %0d after %0d faulty binned words: %0d answers, first %0d",
-                           c, total, perr_answers.size(), (perr_answers.size() > 0) ? perr_answers[0] : -1));
-        end
+        if (parity_milestone(total)) check_parity_count(c, saturated(total));
       end
     end
   endtask
@@ -3880,26 +3904,83 @@ module frc_tb;
     settle_context(c);
   endtask
 
+  // Core reset with BAD_BEATS and every PARITY_ERRORS saturated. rst_n falls after the first edge
+  // that samples a beat charged to nothing while a faulty word of context 0 leaves the egress, so
+  // both counters have an event in flight. The beat at the accept edge finds no credit yet, so
+  // BAD_BEATS must read 1 at the first read that can follow it.
+  task automatic reset_saturated(real offset);
+    int c = 0;
+    int n = 0;
+    int bad;
+    bit caught = 1'b0;
+    drain(4000);
+    steps(20);
+    build_line(c, 40, 0);
+    for (int k = 1; k <= 40; k++) flip_user(k, k % 32);
+    commit(-1);
+    for (int i = 0; i < 40; i++) begin
+      build_marker(N + i % (DESTS - N), T_FS, i);
+      commit(-1, M_FORCE);
+    end
+    while (!caught && n < 2000) begin
+      bad = bad_beats;
+      step();
+      n++;
+      caught = bad_beats > bad && m_valid && int'(m_dest) == c && (parity_of(m_data) ^ m_user) != 0;
+    end
+    if (!caught) fail("bench: no edge with a faulty egress word and a beat charged to nothing");
+    $display("counters: core reset after edge %0d, BAD_BEATS driven to %0d, PARITY_ERRORS of context %0d to %0d",
+             edge_count, bad_beats, c, perr_cum[c]);
+
+    for (int d = 0; d < contexts; d++) cq[d].delete();
+    oq.delete();
+    in_tag_first[7] = -1;
+    build_marker(c, T_FS, 0);
+    commit(-1, M_FORCE, 7);
+    core_reset(4, offset, -1);
+    for (int d = 0; d < contexts; d++) begin
+      isp_auto[d] = 1'b1;
+      isp_owed[d] = RING;
+    end
+    steps(4);
+    if (in_tag_first[7] != accept_edge || bad_beats != 1)
+      fail($sformatf("bench: the beat at accept edge %0d came at edge %0d and left BAD_BEATS at %0d",
+                     accept_edge, in_tag_first[7], bad_beats));
+
+    // every register at its reset value but BAD_BEATS, then one fault on context 0
+    read_all_registers();
+    drain(4000);
+    check_parity_count(c, 0);
+    build_line(c, 3, 1);
+    flip_user(2, 9);
+    commit(c);
+    check_parity_count(c, 1);
+  endtask
+
   task automatic run_counters();
     int start;
-    max_edges = 3 * COUNT_ROUND + 7 * (COUNT_ROUND - COUNT_HIGH) + (7 * COUNT_HIGH + 3000) * N;
+    max_edges = (N + 10) * COUNT_ROUND;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = 3 * RING;
     start = edge_count;
     count_bad();
     for (int c = 0; c < contexts; c++) begin
-      int last = (c == N - 1) ? COUNT_ROUND : COUNT_HIGH;
-      count_passed(c, last);
-      count_skipped(c, last);
-      count_decimated(c, last);
-      count_buffered(c, last);
+      bit wraps = c == N - 1;
+      int last = wraps ? COUNT_ROUND : 0;
+      if (wraps) begin
+        count_passed(c, last);
+        count_skipped(c, last);
+        count_decimated(c, last);
+        count_buffered(c, last);
+      end else count_parity(c, COUNT_ROUND);
       $display("counters: context %0d at edge %0d: passed %0d, buffered %0d, decimated %0d, skipped %0d, dropped %0d, merged %0d, parity errors %0d",
                c, edge_count, frames[c][PASS], frames[c][BUFFERED], frames[c][DECIMATED], frames[c][SKIPPED],
                dropped[c], merged[c], perr_cum[c]);
       if (frames[c][PASS] != last || frames[c][BUFFERED] != last || frames[c][DECIMATED] != last ||
-          frames[c][SKIPPED] != last || dropped[c] != last || merged[c] != last || perr_cum[c] != last)
-        fail($sformatf("bench: the counters of context %0d were not all driven to %0d", c, last));
+          frames[c][SKIPPED] != last || dropped[c] != last || merged[c] != last || perr_cum[c] != COUNT_ROUND)
+        fail($sformatf("bench: the counters of context %0d were not all driven to their targets", c));
     end
+    reset_saturated(0.3);
     $display("FIGURE counter_cycles %0d", edge_count - start);
     final_reads();
   endtask
