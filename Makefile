@@ -12,6 +12,10 @@ export FRC_REPORTS = $(FRC_RESULTS)/reports
 export FRC_LOGS = $(FRC_RESULTS)/logs
 export FRC_CORNER := slow
 export FRC_MODE := func
+# The layout is built for the 1.1 GHz grade; the constraints take the core clock's period in ps
+# from here, and each sign-off level passes its own grade's period through its modes. Every
+# stage's stamp holds it (scripts/stamp.sh).
+export FRC_CLK_PERIOD := 909
 
 # floorplan and placement settings
 export FRC_UTILIZATION := 52
@@ -41,7 +45,7 @@ export FRC_RTL := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard r
 
 STAMPS := $(FRC_RESULTS)/stamps
 
-# The own checks and hand-off views read release 1.1's layout, or with these set the ECO's.
+# The own checks and hand-off views read the final layout.
 FINAL_DIR ?= $(FRC_RESULTS)
 FINAL_ODB ?= $(FINAL_DIR)/13_fill.odb
 SCAN_WORK ?= build/scan_sim
@@ -148,15 +152,18 @@ if [ -n "$$failed" ]; then echo "$(2): failed:$$failed"; exit 1; fi; \
 echo "$(2): every step passed"
 endef
 
-# Every later step reads the layouts, so a failed build stops the release run at once. Release
-# 1.1's level goes first, then the ECO of release 1.2 on its layout.
-SIGNOFF_STEPS := signoff-run scan-sim xcheck checks check-floorplan handoff \
-    eco-equivalence eco-wiring eco-masks eco-bench eco-signoff-run eco-checks
+# Every later step reads the layout, so a failed build stops the release run at once. Both grades
+# judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades.
+SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan handoff handoff-1000
 signoff:
-	$(MAKE) --no-print-directory gds eco-gds
+	$(MAKE) --no-print-directory gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
-CI_STEPS := signoff-ci ci-flow place equivalence signoff-early check-floorplan eco-ci
+.PHONY: handoff-1000
+handoff-1000:
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1000 HANDOFF_PERIOD=1000
+
+CI_STEPS := signoff-ci signoff-ci-1100 ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
@@ -165,6 +172,5 @@ clean:
 
 include tools/frc.mk
 include tools/sim.mk
-include tools/eco.mk
 include model/model.mk
 include tb/proofs/proofs.mk

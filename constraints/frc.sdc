@@ -33,8 +33,17 @@ if {[info exists ::env(FRC_KIT)]} {
 }
 
 # clocks
+# The core clock's period in ps comes from the grade: FRC_CLK_PERIOD is set by the flow's
+# Makefile and by each sign-off level's modes (1000 at 1.0 GHz, 909 at 1.1 GHz).
+if {![info exists ::env(FRC_CLK_PERIOD)]} {
+    error "frc.sdc: FRC_CLK_PERIOD (the core clock's period in ps) is not set"
+}
+set frc_clk_period $::env(FRC_CLK_PERIOD)
+if {![string is integer -strict $frc_clk_period] || $frc_clk_period < 500 || $frc_clk_period > 2000} {
+    error "frc.sdc: FRC_CLK_PERIOD $frc_clk_period is not a period in ps"
+}
 if {$frc_mode eq "func"} {
-    set clk_period 1000
+    set clk_period $frc_clk_period
 } else {
     set clk_period 10000
 }
@@ -77,7 +86,14 @@ if {$frc_corner eq "slow"} {
 set_timing_derate -early -cell_delay $frc_cell_early
 set_timing_derate -late -net_delay $frc_net_late
 set_timing_derate -early -net_delay $frc_net_early
-set_timing_derate -late -cell_delay $frc_view_late [get_lib_cells */fakeram*]
+# The macros have only a typical view: their derate replaces the cell derate on their arcs, so
+# at the slow corner it holds the view's margin and the aging together (1.14), elsewhere the
+# view's margin alone (1.10).
+if {$frc_corner eq "slow"} {
+    set_timing_derate -late -cell_delay $frc_view_late_aged [get_lib_cells */fakeram*]
+} else {
+    set_timing_derate -late -cell_delay $frc_view_late [get_lib_cells */fakeram*]
+}
 set_timing_derate -early -cell_delay $frc_view_early [get_lib_cells */fakeram*]
 
 # transition limits
@@ -110,13 +126,13 @@ if {$frc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_in*]
     # Chain ends drive scan_out in every mode, but only shift mode reads them, so functional
     # mode bounds the wire to the pin like an asynchronous output and checks no hold.
-    set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $frc_clk_period -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
 
     # resets
     # Both resets reach only the asynchronous set pins of their synchronizers. They get a bound
     # of one clk period in place of a port budget.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
+    set_max_delay $frc_clk_period -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
     # The reset synchronizers resolve a release that lands near the edge, so removal is not
     # checked from the ports.
     set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
@@ -124,10 +140,16 @@ if {$frc_mode eq "func"} {
     # time base crossing
     # The Gray count of ref_clk is sampled by the core's two-stage synchronizer. Its bits must
     # land within one clk period of each other, so the crossing is bounded to that.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
+    set_max_delay $frc_clk_period -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks clk]
     # The synchronizer's first stage may go metastable on any edge, so hold is not checked across
     # the crossing.
     set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks clk]
+
+    # The only paths from clk into ref_clk's registers are scan links into the time base, dead
+    # while scan_en is held low. At 909 ps the two clocks share no period, so the timer would
+    # give them about 1 ps. They are bounded by one clk period instead, without a hold check.
+    set_max_delay $frc_clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ref_clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ref_clk]
 } else {
     # every port in scan shift
     set shift_inputs [get_ports {rst_n ref_rst_n s_axis_t* m_axis_credit_* scan_en scan_mode scan_in*}]

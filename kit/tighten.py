@@ -162,6 +162,10 @@ def write_derates(out):
         f"set frc_net_late {1 + net:.4g}",
         f"set frc_net_early {1 - net:.4g}",
         f"set frc_view_late {1 + view:.4g}",
+        # A macro with only a typical view carries that view's margin and, at the slow corner,
+        # the same aging as the cells: the derate replaces the cell derate on its arcs, so the
+        # aging must be in it or the macro's reads are timed fresh at SS.
+        f"set frc_view_late_aged {1 + view + aging:.4g}",
         f"set frc_view_early {1 - view:.4g}",
     ]
     (out / "derates.tcl").write_text("\n".join(lines) + "\n")

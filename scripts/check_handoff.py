@@ -29,7 +29,7 @@ FUNC_BUDGETS = [
 FUNC_CONSTANT = {"scan_mode": 0, "scan_en": 0, "scan_in": 0}
 SHIFT_CONSTANT = {"scan_mode": 1, "scan_en": 1}
 SHIFT_BUDGET = 2000
-PERIODS = {"func": {"clk": 1000, "ref_clk": 10000}, "shift": {"clk": 10000, "ref_clk": 10000}}
+PERIODS = {"func": {"clk": None, "ref_clk": 10000}, "shift": {"clk": 10000, "ref_clk": 10000}}
 
 SUMMARIES = ["frc_scan.json", "frc_kit.txt", "tighten.py", "frc_trunk_layers.rpt", "trunk_layers.py"]
 COPIES = {"tighten.py": ROOT / "kit" / "tighten.py", "trunk_layers.py": ROOT / "scripts" / "trunk_layers.py"}
@@ -568,7 +568,9 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final layout")
     parser.add_argument("--gds", type=Path, help="final GDS, by default beside the DEF")
     parser.add_argument("--netlist", type=Path, help="final netlist, by default beside the DEF")
+    parser.add_argument("--clk-period", type=int, required=True, help="core clock period of the grade, ps")
     args = parser.parse_args()
+    PERIODS["func"]["clk"] = args.clk_period
     gds = args.gds or args.def_file.with_name("final.gds")
     final_netlist = args.netlist or args.def_file.with_name("final.v")
 

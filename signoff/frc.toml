@@ -16,10 +16,12 @@ gds = "$results/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/frc.sdc"]
+vars = { FRC_CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/frc.sdc"]
+vars = { FRC_CLK_PERIOD = "1000" }
 
 # memories
 [[macro]]
@@ -51,5 +53,6 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 
 [[extra_bench]]
 top = "frc_tb"
+# The design file runs the counters test in place of the second reset seed, which runs here.
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=long_frame", "+test=counters", "+test=held_half"]
+plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
