@@ -167,8 +167,9 @@ images: $(FRC_RESULTS)/7_place.def
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl >> $(FRC_LOGS)/image.log 2>&1
 	rm $(FRC_RESULTS)/7_place_cells.def
 
-# hand-off views of the final layout
+# hand-off views of the final layout, at the grade whose clk period (ps) HANDOFF_PERIOD gives
 HANDOFF ?= build/handoff
+HANDOFF_PERIOD ?= $(FRC_CLK_PERIOD)
 HANDOFF_CORNERS := ss tt ff
 corner_of_ss := slow
 corner_of_tt := typical
@@ -182,7 +183,7 @@ HANDOFF_VIEWS := $(HANDOFF)/frc.gds $(HANDOFF)/frc.lef $(HANDOFF)/frc.v \
 
 .PHONY: handoff handoff-bad
 handoff: $(HANDOFF_VIEWS)
-	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL_DIR)/final.def
+	python3 scripts/check_handoff.py $(HANDOFF) --def $(FINAL_DIR)/final.def --clk-period $(HANDOFF_PERIOD)
 
 # The hand-off check must reject every bad folder that the case script makes from the good views,
 # each with the message that cases.txt gives for it.
@@ -190,7 +191,8 @@ HANDOFF_BAD := $(HANDOFF)_bad
 handoff-bad: $(HANDOFF_VIEWS)
 	python3 tests/cases/handoff_bad.py --views $(HANDOFF) --out $(HANDOFF_BAD)
 	@passed=""; while IFS=$$'\t' read -r case message; do \
-	    if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$$case --def $(FINAL_DIR)/final.def > $(HANDOFF_BAD)/$$case.out; then \
+	    if python3 scripts/check_handoff.py $(HANDOFF_BAD)/$$case --def $(FINAL_DIR)/final.def --clk-period $(HANDOFF_PERIOD) \
+	        > $(HANDOFF_BAD)/$$case.out; then \
 	        passed="$$passed $$case"; \
 	    elif ! grep -m1 -E "FAIL $$message" $(HANDOFF_BAD)/$$case.out; then \
 	        passed="$$passed $$case"; \
@@ -238,14 +240,14 @@ $(HANDOFF)/work/frc_views.sdc: constraints/frc.sdc
 # slow clock to output. The slow functional session also writes the abstract.
 $(HANDOFF)/frc_%.lib: $(FINAL_ODB) $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
 	@mkdir -p $(FINAL_DIR)/logs $(HANDOFF)/work
-	FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_VIEW=$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) \
+	FRC_CLK_PERIOD=$(HANDOFF_PERIOD) FRC_MODE=func FRC_CORNER=$(corner_of_$*) FRC_VIEW=$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc FRC_HANDOFF=$(HANDOFF) \
 	    FRC_INPUT=$< $(if $(filter ss,$*),FRC_ABSTRACT=1) $(LAYPNR) flow/handoff.tcl > $(FINAL_DIR)/logs/handoff_$*.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/logs/handoff_$*.log; exit 1; }
 	@grep -A6 "^Endpoint" $(FINAL_DIR)/logs/handoff_$*.log | grep m_axis_tvalid || true
 
 $(HANDOFF)/frc_shift_%.lib: $(FINAL_ODB) $(HANDOFF)/work/frc_views.sdc flow/handoff.tcl $(SETUP)
 	@mkdir -p $(FINAL_DIR)/logs $(HANDOFF)/work
-	FRC_MODE=shift FRC_CORNER=$(corner_of_$*) FRC_VIEW=shift_$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc \
+	FRC_CLK_PERIOD=$(HANDOFF_PERIOD) FRC_MODE=shift FRC_CORNER=$(corner_of_$*) FRC_VIEW=shift_$* FRC_SDC=$(HANDOFF)/work/frc_views.sdc \
 	    FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff.tcl > $(FINAL_DIR)/logs/handoff_shift_$*.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/logs/handoff_shift_$*.log; exit 1; }
 
@@ -257,19 +259,40 @@ $(HANDOFF)/frc.lef: $(HANDOFF)/frc_ss.lib scripts/lef_keepout.py $(FINAL_DIR)/fi
 
 $(HANDOFF)/frc_%.sdc: $(FINAL_ODB) flow/handoff_sdc.tcl $(SETUP)
 	@mkdir -p $(FINAL_DIR)/logs $(@D)
-	FRC_MODE=$* FRC_CORNER=slow FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff_sdc.tcl \
+	FRC_CLK_PERIOD=$(HANDOFF_PERIOD) FRC_MODE=$* FRC_CORNER=slow FRC_HANDOFF=$(HANDOFF) FRC_INPUT=$< $(LAYPNR) flow/handoff_sdc.tcl \
 	    > $(FINAL_DIR)/logs/handoff_sdc_$*.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/handoff_sdc_$*.log; exit 1; }
 
-# sign-off runs: whole for release, the RTL checks for CI, and early on the placed layout
+# sign-off runs of both grades on the one layout: whole for release, the RTL checks for CI, and
+# early on the placed layout
 SIGNOFF := signoff run signoff/frc.toml
+SIGNOFF_1100 := signoff run signoff/frc_1100.toml
 SIGNOFF_RECORD ?=
-.PHONY: signoff-run signoff-ci signoff-early
+.PHONY: signoff-run signoff-run-1100 signoff-ci signoff-ci-1100 signoff-early signoff-early-1100
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_RECORD)
+signoff-run-1100:
+	$(SIGNOFF_1100) -j 8 $(SIGNOFF_RECORD)
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+signoff-ci-1100:
+	$(SIGNOFF_1100) --only lock,design,bench --out build/signoff-ci-1100
 signoff-early: $(FRC_RESULTS)/7_place.def
 	$(SIGNOFF) --early $< --out build/signoff-early
+signoff-early-1100: $(FRC_RESULTS)/7_place.def
+	$(SIGNOFF_1100) --early $< --out build/signoff-early-1100
+
+# setup census behind the clock tree: every endpoint below FRC_CENSUS_SLACK ps, by path class
+CENSUS_ODB ?= $(FRC_RESULTS)/9_post_cts.odb
+CENSUS_OUT ?= $(FRC_REPORTS)/census
+FRC_CENSUS_SLACK ?= 45
+.PHONY: census
+census: $(CENSUS_ODB)
+	@mkdir -p $(FRC_LOGS) $(dir $(CENSUS_OUT))
+	FRC_INPUT=$< FRC_CENSUS_TSV=$(CENSUS_OUT).tsv FRC_CENSUS_SLACK=$(FRC_CENSUS_SLACK) \
+	    $(LAYPNR) scripts/census.tcl > $(FRC_LOGS)/census.log 2>&1 || { tail -20 $(FRC_LOGS)/census.log; exit 1; }
+	@grep "^census:" $(FRC_LOGS)/census.log
+	python3 scripts/census.py --tsv $(CENSUS_OUT).tsv --png $(CENSUS_OUT).png > $(CENSUS_OUT).rpt
+	@cat $(CENSUS_OUT).rpt
 
 # Picture of the final layout for the README and the run records, drawn without the grid
 .PHONY: picture
