@@ -122,6 +122,13 @@ check-cells: $(FINAL_DIR)/final.def
 	python3 scripts/cell_share.py --def $< --platform $(FRC_PLATFORM) --slvt $(FRC_SLVT_LIMIT) --utilization $(FRC_UTILIZATION_LIMIT)
 checks: check-clock-slew check-clock-skew check-trunk check-cells
 
+# a spare group that can hold a 16-bit all-ones detect within 10 um of every status counter and bucket
+.PHONY: check-spares
+check-spares: $(FINAL_DIR)/final.def
+	python3 scripts/spare_reach.py --def $< --platform $(FRC_PLATFORM) --limit 10 > $(FINAL_DIR)/reports/spare_reach.rpt \
+	    || { cat $(FINAL_DIR)/reports/spare_reach.rpt; exit 1; }
+	@tail -2 $(FINAL_DIR)/reports/spare_reach.rpt
+
 # scan shift through every chain of the final netlist
 SCAN_SIM = python3 scripts/scan_sim.py --chains $(FRC_REPORTS)/9_scan_chains.rpt --platform $(FRC_PLATFORM) \
     --rams sim/fakeram_256x64.v sim/fakeram7_256x32.v
@@ -154,7 +161,7 @@ endef
 
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
 # judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades.
-SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan handoff handoff-1000
+SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
