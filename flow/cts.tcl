@@ -191,11 +191,18 @@ foreach iterm $gates {
 }
 set gate_nets {}
 set gate_drivers {}
+# Each group driver stands just off the trunk line, between its half's two quarter buffers. At
+# the middle of its gates it hung up to 17 um off the half net, whose farthest driver input then
+# saw 40.2 ps of clock slew at SS (run 23); its own output drives the few gates much more easily.
+set gate_driver_offset 2.7
 dict for {key group} $gate_groups {
     lassign $key column upper
     set half [expr {$column / 2}]
     set x [mean [lmap item $group {lindex $item 1}]]
-    set y [mean [lmap item $group {lindex $item 2}]]
+    set left_x [expr {$core_left + (4 * $half + 1) * $core_width / 8}]
+    set right_x [expr {$core_left + (4 * $half + 3) * $core_width / 8}]
+    set x [expr {min(max($x, $left_x), $right_x)}]
+    set y [expr {$band_middle + ($upper ? $gate_driver_offset : -$gate_driver_offset)}]
     set name clk_gates_${column}_$upper
     set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $half_nets $half 1]]
     lappend gate_drivers $name
@@ -376,6 +383,29 @@ foreach name $macro_buffers {
     $input disconnect
     $input connect $feed
 }
+
+# A macro whose nearest branch has no net late enough is fed from its tap, which put one macro
+# 55 ps ahead of the registers' mean (run 23). Its buffer then gets pad buffers in front, one
+# at a time while it lands early by more than a pad.
+set macro_pads 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set padded 0
+    foreach name $macro_buffers {
+        set output [[$block findInst $name] findITerm Y]
+        set macro_pin [lindex [lmap item [[$output getNet] getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0]
+        set arrival [get_property [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"] arrival_max_rise]
+        if {$register_mean - $macro_early - $arrival < $pad_step} continue
+        set feed [[[$block findInst $name] findITerm A] getNet]
+        lassign [[$block findInst $name] getLocation] x y
+        insert_buffer -net [$feed getName] -load_pins [get_pins $name/A] -buffer_cell $pad_cell \
+            -location [list [microns $x] [microns $y]] -buffer_name clk_macro_pad -net_name clk_macro_pad
+        incr padded
+    }
+    incr macro_pads $padded
+    if {!$padded} break
+}
+puts "cts: $macro_pads pad buffers ahead of macro buffers"
 set_dont_touch [get_cells $macro_buffers]
 
 # Time base feed in shift mode. On the quarter net the time base registers saw clk some 80 ps

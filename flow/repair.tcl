@@ -81,6 +81,28 @@ improve_placement
 estimate_parasitics -placement
 repair_design_all
 
+# port buffers
+# Every switching port needs a buffer between it and the logic. Repair puts one on most ports
+# for the slew limit, and hold repair on some more, but ports that needed neither met logic
+# directly on one layout (m_axis_credit_dest, run 23). Each such port gets a buffer here.
+set block [ord::get_db_block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ref_clk}} continue
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] == 0} continue
+    if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|HB)}]] == 0} continue
+    lappend port_nets [$net getName]
+}
+foreach net $port_nets {
+    insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffered
+}
+if {[llength $port_nets]} {
+    set_dont_touch [get_cells port_buffer*]
+}
+puts "repair: [llength $port_nets] port buffers ([join $port_nets { }])"
+
 # Spare cells join here, so that the repairs above see none of them and legalization moves
 # only the cells that they land on.
 source flow/spares.tcl
