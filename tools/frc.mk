@@ -267,11 +267,13 @@ $(HANDOFF)/frc_%.sdc: $(FINAL_ODB) flow/handoff_sdc.tcl $(SETUP)
 SIGNOFF := signoff run signoff/frc.toml
 SIGNOFF_1100 := signoff run signoff/frc_1100.toml
 SIGNOFF_RECORD ?=
+# The 1.1 GHz level keeps listed items open (signoff/pending), so it takes --record, not --release.
+SIGNOFF_1100_RECORD ?=
 .PHONY: signoff-run signoff-run-1100 signoff-ci signoff-ci-1100 signoff-early signoff-early-1100
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_RECORD)
 signoff-run-1100:
-	$(SIGNOFF_1100) -j 8 $(SIGNOFF_RECORD)
+	$(SIGNOFF_1100) -j 8 $(SIGNOFF_1100_RECORD)
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 signoff-ci-1100:
