@@ -368,3 +368,67 @@ row (E6) came from the first routed trial.
        QN outputs beside the counter, which has no spare cells of these
        kinds within reach; the counters then keep 179 to 242 ps of slack.
      - routed trial and final timing by counter at SS (run 19)
+
+Findings on the release 2.0 plan
+--------------------------------
+
+These rows were read from the plan of release 2.0 (the 1.1 GHz grade), its
+limits, the released RTL, bench, constraints and run records, before any
+flow was run at 909 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A stage added on the data path to meet 909 ps makes cut-through 9
+       cycles. The bench fails every pixel beat that does not take exactly
+       8, and its start-lead check assumes the ingress-to-bank depth.
+     - high
+     - Cut-through stays exactly 8 cycles. The census gave no reason for
+       an RTL change, so release 2.0 carries release 1.2's RTL and no
+       stage moves.
+     - the cut-through and binned cut-through runs of the locked bench;
+       sign-off's bench_cut_through_cycles goal on both levels (run 24)
+   * - G2
+     - With one design file at 1.0 ns for both levels, sign-off runs the
+       power workload at 1.0 ns while the constraints time 909 ps, so IR
+       judges 1.0 GHz activity for the faster grade.
+     - high
+     - Each level has its own design file with clk at its grade, and its
+       modes pass that period to the constraints (FRC_CLK_PERIOD, 1000
+       and 909 ps).
+     - ``signoff run`` of both levels with the release bars, power and IR
+       of each grade (run 24)
+   * - G3
+     - A census at placement times ideal clocks, so about 50 ps of skew,
+       the clock derates and the gates' early clocks are missing.
+     - high
+     - The census is taken behind the tree with propagated clocks, every
+       class below +45 ps listed with count, worst slack and place.
+     - census at 909 ps behind the tree, before and after its repair
+       (run 22)
+   * - G4
+     - A kept outline cannot hold 52% once the netlist changes, and one
+       that follows a netlist grown by more than about 5% passes the
+       34,400 um2 slot.
+     - medium
+     - The outline is derived at 52% and 1.6:1 from the new netlist with
+       the macros in place. Standard-cell area at the floorplan grew 1.4%
+       (4,654.5 against 4,589.7 um2).
+     - floorplan check at the census and at release, die_area_um2 goal on
+       both levels (runs 22 and 24)
+   * - G5
+     - The macros' late derate of 1.10 at every corner replaces the aged
+       1.09, so their arcs carry no aging at SS in releases 1.0 to 1.2.
+     - high
+     - Macros take 1.14 late at SS and 1.10 elsewhere, from the kit
+       script's derate table through the constraints.
+     - release 1.2's layout timed again with it (run 21): setup unchanged
+       at +27.6 ps, worst macro read +285.9 ps against +294.6 ps;
+       sign-off slack on both levels (run 24)

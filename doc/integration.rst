@@ -6,8 +6,9 @@ image signal processor (ISP). It takes one 256-bit credit-controlled stream
 from the sensor contexts, decides per frame whether each frame passes, is
 decimated or is skipped, spills the admitted words into four banks of SRAM
 macros (20 macros in all), and sends them on to the ISP on a second stream
-of the same format. It is built at six contexts for 1.0 GHz at the slow
-corner on ASAP7, for automotive grade. Port behaviour is specified in the FRC
+of the same format. It is built at six contexts on ASAP7 for automotive
+grade, and one layout serves two speed grades at the slow corner: 1.1 GHz
+and 1.0 GHz. Port behaviour is specified in the FRC
 interface, and the reasons behind the floorplan, clocks and power are given
 in the FRC design plan.
 
@@ -126,7 +127,8 @@ Clocks
 =======  =========  =======================================================
 clock    frequency  domain
 =======  =========  =======================================================
-clk      1.0 GHz    every other register and all 20 macros
+clk      1.1 GHz    every other register and all 20 macros (1.0 GHz in the
+                    standard grade, on the same layout)
 ref_clk  100 MHz    8-bit Gray time-base counter and its reset synchronizer
 =======  =========  =======================================================
 
@@ -258,14 +260,14 @@ in that figure.
 Spare cells
 -----------
 
-The block's base layers hold 396 spare cells in 44 groups spread over the
-logic band, named ``spare_*``: NAND2, NOR2, INV, BUF, AOI22, AO22 and scan
-flops of all three flavours, inputs tied low through each group's own tie
-cell, outputs open, the flops on clk and on no chain. They let a later
-functional fix be made in the metal layers alone (FRC design plan, Spare
-cells and decaps). They are in the netlist and the views, and the chip
-needs to do nothing for them. Release 1.2 uses none of them, and all 396
-remain.
+The block's base layers hold spare cells named ``spare_*`` in groups of 13:
+five OR4, a NOR4, an AND4, an AOI211, an OAI211, a BUFx4, a tie cell and two
+scan flops. Groups sit beside every status counter and token bucket and on
+a grid over the rest of the logic band, inputs tied low through each
+group's own tie cell, outputs open, the flops on clk and on no chain. They
+let a later functional fix be made in the metal layers alone (FRC design
+plan, Spare cells and decaps). They are in the netlist and the views, and
+the chip needs to do nothing for them.
 
 Release 1.2
 -----------
@@ -308,7 +310,7 @@ so the chip must not derate the block's arcs again.
 ======  =============  ===========  ===========  ==================
 corner  cell, late     cell, early  net          SRAM macros
 ======  =============  ===========  ===========  ==================
-SS      1.09           0.95         1.05 / 0.95  1.10 / 0.90
+SS      1.09           0.95         1.05 / 0.95  1.14 / 0.90
 TT      1.05           0.95         1.05 / 0.95  1.10 / 0.90
 FF      1.05           0.95         1.05 / 0.95  1.10 / 0.90
 ======  =============  ===========  ===========  ==================
@@ -317,8 +319,10 @@ The SS late derate is 5% OCV plus 4% aging for the 15-year mission profile.
 It applies to clock and data cells alike, because the launch clock ages as
 well. Hold is checked on fresh silicon at FF, and the SS hold check carries
 the aged capture clock, which is pessimistic. The macros have a typical view
-only, and their 10% derate covers the corners. ``frc_kit.txt`` lists these
-values as the kit tightening wrote them.
+only, and their 10% derate covers the corners, with the 4% aging on top at
+SS. Views of releases 1.0 to 1.2 carry 1.10 on the macros at SS; no port
+arc passes through a macro. ``frc_kit.txt`` lists these values as the kit
+tightening wrote them.
 
 Hand-off files
 --------------

@@ -343,21 +343,24 @@ and data paths alike because the launch clock path ages as well. Hold is
 checked on fresh silicon at the FF corner. The SS hold check still carries
 the aged capture clock, which is pessimistic. The SRAM instances carry a 10%
 derate because their Liberty view is typical only, so every figure on a
-macro path is an estimate.
+macro path is an estimate. A derate on an instance replaces the cell derate,
+so at SS the macros take 1.14 late, the view's 10% and the 4% aging, and
+1.10 at TT and FF. Releases 1.0 to 1.2 gave them 1.10 at every corner.
 
 Timing budgets
 --------------
 
-A flop-to-flop stage at SS is 1000 ps less 30 ps of uncertainty and about
-40 ps of skew. The SDFH flop takes about 110 ps from clock to QN and needs
+The block is built for the 1.1 GHz grade, a period of 909 ps, and the same
+layout is also judged at 1.0 GHz. A flop-to-flop stage at SS is 909 ps less
+30 ps of uncertainty and about 40 ps of skew. The SDFH flop takes about 110 ps from clock to QN and needs
 about 40 ps of setup at 40 ps slews, and with the 9% derate the pair costs
-about 160 ps. That leaves about 770 ps of derated logic per stage. The aging
-part of the derate, 4% over roughly 1000 ps of data path and unshared clock
-path, costs about 40 ps beyond OCV.
+about 160 ps. That leaves about 680 ps of derated logic per stage (770 ps
+at 1.0 GHz). The aging part of the derate, 4% over roughly 900 ps of data
+path and unshared clock path, costs about 36 ps beyond OCV.
 
 A macro read takes 218 ps from clock to output in the kit's view, about
-240 ps with the 10% derate and about 250 ps with the net to the read
-register. That register sits in the band next to the macros, so the rest of
+249 ps with the aged 14% derate and about 260 ps with the net to the read
+register, which leaves about 560 ps for the rest of the read path. That register sits in the band next to the macros, so the rest of
 the read path starts from a flop. A macro write starts from a register at
 the bank within 40 um of the pins and has 50 ps of setup, which leaves most
 of the stage to the drivers.
@@ -372,8 +375,8 @@ is the corner that sets it.
 =====================  ======================================================
 item                   budget
 =====================  ======================================================
-flop to flop           about 770 ps of logic at SS, derated
-macro read             about 250 ps derated, registered next to the macros
+flop to flop           about 680 ps of logic at SS, derated (909 ps clock)
+macro read             about 260 ps derated, registered next to the macros
 macro write            register under 40 um from the pins, 50 ps setup,
                        clock tapped about 25 ps early
 slew                   60 ps on data nets, 40 ps on clock nets, every corner
@@ -419,30 +422,37 @@ Spare cells and decaps
 
 The base layers carry spare cells, so that a later functional fix can be
 made in the metal layers alone. After placement repair, and before the
-last legalization, a grid of 23 by 14 um over the logic band gets one spare
-group at each point that lies clear of the macros, their channels and the
-northeast keep-out by 2 um. There are 44 groups of nine cells:
+last legalization, groups are placed first beside the registers that a fix
+is most likely to touch, the 42 status counters, BAD_BEATS and the six
+token buckets, until each has a group within 8 um of its centroid (10 um is
+the limit, which leaves room for legalization). The seven saturating error
+counters get a group each. The rest of the logic band gets one group at each
+point of a 23 by 14 um grid that lies clear of the macros, their channels
+and the northeast keep-out by 2 um and holds no register group. Each cell
+takes the nearest free sites, so no design cell is moved. A group holds 13
+cells:
 
-=====================  ======================================
+=====================  ================================================
 cell                   use
-=====================  ======================================
+=====================  ================================================
 TIELOx1, R             drives every input of the group
-NAND2x1, NOR2x1, R     gates
-INVx2, BUFx2, R        polarity and repeaters
-AOI22x1, AO22x1, R     and-or logic and a two-input mux
+OR4x1 (5), R           wide terms, such as a 16-bit all-ones detect
+NOR4xp75, AND4x1, R    the detect's last stage in either polarity
+AOI211x1, OAI211xp5    and-or logic of three and four inputs
+BUFx4, R               a repeater for a loaded register output
 SDFHx1, R              a register
 SDFHx1, L or SL        a register of the other flavours, in turn
-=====================  ======================================
+=====================  ================================================
 
-That is 396 cells, about 1.3% of the synthesized logic, and 99% of the
-logic cells have a group within 27 um. The gates' inputs are tied low
-through the group's own tie cell, and their outputs are open. Every spare
-is named ``spare_*`` and held with dont_touch, so that repair neither sizes
-nor removes it. The spare flops hang on clk and the tree reaches them. The
-tree builder stops on a held sink, so the clock stage lifts the hold from
-the flops while it runs. Their D, SI and SE pins are tied low, so they
-hold 0, and they are on no scan chain. Spares are counted apart from the
-placed cells.
+The kit's scan flop has only QN, so an all-ones detect of a 16-bit counter
+is four OR4 of the QN outputs and a fifth OR4, which gives "not full", or
+the NOR4 in its place, which gives "full". Release 2.0 places 49 groups,
+15 of them beside registers (the count follows the placement), 637 cells in
+all. ``make check-spares`` reports, for each counter and bucket, the
+nearest group that can still hold such a detect and its distance, and fails
+past 10 um. The NOR4 and OAI211 cells exist only in the kit's small xp
+sizes, which synthesis and repair do not use, but a spare drives one short
+new net.
 
 A metal-only fix works as follows. The new logic is mapped onto spare
 cells near the registers it serves, in the flavour of its neighbours. In
@@ -458,11 +468,12 @@ The fix's RTL and netlist must still pass the equivalence check against
 each other, and the spare groups that remain keep their ties.
 
 The first fix after release 1.1 (release 1.2, below) found the limits of
-this plan. Register outputs near a counter's top bits already drive four
-to six pins on x1 and x2 cells, so a branch to a group 8 to 15 um away
-breaks the 60 ps limit, and a 16-input term needs more two-input gates
-than the groups within reach hold. A next plan would put spare 4-input
-gates and buffers beside the register banks rather than on a fixed grid.
+the earlier plan, 44 grid groups of two-input gates. Register outputs near
+a counter's top bits already drive four to six pins on x1 and x2 cells, so
+a branch to a group 8 to 15 um away broke the 60 ps limit, and a 16-input
+term needed more two-input gates than the groups within reach held. The
+groups above answer both with 4-input gates, a BUFx4 and groups beside the
+registers.
 
 Decap cells fill part of the free sites before detailed routing, so that
 the router works around them. The standard cells draw about 24 mW of the
@@ -481,15 +492,16 @@ Release 1.2
 -----------
 
 Release 1.2 makes PARITY_ERRORS (each context) and BAD_BEATS saturate at
-0xFFFF (FRC interface, Registers). It is built as an ECO on release 1.1's
-routed layout: rtl/, tb/ and model/ stay at release 1.1, and eco/ holds the
-patches that make applies to copies for the ECO level (signoff/frc_eco1.toml).
+0xFFFF (FRC interface, Registers). It was built as an ECO on release 1.1's
+routed layout: at its commit rtl/, tb/ and model/ stay at release 1.1, and
+eco/ holds the patches that make applied to copies for the ECO level. From
+release 2.0 the change is part of rtl/, tb/ and model/ themselves.
 
 In each counter the all-ones term blocks the event at one input of the
 gate that drives the event, ahead of the gates where the reset joins, so a
 saturated counter still clears at reset. The driver passes the blocked
 value through (an AND input held low, or an OR input held high, forces its
-output), which ``scripts/eco_map.py`` checks for every driver. Blocking the
+output), which the ECO's mapping script checked for every driver. Blocking the
 pin rather than the event net keeps the event nets' wires, which run to the
 counters on M5 to M7.
 
