@@ -7,8 +7,9 @@ context, refilled from a 100 MHz time base, decides for every frame whether
 it passes, is decimated by 2:1 binning or is skipped, and the admitted words
 are spilled into per-context rings held in four banks of SRAM (20 macros)
 before they leave on an egress stream of the same format. The block is built
-on ASAP7 for 1.0 GHz at the slow corner, for automotive grade with a 4%
-aging derate. The chip carries two instances.
+on ASAP7 at the slow corner for automotive grade with a 4% aging derate,
+and one layout serves two speed grades: 1.1 GHz and 1.0 GHz. The chip
+carries two instances.
 
 ![Final layout](runs/frc_layout.png)
 
@@ -16,6 +17,11 @@ The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
 integration notes (doc/integration.rst). The congestion of the final global
 routes is drawn in runs/frc_congestion.png.
+
+**Release 2.0** closes the block at 1.1 GHz as a new implementation from
+release 1.2's RTL, on the same process, library, metal stack, aging rules
+and outline bound. The release run's record (runs/r24_release_2_0.rst)
+names its commit and gives its figures at both grades.
 
 **Release 1.2** is commit 0ead738. A clean checkout of it ran `make
 signoff` (run 20, runs/r20_release_1_2.rst): it rebuilt release 1.1's
@@ -225,11 +231,11 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, the floorplan check (which builds on through the chain order behind the clock tree), and for release 1.2 the design and bench checks of the ECO level on the patched copies and its early run on the patched RTL's synthesized netlist |
-| `make gds` | release 1.1: RTL to GDS, every stage saved in build/frc/ |
-| `make eco-gds` | release 1.2 on release 1.1's layout, in build/frc_eco1/: patched copies of RTL, bench and model, the patched RTL synthesized, the counter edit (`eco-map`, `eco-edit`), the changed nets routed alone (`eco-route`) and the GDS |
-| `make eco-equivalence`, `eco-equivalence-bad`, `eco-wiring`, `eco-masks`, `eco-bench` | the edit proved against the patched RTL before wiring, and the same proof seen rejecting a planted fault; every other net's wiring byte for byte; the mask list; the patched bench's fifteen runs |
-| `make signoff` | rebuilds both layouts, runs `signoff run signoff/frc.toml` whole and the own checks on release 1.1's layout, then the release 1.2 checks above, `signoff run signoff/frc_eco1.toml` whole and the own checks on the ECO layout (`eco-checks`: clock, trunk and cell checks, scan shift, four-state check on the netlist, floorplan check, hand-off views in build/handoff_eco1/). `SIGNOFF_RECORD=--record` or `--release` goes to release 1.1's level, `ECO_SIGNOFF_RECORD=--record` to the ECO's |
+| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
+| `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
+| `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release` (with `--record` after a change) goes to frc, `SIGNOFF_1100_RECORD=--record` to frc_1100 |
+| `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
