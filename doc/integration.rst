@@ -328,7 +328,12 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file into build/handoff/ from the filled layout
-and then checks each one against that layout. One file is rebuilt by naming
+for the 1.1 GHz grade and then checks each one against that layout.
+``make handoff-1000`` writes and checks the same set for the 1.0 GHz grade
+in build/handoff_1000/. The two sets differ only in the SDC files, whose
+clk period and one-period bounds follow the grade. Every other file, the
+six Liberty views included, came out byte for byte the same at both grades
+(run 24), since the views' arcs do not depend on the period. One file is rebuilt by naming
 it, for example ``make build/handoff/frc_tt.lib``. ``make handoff-bad`` runs
 the same check on seven bad copies of the folder (a pin removed, a pin moved
 to another layer, the keep-out closed, SS and FF swapped, a port budget

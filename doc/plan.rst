@@ -240,7 +240,7 @@ Clock tree as built
 
 The clock stage builds the trunk itself and leaves only the leaf trees to
 the tree builder. Every clock cell is SLVT, and the counts below are those
-of the run 17 layout, 614 cells in all.
+of release 2.0's layout (run 24), 630 cells in all.
 
 ========================  =====  ================  ==========================
 stage                     count  cell              place
@@ -252,12 +252,15 @@ centre, halves, quarters  7      BUFx24            middle of the band
 taps                      16     BUFx16f           8 by 2, a quarter of the
                                                    band height in from its
                                                    edges
-clock gate drivers        7      BUFx16f           middle of their gates
-leaf trees                505    BUFx4f to         tree builder, 20 ps skew
+clock gate drivers        7      BUFx16f           2.7 um off the trunk
+                                                   line, above their gates
+leaf trees                516    BUFx4f to         tree builder, 20 ps skew
                                  BUFx16f           target
-balance pads              57     BUFx6f            after a branch's driver
+balance pads              61     BUFx6f            after a branch's driver
 macro clock buffers       20     BUFx12f           next to each macro's
                                                    clock pin
+macro pads                1      BUFx6f            ahead of a macro buffer
+                                                   that lands early
 ========================  =====  ================  ==========================
 
 The root's net and the eight trunk nets below it, and the seven gate-driver
@@ -272,13 +275,18 @@ about 115 um from their registers. They hang on the half nets through one
 driver for each group of gates in a quarter-wide column and half of the
 band. The trees behind the gates come out one level deeper than those
 behind the taps, and the driver and the gate together take about as long as
-a quarter buffer and a tap.
+a quarter buffer and a tap. Each driver stands 2.7 um off the trunk line,
+between its half's two quarter buffers, rather than at the middle of its
+gates: 17 um below the line, the farthest driver on the east half net saw
+40.2 ps of clock slew at SS (run 23).
 
 A branch whose registers see the clock at least 14 ps before the latest
 branch gets a pad buffer in series after its driver, in up to six rounds.
 Each macro's clock buffer is fed from the net of its tap's branch, within
 40 um of the pin, that lands it closest to 25 ps ahead of the registers'
-mean, to open the macros' 50 ps input hold. The time base's clock mux takes
+mean, to open the macros' 50 ps input hold. A macro whose branch offers no
+net late enough is fed from the tap, and its buffer then gets pad buffers
+in front while it lands more than one pad early. The time base's clock mux takes
 clk for scan mode from the branch net that brings the time base registers
 closest to that mean.
 
