@@ -12,12 +12,11 @@ and 1.0 GHz. Port behaviour is specified in the FRC
 interface, and the reasons behind the floorplan, clocks and power are given
 in the FRC design plan.
 
-Figures below name the run they come from. Run 17 is the signed-off layout
-of release 1.1, built by ``make signoff``, and run 18 rebuilt it from a clean
-checkout of the release commit. The same make writes the
-hand-off views and runs the hand-off check and the own clock checks at every
-corner, and the figures read from the views or the clock tree come from
-those checks.
+Figures below name the run they come from. Runs 24 and 25 built release
+2.0's layout with ``make signoff`` from clean checkouts, byte for byte the
+same layout. The same make writes the hand-off views of both grades and runs
+the hand-off check and the own clock checks at every corner, and the figures
+read from the views or the clock tree come from those checks.
 
 Two instances
 -------------
@@ -42,31 +41,32 @@ the block's outline and turns with the instance's orientation.
 Outline and pins
 ----------------
 
-The outline and pin positions of run 17 sit in this one table, and the
-abstract (``frc.lef``) of the same run gives every pin's exact shape. They
-are those of release 1.0 (run 13). Pin
-positions are the centres of the pin shapes.
+The outline and pin positions of run 24 sit in this one table, and the
+abstract (``frc.lef``) of the same run gives every pin's exact shape. The
+outline follows release 2.0's synthesized netlist, so it and the pins moved
+from release 1.x by up to half a micron in the die and by about a micron
+along the edges. Pin positions are the centres of the pin shapes.
 
 ==========================================  =================================
-item (run 17)                               value
+item (run 24)                               value
 ==========================================  =================================
-die                                         232.85 x 145.53 um
-core                                        230.69 x 143.37 um, 1.08 um in
+die                                         233.28 x 145.80 um
+core                                        231.12 x 143.64 um, 1.08 um in
                                             from the die edge
-keep-out, northeast corner                  x 207.85 to 232.85 um,
-                                            y 120.53 to 145.53 um
+keep-out, northeast corner                  x 208.28 to 233.28 um,
+                                            y 120.80 to 145.80 um
 west, scan_in, scan_mode, scan_en           y 1.60 to 21.04 um
-west, s_axis_tdata, s_axis_tuser            y 50.56 to 96.35 um
-west, clk, ref_clk, ref_rst_n, rst_n        y 72.73 to 73.74 um
-west, s_axis_credit_dest and _valid         y 90.30 to 91.60 um
-west, s_axis_tdest, s_axis_tlast            y 93.47 to 94.04 um
-west, s_axis_tvalid                         y 96.49 um
-west, scan_out                              y 124.57 to 126.73 um
-east, m_axis_*, m_axis_credit_*,            y 43.64 to 88.43 um
+west, s_axis_tdata, s_axis_tuser            y 50.70 to 96.49 um
+west, clk, ref_clk, ref_rst_n, rst_n        y 73.45 to 73.88 um
+west, s_axis_credit_dest and _valid         y 75.18 to 75.90 um
+west, s_axis_tdest, s_axis_tlast            y 93.61 to 94.19 um
+west, s_axis_tvalid                         y 96.64 um
+west, scan_out                              y 124.86 to 127.02 um
+east, m_axis_*, m_axis_credit_*,            y 51.56 to 96.35 um
 parity_error
 M9 supply straps, first VSS and VDD         x 4.28 and 7.48 um, 1.6 um wide,
                                             every 21.6 um, y 1.071 to
-                                            144.459 um
+                                            144.729 um
 ==========================================  =================================
 
 Every signal pin is a 0.084 x 0.024 um shape on M4 at the die edge, at
@@ -89,11 +89,13 @@ and hold uncertainty 10 ps on both clocks.
 edge  ports                                 dir  func max / min  shift max /
                                                                  min
 ====  ====================================  ===  ==============  ===========
-west  clk                                   in   1,000 ps        10,000 ps
-                                                 period          period
+west  clk                                   in   909 ps period   10,000 ps
+                                                 (1,000 ps at    period
+                                                 1.0 GHz)
 west  ref_clk                               in   10,000 ps       ignored
                                                  period
-west  rst_n, ref_rst_n                      in   1,000 to the    2,000 / 0
+west  rst_n, ref_rst_n                      in   one period      2,000 / 0
+                                                 to the
                                                  synchronizers,
                                                  no hold
 west  s_axis_tvalid, s_axis_tdata,          in   400 / 0         2,000 / 0
@@ -102,7 +104,8 @@ west  s_axis_tvalid, s_axis_tdata,          in   400 / 0         2,000 / 0
 west  s_axis_credit_valid,                  out  450 / 0         2,000 / 0
       s_axis_credit_dest
 west  scan_in[15:0], scan_en, scan_mode     in   held low        2,000 / 0
-west  scan_out[15:0]                        out  1,000 from the  2,000 / 0
+west  scan_out[15:0]                        out  one period      2,000 / 0
+                                                 from the
                                                  chain ends,
                                                  no hold
 east  m_axis_tvalid, m_axis_tdata,          out  500 / 0         2,000 / 0
@@ -113,11 +116,12 @@ east  m_axis_credit_valid,                  in   400 / 0         2,000 / 0
 ====  ====================================  ===  ==============  ===========
 
 In shift mode ``scan_en`` and ``scan_mode`` are held high. The budgets above
-are those of the hand-off SDC files of run 17, and the Liberty views give
-the block's side of every budget. The hand-off check of run 17 reads the
+are those of the hand-off SDC files of run 24, the same at both grades
+apart from the period and the one-period bounds, and the Liberty views give
+the block's side of every budget. The hand-off check of run 24 reads the
 largest entry of each view's clock-to-output tables, which lies at the
-heaviest load the tables cover. It is 717.4 ps to ``m_axis_tvalid`` at SS,
-523.5 ps at TT and 416.8 ps at FF, and 800.5, 600.9 and 508.6 ps to
+heaviest load the tables cover. It is 642.2 ps to ``m_axis_tvalid`` at SS,
+476.5 ps at TT and 384.9 ps at FF, and 848.9, 637.7 and 538.9 ps to
 ``scan_out[0]`` in shift. At the 10 fF of the constraints the delays are
 shorter.
 
@@ -148,23 +152,24 @@ from the port to every sink, with the constraints' BUFx2 driving the port.
 corner  Liberty clock tree      earliest  register  latest      skew
         path at 40 ps slew      sink      mean      sink
 ======  ======================  ========  ========  ==========  ========
-SS      224.7 to 300.6 ps       256.6 ps  293.2 ps  307.9 ps    51.3 ps
-TT      180.0 to 235.6 ps       196.4 ps  223.4 ps  235.2 ps    38.8 ps
-FF      156.1 to 201.6 ps       168.9 ps  191.6 ps  202.6 ps    33.6 ps
+SS      219.1 to 299.6 ps       250.5 ps  291.1 ps  307.3 ps    56.8 ps
+TT      176.1 to 234.8 ps       192.4 ps  222.0 ps  234.7 ps    42.3 ps
+FF      153.2 to 200.9 ps       165.9 ps  190.5 ps  201.8 ps    35.9 ps
 ======  ======================  ========  ========  ==========  ========
 
-The Liberty columns are those that the hand-off check of run 17 read from
-its views. The other columns come from the own clock check of run 17, which
+The Liberty columns are those that the hand-off check of run 24 read from
+its views, the same at both grades. The other columns come from the own
+clock check of run 24, which
 ``make signoff`` runs at all three corners in both modes on the extraction
 of the final layout, the one the hand-off SPEF files carry. The table gives
 the functional mode, and shift mode differs by at most 0.1 ps. The earliest
 sinks are macro clock pins, which are tapped early on purpose to open the
-macros' input hold. The macros' mean arrival is 21.6 ps ahead of the
-registers' mean at SS, 15.8 ps at TT and 13.3 ps at FF. The ``ref_clk``
-tree is 84.5 to 104.0 ps at SS, 65.2 to 80.5 ps at TT and 54.5 to 67.8 ps
-at FF in the same views. Release 1.1 moved the clock by a few ps against
-release 1.0 (316.4 ps latest at SS), so a chip balanced to 1.0 must be
-balanced again.
+macros' input hold. The macros' mean arrival is 19.2 ps ahead of the
+registers' mean at SS, 14.1 ps at TT and 12.1 ps at FF. The ``ref_clk``
+tree is 105.4 to 126.8 ps at SS, 81.3 to 98.1 ps at TT and 68.0 to 82.8 ps
+at FF in the same views. Release 2.0 is a new layout, and its register mean
+moved by about 2 ps against release 1.2's, and the ``ref_clk`` tree by
+about 20 ps, so a chip balanced to release 1.2 must be balanced again.
 
 Resets
 ------
@@ -204,12 +209,12 @@ Test mode is entered and left as follows:
    directly from their ports.
 
 Shift runs at up to 100 MHz on clk alone, and the chains need no lockup
-latches. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Run 17 has
+latches. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Run 24 has
 8,151 scan flops in chains of 509 or 510 flops, ordered by leaf clock net
-once the tree stands, so the order differs from release 1.0's. The only
-flops outside the chains are the four reset synchronizer flops, the eight
-first stages of the Gray synchronizer and the 88 spare flops, which hold
-0. The kit's SDFH scan flop has only an inverted output,
+once the tree stands, so the order differs from every earlier release's.
+The only flops outside the chains are the four reset synchronizer flops,
+the eight first stages of the Gray synchronizer and the 98 spare flops,
+which hold 0. The kit's SDFH scan flop has only an inverted output,
 so the data inverts from stage to stage, and 9 of the 16 chains invert end
 to end. ``frc_scan.json`` describes every chain (Hand-off files).
 
@@ -218,13 +223,13 @@ Keep-out
 
 A 25 x 25 um square at the northeast corner of the die is reserved for the
 chip's process monitor and thermal sensor. The block places no cells there
-and routes no signal through it on any layer (run 17), so the chip can place
+and routes no signal through it on any layer (run 24), so the chip can place
 the monitor there and wire it on M1 to M4, coming in across the block's
 north or east edge.
 
 The block's power grid is not cut back over the keep-out. Its M5 and M6
 straps, M7 risers and M8 and M9 mesh all cross it, among them one VSS and
-one VDD strap on M9 (x 220.28 to 225.08 um in run 17). The chip must
+one VDD strap on M9 (x 220.28 to 225.08 um in run 24). The chip must
 therefore route nothing over the keep-out on M5 or above. The abstract is
 open over the keep-out on M1 to M4 and on the threshold-voltage layers and
 obstructed on M5 and above, and no pin lies in the keep-out.
@@ -244,16 +249,19 @@ strap, each net repeating every 21.6 um. The chip's grid connects to these
 straps along their length.
 
 The static IR budget is 3% per rail inside the block, from the M9 straps
-down to the cells. Run 17 measured 1.61% on VDD and 1.60% on VSS, so the
-block uses about 54% of its own budget. The figure assumes every macro
-active at 6 mW per 256x64 and 3 mW per 256x32 macro. In the chip the drops
+down to the cells. At 1.1 GHz sign-off measured 1.78% (runs 24 and 25),
+so the block uses about 60% of its own budget, with every macro active at
+6.6 mW per 256x64 and 3.3 mW per 256x32 macro, the 1.0 GHz figures scaled
+with the clock. At 1.0 GHz, with 6 and 3 mW, it is 1.63%. In the chip the drops
 add, and the chip's own grid down to the M9 straps must be budgeted on top
 of the block's 3%. A chip that allowed 5% from its supply to any cell, for
 example, would have 2% left for its own grid over each instance.
 
-On the bench workload at TT the block draws 132.4 mW, of which 109.5 mW is
-in the macros (run 17, an estimate from the macros' typical views and the
-specified macro power). The two instances together draw about 265 mW. The
+On the bench workload at TT the block draws 145.5 mW at 1.1 GHz, of which
+119.7 mW is in the macros, and 133.0 mW at 1.0 GHz, 109.5 mW of it in the
+macros (runs 24 and 25, estimates from the macros' typical views and the
+specified macro power). The two instances together draw about 291 mW at
+1.1 GHz. The
 block's decaps (about 80 pF) have no Liberty view, so their leakage is not
 in that figure.
 
@@ -269,37 +277,20 @@ let a later functional fix be made in the metal layers alone (FRC design
 plan, Spare cells and decaps). They are in the netlist and the views, and
 the chip needs to do nothing for them.
 
-Release 1.2
------------
+Releases 1.2 and 2.0
+--------------------
 
-Release 1.2 changes one register behaviour: PARITY_ERRORS (each context)
+Release 1.2 changed one register behaviour: PARITY_ERRORS (each context)
 and BAD_BEATS stop at 0xFFFF and stay there until the core reset, where
-release 1.1 wraps them to 0 (FRC interface, Registers). The other six
-counters wrap as before, and the ports, pins, outline, clock tree and every
-release 1.1 cell's place are unchanged. Software that reads these two
-counts as differences between samples must treat 0xFFFF as "at least
-65,535".
+release 1.1 wraps them to 0 (FRC interface, Registers). Software that reads
+these two counts as differences between samples must treat 0xFFFF as "at
+least 65,535". Release 1.2 was an ECO on release 1.1's layout, with the
+same pins and outline, and respun the base layers and M1 to M4.
 
-The change adds 66 cells in former filler sites, so it is not metal-only.
-These GDS layers differ from release 1.1's, and their masks respin (run 19,
-``make eco-masks``):
-
-=================  ===================================================
-group              layers
-=================  ===================================================
-base               well, fin, Gate, GCut, Active, Nselect, Pselect,
-                   LIG, LISD, V0, SDT, SLVT, LVT, BOUNDARY
-metal              M1, V1, M2, V2, M3, V3, M4
-unchanged          V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
-=================  ===================================================
-
-Its hand-off views are written by ``make eco-checks`` into
-build/handoff_eco1/, with the same files and checks as release 1.1's, and
-the hand-off check passed on them (run 19). Pins, outline and port budgets
-are release 1.1's. The clock to output of m_axis_tvalid is 566.9 ps at SS
-in both releases' views, and the arcs of the first output pins read within
-half a ps; the views were not compared arc by arc, since the tables' break
-points differ between the two writes.
+Release 2.0 has release 1.2's function exactly and a new layout, so every
+mask is new, and the outline, pin positions and clock arrivals above moved
+slightly. It serves the 1.1 GHz grade and the 1.0 GHz grade with one
+layout and one set of views apart from the SDC files.
 
 Derates in the views
 --------------------
@@ -338,7 +329,7 @@ it, for example ``make build/handoff/frc_tt.lib``. ``make handoff-bad`` runs
 the same check on seven bad copies of the folder (a pin removed, a pin moved
 to another layer, the keep-out closed, SS and FF swapped, a port budget
 changed, two scan flops swapped, a summary missing) and fails unless each is
-rejected. The hand-off check of run 17 passed on all 19 files below.
+rejected. The hand-off check of run 24 passed on all 19 files below, at both grades.
 
 =========================  ===================================================
 file                       content
@@ -362,14 +353,14 @@ frc_scan.json              scan chain description, generated from the chain
 frc_kit.txt                what the kit tightening changed, by library, and
                            the derates
 tighten.py                 the kit tightening script that made it
-frc_trunk_layers.rpt       clock trunk wire by layer, 99.32% on M6 and M7 in
-                           run 17
+frc_trunk_layers.rpt       clock trunk wire by layer, 99.27% on M6 and M7 in
+                           run 24
 trunk_layers.py            the script that measured it
 =========================  ===================================================
 
 Each Liberty view comes from a session with one corner and one mode loaded,
 timed without an input driving cell so that the chip's own drivers are not
-counted twice. The cell area in the views (19,918.8 um2 in run 17) is the sum
+counted twice. The cell area in the views (20,146.2 um2 in run 24) is the sum
 of the cell and macro areas, and the outline is that of the abstract. The
 check compares the abstract's, the netlist's, every Liberty view's and every
 SPEF file's pins with the layout's (names, directions, sides, layers), the
@@ -403,6 +394,10 @@ Weaknesses at chip level
 
 * The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
+* Reset release against a 909 ps clock is not simulated at the ports: the
+  locked bench's reset run cannot run below a 1.0 ns period. The reset
+  synchronizers are timed at both grades, and the reset runs pass at
+  1.0 ns on the same layout.
 * The platform has no aged cell libraries. The SS view models aging as the
   4% derate above, not as characterized aged cells.
 * The platform has one set of extraction rules, so the three SPEF files

@@ -290,12 +290,12 @@ in front while it lands more than one pad early. The time base's clock mux takes
 clk for scan mode from the branch net that brings the time base registers
 closest to that mean.
 
-Run 17 measured 99.32% of the 946.8 um of trunk wire on M6 and M7, a skew
-of 51.3 ps and an insertion delay of 307.9 ps at SS, and a worst clock slew
-of 39.2 ps, at the input of a clock-gate driver on the east half net. The
-own clock check on the same layout puts the macros 21.6 ps ahead of the
-registers' mean at SS. The 88 spare flops hang on the tree like any other
-register.
+Run 24 measured 99.27% of the 955.1 um of trunk wire on M6 and M7, a skew
+of 56.8 ps and an insertion delay of 307.3 ps at SS, and a worst clock slew
+of 36.8 ps, at the input of a leaf buffer (release 1.1 had 39.2 ps at a
+clock-gate driver on the east half net). The own clock check on the same
+layout puts the macros 19.2 ps ahead of the registers' mean at SS. The 98
+spare flops hang on the tree like any other register.
 
 Scan
 ~~~~
@@ -420,10 +420,11 @@ supply pins, which connect up to the M5 straps, with a 1.08 um halo. The
 grid is not cut back over the keep-out, whose routing blockages cover M1 to
 M4 only.
 
-Run 17 gave a static IR drop of 1.61% per rail against the 3% budget, with
-every macro at its specified 6 or 3 mW, and 132.4 mW on the workload at TT,
-109.5 mW of it in the macros (133.8 mW in release 1.0). Both are estimates, because the macro views
-are typical only.
+At 1.1 GHz, with every macro at 6.6 or 3.3 mW, run 24 gave a static IR
+drop of 1.78% per rail against the 3% budget, and 145.5 mW on the workload
+at TT, 119.7 mW of it in the macros. At 1.0 GHz (6 and 3 mW) the same
+layout gives 1.63% and 133.0 mW (132.4 mW in release 1.1). Both are
+estimates, because the macro views are typical only.
 
 Spare cells and decaps
 ----------------------
@@ -525,6 +526,43 @@ filler sites, every release 1.1 cell staying in place. The change is
 therefore not metal-only, and the masks up to M4 respin. M5 to M9 keep
 release 1.1's masks, since the changed nets are routed on M2 to M4 alone.
 Run 19 records the trials and the layout.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the block for the chip's faster bin, clk at 1.1 GHz,
+from release 1.2's RTL, with the process, library, metal stack, aging
+rules and outline bound of release 1.1. One layout serves both grades. Two
+sign-off levels judge it, ``frc`` at 1.0 GHz and ``frc_1100`` at 1.1 GHz,
+each with its own design file, so that the benches and the power workload
+run at the grade's period, and each passes that period to the constraints
+(FRC_CLK_PERIOD, in ps). The flow builds at 909 ps.
+
+The period falls by 91 ps while uncertainty, OCV and aging stay, so every
+path loses about 91 ps less the 4 ps of aging that the shorter path no
+longer carries. Release 1.1's worst path, the bucket loop, had +27.6 ps at
+1.0 ns. A census of the merged RTL behind the clock tree at 909 ps (run 22),
+with the tree, scan flops, clock gates and every derate in, found no path
+class below zero once the tree's repair had run, and the bucket loop at
++36.7 ps, since synthesis and repair at 909 ps build it faster. The RTL is
+therefore release 1.2's exactly, which keeps the cut-through at 8 cycles.
+A carry-save form of the bucket sum, proved equivalent, gave nothing that
+synthesis did not already find and was not adopted.
+
+Three things in the flow changed for the faster clock, each at a cause
+found on the first layout (run 23). The clock-gate drivers moved next to
+the trunk line to keep the half nets' slew 3 ps inside the limit, a macro
+buffer that lands early gets pad buffers so that skew stays near 55 ps,
+and every switching port gets its own buffer. The outline is derived from
+the new netlist at 52% and 1.6:1, 34,012 um2 of the chip's 34,400 um2
+slot, and the macros keep their rows. Setup closes with 21.3 ps at 909 ps
+and 112.3 ps at 1.0 ns (run 24).
+
+The locked bench releases the core reset a fixed 0.5 ns ahead of a rising
+edge in its reset run, which cannot be done within half of a 0.909 ns
+period. The reset run, and the coverage and mutant checks that need every
+run to pass, therefore stand open at the 1.1 GHz level and are judged at
+1.0 GHz on the same RTL and layout.
 
 Floorplan
 ---------

@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Setup and hold are at SS and
 FF in func, in ps, from the project's own reports unless the record says
-sign-off. Area is the standard-cell area without taps.
+sign-off. From run 22 on, setup is at 909 ps. Area is the standard-cell area without taps.
 
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 run    contexts  stage         WNS         TNS     hold   overflow      DRC  area um2   record
@@ -37,6 +37,14 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 19b    6         ECO routed    -255.7      -4,148  +14.3  0             --   --         r19 (spares at the drivers)
 19     6         sign-off      +27.6       0       +13.8  0             0    7,541      r19 (new cells, sign-off)
 20     6         release       +27.6       0       +13.8  --            0    7,541      r20 (clean checkout, both levels)
+21     6         sign-off      +27.6       0       +13.8  --            --   7,541      r21 (release 1.2, aged macro derate)
+22     6         census        +14.6       0       +10.0  --            --   --         r22 (909 ps, behind the tree)
+23     6         sign-off      +29.0       0       +13.8  19            0    7,790      r23 (909 ps, first layout)
+23a    6         GDS           +19.8       0       +13.3  --            --   --         r23 (gate drivers by the trunk)
+23b    6         GDS           +20.6       0       +14.3  --            --   --         r23 (macro pads)
+23c    6         GDS           +13.6       0       +13.3  27            --   --         r23 (port buffers)
+24     6         make signoff  +21.3       0       +13.2  27            0    7,763      r24 (clean checkout, 909 ps)
+25     6         release       +21.3       0       +13.2  27            0    7,763      r25 (clean checkout, release bars)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
