@@ -394,7 +394,7 @@ flow was run at 909 ps.
        an RTL change, so release 2.0 carries release 1.2's RTL and no
        stage moves.
      - the cut-through and binned cut-through runs of the locked bench;
-       sign-off's bench_cut_through_cycles goal on both levels (run 24)
+       sign-off's bench_cut_through_cycles goal on both levels (runs 24 and 25)
    * - G2
      - With one design file at 1.0 ns for both levels, sign-off runs the
        power workload at 1.0 ns while the constraints time 909 ps, so IR
@@ -403,8 +403,9 @@ flow was run at 909 ps.
      - Each level has its own design file with clk at its grade, and its
        modes pass that period to the constraints (FRC_CLK_PERIOD, 1000
        and 909 ps).
-     - ``signoff run`` of both levels with the release bars, power and IR
-       of each grade (run 24)
+     - ``signoff run`` of both levels, the 1.0 GHz one with the release
+       bars, and the power and IR of each grade (runs 24 and 25): 145.5 mW
+       and 1.78% at 1.1 GHz, 133.0 mW and 1.63% at 1.0 GHz
    * - G3
      - A census at placement times ideal clocks, so about 50 ps of skew,
        the clock derates and the gates' early clocks are missing.
@@ -422,7 +423,7 @@ flow was run at 909 ps.
        the macros in place. Standard-cell area at the floorplan grew 1.4%
        (4,654.5 against 4,589.7 um2).
      - floorplan check at the census and at release, die_area_um2 goal on
-       both levels (runs 22 and 24)
+       both levels (runs 22, 24 and 25)
    * - G5
      - The macros' late derate of 1.10 at every corner replaces the aged
        1.09, so their arcs carry no aging at SS in releases 1.0 to 1.2.
@@ -431,4 +432,4 @@ flow was run at 909 ps.
        script's derate table through the constraints.
      - release 1.2's layout timed again with it (run 21): setup unchanged
        at +27.6 ps, worst macro read +285.9 ps against +294.6 ps;
-       sign-off slack on both levels (run 24)
+       sign-off slack on both levels (runs 24 and 25)
