@@ -292,7 +292,9 @@ Findings on the release 1.2 plan
 These rows were read from the plan of the release 1.2 change (the error
 counters saturate, made on release 1.1's layout), the RTL, bench, spare
 cells and sign-off configuration, before any netlist was opened. One more
-row (E6) came from the first routed trial.
+row (E6) came from the first routed trial. The ECO make targets and the
+frc_eco1 level named below belong to release 1.2 and run at its commit,
+0ead738.
 
 .. list-table::
    :header-rows: 1
