@@ -31,7 +31,8 @@ layout, timing, power and equivalence check passes, and the items left
 open are the locked bench's reset run, which cannot run at 0.909 ns, and
 the coverage, mutant and gate-level checks that stop on it (below). CI
 (`.ci/run`, empty HOME) passed on the release commit in 15 min 28 s.
-Commits after it change only README files and run records.
+Commits after it change only the README, run records and the review
+table's run references.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
