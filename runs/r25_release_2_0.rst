@@ -38,6 +38,13 @@ the trunk at 99.27% on M6 and M7, SLVT 9.70%, the floorplan at 52.10% and
 CI (`.ci/run`, empty HOME, four threads, beside this run) passed on
 935d9c7 in 15 min 28 s.
 
+In the same checkout afterwards, `make handoff-bad` rejected every bad
+hand-off folder with its expected message, and `make census` on the
+release's post-tree database listed 14 endpoints in 8 classes below
++45 ps. One endpoint, ingress beat_select to the binning's ring write
+word, was at -5.7 ps behind the tree's repair; global routing's repair
+closed it, and sign-off reads +21.3 ps on the routed layout.
+
 Sign-off excerpt, 1.1 GHz:
 
 ::
