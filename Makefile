@@ -104,6 +104,10 @@ $(STAMPS)/eco_func.sum: FORCE | $(FRC_RESULTS)/12_eco_shift.odb
 	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_ECO_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_shift.odb
 $(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
 	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
+$(STAMPS)/gds.sum: FORCE | $(FRC_RESULTS)/final.def
+	@scripts/stamp.sh $@ "$(FRC_PLATFORM)" flow/gds.py $(FRC_RESULTS)/final.def
+$(FINAL_DIR)/stamps/extract.sum: FORCE | $(FINAL_ODB)
+	@scripts/stamp.sh $@ "" flow/extract.tcl $(SETUP) $(FINAL_ODB)
 
 $(FRC_KIT)/derates.tcl: $(FRC_KIT)/kit.sum
 	python3 kit/tighten.py --platform $(FRC_PLATFORM) --out $(FRC_KIT)
