@@ -82,14 +82,14 @@ GDS_LEFS = $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL
     $(FRC_PLATFORM)/lef/fakeram_256x64.lef $(FRC_PLATFORM)/lef/fakeram7_256x32.lef
 GDS_CELLS = $(foreach flavour,R L SL,$(FRC_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(FRC_RESULTS)/final.gds: $(FRC_RESULTS)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --tech $(FRC_PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+$(FRC_RESULTS)/final.gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) flow/gds.py --def $(FRC_RESULTS)/final.def --tech $(FRC_PLATFORM)/KLayout/asap7.lyt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(GDS_CELLS),--cells $(gds)) --out $@ > $(FRC_LOGS)/gds.log 2>&1 || { tail -20 $(FRC_LOGS)/gds.log; exit 1; }
 	@grep "^gds:" $(FRC_LOGS)/gds.log
 
 # extracted parasitics of the final layout, for our clock checks
-$(FINAL_DIR)/final.spef: $(FINAL_ODB) flow/extract.tcl
-	FRC_INPUT=$< FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FINAL_DIR)/logs/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/extract.log; exit 1; }
+$(FINAL_DIR)/final.spef: $(FINAL_DIR)/stamps/extract.sum
+	FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FINAL_DIR)/logs/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/extract.log; exit 1; }
 
 # Each clock check runs once for every corner and mode, and fails if any run does.
 define clock_check
