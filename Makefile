@@ -182,7 +182,7 @@ PERIOD_WORK := build/bench_period
 PERIOD_TREE := $(PERIOD_WORK)/tree
 PERIOD_GROUPS := bench,coverage,mutants,gatesim
 PERIOD_SIGNOFF = signoff run $(1) -j 8 --only $(PERIOD_GROUPS) -D results=$(abspath $(FRC_RESULTS)) --out $(abspath $(2))
-.PHONY: bench-period bench-period-lines bench-period-check
+.PHONY: bench-period bench-period-lines bench-period-check bench-patch
 bench-period: $(FRC_RESULTS)/final.gds
 	rm -rf $(PERIOD_TREE) && mkdir -p $(PERIOD_TREE)
 	git archive HEAD | tar -x -C $(PERIOD_TREE)
@@ -200,6 +200,10 @@ bench-period-lines:
 	    --period 0.909 --out $(PERIOD_WORK)/lines/patched_909
 	python3 scripts/bench_lines.py compare $(PERIOD_WORK)/lines/locked_1000 $(PERIOD_WORK)/lines/patched_1000
 
+# the correction must still apply to the bench as it stands
+bench-patch:
+	patch -p1 --dry-run --force --fuzz 0 < $(BENCH_PATCH)
+
 # the period check alone on the locked bench must fail at 0.909 ns
 bench-period-check:
 	rm -rf $(PERIOD_WORK)/check && mkdir -p $(PERIOD_WORK)/check/tree
@@ -211,7 +215,7 @@ bench-period-check:
 	grep -h "clk fell at" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log | head -3
 	! grep -q "^BENCH PASS" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log
 
-CI_STEPS := signoff-ci signoff-ci-1100 ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
+CI_STEPS := signoff-ci signoff-ci-1100 bench-patch ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
