@@ -212,7 +212,7 @@ bench-period-check:
 	cd $(PERIOD_WORK)/check/tree && patch -p1 < ../check.patch
 	cd $(PERIOD_WORK)/check/tree && signoff run signoff/frc_1100.toml --only bench --out $(abspath $(PERIOD_WORK)/check/frc_1100) \
 	    > ../frc_1100.out 2>&1 || true
-	grep -h "clk fell at" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log | head -3
+	grep -h "clk fell at" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log | sed -n 1,3p
 	! grep -q "^BENCH PASS" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log
 
 CI_STEPS := signoff-ci signoff-ci-1100 bench-patch ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
