@@ -435,3 +435,54 @@ flow was run at 909 ps.
      - release 1.2's layout timed again with it (run 21): setup unchanged
        at +27.6 ps, worst macro read +285.9 ps against +294.6 ps;
        sign-off slack on both levels (runs 24 and 25)
+
+Findings on the release 2.1 plan
+--------------------------------
+
+These rows were read from the plan of release 2.1 (the testbench at any
+clock period), the bench, the sign-off configurations, sign-off's logs of
+release 2.0's 1.1 GHz run and the lock rules, before any bench was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Landing the corrected bench with its lock item listed open fails:
+       sign-off refuses an open-items row on its lock check and stops
+       before any check, and without the row both levels and CI's lock
+       steps fail, the signed-off 1.0 GHz level with them.
+     - high
+     - The correction is committed as a patch against the locked bench
+       (tb/frc_tb_period.patch) and tried in a copy of the tree. The bench
+       itself stays the locked copy until the lock holds the corrected one.
+     - ``make bench-period``: sign-off's bench, coverage, mutant and
+       gate-level groups of both levels on the patched copy (run 26);
+       ``signoff lock`` and CI on the landing, with ``make bench-patch``
+       checking that the patch still applies
+   * - H2
+     - On a 1 ps time grid the 454.5 ps half period runs as 455 ps, so clk
+       runs at 0.910 ns while the bench's tick prediction uses 0.909 ns. It
+       falls 1 ps behind per cycle, about 10 cycles by edge 9,000, and can
+       judge a frame start near a level against the wrong decision.
+     - medium
+     - The bench runs on a 1 fs grid and checks at every falling edge of
+       clk that the time is the edge count times the period within 0.5 ps.
+     - the check alone on the locked bench fails every run at 0.909 ns
+       from edge 1 (``make bench-period-check``); sign-off's logs read clk
+       0.909000 in every bench and gate-level run (run 26)
+   * - H3
+     - Equal printed output at 1.0 ns cannot hold line for line: each run
+       log ends with the simulator's report of wall time and CPU, and its
+       finish line names a source line that moves with the patch.
+     - low
+     - The bench's own lines are compared, from its run line to its
+       verdict, with the simulation's SIGNOFF lines, and the report lines
+       are left out.
+     - ``make bench-period-lines``: all 15 runs of the 1.0 GHz level (the
+       design file's 12 and the 3 extra runs) equal (run 26)

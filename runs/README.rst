@@ -45,6 +45,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 23c    6         GDS           +13.6       0       +13.3  27            --   --         r23 (port buffers)
 24     6         make signoff  +21.3       0       +13.2  27            0    7,763      r24 (clean checkout, 909 ps)
 25     6         release       +21.3       0       +13.2  27            0    7,763      r25 (clean checkout, release bars)
+26     6         bench         --          --      --     --            --   --         r26 (corrected bench, both grades)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

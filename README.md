@@ -31,8 +31,11 @@ layout, timing, power and equivalence check passes, and the items left
 open are the locked bench's reset run, which cannot run at 0.909 ns, and
 the coverage, mutant and gate-level checks that stop on it (below). CI
 (`.ci/run`, empty HOME) passed on the release commit in 15 min 28 s.
-Commits after it change only the README, run records and the review
-table's run references.
+Commits after it leave the RTL, constraints, flow and layout as they are.
+They add the bench corrected for any period as a patch that waits for the
+lock (tb/frc_tb_period.patch, run 26), content stamps for the GDS and
+extraction stages, the records and a CI step that checks that the patch
+still applies.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
@@ -81,11 +84,11 @@ from the project's scripts.
 | power on the workload, TT | none | 145.5 mW (119.7 in the macros) | 133.0 mW (109.5) | sign-off power, an estimate | 132.4 mW |
 | throughput, idle after synchronized markers, cut-through | 1,000 per 1,000 cycles; independent of N; 8 cycles | 1,000 / 1,000; 2 cycles; 8 | same | bench | same |
 | error counts saturate, other counters wrap | FRC interface, Registers | counters run passes | passes | bench `+test=counters` on RTL and both netlists | passes |
-| bench runs | every run | 14 of 15 at RTL; the reset run open | 15 of 15 | sign-off bench and gatesim | 15 of 15 |
+| bench runs | every run | 14 of 15 at RTL, the reset run open; 15 of 15 at RTL and both netlists with the corrected bench (run 26, scratch copy) | 15 of 15 | sign-off bench and gatesim | 15 of 15 |
 | placed cells, spares, decaps, fillers and taps apart | about 48,000 | 49,850 | same | sign-off placed_cells less the 637 spares | 47,677 |
 | cell area | none | 7,763 um2 | same | sign-off figures | 7,541 um2 |
-| line / branch coverage | 90% | open (stops on the reset run) | 99.7% / 99.3% | sign-off coverage | 99.7% / 99.3% |
-| mutants, all / control | 85% / 70% | open (stops on the reset run) | 96.7% / 100% | sign-off mutants | 96.7% / 100% |
+| line / branch coverage | 90% | open (stops on the reset run); 99.7% / 99.3% with the corrected bench (run 26, scratch copy) | 99.7% / 99.3% | sign-off coverage | 99.7% / 99.3% |
+| mutants, all / control | 85% / 70% | open (stops on the reset run); 96.7% / 100% with the corrected bench (run 26, scratch copy) | 96.7% / 100% | sign-off mutants | 96.7% / 100% |
 
 Placed cells grew by 2,173 against release 1.2 (sign-off's count less
 the spares). By cause, from the buffer census of both layouts
@@ -134,6 +137,22 @@ and the mutant draw (96.7% of all, 100% of control) pass at 1.0 ns on the
 same RTL and layout. The bench is locked, so it stays as it is, and the 1.1
 GHz level is not signed off with the release bars.
 
+The correction waits for the lock. tb/frc_tb_period.patch puts the bench
+on a 1 fs grid, so that clk runs at exactly 0.909 ns (it ran at 0.910 ns
+on the 1 ps grid), takes the reset leads as fractions of the period and
+checks every falling edge of clk against the period. In a copy of the tree
+with the patch applied and the five pending rows taken out (`make
+bench-period`, run 26, tree of commit a095b00, on release 2.0's layout),
+sign-off's bench, coverage, mutant and gate-level groups passed at both
+grades. At 1.1 GHz that gave 16 of 16 bench items, coverage 99.7% of lines
+and 99.3% of branches, mutants 96.7% of all and 100% of control with the
+one survivor of 1.0 GHz (port_last's reset value), and 24 of 24 gate-level
+items. These are scratch figures, not sign-off of a release. At 1.0 GHz the
+corrected bench printed the same lines as the locked bench in all 15 runs,
+and the period check alone failed every run of the locked bench at
+0.909 ns from edge 1. Once the lock holds the corrected bench, release 2.1
+(release 2.0's RTL and layout) can be signed off at both levels.
+
 The census behind the tree at 909 ps (run 22) found no path class below
 zero, so release 2.0 keeps release 1.2's RTL exactly, and the cut-through
 stays 8 cycles (sign-off's bench_cut_through_cycles on both levels). Its
@@ -153,9 +172,15 @@ records (runs 12 to 18).
 Known weaknesses, found by probes or reasoning and not covered by a check:
 
 - The locked bench cannot run its reset run below a 1.0 ns period (above),
-  so reset release against a 909 ps clock is not simulated at the ports.
+  so under sign-off reset release against a 909 ps clock is not simulated
+  at the ports. The corrected bench did so in run 26's scratch copy only.
   The RTL and the layout are the same at both grades, and the reset
   synchronizers are timed at 909 ps.
+- With the corrected bench at 0.909 ns a ref_clk edge can fall exactly on
+  a falling edge of clk (first at edge 2,930). The bench's one-edge tick
+  prediction made there can then be one tick short, which can only fail a
+  run; none has (run 26). Its 0.12 reset lead is 109.1 ps at 0.909 ns, 9 ps
+  beyond the interface's 100 ps rule.
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
 - The clock slew closes with 3.2 ps to spare (36.8 ps at SS at a leaf
@@ -200,10 +225,14 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   through their 16-bit wrap.
 - Mutants: sign-off's draw at 1.0 GHz leaves one survivor, the reset value
   of the ingress port_last register, which `make proofs` shows equivalent
-  at every port. The proofs ran again on the merged RTL (run 24's checkout)
+  at every port. By the design's own bench alone, which binds at a release,
+  a second one survives (93.3% of all): the context 3 tracker count's
+  all-ones detect, caught only by the extra long_frame run (runs 25
+  and 26). The proofs ran again on the merged RTL (run 24's checkout)
   once their list of frame-start readers followed CSR's moved lines, and
   every proof passed and every bad input failed. At the 1.1 GHz level no
-  draw runs (above). The proofs are k-induction proofs of
+  draw runs under sign-off (above); the corrected bench's draw in run 26
+  gave the same verdicts. The proofs are k-induction proofs of
   single modules, and how they compose is argued in tb/proofs/README.rst
   rather than proved.
 - Sign-off's DRC runs on a sample of the die's windows in each draw, so a
@@ -218,12 +247,13 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
+| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the bench patch applying (`make bench-patch`), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
 | `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release` applies the release bars to frc. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
+| `make bench-period`, `make bench-patch` | the corrected bench (tb/frc_tb_period.patch) tried in a copy of the committed tree: sign-off's bench, coverage, mutant and gate-level groups of both levels on this checkout's layout, its lines at 1.0 ns against the locked bench's (`make bench-period-lines`), and its period check alone failing on the locked bench (`make bench-period-check`); `make bench-patch`, part of CI, checks that the patch still applies |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
@@ -231,4 +261,7 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 | `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
 build/ is meant to be a link to a cache folder, and every result is rebuilt
-from committed files. Stages rerun when the content of their inputs changes.
+from committed files. Every layout stage, the GDS merge and the extraction
+rerun when the content of their inputs changes. The hand-off views and the
+own checks' reports still follow their inputs' dates, so a new checkout
+remakes them (a few minutes).
