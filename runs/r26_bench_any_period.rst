@@ -150,10 +150,15 @@ before its negative wait.
     ERROR edge 2: bench: clk fell at 1.8200 ns, but 2 periods of 0.9090 ns end at 1.8180 ns
     ERROR edge 3: bench: clk fell at 2.7300 ns, but 3 periods of 0.9090 ns end at 2.7270 ns
 
-The same check on the locked bench at 1.0 ns printed the locked bench's
-lines in all 15 runs, and no log of the corrected bench at either period
-holds "clk fell". These two were run on a direct build of the benches
-outside sign-off, not through the make targets.
+No log of the corrected bench holds "clk fell": none of sign-off's bench,
+gate-level and mutant run logs at either grade, nor the 45 line runs. The
+check alone on the locked bench at 1.0 ns printed the locked bench's lines
+in all 15 runs; that was run on a direct build of the bench outside
+sign-off, not through the make targets.
+
+CI (`.ci/run`, empty HOME, four threads) passed on 9859679, with the
+locked bench and the new step that checks that the patch still applies,
+in 14 min 55 s.
 
 What was not run, and what is weak
 ----------------------------------
