@@ -151,7 +151,7 @@ before its negative wait.
     ERROR edge 3: bench: clk fell at 2.7300 ns, but 3 periods of 0.9090 ns end at 2.7270 ns
 
 No log of the corrected bench holds "clk fell": none of sign-off's bench,
-gate-level and mutant run logs at either grade, nor the 45 line runs. The
+gate-level and mutant run logs at either grade, nor its 30 line runs. The
 check alone on the locked bench at 1.0 ns printed the locked bench's lines
 in all 15 runs; that was run on a direct build of the bench outside
 sign-off, not through the make targets.
