@@ -46,6 +46,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 24     6         make signoff  +21.3       0       +13.2  27            0    7,763      r24 (clean checkout, 909 ps)
 25     6         release       +21.3       0       +13.2  27            0    7,763      r25 (clean checkout, release bars)
 26     6         bench         --          --      --     --            --   --         r26 (corrected bench, both grades)
+27     6         make signoff  +21.3       0       +13.2  27            0    7,763      r27 (clean checkout of the head)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

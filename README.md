@@ -35,7 +35,9 @@ Commits after it leave the RTL, constraints, flow and layout as they are.
 They add the bench corrected for any period as a patch that waits for the
 lock (tb/frc_tb_period.patch, run 26), content stamps for the GDS and
 extraction stages, the records and a CI step that checks that the patch
-still applies. CI passed on 9859679 in 14 min 55 s.
+still applies. CI passed on 9859679 in 14 min 55 s, and a clean checkout
+of 7167113 ran `make signoff` with every step passing and run 25's layout
+byte for byte (run 27).
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
