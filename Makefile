@@ -174,48 +174,7 @@ signoff:
 handoff-1000:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1000 HANDOFF_PERIOD=1000
 
-# The testbench corrected for any clk period waits for the lock, so it is tried as a patch in a
-# copy of the committed tree, on this checkout's layout. The lock's pending rows of the 1.1 GHz
-# grade come out of the copy, so that its runs are judged on their own.
-BENCH_PATCH := tb/frc_tb_period.patch
-PERIOD_WORK := build/bench_period
-PERIOD_TREE := $(PERIOD_WORK)/tree
-PERIOD_GROUPS := bench,coverage,mutants,gatesim
-PERIOD_SIGNOFF = signoff run $(1) -j 8 --only $(PERIOD_GROUPS) -D results=$(abspath $(FRC_RESULTS)) --out $(abspath $(2))
-.PHONY: bench-period bench-period-lines bench-period-check bench-patch
-bench-period: $(FRC_RESULTS)/final.gds
-	rm -rf $(PERIOD_TREE) && mkdir -p $(PERIOD_TREE)
-	git archive HEAD | tar -x -C $(PERIOD_TREE)
-	cd $(PERIOD_TREE) && patch -p1 < $(BENCH_PATCH) && sed -i '/^frc_1100:/d' signoff/pending
-	cd $(PERIOD_TREE) && $(call PERIOD_SIGNOFF,signoff/frc_1100.toml,$(PERIOD_WORK)/frc_1100)
-	cd $(PERIOD_TREE) && $(call PERIOD_SIGNOFF,signoff/frc.toml,$(PERIOD_WORK)/frc)
-	$(MAKE) --no-print-directory bench-period-lines bench-period-check
-
-# the corrected bench's own lines at 1.0 ns against the locked bench's, every run of both levels
-bench-period-lines:
-	signoff run signoff/frc.toml --only bench --out $(abspath $(PERIOD_WORK)/locked)
-	python3 scripts/bench_lines.py run --bench $(PERIOD_WORK)/locked/bench/obj/bench --period 1 --out $(PERIOD_WORK)/lines/locked_1000
-	python3 scripts/bench_lines.py run --bench $(PERIOD_WORK)/frc/bench/obj/bench --period 1 --out $(PERIOD_WORK)/lines/patched_1000
-	python3 scripts/bench_lines.py --config signoff/frc_1100.toml run --bench $(PERIOD_WORK)/frc_1100/bench/obj/bench \
-	    --period 0.909 --out $(PERIOD_WORK)/lines/patched_909
-	python3 scripts/bench_lines.py compare $(PERIOD_WORK)/lines/locked_1000 $(PERIOD_WORK)/lines/patched_1000
-
-# the correction must still apply to the bench as it stands
-bench-patch:
-	patch -p1 --dry-run --force --fuzz 0 < $(BENCH_PATCH)
-
-# the period check alone on the locked bench must fail at 0.909 ns
-bench-period-check:
-	rm -rf $(PERIOD_WORK)/check && mkdir -p $(PERIOD_WORK)/check/tree
-	git archive HEAD | tar -x -C $(PERIOD_WORK)/check/tree
-	python3 scripts/patch_hunks.py $(BENCH_PATCH) --text check_clock_grid --text GRID_TOLERANCE > $(PERIOD_WORK)/check/check.patch
-	cd $(PERIOD_WORK)/check/tree && patch -p1 < ../check.patch
-	cd $(PERIOD_WORK)/check/tree && signoff run signoff/frc_1100.toml --only bench --out $(abspath $(PERIOD_WORK)/check/frc_1100) \
-	    > ../frc_1100.out 2>&1 || true
-	grep -h "clk fell at" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log | sed -n 1,3p
-	! grep -q "^BENCH PASS" $(PERIOD_WORK)/check/frc_1100/bench/run.*.log
-
-CI_STEPS := signoff-ci signoff-ci-1100 bench-patch ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
+CI_STEPS := signoff-ci signoff-ci-1100 ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 

@@ -1,4 +1,6 @@
-`timescale 1ns/1ps
+// The 1 fs precision keeps half and quarter periods and the reset leads exact at 0.909 ns. On a
+// 1 ps grid the 454.5 ps half period ran as 455 ps, and clk drifted off the model's edges.
+`timescale 1ns/1fs
 // FRC top-level testbench with its own reference model
 module frc_tb;
 
@@ -41,6 +43,9 @@ module frc_tb;
 
   localparam real REF_PHASE = 3.37;
   localparam real REF_PERIOD = 10.0;
+
+  // largest distance in ns between a falling edge of clk and the model's grid
+  localparam real GRID_TOLERANCE = 0.0005;
 
   // packet types
   localparam logic [7:0] T_LINE = 8'h01;
@@ -1571,6 +1576,14 @@ module frc_tb;
   // one clock edge
   // ------------------------------------------------------------------
 
+  // The tick prediction and every delay assume that clk falls at whole multiples of period.
+  task automatic check_clock_grid();
+    real expected = real'(edge_count) * period;
+    if ($realtime > expected + GRID_TOLERANCE || $realtime < expected - GRID_TOLERANCE)
+      fail($sformatf("bench: clk fell at %0.4f ns, but %0d periods of %0.4f ns end at %0.4f ns",
+                     $realtime, edge_count, period, expected));
+  endtask
+
   task automatic process_edge();
     int t = edge_count;
     bit accepting = !in_reset && t >= accept_edge;
@@ -1762,6 +1775,7 @@ module frc_tb;
   event edge_done;
 
   always @(negedge clk) begin
+    check_clock_grid();
     process_edge();
     -> edge_done;
     #(period / 4.0);
@@ -2100,8 +2114,9 @@ module frc_tb;
 
   // In test mode rst_n bypasses its synchronizer, so the core may accept from edge 2. Ports stay
   // idle up to edge 4 either way, and the first credit is expected by the functional deadline.
-  task automatic release_core(real offset);
-    #(period / 2.0 - offset);
+  // The lead is a fraction of the clk period, so a lead of 0.5 releases on the falling edge.
+  task automatic release_core(real lead);
+    #(period * (0.5 - lead));
     rst_n = 1'b1;
     rel_edge = edge_count + 1;
     accept_edge = rel_edge + (scan_mode ? 1 : 3);
@@ -2122,15 +2137,15 @@ module frc_tb;
     for (int c = 0; c < contexts; c++) isp_owed[c] = 0;
   endtask
 
-  // assert at this negedge, hold low for low_cycles, release offset before the next rising edge
-  task automatic core_reset(int low_cycles, real offset, int credit_dest);
+  // assert at this negedge, hold low for low_cycles, release lead periods before the next rising edge
+  task automatic core_reset(int low_cycles, real lead, int credit_dest);
     hold_core();
     steps(low_cycles);
     if (credit_dest >= 0) begin
       force_credit_dest = credit_dest;
       force_credit_edges = 4;
     end
-    release_core(offset);
+    release_core(lead);
   endtask
 
   // ref reset: asserted delay_assert ns from now, held for low_ns
@@ -2165,7 +2180,7 @@ module frc_tb;
     steps(2);
     judge = 1'b1;
     steps(28);
-    release_core(period / 2.0);
+    release_core(0.5);
   endtask
 
   task automatic stream_frame(int c, int where, int frame_number, int lines, int n, int tag_base);
@@ -3324,14 +3339,14 @@ module frc_tb;
   endtask
 
   // core reset with an access at the first accepted edge and ISP credits at edges 1 to 4
-  task automatic reset_with_access(int low_cycles, real offset);
+  task automatic reset_with_access(int low_cycles, real lead);
     int credit_dest = rnd_range(0, N - 1);
     int beat_dest = rnd_range(0, N - 1);
     for (int c = 0; c < contexts; c++) cq[c].delete();
     oq.delete();
     build_marker(beat_dest, T_FS, 0);
     commit(-1, M_FORCE);
-    core_reset(low_cycles, offset, credit_dest);
+    core_reset(low_cycles, lead, credit_dest);
     reset_checks(credit_dest);
   endtask
 
@@ -3349,7 +3364,7 @@ module frc_tb;
   endtask
 
   // Both resets are held while scan_mode changes.
-  task automatic switch_mode(bit test, bit ref_running, real offset);
+  task automatic switch_mode(bit test, bit ref_running, real lead);
     for (int c = 0; c < contexts; c++) cq[c].delete();
     oq.delete();
     ref_rst_n = 1'b0;
@@ -3362,7 +3377,7 @@ module frc_tb;
     steps(48);
     ref_rst_n = 1'b1;
     steps(8);
-    release_core(offset);
+    release_core(lead);
     for (int c = 0; c < contexts; c++) begin
       isp_auto[c] = 1'b1;
       isp_owed[c] = RING;
@@ -3375,14 +3390,14 @@ module frc_tb;
   // ref_clk misses the clk edges that fall while ref_clk is high, and one left on ref_clk gains
   // nothing while ref_clk stands still. Both BUCKET reads take the same path through the block,
   // and the rise between them must equal the cycles between them exactly.
-  task automatic test_mode_phase(real offset, bit ref_running);
+  task automatic test_mode_phase(real lead, bit ref_running);
     string label = ref_running ? "ref_clk running" : "ref_clk stopped";
     int first = -1;
     int second = -1;
     int rise;
     int span;
     drain(3000);
-    switch_mode(1'b1, ref_running, offset);
+    switch_mode(1'b1, ref_running, lead);
 
     // RATE of one word a tick, levels that only a tick per cycle reaches in time
     cfg_write(0, A_DEPTH, 4000);
@@ -3425,7 +3440,7 @@ module frc_tb;
     drain(2000);
 
     // back to functional mode
-    switch_mode(1'b0, 1'b1, offset);
+    switch_mode(1'b0, 1'b1, lead);
   endtask
 
   // A core reset falls in each cycle from the edge that samples a header until its word has left
@@ -3435,7 +3450,7 @@ module frc_tb;
   // exactly zero and its end debits exactly its own words.
   localparam int SWEEP_EDGES = 10;
 
-  task automatic reset_in_flight(int kind, int k, real phase, real offset);
+  task automatic reset_in_flight(int kind, int k, real phase, real lead);
     int c = (kind + k) % N;
     int n = 0;
 
@@ -3464,11 +3479,12 @@ module frc_tb;
     if (in_tag_first[6] < 0) fail("bench: the header for the reset sweep was never sent");
     steps(k);
 
-    // Asserted part way into the cycle, the reset is held a cycle longer to keep its minimum.
-    if (phase > 0.0) #(phase);
+    // Asserted phase periods after the falling edge, the reset is held a cycle longer to keep its
+    // minimum.
+    if (phase > 0.0) #(phase * period);
     for (int d = 0; d < contexts; d++) cq[d].delete();
     oq.delete();
-    core_reset((phase > 0.0) ? 5 : 4, offset, -1);
+    core_reset((phase > 0.0) ? 5 : 4, lead, -1);
     for (int d = 0; d < contexts; d++) begin
       isp_auto[d] = 1'b1;
       isp_owed[d] = RING;
@@ -3502,19 +3518,19 @@ module frc_tb;
       fail($sformatf("reset %0d edges after a header of kind %0d: context %0d did not decimate and then skip", k, kind, c));
   endtask
 
-  task automatic reset_sweep(real phase, real offset);
+  task automatic reset_sweep(real phase, real lead);
     drain(3000);
-    core_reset(4, offset, -1);
+    core_reset(4, lead, -1);
     for (int d = 0; d < contexts; d++) begin
       isp_auto[d] = 1'b1;
       isp_owed[d] = RING;
     end
     for (int kind = 0; kind < 3; kind++)
-      for (int k = 0; k < SWEEP_EDGES; k++) reset_in_flight(kind, k, phase, offset);
+      for (int k = 0; k < SWEEP_EDGES; k++) reset_in_flight(kind, k, phase, lead);
   endtask
 
   task automatic run_reset();
-    real offsets [3] = '{0.5, 0.3, 0.12};
+    real leads [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
     // Each sweep step reads back the registers of all N contexts, so the budget grows with N.
     max_edges = 16000 + 3 * SWEEP_EDGES * (900 + 100 * N);
@@ -3525,7 +3541,7 @@ module frc_tb;
     // traffic with a parity fault, then a core reset alone
     traffic_burst(20);
     steps(rnd_range(150, 300));
-    reset_with_access(4, offsets[seed % 3]);
+    reset_with_access(4, leads[seed % 3]);
     if (parity_error) fail("parity_error still high after a core reset");
     reset_bucket_config();
 
@@ -3543,7 +3559,7 @@ module frc_tb;
     traffic_burst(12);
     steps(rnd_range(40, 90));
     ref_reset(0.2, 41.0);
-    reset_with_access(4, offsets[(seed + 1) % 3]);
+    reset_with_access(4, leads[(seed + 1) % 3]);
     reset_bucket_config();
     steps(100);
     bucket_probe();
@@ -3553,14 +3569,14 @@ module frc_tb;
     commit(-1);
     for (int i = 0; i < 2500 && (cur.size() < 20 || cur.size() > 80); i++) step();
     if (cur.size() < 20 || cur.size() > 80) fail("bench: the long line never started");
-    reset_with_access(4 + seed % 3, offsets[(seed + 2) % 3]);
+    reset_with_access(4 + seed % 3, leads[(seed + 2) % 3]);
     reset_bucket_config();
     traffic_burst(10);
     drain(3000);
 
     // test mode with ref_clk running and then stopped, then functional traffic again
-    test_mode_phase(offsets[seed % 3], 1'b1);
-    test_mode_phase(offsets[seed % 3], 1'b0);
+    test_mode_phase(leads[seed % 3], 1'b1);
+    test_mode_phase(leads[seed % 3], 1'b0);
     reset_bucket_config();
     traffic_burst(10);
     steps(100);
@@ -3579,7 +3595,7 @@ module frc_tb;
     end
 
     // core resets with a header in flight, at the falling clock edge or just before the rising one
-    reset_sweep((seed % 2) ? 0.0 : 0.35 * period, offsets[(seed + 1) % 3]);
+    reset_sweep((seed % 2) ? 0.0 : 0.35, leads[(seed + 1) % 3]);
     final_reads();
   endtask
 
@@ -3908,7 +3924,7 @@ module frc_tb;
   // that samples a beat charged to nothing while a faulty word of context 0 leaves the egress, so
   // both counters have an event in flight. The beat at the accept edge finds no credit yet, so
   // BAD_BEATS must read 1 at the first read that can follow it.
-  task automatic reset_saturated(real offset);
+  task automatic reset_saturated(real lead);
     int c = 0;
     int n = 0;
     int bad;
@@ -3937,7 +3953,7 @@ module frc_tb;
     in_tag_first[7] = -1;
     build_marker(c, T_FS, 0);
     commit(-1, M_FORCE, 7);
-    core_reset(4, offset, -1);
+    core_reset(4, lead, -1);
     for (int d = 0; d < contexts; d++) begin
       isp_auto[d] = 1'b1;
       isp_owed[d] = RING;

@@ -127,33 +127,12 @@ and 25) and is **not signed off**. Every check of the layout, timing,
 power, IR, equivalence, crossings and DRC passes at 909 ps, with setup
 +21.3 ps at SS and hold +13.2 ps at FF, and the record matches.
 
-Open, in signoff/pending, all at the 1.1 GHz level and all from one cause:
-the locked bench's reset run releases rst_n a set time (0.5, 0.3 or 0.12
-ns) ahead of a rising edge by waiting half a period less that time after a
-falling edge. At 0.909 ns the 0.5 ns case waits a negative time and the
-simulator stops. The bench's reset run of seed 1 therefore fails at 1.1
-GHz, and with it the coverage and mutant checks, which need every run to
-pass first, and the two gate-level reset items. The other 14 runs pass at
-0.909 ns, and the reset runs, coverage (99.7% of lines, 99.3% of branches)
-and the mutant draw (96.7% of all, 100% of control) pass at 1.0 ns on the
-same RTL and layout. The bench is locked, so it stays as it is, and the 1.1
-GHz level is not signed off with the release bars.
-
-The correction waits for the lock. tb/frc_tb_period.patch puts the bench
-on a 1 fs grid, so that clk runs at exactly 0.909 ns (it ran at 0.910 ns
-on the 1 ps grid), takes the reset leads as fractions of the period and
-checks every falling edge of clk against the period. In a copy of the tree
-with the patch applied and the five pending rows taken out (`make
-bench-period`, run 26, tree of commit a095b00, on release 2.0's layout),
-sign-off's bench, coverage, mutant and gate-level groups passed at both
-grades. At 1.1 GHz that gave 16 of 16 bench items, coverage 99.7% of lines
-and 99.3% of branches, mutants 96.7% of all and 100% of control with the
-one survivor of 1.0 GHz (port_last's reset value), and 24 of 24 gate-level
-items. These are scratch figures, not sign-off of a release. At 1.0 GHz the
-corrected bench printed the same lines as the locked bench in all 15 runs,
-and the period check alone failed every run of the locked bench at
-0.909 ns from edge 1. Once the lock holds the corrected bench, release 2.1
-(release 2.0's RTL and layout) can be signed off at both levels.
+At release 2.0 the 1.1 GHz level was open on the locked bench's reset run,
+which could not run at 0.909 ns, and on the coverage, mutant and gate-level
+checks that stop on it. The lock now holds the bench corrected for any
+period (run 26 tried it as a patch in a copy of the tree), tb/frc_tb.sv is
+that bench, and the five pending rows are gone. The release run of both
+levels with the new bench has not been run on this commit yet.
 
 The census behind the tree at 909 ps (run 22) found no path class below
 zero, so release 2.0 keeps release 1.2's RTL exactly, and the cut-through
@@ -249,13 +228,12 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the bench patch applying (`make bench-patch`), the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
+| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
 | `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release` applies the release bars to frc. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
-| `make bench-period`, `make bench-patch` | the corrected bench (tb/frc_tb_period.patch) tried in a copy of the committed tree: sign-off's bench, coverage, mutant and gate-level groups of both levels on this checkout's layout, its lines at 1.0 ns against the locked bench's (`make bench-period-lines`), and its period check alone failing on the locked bench (`make bench-period-check`); `make bench-patch`, part of CI, checks that the patch still applies |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
