@@ -267,7 +267,8 @@ $(HANDOFF)/frc_%.sdc: $(FINAL_ODB) flow/handoff_sdc.tcl $(SETUP)
 SIGNOFF := signoff run signoff/frc.toml
 SIGNOFF_1100 := signoff run signoff/frc_1100.toml
 SIGNOFF_RECORD ?=
-# The 1.1 GHz level keeps listed items open (signoff/pending), so it takes --record, not --release.
+# A release run passes --release to both levels; --record rewrites a level's rows of runs/signoff.csv
+# in a run of its own.
 SIGNOFF_1100_RECORD ?=
 .PHONY: signoff-run signoff-run-1100 signoff-ci signoff-ci-1100 signoff-early signoff-early-1100
 signoff-run:
