@@ -442,6 +442,8 @@ Findings on the release 2.1 plan
 These rows were read from the plan of release 2.1 (the testbench at any
 clock period), the bench, the sign-off configurations, sign-off's logs of
 release 2.0's 1.1 GHz run and the lock rules, before any bench was run.
+The make targets named in rows H1 to H3 left the project when the lock took
+the corrected bench (row H4), and they run from commit f950f7f.
 
 .. list-table::
    :header-rows: 1
@@ -486,3 +488,16 @@ release 2.0's 1.1 GHz run and the lock rules, before any bench was run.
        are left out.
      - ``make bench-period-lines``: all 15 runs of the 1.0 GHz level (the
        design file's 12 and the 3 extra runs) equal (run 26)
+   * - H4
+     - Once the lock holds the corrected bench, the project's copy, the
+       patch and its CI step fail together: the lock check of both levels
+       fails on tb/frc_tb.sv, the patch no longer applies, and the five
+       pending rows of the 1.1 GHz grade have nothing failing under them,
+       which sign-off fails too.
+     - medium
+     - The bench is taken from the lock as it comes. The patch, its make
+       targets and CI step and the pending rows leave in the same commit,
+       and run 26's record keeps the diff and the comparisons.
+     - ``signoff lock`` on the commit; both levels run whole with the
+       record (run 28); the release run of a clean checkout with the bars
+       at both levels; CI on the release commit

@@ -277,8 +277,8 @@ let a later functional fix be made in the metal layers alone (FRC design
 plan, Spare cells and decaps). They are in the netlist and the views, and
 the chip needs to do nothing for them.
 
-Releases 1.2 and 2.0
---------------------
+Releases 1.2 to 2.1
+-------------------
 
 Release 1.2 changed one register behaviour: PARITY_ERRORS (each context)
 and BAD_BEATS stop at 0xFFFF and stay there until the core reset, where
@@ -291,6 +291,11 @@ Release 2.0 has release 1.2's function exactly and a new layout, so every
 mask is new, and the outline, pin positions and clock arrivals above moved
 slightly. It serves the 1.1 GHz grade and the 1.0 GHz grade with one
 layout and one set of views apart from the SDC files.
+
+Release 2.1 is release 2.0's layout byte for byte, so its views are release
+2.0's. The 1.1 GHz grade is signed off from release 2.1 on. At release 2.0
+only the 1.0 GHz grade was signed off, because the testbench of the time
+could not run its reset run at 0.909 ns. Nothing changes for the chip.
 
 Derates in the views
 --------------------

@@ -568,19 +568,19 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0's RTL and layout, signed off at both grades
-once the lock holds a bench that runs at any period. The bench as locked
-has two faults at 0.909 ns: its reset leads are fixed times, one of which
-makes a negative wait, and its 1 ps grid runs clk at 0.910 ns while its
-tick prediction uses 0.909 ns. The correction, tb/frc_tb_period.patch,
-puts the bench on a 1 fs grid, takes the leads as fractions of the period
-and checks every falling edge against the period. At 1.0 ns it prints the
-same lines as the locked bench in every run. Sign-off cannot leave its
-lock item open, so the patch waits beside the locked bench, and ``make
-bench-period`` tries it in a copy of the tree with sign-off's bench,
-coverage, mutant and gate-level groups of both levels (run 26). Once the
-lock takes it, tb/frc_tb.sv becomes the patched bench, the patch and the
-1.1 GHz grade's pending rows go, and the release run follows with the
-bars at both levels.
+once the lock holds a bench that runs at any period. The bench locked at
+release 2.0 has two faults at 0.909 ns: its reset leads are fixed times,
+one of which makes a negative wait, and its 1 ps grid runs clk at 0.910 ns
+while its tick prediction uses 0.909 ns. The correction puts the bench on a
+1 fs grid, takes the leads as fractions of the period and checks every
+falling edge against the period. At 1.0 ns it prints the same lines as the
+old bench in every run. Sign-off cannot leave its lock item open, so the
+correction was tried as a patch in a copy of the tree with sign-off's
+bench, coverage, mutant and gate-level groups of both levels (run 26). The
+lock then took it, and tb/frc_tb.sv is now the corrected bench. The patch,
+its make targets and the 1.1 GHz grade's pending rows are gone, and both
+levels are run whole with the record (run 28) and then with the release
+bars on a clean checkout.
 
 Floorplan
 ---------

@@ -47,6 +47,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 25     6         release       +21.3       0       +13.2  27            0    7,763      r25 (clean checkout, release bars)
 26     6         bench         --          --      --     --            --   --         r26 (corrected bench, both grades)
 27     6         make signoff  +21.3       0       +13.2  27            0    7,763      r27 (clean checkout of the head)
+28     6         sign-off      +21.3       0       +13.2  27            0    7,763      r28 (both grades with the record)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

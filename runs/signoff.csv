@@ -36,7 +36,7 @@ frc_1100,exceptions,13
 frc_1100,hold_slack_ns,0.013156
 frc_1100,max_delays_ns,0.909
 frc_1100,period_ns,0.909
-frc_1100,power_mw,145.451
+frc_1100,power_mw,145.545
 frc_1100,setup_slack_ns,0.021341
 frc_1100,synth_cells,31712
 frc_1100,timed_endpoints,35994

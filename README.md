@@ -20,27 +20,28 @@ routes is drawn in runs/frc_congestion.png.
 
 ## Releases
 
+**Release 2.1** is release 2.0's RTL, constraints, flow and layout, byte
+for byte, signed off at both grades with the testbench corrected for any
+clk period, which the lock now holds. Run 28 ran both levels whole on the
+layout with `--record` (runs/signoff.csv): `frc_1100` gave **SIGNOFF PASS**
+(28 checks) at 909 ps and `frc` gave **SIGNOFF PASS** at 1.0 ns, with the
+bench, coverage, mutant and gate-level checks of the 1.1 GHz grade judging
+the design for the first time under sign-off. The release run of a clean
+checkout with the release bars at both levels follows this commit and is
+recorded in runs/.
+
 **Release 2.0** is commit 935d9c7. It closes the block at 1.1 GHz as a new
 implementation from release 1.2's RTL, on the same process, library, metal
 stack, aging rules and outline bound, and the same layout is judged at
 1.0 GHz too. A clean checkout of it ran `make signoff` (run 25,
-runs/r25_release_2_0.rst) and every step passed. The 1.0 GHz level, `frc`,
-gave **SIGNOFF PASS** with the release bars (29 checks, record
-included). The 1.1 GHz level, `frc_1100`, gave **SIGNOFF OPEN**: every
-layout, timing, power and equivalence check passes, and the items left
-open are the locked bench's reset run, which cannot run at 0.909 ns, and
-the coverage, mutant and gate-level checks that stop on it (below). CI
-(`.ci/run`, empty HOME) passed on the release commit in 15 min 28 s.
-Commits after it leave the RTL, constraints, flow and layout as they are.
-They add the bench corrected for any period as a patch that waits for the
-lock (tb/frc_tb_period.patch, run 26), content stamps for the GDS and
-extraction stages, the records and a CI step that checks that the patch
-still applies. CI passed on 9859679 in 14 min 55 s, and a clean checkout
-of 7167113 ran `make signoff` with every step passing and run 25's layout
-byte for byte (run 27).
+runs/r25_release_2_0.rst): `frc` gave **SIGNOFF PASS** with the release
+bars, and `frc_1100` gave **SIGNOFF OPEN** on the locked bench's reset run,
+which could not run at 0.909 ns, and the coverage, mutant and gate-level
+checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
+| 2.1 | the commit of this README's release run (runs/) | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
 | 1.2 | 0ead738 | PARITY_ERRORS and BAD_BEATS saturate; an ECO on release 1.1's layout (66 cells added) | the specification's limits and release 1.1's bench, the ECO level on its patched copy |
 | 1.1 | 1ce15de | release 1.0's RTL and outline, repair buffering removed at its causes | the specification's limits and release 1.1's bench |
@@ -48,25 +49,29 @@ byte for byte (run 27).
 
 Every release is built from its own commit: clone the repository, check
 out the commit, make build/ a link to an empty cache folder, and run `make
-signoff SIGNOFF_RECORD=--release` (release 1.2 also builds its ECO level,
+signoff SIGNOFF_RECORD=--release` (release 2.1 adds
+`SIGNOFF_1100_RECORD=--release`; release 1.2 also builds its ECO level,
 with `ECO_SIGNOFF_RECORD=--record`). Runs 14, 18 and 20 did this for
 releases 1.0, 1.1 and 1.2, and run 25 for release 2.0. The lock has moved
-since: its bench now carries the counters run and it holds the 1.1 GHz
-limits, so sign-off's lock check fails at the three older commits
-(tb/frc_tb.sv changed, signoff/frc_1100.limits.toml missing; tried at
-0ead738). Their other checks were not run again. Their limits file is
-today's frc.limits.toml, unchanged.
+since each of them. For releases 1.0 to 1.2 its bench now carries the
+counters run and it holds the 1.1 GHz limits, so sign-off's lock check
+fails at those commits (tb/frc_tb.sv changed, signoff/frc_1100.limits.toml
+missing; tried at 0ead738). For release 2.0 the bench is now the one
+corrected for any period, and `signoff lock` at 935d9c7 fails on
+tb/frc_tb.sv alone (tried). Their other checks were not run again, and
+their limits files are today's, unchanged.
 
 ## Targets and results
 
-Release 2.0's figures come from runs 24 and 25, sign-off of both levels
-(`signoff run signoff/frc_1100.toml` and `signoff/frc.toml`; run 24 wrote
-their rows of runs/signoff.csv) and the project's own scripts, on the one
-layout that commits 21b5b83 (run 24) and 935d9c7 (run 25) both built, byte
-for byte. Release 1.2's come from runs 19 and 20. Rows marked "own" come
-from the project's scripts.
+Release 2.1's figures come from run 28, sign-off of both levels whole with
+`--record` (`signoff run signoff/frc_1100.toml` and `signoff/frc.toml`,
+which wrote their rows of runs/signoff.csv) on the layout of commit
+7167113 (run 27), which is release 2.0's byte for byte. The own scripts'
+figures are those of runs 24, 25 and 27 on that same layout. Release 1.2's
+come from runs 19 and 20. Rows marked "own" come from the project's
+scripts.
 
-| target (specification) | limit | 2.0 at 1.1 GHz (frc_1100) | 2.0 at 1.0 GHz (frc) | by | release 1.2 (1.0 GHz) |
+| target (specification) | limit | 2.1 at 1.1 GHz (frc_1100) | 2.1 at 1.0 GHz (frc) | by | release 1.2 (1.0 GHz) |
 |---|---|---|---|---|---|
 | core clock at SS 0.63 V 100 C, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | setup +21.3 ps | setup +112.3 ps | sign-off slack, func SS | +27.6 ps |
 | hold, fresh silicon, both corners | 0 ps | +13.2 ps (FF) | +13.2 ps | sign-off slack | +13.8 ps |
@@ -83,14 +88,14 @@ from the project's scripts.
 | synthesized cell area at the floorplan | about 5% over release 1.1 | 4,654.5 um2, +1.4% | same | floorplan step | 4,589.7 um2 |
 | keep-out 25 x 25 um at the northeast corner | no cells, no routing below M5 | held | held | own floorplan and hand-off checks | held |
 | static IR drop per rail | 3% | 1.78% (macros at 6.6 and 3.3 mW) | 1.63% (6 and 3 mW) | sign-off ir (an estimate) | 1.61% |
-| power on the workload, TT | none | 145.5 mW (119.7 in the macros) | 133.0 mW (109.5) | sign-off power, an estimate | 132.4 mW |
+| power on the workload, TT | none | 145.5 mW (119.8 in the macros) | 133.0 mW (109.5) | sign-off power, an estimate | 132.4 mW |
 | throughput, idle after synchronized markers, cut-through | 1,000 per 1,000 cycles; independent of N; 8 cycles | 1,000 / 1,000; 2 cycles; 8 | same | bench | same |
 | error counts saturate, other counters wrap | FRC interface, Registers | counters run passes | passes | bench `+test=counters` on RTL and both netlists | passes |
-| bench runs | every run | 14 of 15 at RTL, the reset run open; 15 of 15 at RTL and both netlists with the corrected bench (run 26, scratch copy) | 15 of 15 | sign-off bench and gatesim | 15 of 15 |
+| bench runs | every run | 15 of 15 at RTL, 12 of 12 on both netlists | same | sign-off bench and gatesim | 15 of 15 |
 | placed cells, spares, decaps, fillers and taps apart | about 48,000 | 49,850 | same | sign-off placed_cells less the 637 spares | 47,677 |
 | cell area | none | 7,763 um2 | same | sign-off figures | 7,541 um2 |
-| line / branch coverage | 90% | open (stops on the reset run); 99.7% / 99.3% with the corrected bench (run 26, scratch copy) | 99.7% / 99.3% | sign-off coverage | 99.7% / 99.3% |
-| mutants, all / control | 85% / 70% | open (stops on the reset run); 96.7% / 100% with the corrected bench (run 26, scratch copy) | 96.7% / 100% | sign-off mutants | 96.7% / 100% |
+| line / branch coverage | 90% | 99.7% / 99.3% (own bench alone 99.7% / 99.0%) | same | sign-off coverage | 99.7% / 99.3% |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 93.3% / 100%) | same | sign-off mutants | 96.7% / 100% |
 
 Placed cells grew by 2,173 against release 1.2 (sign-off's count less
 the spares). By cause, from the buffer census of both layouts
@@ -118,21 +123,25 @@ Release 1.2 added 66 cells to release 1.1, so against it the growth is
 
 ## What is closed and what is open
 
-Release 2.0's 1.0 GHz level, `signoff/frc.toml`, is **signed off**: run 25
-gave **SIGNOFF PASS** with the release bars (29 checks, record
-included), and every own script passed on the layout in runs 24 and 25.
+Release 2.1 is signed off at both levels by run 28, which ran each level
+whole with `--record`: `signoff/frc_1100.toml` gave **SIGNOFF PASS** (28
+passed) with setup +21.3 ps at SS, hold +13.2 ps at FF, 16 of 16 bench
+items, coverage 99.7% of lines and 99.3% of branches, mutants 96.7% of all
+and 100% of control, and 24 of 24 gate-level items, all at 909 ps.
+`signoff/frc.toml` gave **SIGNOFF PASS** (28 passed) with release 2.0's
+figures. The release run, a clean checkout with the release bars at both
+levels and every own script, is recorded in runs/ once it has run on this
+commit. signoff/pending is empty.
 
-Its 1.1 GHz level, `signoff/frc_1100.toml`, gives **SIGNOFF OPEN** (runs 24
-and 25) and is **not signed off**. Every check of the layout, timing,
-power, IR, equivalence, crossings and DRC passes at 909 ps, with setup
-+21.3 ps at SS and hold +13.2 ps at FF, and the record matches.
-
-At release 2.0 the 1.1 GHz level was open on the locked bench's reset run,
-which could not run at 0.909 ns, and on the coverage, mutant and gate-level
-checks that stop on it. The lock now holds the bench corrected for any
-period (run 26 tried it as a patch in a copy of the tree), tb/frc_tb.sv is
-that bench, and the five pending rows are gone. The release run of both
-levels with the new bench has not been run on this commit yet.
+Sign-off records the bench figures of both grades in runs/signoff.csv, but
+it does not record coverage or mutant figures there ("recorded": false in
+its report), so those figures stand in this README and in run 28's record.
+At 909 ps the mutant draw is the same 51 mutants as at 1.0 ns with the same
+verdicts. Its one survivor is the reset value of the ingress port_last
+register, which `make proofs` shows equivalent at every port. By the
+design's own bench alone, which binds at a release, a second mutant
+survives at both grades (93.3% of all): the context 3 tracker count's
+all-ones detect, caught only by the extra long_frame run. Neither is new.
 
 The census behind the tree at 909 ps (run 22) found no path class below
 zero, so release 2.0 keeps release 1.2's RTL exactly, and the cut-through
@@ -152,16 +161,16 @@ records (runs 12 to 18).
 
 Known weaknesses, found by probes or reasoning and not covered by a check:
 
-- The locked bench cannot run its reset run below a 1.0 ns period (above),
-  so under sign-off reset release against a 909 ps clock is not simulated
-  at the ports. The corrected bench did so in run 26's scratch copy only.
-  The RTL and the layout are the same at both grades, and the reset
-  synchronizers are timed at 909 ps.
-- With the corrected bench at 0.909 ns a ref_clk edge can fall exactly on
-  a falling edge of clk (first at edge 2,930). The bench's one-edge tick
+- At 0.909 ns a ref_clk edge can fall exactly on a falling edge of clk,
+  first at edge 2,930 and then every 10,000 edges (10,000 periods of
+  0.909 ns are 909 periods of ref_clk). The bench's one-edge tick
   prediction made there can then be one tick short, which can only fail a
-  run; none has (run 26). Its 0.12 reset lead is 109.1 ps at 0.909 ns, 9 ps
-  beyond the interface's 100 ps rule.
+  run. Under sign-off 11 of the 12 design-file runs pass edge 2,930 (all
+  but cut_through, which ends at 2 us), and the counters run (795 us)
+  passes about 88 such edges; every run passed (run 28). Whether a
+  prediction fell on one of those edges was not traced. The bench's 0.12
+  reset lead is 109.1 ps at 0.909 ns, 9 ps beyond the interface's 100 ps
+  rule.
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
 - The clock slew closes with 3.2 ps to spare (36.8 ps at SS at a leaf
@@ -211,9 +220,9 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   all-ones detect, caught only by the extra long_frame run (runs 25
   and 26). The proofs ran again on the merged RTL (run 24's checkout)
   once their list of frame-start readers followed CSR's moved lines, and
-  every proof passed and every bad input failed. At the 1.1 GHz level no
-  draw runs under sign-off (above); the corrected bench's draw in run 26
-  gave the same verdicts. The proofs are k-induction proofs of
+  every proof passed and every bad input failed. At the 1.1 GHz level
+  sign-off's draw gives the same verdicts (run 28). The proofs are
+  k-induction proofs of
   single modules, and how they compose is argued in tb/proofs/README.rst
   rather than proved.
 - Sign-off's DRC runs on a sample of the die's windows in each draw, so a
@@ -231,7 +240,7 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 | `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release` applies the release bars to frc. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release` applies the release bars to both levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
