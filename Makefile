@@ -164,17 +164,20 @@ echo "$(2): every step passed"
 endef
 
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
-# judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades.
-SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000
+# judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades. The ECO of
+# release 2.2 follows on release 2.1's layout, judged at both grades too.
+SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000 \
+    eco-signoff-run-1100 eco-signoff-run eco-spares-bad eco-wiring eco-masks eco-report eco-checks
 signoff:
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-gds eco-synth
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 .PHONY: handoff-1000
 handoff-1000:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1000 HANDOFF_PERIOD=1000
 
-CI_STEPS := signoff-ci signoff-ci-1100 ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
+CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
@@ -185,3 +188,4 @@ include tools/frc.mk
 include tools/sim.mk
 include model/model.mk
 include tb/proofs/proofs.mk
+include tools/eco.mk
