@@ -14,7 +14,7 @@ ECO_SS_LIBS = $(sort $(wildcard $(FRC_KIT)/lib/asap7sc7p5t_*_SS_*))
 # signal layers open to the new wires
 ECO_LAYERS := M2-M3
 
-.PHONY: eco-src eco-synth eco-spares eco-spares-bad eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
+.PHONY: eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
     eco-checks eco-signoff-run eco-signoff-run-1100 eco-ci eco-handoff eco-handoff-1000
 
 # one layout stage of the ECO: $(call eco_layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
@@ -149,6 +149,22 @@ eco-masks: $(ECO_REPORTS)/mask_list.rpt
 eco-bench: $(ECO_SRC)/patched
 	+$(MAKE) --no-print-directory bench RTL_FILES="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/tb/frc_tb.sv SIM_DIR=$(ECO)/tb
 
+# The patched bench on release 2.1's RTL must fail the binning run, where the clear cases are, and
+# pass every other run.
+eco-bench-old: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_LOGS)
+	-$(MAKE) --no-print-directory bench BENCH_FILES=$(ECO_SRC)/tb/frc_tb.sv SIM_DIR=$(ECO)/tb_old > $(ECO_LOGS)/bench_old.log 2>&1
+	@grep -E "^(pass|FAIL)  " $(ECO_LOGS)/bench_old.log | grep -c "^pass" | grep -qx 14
+	@grep -qx "FAIL  test=binning" $(ECO_LOGS)/bench_old.log
+	@grep -m1 "ERROR" $(ECO)/tb_old/logs/test=binning.log
+	@echo "eco-bench-old: the binning run fails on release 2.1's RTL and the other 14 pass"
+
+# the patched reference model's self-test, and its wrong expectation seen failing
+eco-model-test: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/model/frc_model.py --self-test | tail -1
+	! python3 $(ECO_SRC)/model/frc_model.py --self-test --wrong-expectation > $(ECO_LOGS)/model_wrong.log 2>&1
+	@tail -1 $(ECO_LOGS)/model_wrong.log
+
 # each changed net's slew and the clear strobe's slack on the extracted ECO layout, at SS at
 # both grades' periods
 ECO_FINAL = FINAL_DIR=$(ECO) FINAL_ODB=$(ECO)/final.odb SCAN_WORK=$(ECO)/scan_sim XCHECK_NETLIST=$(ECO)/final.v \
@@ -193,6 +209,6 @@ eco-signoff-run: $(ECO_SRC)/patched $(ECO)/1_synth.v
 eco-signoff-run-1100: $(ECO_SRC)/patched $(ECO)/1_synth.v
 	$(SIGNOFF_ECO_1100) -j 8 $(ECO_SIGNOFF_1100_RECORD)
 
-eco-ci: $(ECO_SRC)/patched
+eco-ci: $(ECO_SRC)/patched eco-model-test
 	$(SIGNOFF_ECO) --only lock,design,bench --out build/signoff-eco2-ci
 	$(SIGNOFF_ECO_1100) --only lock,design,bench --out build/signoff-eco2-1100-ci
