@@ -167,7 +167,7 @@ endef
 # judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades. The ECO of
 # release 2.2 follows on release 2.1's layout, judged at both grades too.
 SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000 \
-    eco-signoff-run-1100 eco-signoff-run eco-spares-bad eco-wiring eco-masks eco-report eco-checks
+    eco-signoff-run-1100 eco-signoff-run eco-bench-old eco-model-test eco-spares-bad eco-wiring eco-masks eco-report eco-checks
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds eco-synth
