@@ -48,6 +48,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 26     6         bench         --          --      --     --            --   --         r26 (corrected bench, both grades)
 27     6         make signoff  +21.3       0       +13.2  27            0    7,763      r27 (clean checkout of the head)
 28     6         sign-off      +21.3       0       +13.2  27            0    7,763      r28 (both grades with the record)
+29     6         release       +21.3       0       +13.2  27            0    7,763      r29 (release 2.1, clean checkout, bars at both grades)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

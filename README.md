@@ -20,15 +20,14 @@ routes is drawn in runs/frc_congestion.png.
 
 ## Releases
 
-**Release 2.1** is release 2.0's RTL, constraints, flow and layout, byte
-for byte, signed off at both grades with the testbench corrected for any
-clk period, which the lock now holds. Run 28 ran both levels whole on the
-layout with `--record` (runs/signoff.csv): `frc_1100` gave **SIGNOFF PASS**
-(28 checks) at 909 ps and `frc` gave **SIGNOFF PASS** at 1.0 ns, with the
-bench, coverage, mutant and gate-level checks of the 1.1 GHz grade judging
-the design for the first time under sign-off. The release run of a clean
-checkout with the release bars at both levels follows this commit and is
-recorded in runs/.
+**Release 2.1** is commit 806d735: release 2.0's RTL, constraints, flow
+and layout, byte for byte, signed off at both grades with the testbench
+corrected for any clk period, which the lock now holds. A clean checkout of
+it ran `make signoff SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release`
+(run 29, runs/r29_release_2_1.rst): `frc_1100` and `frc` both gave
+**SIGNOFF PASS** with the release bars (29 checks each, record included),
+and every own script passed. Run 28 had written the record of both levels.
+CI passed on 806d735 in 17 min 23 s.
 
 **Release 2.0** is commit 935d9c7. It closes the block at 1.1 GHz as a new
 implementation from release 1.2's RTL, on the same process, library, metal
@@ -41,7 +40,7 @@ checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
-| 2.1 | the commit of this README's release run (runs/) | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
+| 2.1 | 806d735 | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
 | 1.2 | 0ead738 | PARITY_ERRORS and BAD_BEATS saturate; an ECO on release 1.1's layout (66 cells added) | the specification's limits and release 1.1's bench, the ECO level on its patched copy |
 | 1.1 | 1ce15de | release 1.0's RTL and outline, repair buffering removed at its causes | the specification's limits and release 1.1's bench |
@@ -67,7 +66,7 @@ Release 2.1's figures come from run 28, sign-off of both levels whole with
 `--record` (`signoff run signoff/frc_1100.toml` and `signoff/frc.toml`,
 which wrote their rows of runs/signoff.csv) on the layout of commit
 7167113 (run 27), which is release 2.0's byte for byte. The own scripts'
-figures are those of runs 24, 25 and 27 on that same layout. Release 1.2's
+figures are those of run 29 (and runs 24, 25 and 27) on that same layout. Release 1.2's
 come from runs 19 and 20. Rows marked "own" come from the project's
 scripts.
 
@@ -123,15 +122,14 @@ Release 1.2 added 66 cells to release 1.1, so against it the growth is
 
 ## What is closed and what is open
 
-Release 2.1 is signed off at both levels by run 28, which ran each level
-whole with `--record`: `signoff/frc_1100.toml` gave **SIGNOFF PASS** (28
-passed) with setup +21.3 ps at SS, hold +13.2 ps at FF, 16 of 16 bench
-items, coverage 99.7% of lines and 99.3% of branches, mutants 96.7% of all
-and 100% of control, and 24 of 24 gate-level items, all at 909 ps.
-`signoff/frc.toml` gave **SIGNOFF PASS** (28 passed) with release 2.0's
-figures. The release run, a clean checkout with the release bars at both
-levels and every own script, is recorded in runs/ once it has run on this
-commit. signoff/pending is empty.
+Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
+clean checkout with the release bars: `signoff/frc_1100.toml` gave
+**SIGNOFF PASS** (29 passed) with setup +21.3 ps at SS, hold +13.2 ps at
+FF, 16 of 16 bench items, coverage 99.7% of lines and 99.3% of branches,
+mutants 96.7% of all and 100% of control, and 24 of 24 gate-level items,
+all at 909 ps. `signoff/frc.toml` gave **SIGNOFF PASS** (29 passed) with
+release 2.0's figures, and every own script passed. signoff/pending is
+empty.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
