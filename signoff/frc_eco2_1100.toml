@@ -59,11 +59,11 @@ top = "frc_tb"
 files = ["build/frc_eco2/src/tb/frc_tb.sv"]
 plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
 
-# The layers named here are held unchanged: the new wires stay on M1 to M4 and the vias between
-# them, so M5 to M9 with the clock trunk, the M6 and M7 buses and the supply grid keep release
+# The layers named here are held unchanged: the new wires stay on M1 to M3 and the vias between
+# them, so M4 to M9 with the clock trunk, the M6 and M7 buses and the supply grid keep release
 # 2.1's masks.
 [frozen]
 start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 2.2 clears the parity alarm by a write, on release 2.1's spare cells with new wires on M1 to M4 alone"
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 2.2 clears the parity alarm by a write, on release 2.1's spare cells with new wires on M1 to M3 alone"
