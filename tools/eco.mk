@@ -14,7 +14,7 @@ ECO_SS_LIBS = $(sort $(wildcard $(FRC_KIT)/lib/asap7sc7p5t_*_SS_*))
 # signal layers open to the new wires
 ECO_LAYERS := M2-M3
 
-.PHONY: eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
+.PHONY: eco-picture eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
     eco-checks eco-signoff-run eco-signoff-run-1100 eco-ci eco-handoff eco-handoff-1000
 
 # one layout stage of the ECO: $(call eco_layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
@@ -144,6 +144,11 @@ $(ECO_REPORTS)/mask_list.rpt: $(ECO)/final.gds $(FRC_RESULTS)/final.gds scripts/
 	@cat $@
 
 eco-masks: $(ECO_REPORTS)/mask_list.rpt
+
+# the new wiring in red and what it replaced in blue, over the window from the write to the alarm
+eco-picture: $(ECO)/final.gds $(FRC_RESULTS)/final.gds scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py $(FRC_RESULTS)/final.gds $(ECO)/final.gds --box 155,50,215,82 --width 1400 \
+	    --out $(abspath runs/frc_eco2_wiring.png)
 
 # every run of the patched bench on the patched RTL, the design's twelve and the three others
 eco-bench: $(ECO_SRC)/patched
