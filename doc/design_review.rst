@@ -501,3 +501,59 @@ the corrected bench (row H4), and they run from commit f950f7f.
      - ``signoff lock`` on the commit; both levels run whole with the
        record (run 28); the release run of a clean checkout with the bars
        at both levels; CI on the release commit
+
+Findings on the release 2.2 plan
+--------------------------------
+
+These rows were read from the plan of release 2.2 (the parity alarm cleared
+by a write, in the metal layers alone), release 2.1's DEF and netlist, the
+spare groups' Liberty views at SS and the design file, before any edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - J1
+     - The plan carried the clear strobe 150 to 200 um from the CSR to the
+       egress through one spare BUFx4, judged by a lumped 0.18 fF/um. A
+       BUFx4 reaches 60 ps at SS at about 14 fF, and the crossing is 27 to
+       36 fF, worse at the far end with the wire's resistance. The records
+       also put the address nets' loads in the east beside the egress, so
+       the long crossing may not exist.
+     - high
+     - Positions are read from release 2.1's DEF first. The 0x26 decode of
+       the CSR read mux already reaches (205, 70) um, about 21 um from the
+       alarm at (211, 55) um, so the decode is tapped there. The configuration write
+       sits at x = 160 um, and it crosses in two BUFx4 hops of 30 and
+       36 um. Every segment is estimated with M2's resistance.
+     - scripts/eco_spares.py's estimate table and the extracted slew of
+       every changed net beside it, and the strobe path's slack at 909 and
+       1,000 ps (run 30); sign-off electrical and slack on both ECO levels
+   * - J2
+     - The design file already lists twelve runs, sign-off's most, so a
+       thirteenth clear run fails the design check, and as an extra run it
+       gets no gate-level simulation and does not count at a release.
+     - medium
+     - The clear cases go into the binning run of the patched bench,
+       which already raises parity_error, and the bench's monitor accepts a
+       fall at a clear edge alone.
+     - the binning run failing on release 2.1's RTL and on four faulty
+       copies of the patched RTL (run 30); sign-off's bench and gate-level
+       groups on both ECO levels
+   * - J3
+     - The new nets' drivers are spares with small 60 ps loads at SS (an
+       OAI211xp5 about 1.0 fF, an AOI211x1 1.1 fF, a NOR4xp75 1.8 fF), so
+       an AOI or OAI output 10 um long breaks the slew limit.
+     - medium
+     - Every new net is estimated against its own spare's limit. The
+       AOI211 (the inverter here, 2.0 fF at 60 ps with a 40 ps input) feeds
+       only the OR4 of its own group, under 1 um away, and the hops are
+       driven by BUFx4, the group's OR4 and AND4.
+     - the estimate table of every new and tapped net (run 30), seen
+       failing on a map with one 66 um hop (``make eco-spares-bad``);
+       sign-off electrical on both ECO levels

@@ -277,7 +277,7 @@ let a later functional fix be made in the metal layers alone (FRC design
 plan, Spare cells and decaps). They are in the netlist and the views, and
 the chip needs to do nothing for them.
 
-Releases 1.2 to 2.1
+Releases 1.2 to 2.2
 -------------------
 
 Release 1.2 changed one register behaviour: PARITY_ERRORS (each context)
@@ -296,6 +296,27 @@ Release 2.1 is release 2.0's layout byte for byte, so its views are release
 2.0's. The 1.1 GHz grade is signed off from release 2.1 on. At release 2.0
 only the 1.0 GHz grade was signed off, because the testbench of the time
 could not run its reset run at 0.909 ns. Nothing changes for the chip.
+
+Release 2.2 changes the alarm. In releases 1.0 to 2.1 ``parity_error`` stays
+high from the first mismatching egress beat until the next core reset, and
+a core reset drops every context's traffic. From release 2.2 a config write
+to PARITY_ERRORS (address 0x26) of any context clears it: with the write's
+header sampled at the ingress at edge t, the output is low after edge t+3,
+unless a mismatching beat is on the egress ports after edge t+2, which
+keeps it high. The written value is ignored, and the PARITY_ERRORS counts
+and BAD_BEATS stay as they are until a core reset. Software that re-arms
+the alarm should read the counts first, write 0x26 of any context, and read
+``parity_error`` a few cycles later. A word corrupted before the clear that
+leaves afterwards raises the alarm again. On releases up to 2.1 the same
+write is ignored like any write to a read-only register, so software can
+write it unconditionally and must treat a high alarm after the write as
+either a new fault or an older release.
+
+Release 2.2 is an ECO on release 2.1's layout in the metal and via layers
+alone: pins, outline, cells and their places, the clock tree, and M4 and
+above are release 2.1's. ``make eco-handoff`` and ``make eco-handoff-1000``
+write its views from the ECO layout into build/handoff_eco2/ and
+build/handoff_eco2_1000/. The masks that respin are listed in the README.
 
 Derates in the views
 --------------------

@@ -582,6 +582,63 @@ its make targets and the 1.1 GHz grade's pending rows are gone, and both
 levels are run whole with the record (run 28) and then with the release
 bars on a clean checkout.
 
+Release 2.2
+-----------
+
+Release 2.2 clears the parity alarm by a write, in the metal and via layers
+alone, on release 2.1's spare groups. A configuration write to
+PARITY_ERRORS (0x26) of any context, accepted as every configuration write
+is, clears ``parity_error`` at the edge at which the same packet would load
+a configuration register, unless a mismatching egress beat in the cycle
+before sets it again. The counts are unchanged. The safety manager can then
+re-arm the alarm after a transient fault without a core reset, which would
+drop every context's traffic. Release 2.1 and earlier keep the alarm until a
+core reset (FRC interface, Clearing the parity alarm, as patched).
+
+The head keeps release 2.1's RTL, model, interface, bench and flow, so make
+still rebuilds release 2.1's layout. eco/ holds the patches to the RTL,
+model, interface and bench, which make applies to copies in
+build/frc_eco2/src, and the map of the change (eco/parity_clear.tsv). The
+levels ``frc_eco2`` (1.0 GHz) and ``frc_eco2_1100`` (1.1 GHz) judge the one
+ECO layout with the patched copies, each with its own design file and
+period and a [frozen] table whose start is release 2.1's final DEF.
+
+In the RTL the clear is ``beat_config_write`` of stage I2 ANDed with an
+address of 0x26, and the alarm's next state becomes (q and not clear) or
+mismatch. In release 2.1's netlist the alarm register's next state is one
+AO21 cell, ((q and not reset) or event), with q from an INVx3 on the
+register's QN. The CSR read mux already decodes address 0x26, and the
+inverted decode reaches (205, 70) um, about 21 um from the alarm register
+at (211, 55) um. The configuration write sits at x = 160 um. So the decode is
+tapped in the east, and the write crosses about 66 um in two spare BUFx4
+hops, from the group beside the write (near12) to a group at x = 182 um
+(near4) and on to the group beside the alarm (near14). There an AOI211
+with two inputs on the write and two on its tie inverts the write, an OR4 joins it with the
+inverted decode (the clear, low active), and an AND4 of the clear and q
+drives the AO21's q input in place of q. No register is added, nothing is
+resized, and the reset still wins.
+
+Each changed net is estimated at SS before the edit
+(scripts/eco_spares.py): the wire at M2's 46 ohm/um and 0.185 fF/um, Elmore
+to the farthest new pin, and the driver's transition table at the new load,
+against 60 ps and the driver's own load at 60 ps. The same script proves
+each tapped net's function from its registers, so the map cannot tap a
+renamed net. Only the changed nets are routed, in a session from the DEF
+with every other net held as special wiring, and their wiring is spliced
+back. Nets that lose a pin (three spare tie nets and q) keep their wiring,
+cut back to the pins they keep (scripts/eco_trim.py), so that a tie net's
+M4 is not redrawn. The decode is tapped on a net that is wired on M1 to M3
+alone, and the new wires are held to M2 and M3.
+
+Outcome (run 30). The fix took five spare cells (two BUFx4, an AOI211 as
+the inverter, one OR4 and one AND4) and no new one. The worst new net reads
+51.3 ps at SS (44.9 ps estimated), the clear strobe has +327.9 ps at 909 ps,
+and sign-off's worst setup and hold stay at +21.3 and +13.2 ps. Five masks
+respin, M1, V1, M2, V2 and M3. A first mapping with the NOR4 as the
+inverter left the group beside the alarm without a whole all-ones detect
+for context 3's PARITY_ERRORS, so the AOI211 took that role and every
+counter keeps a group within 10 um.
+
 Floorplan
 ---------
 

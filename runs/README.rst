@@ -49,6 +49,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 27     6         make signoff  +21.3       0       +13.2  27            0    7,763      r27 (clean checkout of the head)
 28     6         sign-off      +21.3       0       +13.2  27            0    7,763      r28 (both grades with the record)
 29     6         release       +21.3       0       +13.2  27            0    7,763      r29 (release 2.1, clean checkout, bars at both grades)
+30     6         ECO           +21.3       0       +13.2  0             0    7,763      r30 (release 2.2 ECO, parts of both ECO levels)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -60,6 +61,9 @@ the global-route rows of runs 12 and 16e, which are the flow's own. The
 overflow of runs 12a to 12c is what the router left after its rerouting
 passes, and that of run 16 and later what global routing left after its
 repair.
+Run 30 is the release 2.2 ECO on run 29's layout, metal and vias only; its
+cell area is release 2.1's, since no cell changed, and
+frc_eco2_wiring.png shows its new wiring (``make eco-picture``).
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of
 the ECO route, which routes only the changed nets.

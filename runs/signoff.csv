@@ -41,3 +41,45 @@ frc_1100,setup_slack_ns,0.021341
 frc_1100,synth_cells,31712
 frc_1100,timed_endpoints,35994
 frc_1100,wire_length_um,442028
+frc_eco2,bench_counter_cycles,873689
+frc_eco2,bench_cut_through_cycles,8
+frc_eco2,bench_cycles,5936
+frc_eco2,bench_egress_beats_per_kcycle,1000
+frc_eco2,bench_ingress_beats_per_kcycle,1000
+frc_eco2,bench_isp_lag_recovery_egress_beats_per_kcycle,592
+frc_eco2,bench_longest_ready_idle_cycles,4
+frc_eco2,bench_synchronized_ready_idle_cycles,2
+frc_eco2,cell_area_um2,7762.74
+frc_eco2,core_area_um2,33198.1
+frc_eco2,die_area_um2,34012.2
+frc_eco2,excepted_endpoints,62
+frc_eco2,exceptions,13
+frc_eco2,hold_slack_ns,0.013156
+frc_eco2,max_delays_ns,1
+frc_eco2,period_ns,1
+frc_eco2,power_mw,132.958
+frc_eco2,setup_slack_ns,0.112341
+frc_eco2,synth_cells,31758
+frc_eco2,timed_endpoints,35994
+frc_eco2,wire_length_um,442129
+frc_eco2_1100,bench_counter_cycles,873689
+frc_eco2_1100,bench_cut_through_cycles,8
+frc_eco2_1100,bench_cycles,5936
+frc_eco2_1100,bench_egress_beats_per_kcycle,1000
+frc_eco2_1100,bench_ingress_beats_per_kcycle,1000
+frc_eco2_1100,bench_isp_lag_recovery_egress_beats_per_kcycle,592
+frc_eco2_1100,bench_longest_ready_idle_cycles,4
+frc_eco2_1100,bench_synchronized_ready_idle_cycles,2
+frc_eco2_1100,cell_area_um2,7762.74
+frc_eco2_1100,core_area_um2,33198.1
+frc_eco2_1100,die_area_um2,34012.2
+frc_eco2_1100,excepted_endpoints,62
+frc_eco2_1100,exceptions,13
+frc_eco2_1100,hold_slack_ns,0.013156
+frc_eco2_1100,max_delays_ns,0.909
+frc_eco2_1100,period_ns,0.909
+frc_eco2_1100,power_mw,145.545
+frc_eco2_1100,setup_slack_ns,0.021341
+frc_eco2_1100,synth_cells,31758
+frc_eco2_1100,timed_endpoints,35994
+frc_eco2_1100,wire_length_um,442129

@@ -20,6 +20,18 @@ routes is drawn in runs/frc_congestion.png.
 
 ## Releases
 
+**Release 2.2** clears the parity alarm by a write. A config write to
+PARITY_ERRORS (0x26) of any context takes `parity_error` low three edges
+after its header is sampled, unless a mismatching egress beat sets it again
+in that cycle; the counts stay (FRC interface, Clearing the parity alarm,
+as patched in eco/interface.patch). It is an ECO on release 2.1's layout in
+the metal and via layers alone, on the spare cells that release 2.0 placed:
+no cell added, moved or resized, and five masks respin (M1, V1, M2, V2, M3).
+Run 30 built and checked it, and its two levels, `frc_eco2` (1.0 GHz) and
+`frc_eco2_1100` (1.1 GHz), passed every sign-off group in parts with the
+record. The release run of a clean checkout at all four levels follows
+this commit and is recorded in runs/.
+
 **Release 2.1** is commit 806d735: release 2.0's RTL, constraints, flow
 and layout, byte for byte, signed off at both grades with the testbench
 corrected for any clk period, which the lock now holds. A clean checkout of
@@ -40,6 +52,7 @@ checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
+| 2.2 | the commit of the release run (runs/) | the parity alarm cleared by a write; an ECO on release 2.1's layout on its spare cells, metal and vias only | the specification's limits at 1.0 and 1.1 GHz and the bench at any period, the ECO levels on their patched copies |
 | 2.1 | 806d735 | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
 | 1.2 | 0ead738 | PARITY_ERRORS and BAD_BEATS saturate; an ECO on release 1.1's layout (66 cells added) | the specification's limits and release 1.1's bench, the ECO level on its patched copy |
@@ -49,7 +62,8 @@ checks that stop on it.
 Every release is built from its own commit: clone the repository, check
 out the commit, make build/ a link to an empty cache folder, and run `make
 signoff SIGNOFF_RECORD=--release` (release 2.1 adds
-`SIGNOFF_1100_RECORD=--release`; release 1.2 also builds its ECO level,
+`SIGNOFF_1100_RECORD=--release`, release 2.2 also `ECO_SIGNOFF_RECORD=--release
+ECO_SIGNOFF_1100_RECORD=--release`; release 1.2 also builds its ECO level,
 with `ECO_SIGNOFF_RECORD=--record`). Runs 14, 18 and 20 did this for
 releases 1.0, 1.1 and 1.2, and run 25 for release 2.0. The lock has moved
 since each of them. For releases 1.0 to 1.2 its bench now carries the
@@ -120,6 +134,35 @@ faster paths it leaves need more hold cells, and the port buffers
 Release 1.2 added 66 cells to release 1.1, so against it the growth is
 2,173.
 
+### Release 2.2 against release 2.1
+
+Release 2.2's figures come from run 30: sign-off of both ECO levels in
+parts with `--record` (runs/signoff.csv), the ECO's own scripts (`make
+eco-report`, `eco-wiring`, `eco-masks`, `eco-checks`) and sign-off's
+frozen check. The release run of a clean checkout follows.
+
+| target | limit | release 2.2 at 1.1 GHz (frc_eco2_1100) | release 2.2 at 1.0 GHz (frc_eco2) | release 2.1 | by |
+|---|---|---|---|---|---|
+| function | the interface as patched | the clear cases pass in the binning run on the RTL and both netlists | same | the binning run fails on its RTL | sign-off bench and gatesim; `make eco-bench-old` |
+| setup, func SS | 0 ps | +21.3 ps; clear strobe +327.9 ps | +112.3 ps; clear strobe +418.9 ps | +21.3 ps and +112.3 ps | sign-off slack; own report |
+| hold, FF | 0 ps | +13.2 ps | +13.2 ps | +13.2 ps | sign-off slack |
+| data slew of the new and tapped nets | 60 ps | 51.3 ps worst (44.9 estimated) | same | 32.0 ps on the tapped decode | own report, sign-off electrical |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (11 nets rerouted) | same | -- | sign-off frozen |
+| layers held (V3, M4 to M9, their vias, Pad) | unchanged | unchanged | same | -- | sign-off frozen |
+| masks that respin | as few as the fix allows | M1, V1, M2, V2, M3 | same | -- | `make eco-masks` |
+| spare reach, a whole detect within 10 um | every status counter and bucket | 49 of 49 | same | 49 of 49 | `make check-spares` on the ECO layout |
+| clock slew, skew, insertion, trunk | 40 ps, 80 ps, 350 ps, 95% | 36.8 ps, 56.8 ps, 307.3 ps, 99.27% | same | same | own clock and trunk checks |
+| coverage, mutants all / control | 90%; 85% / 70% | 99.7% / 99.3%; 96.7% / 100% (own bench alone 93.3%) | same | 99.7% / 99.3%; 96.7% / 100% | sign-off coverage, mutants |
+| power on the workload, TT | none | 145.5 mW | 133.0 mW | 145.5 mW and 133.0 mW | sign-off power, an estimate |
+
+The fix uses five spare cells of three groups: the BUFx4 of near12 and of
+near4 carry `beat_config_write` east in hops of 30 and 38 um, and near14,
+3 um from the alarm's next-state gate, gives its AOI211 (the write
+inverted), one OR4 (the clear, low active, from the CSR's existing 0x26
+decode) and its AND4 (alarm and not clear). The other 632 spares stay on
+their tie nets. near14 keeps four OR4 and its NOR4, so every status counter
+and bucket register still has a whole all-ones detect within 10 um.
+
 ## What is closed and what is open
 
 Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
@@ -130,6 +173,14 @@ mutants 96.7% of all and 100% of control, and 24 of 24 gate-level items,
 all at 909 ps. `signoff/frc.toml` gave **SIGNOFF PASS** (29 passed) with
 release 2.0's figures, and every own script passed. signoff/pending is
 empty.
+
+Release 2.2's two ECO levels passed every sign-off group in run 30, run in
+parts on the ECO layout while release 2.1's release run used the other
+cores. Every group passed at both levels but goals, which a part without
+the bench cannot measure. Whole runs of both with the release bars, with
+release 2.1's levels and every own script, are the release run of a clean
+checkout, which follows this commit. Until its record lands, release 2.2
+is not signed off.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
@@ -225,6 +276,27 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   rather than proved.
 - Sign-off's DRC runs on a sample of the die's windows in each draw, so a
   draw need not cover every window.
+- Release 2.2's estimate read the second hop of the write at 44.9 ps; the
+  extracted layout gives 51.3 ps (limit 60), because the route on M2 and M3
+  has more resistance than a straight M2 wire. The decode tap takes 5.7 ps
+  from its own read-mux path (34.5 ps left at 909 ps, run 30).
+- Release 2.2's Liberty views were rebuilt from the ECO layout and passed
+  the hand-off check, but were not compared arc by arc with release 2.1's.
+  The LEF abstract differs in its low-layer obstructions.
+- The ECO bench does not test writes to 0x26 dropped for want of a credit
+  or behind a pending early end (it tests a failed byte check and a tdest
+  of N), it still allows up to three edges between a mismatch and the
+  alarm's rise, and it checks BAD_BEATS against its model rather than
+  between two reads. tb/README.rst and model/README.rst describe release
+  2.1's bench and model; the patched copies differ as run 30 says.
+- scripts/eco_trim.py takes a shape that merely abuts a lost pin as
+  touching it, so it can cut a little more than it must; the router then
+  reconnects, and the wiring check shows each changed net whole. The
+  router's per-net layer setting did not hold new wires off M4 while a
+  kept net had M4 wiring, so the ECO avoids kept nets on M4 (run 30).
+- near14, the group beside the alarm, has given its AOI211, one OR4 and
+  its AND4. A later fix at context 3's PARITY_ERRORS has four OR4 and the
+  NOR4 left there, enough for one all-ones detect.
 
 ## Building and checking
 
@@ -235,15 +307,17 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
+| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz and at both ECO levels with the patched model's self-test, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/). `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release` applies the release bars to both levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
+| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then release 2.2's ECO on that layout with `signoff run signoff/frc_eco2_1100.toml` and `signoff/frc_eco2.toml` whole and its own steps (ECO bench on release 2.1's RTL, model self-test, map check seen failing, wiring, masks, slew report, own checks and views). `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release ECO_SIGNOFF_RECORD=--release ECO_SIGNOFF_1100_RECORD=--release` applies the release bars to all four levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
+| `make eco-route`, `make eco-report`, `make eco-wiring`, `make eco-masks`, `make eco-checks` | release 2.2's ECO in build/frc_eco2/: the map checked and estimated (`make eco-spares`, seen failing with `make eco-spares-bad`), the edit of release 2.1's database, the changed nets routed alone and spliced back, each changed net's slew and the clear strobe's slack on the extracted layout, the wiring comparison with release 2.1, the masks that respin, and the own checks and views of both grades on the ECO layout |
+| `make eco-signoff-run-1100`, `make eco-signoff-run`, `make eco-ci` | sign-off of the ECO levels, whole or (CI) lock, design and bench; `make eco-bench`, `make eco-bench-old` and `make eco-model-test` run the patched bench on the patched RTL, the patched bench on release 2.1's RTL (its binning run must fail alone), and the patched model's self-test |
 | `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
 | `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
