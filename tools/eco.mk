@@ -166,6 +166,7 @@ eco-bench-old: $(ECO_SRC)/patched
 
 # the patched reference model's self-test, and its wrong expectation seen failing
 eco-model-test: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_LOGS)
 	python3 $(ECO_SRC)/model/frc_model.py --self-test | tail -1
 	! python3 $(ECO_SRC)/model/frc_model.py --self-test --wrong-expectation > $(ECO_LOGS)/model_wrong.log 2>&1
 	@tail -1 $(ECO_LOGS)/model_wrong.log
