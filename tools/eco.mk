@@ -215,6 +215,8 @@ eco-signoff-run: $(ECO_SRC)/patched $(ECO)/1_synth.v
 eco-signoff-run-1100: $(ECO_SRC)/patched $(ECO)/1_synth.v
 	$(SIGNOFF_ECO_1100) -j 8 $(ECO_SIGNOFF_1100_RECORD)
 
+# The two levels' benches run side by side, to keep CI near 20 minutes.
 eco-ci: $(ECO_SRC)/patched eco-model-test
-	$(SIGNOFF_ECO) --only lock,design,bench --out build/signoff-eco2-ci
-	$(SIGNOFF_ECO_1100) --only lock,design,bench --out build/signoff-eco2-1100-ci
+	$(SIGNOFF_ECO) --only lock,design,bench --out build/signoff-eco2-ci > $(ECO_LOGS)/signoff_ci.log 2>&1 & other=$$!; \
+	$(SIGNOFF_ECO_1100) --only lock,design,bench --out build/signoff-eco2-1100-ci; status=$$?; \
+	wait $$other || status=1; cat $(ECO_LOGS)/signoff_ci.log; exit $$status
