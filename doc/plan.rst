@@ -638,6 +638,8 @@ respin, M1, V1, M2, V2 and M3. A first mapping with the NOR4 as the
 inverter left the group beside the alarm without a whole all-ones detect
 for context 3's PARITY_ERRORS, so the AOI211 took that role and every
 counter keeps a group within 10 um.
+A clean checkout of the release commit then signed off all four levels
+with the release bars (run 31).
 
 Floorplan
 ---------

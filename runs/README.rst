@@ -50,6 +50,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 28     6         sign-off      +21.3       0       +13.2  27            0    7,763      r28 (both grades with the record)
 29     6         release       +21.3       0       +13.2  27            0    7,763      r29 (release 2.1, clean checkout, bars at both grades)
 30     6         ECO           +21.3       0       +13.2  0             0    7,763      r30 (release 2.2 ECO, parts of both ECO levels)
+31     6         release       +21.3       0       +13.2  0             0    7,763      r31 (release 2.2, clean checkout, bars at four levels)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold

@@ -27,10 +27,13 @@ in that cycle; the counts stay (FRC interface, Clearing the parity alarm,
 as patched in eco/interface.patch). It is an ECO on release 2.1's layout in
 the metal and via layers alone, on the spare cells that release 2.0 placed:
 no cell added, moved or resized, and five masks respin (M1, V1, M2, V2, M3).
-Run 30 built and checked it, and its two levels, `frc_eco2` (1.0 GHz) and
-`frc_eco2_1100` (1.1 GHz), passed every sign-off group in parts with the
-record. The release run of a clean checkout at all four levels follows
-this commit and is recorded in runs/.
+Release 2.2 is commit a29d2db. A clean checkout of it ran `make signoff`
+with the release bars at all four levels (run 31,
+runs/r31_release_2_2.rst): `frc_1100`, `frc`, `frc_eco2_1100` and
+`frc_eco2` all gave **SIGNOFF PASS**, the ECO levels with their frozen
+check (base layers unchanged, no cell added or moved), and every own script
+passed. CI passed on a29d2db in 24 min 8 s, while that run used eight
+cores. Run 30 records how the ECO was built.
 
 **Release 2.1** is commit 806d735: release 2.0's RTL, constraints, flow
 and layout, byte for byte, signed off at both grades with the testbench
@@ -52,7 +55,7 @@ checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
-| 2.2 | the commit of the release run (runs/) | the parity alarm cleared by a write; an ECO on release 2.1's layout on its spare cells, metal and vias only | the specification's limits at 1.0 and 1.1 GHz and the bench at any period, the ECO levels on their patched copies |
+| 2.2 | a29d2db | the parity alarm cleared by a write; an ECO on release 2.1's layout on its spare cells, metal and vias only | the specification's limits at 1.0 and 1.1 GHz and the bench at any period, the ECO levels on their patched copies |
 | 2.1 | 806d735 | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
 | 1.2 | 0ead738 | PARITY_ERRORS and BAD_BEATS saturate; an ECO on release 1.1's layout (66 cells added) | the specification's limits and release 1.1's bench, the ECO level on its patched copy |
@@ -136,10 +139,12 @@ Release 1.2 added 66 cells to release 1.1, so against it the growth is
 
 ### Release 2.2 against release 2.1
 
-Release 2.2's figures come from run 30: sign-off of both ECO levels in
-parts with `--record` (runs/signoff.csv), the ECO's own scripts (`make
-eco-report`, `eco-wiring`, `eco-masks`, `eco-checks`) and sign-off's
-frozen check. The release run of a clean checkout follows.
+Release 2.2's figures come from runs 30 and 31: sign-off of both ECO
+levels (in parts with `--record` in run 30, whole with the release bars in
+run 31), the ECO's own scripts (`make eco-report`, `eco-wiring`,
+`eco-masks`, `eco-checks`) and sign-off's frozen check. At a release the
+coverage and mutant bars bind on the design's own bench alone (99.7% /
+99.0%, 93.3% / 100% at all four levels in run 31).
 
 | target | limit | release 2.2 at 1.1 GHz (frc_eco2_1100) | release 2.2 at 1.0 GHz (frc_eco2) | release 2.1 | by |
 |---|---|---|---|---|---|
@@ -174,13 +179,15 @@ all at 909 ps. `signoff/frc.toml` gave **SIGNOFF PASS** (29 passed) with
 release 2.0's figures, and every own script passed. signoff/pending is
 empty.
 
-Release 2.2's two ECO levels passed every sign-off group in run 30, run in
-parts on the ECO layout while release 2.1's release run used the other
-cores. Every group passed at both levels but goals, which a part without
-the bench cannot measure. Whole runs of both with the release bars, with
-release 2.1's levels and every own script, are the release run of a clean
-checkout, which follows this commit. Until its record lands, release 2.2
-is not signed off.
+Release 2.2 (commit a29d2db) is **signed off** at all four levels by run
+31, a clean checkout with the release bars: `frc_eco2_1100` and `frc_eco2`
+gave **SIGNOFF PASS** (30 passed each, frozen and record included) beside
+`frc_1100` and `frc` (29 each), and every own script passed, the ECO's
+bench on release 2.1's RTL, model test, map check, wiring, masks, slew
+report and own checks on the ECO layout among them. signoff/pending is
+empty. Open beyond the sign-off: CI took 24 min 8 s on a29d2db while a
+release run shared the machine, over the 20 minutes aimed at; it was not
+timed alone.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
