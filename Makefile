@@ -177,6 +177,24 @@ signoff:
 handoff-1000:
 	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_1000 HANDOFF_PERIOD=1000
 
+# Release 2.1's hand-off views against release 2.2's, at both grades. The views are read as they
+# stand, so run handoff, handoff-1000, eco-handoff and eco-handoff-1000 first. A value differs
+# when it moves by more than 0.5 ps or 0.5 fF, which is tighter than 0.5% on every arc.
+VIEWS_OLD ?= build/handoff
+VIEWS_NEW ?= build/handoff_eco2
+VIEWS_OLD_1000 ?= build/handoff_1000
+VIEWS_NEW_1000 ?= build/handoff_eco2_1000
+COMPARE_VIEWS := build/compare_views
+.PHONY: compare-views compare-views-bad
+compare-views:
+	python3 scripts/compare_views.py --old $(VIEWS_OLD) --new $(VIEWS_NEW) --rel 0 --report $(COMPARE_VIEWS)/views_1100.rpt
+	python3 scripts/compare_views.py --old $(VIEWS_OLD_1000) --new $(VIEWS_NEW_1000) --rel 0 --report $(COMPARE_VIEWS)/views_1000.rpt
+
+# The comparison must list each of five hand edits to a copy of the views, and reject a truncated
+# Liberty file, a missing view, an unread LEF statement and an unread Liberty group.
+compare-views-bad:
+	python3 tests/cases/compare_views_bad.py --views $(VIEWS_OLD) --out $(COMPARE_VIEWS)/bad
+
 CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
