@@ -19,18 +19,21 @@ $(4) FRC_INPUT=$(3) $(LAYPNR) flow/$(2).tcl > $(FRC_LOGS)/$(1).log 2>&1 || { tai
 endef
 REPAIR_CORNERS = FRC_CORNERS="$(FRC_REPAIR_CORNERS)"
 
+# The wide-macro derivative reads its data macro's view first (tools/w256.mk).
+FRC_SYNTH_SCRIPT := tools/synth.tcl
+
 $(FRC_RESULTS)/1_synth.v: $(STAMPS)/synth.sum
 	@mkdir -p $(FRC_LOGS) $(FRC_REPORTS)
-	FRC_MODE=func FRC_CORNER=slow $(GATESYN) tools/synth.tcl > $(FRC_LOGS)/1_synth.log 2>&1 || { tail -20 $(FRC_LOGS)/1_synth.log; exit 1; }
+	FRC_MODE=func FRC_CORNER=slow $(GATESYN) $(FRC_SYNTH_SCRIPT) > $(FRC_LOGS)/1_synth.log 2>&1 || { tail -20 $(FRC_LOGS)/1_synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative)|SDC-0|Warning: \[(SDC|LIB)" $(FRC_LOGS)/1_synth.log || true
 	python3 scripts/cell_mix.py $@ > $(FRC_REPORTS)/synth_mix.rpt
 	@cat $(FRC_REPORTS)/synth_mix.rpt
 
 $(FRC_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
-	$(call layout,2_floorplan,floorplan,$(FRC_RESULTS)/1_synth.v)
+	$(call layout,2_floorplan,$(FRC_FLOORPLAN_SCRIPT),$(FRC_RESULTS)/1_synth.v)
 
 $(FRC_RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sum
-	$(call layout,3_pdn,pdn,$(FRC_RESULTS)/2_floorplan.odb)
+	$(call layout,3_pdn,$(FRC_PDN_SCRIPT),$(FRC_RESULTS)/2_floorplan.odb)
 
 $(FRC_RESULTS)/4_scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call layout,4_scan_swap,scan_swap,$(FRC_RESULTS)/3_pdn.odb)
@@ -79,7 +82,7 @@ $(FRC_RESULTS)/final.def $(FRC_RESULTS)/final.v: $(FRC_RESULTS)/13_fill.odb
 
 # GDS of the final DEF with the kit's cell layouts, merged by KLayout
 GDS_LEFS = $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(FRC_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-    $(FRC_PLATFORM)/lef/fakeram_256x64.lef $(FRC_PLATFORM)/lef/fakeram7_256x32.lef
+    $(foreach macro,$(FRC_MACROS),$(FRC_PLATFORM)/lef/$(macro).lef)
 GDS_CELLS = $(foreach flavour,R L SL,$(FRC_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(FRC_RESULTS)/final.gds: $(STAMPS)/gds.sum
@@ -120,11 +123,11 @@ ci-flow: $(FRC_RESULTS)/6_scan_stitch.odb
 	    fi; \
 	    grep "^checks:" $(FRC_LOGS)/ci_$$mode.log; \
 	done
-	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/6_scan_stitch.def --platform $(FRC_PLATFORM) --stage global_place
+	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/6_scan_stitch.def --platform $(FRC_PLATFORM) --stage global_place
 
 # equivalence of the placed netlist with the RTL
 REF_LIBS = $(sort $(wildcard $(abspath $(FRC_KIT))/lib/asap7sc7p5t_*_SS_*)) \
-    $(abspath $(FRC_KIT))/lib/fakeram_256x64.lib $(abspath $(FRC_KIT))/lib/fakeram7_256x32.lib
+    $(foreach macro,$(FRC_MACROS),$(abspath $(FRC_KIT))/lib/$(macro).lib)
 comma := ,
 
 $(FRC_RESULTS)/ref.v: $(STAMPS)/synth.sum

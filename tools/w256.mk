@@ -1,0 +1,41 @@
+# The wide-macro derivative FRC-W: release 2.2's function with one 256x256 data macro and one
+# 256x32 parity macro a bank, built by the block's stages with its own set-up, floorplan, grid
+# and floorplan check. The root Makefile includes this file after tools/eco.mk.
+
+W256 := build/frc_w256
+W256_RTL = $(filter-out $(ECO_SRC)/rtl/frc_sram_288.sv,$(ECO_RTL)) w256/frc_sram_288.sv
+W256_MACROS := fakeram7_256x256 fakeram7_256x32
+FRC_W_ARRANGEMENT ?= over
+FRC_W_OVER ?= 16
+export FRC_W_ARRANGEMENT FRC_W_OVER
+W256_VARS = FRC_RESULTS=$(W256) FRC_CLK_PERIOD=1000 FRC_RTL="$(W256_RTL)" FRC_MACROS="$(W256_MACROS)" \
+    FRC_SETUP_TCL=flow/w256_setup.tcl FRC_SYNTH_SCRIPT=tools/synth_w256.tcl FRC_FLOORPLAN_SCRIPT=w256_floorplan \
+    FRC_PDN_SCRIPT=w256_pdn FRC_FLOORPLAN_CHECK=scripts/check_floorplan_w256.py FRC_MACRO_COUNT=8 \
+    FRC_FLOORPLAN_SETTINGS=" $(FRC_W_ARRANGEMENT) $(FRC_W_OVER)" \
+    $(if $(filter south,$(FRC_W_ARRANGEMENT)),FRC_CTS_FULL_BAND=1)
+
+.PHONY: w256-bench w256-signoff-ci w256-signoff-run w256-signoff-early
+
+# any stage or check of the block's flow on the derivative: make w256-STAGE
+w256-%: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory $* $(W256_VARS)
+
+# every run of the patched bench on the derivative's RTL
+w256-bench: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory bench RTL_FILES="$(W256_RTL)" BENCH_FILES=$(ECO_SRC)/tb/frc_tb.sv SIM_DIR=$(W256)/tb \
+	    SRAM_MODELS="$(foreach macro,$(W256_MACROS),sim/$(macro).v)"
+
+SIGNOFF_W256 := signoff run signoff/frc_w256.toml
+w256-signoff-run:
+	$(SIGNOFF_W256) -j 8 $(W256_SIGNOFF_RECORD)
+w256-signoff-ci: $(ECO_SRC)/patched
+	$(SIGNOFF_W256) --only lock,design,bench --out build/signoff-w256-ci
+w256-signoff-early: $(W256)/7_place.def
+	$(SIGNOFF_W256) --early $< --out build/signoff-w256-early
+
+# slew of every macro read net on the global routes of a stage: make w256-read-nets
+.PHONY: read-nets
+read-nets: $(FRC_RESULTS)/10_global_route.odb
+	FRC_INPUT=$< FRC_READ_NETS_TSV=$(FRC_REPORTS)/read_nets.tsv $(LAYPNR) scripts/read_nets.tcl > $(FRC_LOGS)/read_nets.log 2>&1 \
+	    || { tail -20 $(FRC_LOGS)/read_nets.log; exit 1; }
+	@grep "^read_nets:" $(FRC_LOGS)/read_nets.log
