@@ -43,13 +43,22 @@ FRC_CHECK_MODES := func shift
 
 export FRC_RTL := rtl/frc_pkg.sv $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Macros, set-up, floorplan and grid of the level; the wide-macro derivative gives its own
+# (tools/w256.mk), and an empty FRC_SETUP_TCL keeps flow/setup.tcl.
+FRC_MACROS := fakeram_256x64 fakeram7_256x32
+export FRC_SETUP_TCL :=
+FRC_FLOORPLAN_SCRIPT := floorplan
+FRC_PDN_SCRIPT := pdn
+FRC_FLOORPLAN_CHECK := scripts/check_floorplan.py
+FRC_FLOORPLAN_SETTINGS :=
+
 STAMPS := $(FRC_RESULTS)/stamps
 
 # The own checks and hand-off views read the final layout.
 FINAL_DIR ?= $(FRC_RESULTS)
 FINAL_ODB ?= $(FINAL_DIR)/13_fill.odb
 SCAN_WORK ?= build/scan_sim
-SETUP := flow/setup.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl
+SETUP := flow/setup.tcl $(FRC_SETUP_TCL) constraints/frc.sdc $(FRC_KIT)/derates.tcl
 
 .PHONY: all kit synth floorplan pdn scan_swap global_place scan_stitch place cts post_cts global_route route eco final gds \
     report-final ci-flow check-floorplan check-clock-slew check-clock-skew check-trunk check-cells checks equivalence report images clean FORCE \
@@ -76,11 +85,11 @@ gds: $(FRC_RESULTS)/final.gds
 $(FRC_KIT)/kit.sum: FORCE
 	@scripts/stamp.sh $@ "$(FRC_PLATFORM)" kit/tighten.py
 $(STAMPS)/synth.sum: FORCE | $(FRC_KIT)/derates.tcl
-	@scripts/stamp.sh $@ "$(FRC_RTL)" tools/synth.tcl constraints/frc.sdc $(FRC_KIT)/derates.tcl $(FRC_RTL)
+	@scripts/stamp.sh $@ "$(FRC_RTL)" $(sort tools/synth.tcl $(FRC_SYNTH_SCRIPT)) constraints/frc.sdc $(FRC_KIT)/derates.tcl $(FRC_RTL)
 $(STAMPS)/floorplan.sum: FORCE | $(FRC_RESULTS)/1_synth.v
-	@scripts/stamp.sh $@ "$(FRC_UTILIZATION) $(FRC_CHANNEL_USE)" flow/floorplan.tcl $(SETUP) $(FRC_RESULTS)/1_synth.v
+	@scripts/stamp.sh $@ "$(FRC_UTILIZATION) $(FRC_CHANNEL_USE)$(FRC_FLOORPLAN_SETTINGS)" flow/$(FRC_FLOORPLAN_SCRIPT).tcl $(SETUP) $(FRC_RESULTS)/1_synth.v
 $(STAMPS)/pdn.sum: FORCE | $(FRC_RESULTS)/2_floorplan.odb
-	@scripts/stamp.sh $@ "" flow/pdn.tcl $(SETUP) $(FRC_RESULTS)/2_floorplan.odb
+	@scripts/stamp.sh $@ "" flow/$(FRC_PDN_SCRIPT).tcl $(SETUP) $(FRC_RESULTS)/2_floorplan.odb
 $(STAMPS)/scan_swap.sum: FORCE | $(FRC_RESULTS)/3_pdn.odb
 	@scripts/stamp.sh $@ "" flow/scan_swap.tcl $(SETUP) $(FRC_RESULTS)/3_pdn.odb
 $(STAMPS)/global_place.sum: FORCE | $(FRC_RESULTS)/4_scan_swap.odb
@@ -115,9 +124,9 @@ $(FRC_KIT)/derates.tcl: $(FRC_KIT)/kit.sum
 # the starting utilization and outline on the floorplan, the rest on the placed design, and the
 # chains again once they are reordered behind the tree
 check-floorplan: $(FRC_RESULTS)/2_floorplan.def $(FRC_RESULTS)/7_place.def $(FRC_RESULTS)/9_post_cts.def
-	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/2_floorplan.def --platform $(FRC_PLATFORM) --stage floorplan --chains 0
-	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/7_place.def --platform $(FRC_PLATFORM) --chains 16
-	python3 scripts/check_floorplan.py --def $(FRC_RESULTS)/9_post_cts.def --platform $(FRC_PLATFORM) --chains 16
+	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/2_floorplan.def --platform $(FRC_PLATFORM) --stage floorplan --chains 0
+	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/7_place.def --platform $(FRC_PLATFORM) --chains 16
+	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/9_post_cts.def --platform $(FRC_PLATFORM) --chains 16
 
 # own checks on the final layout
 check-trunk: $(FINAL_DIR)/final.def
@@ -135,7 +144,7 @@ check-spares: $(FINAL_DIR)/final.def
 
 # scan shift through every chain of the final netlist
 SCAN_SIM = python3 scripts/scan_sim.py --chains $(FRC_REPORTS)/9_scan_chains.rpt --platform $(FRC_PLATFORM) \
-    --rams sim/fakeram_256x64.v sim/fakeram7_256x32.v
+    --rams $(foreach macro,$(FRC_MACROS),sim/$(macro).v)
 scan-sim: $(FINAL_DIR)/final.v
 	$(SCAN_SIM) --netlist $< --work $(SCAN_WORK)
 
@@ -149,15 +158,19 @@ scan-sim-mutants: $(FRC_RESULTS)/final.v
 	grep "FAIL [0-9]* mismatches" build/scan_sim_bad/polarity.out
 
 # Congestion of the global routes, drawn for the run records
+CONGESTION_PNG ?= runs/frc_congestion.png
+FRC_MACRO_COUNT := 20
 .PHONY: congestion
 congestion: $(FRC_RESULTS)/10_global_route.odb
 	python3 scripts/congestion_map.py --guides $(FRC_REPORTS)/10_route.guide --def $(FRC_RESULTS)/10_global_route.def \
-	    --tech $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef --adjustment $(FRC_LAYER_ADJUSTMENT) --png runs/frc_congestion.png
+	    --tech $(FRC_PLATFORM)/lef/asap7_tech_1x_201209.lef --adjustment $(FRC_LAYER_ADJUSTMENT) --png $(CONGESTION_PNG) \
+	    --macros $(FRC_MACRO_COUNT)
 
-# Release and CI runs go through every step and fail at the end if any step failed.
+# Release and CI runs go through every step, one at a time, and fail at the end if any step
+# failed: $(call run_steps,STEPS,NAME[,VARIABLES])
 define run_steps
 +@failed=""; for step in $(1); do \
-    echo "== $(2): $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+    echo "== $(2): $$step"; $(MAKE) -j1 --no-print-directory $(3) $$step || failed="$$failed $$step"; \
 done; \
 if [ -n "$$failed" ]; then echo "$(2): failed:$$failed"; exit 1; fi; \
 echo "$(2): every step passed"
@@ -199,6 +212,12 @@ CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-
 ci:
 	$(call run_steps,$(CI_STEPS),ci)
 
+# Release 2.1's RTL, floorplan and flow closed at 1.0 GHz in a folder of its own: the baseline that
+# the wide-macro derivative is compared with, not a release
+BASE_1000 := build/frc_1000
+base1000-%:
+	+$(MAKE) --no-print-directory $* FRC_RESULTS=$(BASE_1000) FRC_CLK_PERIOD=1000
+
 clean:
 	rm -rf $(FRC_RESULTS)
 
@@ -207,3 +226,4 @@ include tools/sim.mk
 include model/model.mk
 include tb/proofs/proofs.mk
 include tools/eco.mk
+include tools/w256.mk

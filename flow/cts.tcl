@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[microns [$box yMax]] < $middle_y} {
+        # A derivative with macros inside the band sets FRC_CTS_FULL_BAND, and the band then
+        # reaches down to the core edge.
+        if {[info exists ::env(FRC_CTS_FULL_BAND)]} continue
         set band_bottom [expr {max($band_bottom, [microns [$box yMax]])}]
     } else {
         set band_top [expr {min($band_top, [microns [$box yMin]])}]

@@ -1,5 +1,11 @@
 # Session set-up shared by every layout stage
 
+# A derivative level with other macros reads its own set-up.
+if {[info exists ::env(FRC_SETUP_TCL)] && $::env(FRC_SETUP_TCL) ne ""} {
+    source $::env(FRC_SETUP_TCL)
+    return
+}
+
 set platform $::env(FRC_PLATFORM)
 set kit $::env(FRC_KIT)
 set results $::env(FRC_RESULTS)

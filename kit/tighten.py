@@ -37,7 +37,7 @@ CELL_FAMILIES = {
 }
 CORNERS = ["SS", "TT", "FF"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
-MACROS = ["fakeram_256x64", "fakeram7_256x32"]
+MACROS = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_256x256"]
 
 
 class KitError(Exception):

@@ -82,14 +82,15 @@ def main():
     parser.add_argument("--tile", type=float, default=2.28, help="edge of one picture tile in um, whole gcells")
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--macros", type=int, default=20, help="macros expected in the DEF")
     args = parser.parse_args()
 
     pitches = read_tech(args.tech)
     units, die, macros = read_def(args.def_path)
-    sizes = {"fakeram_256x64": (16.72, 42.0), "fakeram7_256x32": (8.36, 42.0)}
+    sizes = {"fakeram_256x64": (16.72, 42.0), "fakeram7_256x32": (8.36, 42.0), "fakeram7_256x256": (33.25, 84.0)}
     boxes = [(x, y, x + sizes[m][0], y + sizes[m][1]) for m, x, y, o in macros]
-    if len(boxes) != 20:
-        sys.exit(f"congestion_map: {len(boxes)} macros in the DEF, expected 20")
+    if len(boxes) != args.macros:
+        sys.exit(f"congestion_map: {len(boxes)} macros in the DEF, expected {args.macros}")
 
     # Usage is counted on gcell edges, as the router counts it: a guide that spans several gcells
     # along its layer's direction takes one track of each edge it crosses, and a guide of one

@@ -1,0 +1,60 @@
+# FRC-W, the wide-macro derivative at 1.0 GHz: release 2.2's function with one 256x256 data
+# macro and one 256x32 parity macro a bank, on a layout of its own
+include = "signoff/frc_w256.limits.toml"
+design = "w256/frc_w256.json"
+# The gate-level workload of about 70,000 cells takes longer to compile than the default time-outs allow.
+patience = 4
+
+# layout folder; trials pass their own with -D results=...
+[vars]
+results = "build/frc_w256"
+
+[files]
+synth = "$results/1_synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/frc.sdc"]
+vars = { FRC_CLK_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frc.sdc"]
+vars = { FRC_CLK_PERIOD = "1000" }
+
+# memories
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timebase.gray"]
+reason = "Gray-coded time-base counter from the ref_clk domain, one bit changes per ref_clk edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-stage synchronizer"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan and the first global placement"
+
+[[extra_bench]]
+top = "frc_tb"
+# The design file runs the counters test in place of the second reset seed, which runs here.
+files = ["build/frc_eco2/src/tb/frc_tb.sv"]
+plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
