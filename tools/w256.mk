@@ -39,3 +39,27 @@ read-nets: $(FRC_RESULTS)/10_global_route.odb
 	FRC_INPUT=$< FRC_READ_NETS_TSV=$(FRC_REPORTS)/read_nets.tsv $(LAYPNR) scripts/read_nets.tcl > $(FRC_LOGS)/read_nets.log 2>&1 \
 	    || { tail -20 $(FRC_LOGS)/read_nets.log; exit 1; }
 	@grep "^read_nets:" $(FRC_LOGS)/read_nets.log
+
+# The floorplan must stop before placement when the row reaches the keep-out: with a 14 um strip
+# over each data macro the data channels are 14.9 um and the row ends inside it.
+.PHONY: w256-floorplan-bad
+w256-floorplan-bad:
+	+$(MAKE) --no-print-directory w256-synth
+	@mkdir -p $(W256)_bad
+	! FRC_RESULTS=$(W256)_bad FRC_REPORTS=$(W256)_bad FRC_SETUP_TCL=flow/w256_setup.tcl FRC_CLK_PERIOD=1000 \
+	    FRC_W_ARRANGEMENT=over FRC_W_OVER=14 FRC_INPUT=$(W256)/1_synth.v $(LAYPNR) flow/w256_floorplan.tcl > $(W256)_bad/floorplan.log 2>&1
+	grep -E "^floorplan: north row|inside the keep-out" $(W256)_bad/floorplan.log
+
+# own checks on the derivative's final layout, and its hand-off views at 1.0 GHz
+W256_SRAM_MODELS = $(foreach macro,$(W256_MACROS),sim/$(macro).v)
+.PHONY: w256-xcheck w256-xcheck-netlist w256-scan-sim w256-handoff w256-own-checks
+w256-xcheck: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory xcheck RTL_FILES="$(W256_RTL)" SRAM_MODELS="$(W256_SRAM_MODELS)" SIM_DIR=$(W256)/tb
+w256-xcheck-netlist: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory xcheck-netlist $(W256_VARS) SRAM_MODELS="$(W256_SRAM_MODELS)"
+w256-scan-sim: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory scan-sim $(W256_VARS) SCAN_WORK=build/scan_sim_w256
+w256-handoff: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory handoff $(W256_VARS) HANDOFF=build/handoff_w256
+w256-own-checks: w256-scan-sim w256-xcheck w256-xcheck-netlist w256-checks w256-check-floorplan w256-check-floorplan-bad \
+    w256-check-spares w256-handoff
