@@ -128,6 +128,13 @@ check-floorplan: $(FRC_RESULTS)/2_floorplan.def $(FRC_RESULTS)/7_place.def $(FRC
 	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/7_place.def --platform $(FRC_PLATFORM) --chains 16
 	python3 $(FRC_FLOORPLAN_CHECK) --def $(FRC_RESULTS)/9_post_cts.def --platform $(FRC_PLATFORM) --chains 16
 
+# The floorplan check must reject a flipped macro, a macro in the keep-out, a narrowed channel
+# and a scan input moved into the band.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(FRC_RESULTS)/7_place.def
+	python3 tests/cases/floorplan_bad.py --def $< --check $(FRC_FLOORPLAN_CHECK) --platform $(FRC_PLATFORM) \
+	    --out $(FRC_RESULTS)/floorplan_bad
+
 # own checks on the final layout
 check-trunk: $(FINAL_DIR)/final.def
 	python3 scripts/trunk_layers.py --def $< --nets $(FRC_RESULTS)/clock_trunk.nets --share $(FRC_TRUNK_SHARE)
@@ -207,6 +214,36 @@ compare-views:
 # Liberty file, a missing view, an unread LEF statement and an unread Liberty group.
 compare-views-bad:
 	python3 tests/cases/compare_views_bad.py --views $(VIEWS_OLD) --out $(COMPARE_VIEWS)/bad
+
+# The baseline closed at 1.0 GHz against the wide-macro derivative, each from its build folder, its
+# sign-off folder and the LEFs of its own macros. A setup census file of each side (make census
+# with CENSUS_ODB and FRC_SPEF on the final layout) adds the path classes.
+COMPARE_BASE ?= build/frc_1000
+COMPARE_BASE_SIGNOFF ?= build/signoff/frc_1000
+COMPARE_BASE_LABEL ?= $(notdir $(COMPARE_BASE))
+COMPARE_BASE_MACROS ?= fakeram_256x64 fakeram7_256x32
+COMPARE_BASE_CENSUS ?=
+COMPARE_NEW ?= build/frc_w256
+COMPARE_NEW_SIGNOFF ?= build/signoff/frc_w256
+COMPARE_NEW_LABEL ?= $(notdir $(COMPARE_NEW))
+COMPARE_NEW_MACROS ?= fakeram7_256x256 fakeram7_256x32
+COMPARE_NEW_CENSUS ?=
+COMPARE_BUILDS := build/compare_builds.rst
+COMPARE_LEFS = $(foreach macro,$(COMPARE_BASE_MACROS),--base-macro-lef $(FRC_PLATFORM)/lef/$(macro).lef) \
+    $(foreach macro,$(COMPARE_NEW_MACROS),--new-macro-lef $(FRC_PLATFORM)/lef/$(macro).lef)
+.PHONY: compare-builds compare-builds-bad
+compare-builds:
+	python3 scripts/compare_builds.py --base $(COMPARE_BASE_LABEL) $(COMPARE_BASE) $(COMPARE_BASE_SIGNOFF) \
+	    --new $(COMPARE_NEW_LABEL) $(COMPARE_NEW) $(COMPARE_NEW_SIGNOFF) $(COMPARE_LEFS) --platform $(FRC_PLATFORM) \
+	    $(if $(COMPARE_BASE_CENSUS),--base-census $(COMPARE_BASE_CENSUS)) $(if $(COMPARE_NEW_CENSUS),--new-census $(COMPARE_NEW_CENSUS)) \
+	    --out $(COMPARE_BUILDS)
+
+# The comparison of the baseline with a copy of itself must show no difference, and it must stop on
+# copies that lack a figure, a log, a power table, the incremental route or the clock check logs.
+compare-builds-bad:
+	python3 tests/cases/compare_builds_bad.py --build $(COMPARE_BASE) --signoff $(COMPARE_BASE_SIGNOFF) \
+	    $(foreach macro,$(COMPARE_BASE_MACROS),--macro-lef $(FRC_PLATFORM)/lef/$(macro).lef) --platform $(FRC_PLATFORM) \
+	    --out build/compare_builds_bad
 
 CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:

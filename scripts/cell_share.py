@@ -31,7 +31,7 @@ def main():
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
-    lefs += [os.path.join(args.platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram7_256x32.lef")]
+    lefs += [os.path.join(args.platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram7_256x32.lef", "fakeram7_256x256.lef")]
     sizes = macro_sizes(lefs)
     if not sizes:
         sys.exit("cell_share: no cell sizes read from the LEF views")
