@@ -25,7 +25,10 @@ TEST_PORTS = ("scan_en", "scan_mode")
 WIDE_FANOUT = 32
 MODULE_SEARCH_STEPS = 6
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram7_256x32.lef")
+             "asap7sc7p5t_28_SL_1x_220121a.lef")
+MACRO_LEFS = ("fakeram_256x64.lef", "fakeram7_256x32.lef")
+ORIGINS = ("macros", "synthesized", "logic rebuilt by setup repair", "load_slew", "rebuffer", "hold", "clock tree",
+           "ties", "port buffer", "spares")
 TECH_LEF = "asap7_tech_1x_201209.lef"
 
 # stage DEFs in flow order, with what the repair in each one saw
@@ -773,6 +776,21 @@ def render(header, rows, rst=False):
 
 # report
 
+def origin_rows(trees, context, origin, every=False):
+    """Rows of the table of placed cells by origin; origins with no cells only if every is set."""
+    components, synth = context["components"], context["synth"]
+    rows = [("placed cells and macros, fillers and taps left out", len(components))]
+    rows += [(name, origin[name]) for name in ORIGINS if every or origin[name] or name in ("macros", "synthesized")]
+    rows += [("cells and macros in the synthesized netlist", len(synth)),
+             ("synthesized cells not in the layout", sum(1 for name in synth if name not in components)),
+             ("synthesized cells with another master",
+              sum(1 for name, master in synth.items() if name in components and components[name][0] != master)),
+             ("synthesis inverters in the layout", len(context["inverters"])),
+             ("driver trees", len(trees)),
+             ("driver trees with repair cells", sum(1 for tree in trees if tree["cells"]))]
+    return rows
+
+
 def report(trees, context, origin, prefix_counts, def_file):
     text, rst, failures = [], [], []
 
@@ -780,18 +798,7 @@ def report(trees, context, origin, prefix_counts, def_file):
         text.extend([title, ""] + render(header, rows) + list(notes) + [""])
         rst.extend([f".. table:: {title}", ""] + ["   " + line for line in render(header, rows, True)] + [""])
 
-    components, synth = context["components"], context["synth"]
-    counts = [["placed cells and macros, fillers and taps left out", str(len(components))]]
-    counts += [[name, str(origin[name])] for name in
-               ("macros", "synthesized", "logic rebuilt by setup repair", "load_slew", "rebuffer", "hold", "clock tree",
-                "ties", "port buffer", "spares") if origin[name] or name in ("macros", "synthesized")]
-    counts += [["cells and macros in the synthesized netlist", str(len(synth))],
-               ["synthesized cells not in the layout", str(sum(1 for name in synth if name not in components))],
-               ["synthesized cells with another master",
-                str(sum(1 for name, master in synth.items() if name in components and components[name][0] != master))],
-               ["synthesis inverters in the layout", str(len(context["inverters"]))],
-               ["driver trees", str(len(trees))],
-               ["driver trees with repair cells", str(sum(1 for tree in trees if tree["cells"]))]]
+    counts = [[name, str(count)] for name, count in origin_rows(trees, context, origin)]
     text.extend([f"Buffer and inverter census of {def_file}", ""])
     table("Placed cells by origin", ["cells", "count"], counts)
 
@@ -857,25 +864,18 @@ def records(trees, context):
         }
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--results", default="build/frc", help="folder with the stage DEFs and 1_synth.v")
-    parser.add_argument("--def", dest="def_file", help="final DEF, RESULTS/final.def by default")
-    parser.add_argument("--synth", help="synthesized netlist, RESULTS/1_synth.v by default")
-    parser.add_argument("--platform", default=os.environ.get("FRC_PLATFORM", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--out", help="report file, standard output by default")
-    parser.add_argument("--json", help="file for every tree's record")
-    parser.add_argument("--rst", help="file for the main tables as RST")
-    args = parser.parse_args()
-    started = time.time()
-    def_file = args.def_file or os.path.join(args.results, "final.def")
+def take_census(results, def_file, synth_file=None, platform=None, macro_lefs=None):
+    """Trees, context, origin counts and repair counts by name of one layout."""
+    platform = platform or os.environ.get("FRC_PLATFORM", "/opt/orfs/flow/platforms/asap7")
 
     # views
-    lef_dir = os.path.join(args.platform, "lef")
+    lef_dir = os.path.join(platform, "lef")
     layers, vias = read_tech(os.path.join(lef_dir, TECH_LEF))
     cells = {}
     for name in CELL_LEFS:
         read_cells(os.path.join(lef_dir, name), cells)
+    for path in macro_lefs or [os.path.join(lef_dir, name) for name in MACRO_LEFS]:
+        read_cells(path, cells)
 
     # final layout
     sections, units = read_def(def_file, ("VIAS", "COMPONENTS", "PINS", "NETS"))
@@ -888,7 +888,7 @@ def main():
         re.match(r"\s*- (load_slew|rebuffer|hold)", line) for _, line in sections["COMPONENTS"][1]) if found)
     del sections
 
-    synth = read_synth(args.synth or os.path.join(args.results, "1_synth.v"), cells)
+    synth = read_synth(synth_file or os.path.join(results, "1_synth.v"), cells)
 
     # origin of every placed cell
     repair, origin = {}, Counter()
@@ -914,7 +914,7 @@ def main():
         else:
             raise CensusError(f"placed cell {name} ({master}) is neither synthesized nor from a known layout step")
 
-    seen = {stage: stage_names(os.path.join(args.results, stage + ".def")) for stage, _ in STAGES[:-1]}
+    seen = {stage: stage_names(os.path.join(results, stage + ".def")) for stage, _ in STAGES[:-1]}
     stage = {cell: next((name for name, _ in STAGES[:-1] if cell in seen[name]), "final") for cell in repair}
     del seen
 
@@ -932,6 +932,26 @@ def main():
     classify(trees, context)
     for tree in trees:
         tree["synth_inverter"] = tree["driver"][0] in context["inverters"]
+    return trees, context, origin, prefix_counts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--results", default="build/frc", help="folder with the stage DEFs and 1_synth.v")
+    parser.add_argument("--def", dest="def_file", help="final DEF, RESULTS/final.def by default")
+    parser.add_argument("--synth", help="synthesized netlist, RESULTS/1_synth.v by default")
+    parser.add_argument("--platform", default=os.environ.get("FRC_PLATFORM", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--macro-lef", action="append", metavar="LEF",
+                        help="LEF of the macros, once a file; the platform's " + " and ".join(MACRO_LEFS) + " by default")
+    parser.add_argument("--out", help="report file, standard output by default")
+    parser.add_argument("--json", help="file for every tree's record")
+    parser.add_argument("--rst", help="file for the main tables as RST")
+    args = parser.parse_args()
+    started = time.time()
+    def_file = args.def_file or os.path.join(args.results, "final.def")
+
+    trees, context, origin, prefix_counts = take_census(args.results, def_file, args.synth, args.platform,
+                                                        args.macro_lef)
 
     text, rst, failures = report(trees, context, origin, prefix_counts, def_file)
     text.append(f"run time {time.time() - started:.1f} s")
