@@ -8,10 +8,13 @@ W256_MACROS := fakeram7_256x256 fakeram7_256x32
 FRC_W_ARRANGEMENT ?= over
 FRC_W_OVER ?= 16
 export FRC_W_ARRANGEMENT FRC_W_OVER
+# Clock buffers of the parity macros stand half way from the band to their pins, and the bank
+# gates' drivers half way from the trunk line to their gates (flow/cts.tcl).
+W256_CTS := FRC_CTS_MACRO_SHIFT=0.5 FRC_CTS_GATE_SHIFT=0.5
 W256_VARS = FRC_RESULTS=$(W256) FRC_CLK_PERIOD=1000 FRC_RTL="$(W256_RTL)" FRC_MACROS="$(W256_MACROS)" \
     FRC_SETUP_TCL=flow/w256_setup.tcl FRC_SYNTH_SCRIPT=tools/synth_w256.tcl FRC_FLOORPLAN_SCRIPT=w256_floorplan \
     FRC_PDN_SCRIPT=w256_pdn FRC_FLOORPLAN_CHECK=scripts/check_floorplan_w256.py FRC_MACRO_COUNT=8 \
-    FRC_FLOORPLAN_SETTINGS=" $(FRC_W_ARRANGEMENT) $(FRC_W_OVER)" \
+    FRC_FLOORPLAN_SETTINGS=" $(FRC_W_ARRANGEMENT) $(FRC_W_OVER)" $(W256_CTS) FRC_CTS_SETTINGS="$(W256_CTS)" \
     $(if $(filter south,$(FRC_W_ARRANGEMENT)),FRC_CTS_FULL_BAND=1)
 
 .PHONY: w256-bench w256-signoff-ci w256-signoff-run w256-signoff-early
