@@ -51,6 +51,7 @@ FRC_FLOORPLAN_SCRIPT := floorplan
 FRC_PDN_SCRIPT := pdn
 FRC_FLOORPLAN_CHECK := scripts/check_floorplan.py
 FRC_FLOORPLAN_SETTINGS :=
+FRC_CTS_SETTINGS :=
 
 STAMPS := $(FRC_RESULTS)/stamps
 
@@ -99,7 +100,7 @@ $(STAMPS)/scan_stitch.sum: FORCE | $(FRC_RESULTS)/5_global_place.odb
 $(STAMPS)/place.sum: FORCE | $(FRC_RESULTS)/6_scan_stitch.odb
 	@scripts/stamp.sh $@ "" flow/repair.tcl flow/spares.tcl $(SETUP) $(FRC_RESULTS)/6_scan_stitch.odb
 $(STAMPS)/cts.sum: FORCE | $(FRC_RESULTS)/7_place.odb
-	@scripts/stamp.sh $@ "" flow/cts.tcl $(SETUP) $(FRC_RESULTS)/7_place.odb
+	@scripts/stamp.sh $@ "$(FRC_CTS_SETTINGS)" flow/cts.tcl $(SETUP) $(FRC_RESULTS)/7_place.odb
 $(STAMPS)/post_cts.sum: FORCE | $(FRC_RESULTS)/8_cts.odb
 	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_HOLD_MARGIN)" flow/post_cts.tcl flow/scan_order.tcl $(SETUP) $(FRC_RESULTS)/8_cts.odb
 $(STAMPS)/global_route.sum: FORCE | $(FRC_RESULTS)/9_post_cts.odb
@@ -244,6 +245,17 @@ compare-builds-bad:
 	python3 tests/cases/compare_builds_bad.py --build $(COMPARE_BASE) --signoff $(COMPARE_BASE_SIGNOFF) \
 	    $(foreach macro,$(COMPARE_BASE_MACROS),--macro-lef $(FRC_PLATFORM)/lef/$(macro).lef) --platform $(FRC_PLATFORM) \
 	    --out build/compare_builds_bad
+
+# The power of each FRC-W macro in sign-off's static IR run, read before its result: 24 mW a
+# 256x256 and 3 mW a 256x32 within 10%. It must fail when the 256x256 is held to 6 mW.
+W256_MACRO_POWER = python3 scripts/macro_power.py --signoff build/signoff/frc_w256 --netlist build/frc_w256/final.v \
+    --expect fakeram7_256x32=3
+.PHONY: w256-macro-power w256-macro-power-bad
+w256-macro-power:
+	$(W256_MACRO_POWER) --expect fakeram7_256x256=24
+w256-macro-power-bad:
+	! $(W256_MACRO_POWER) --expect fakeram7_256x256=6 > build/frc_w256/macro_power_bad.txt
+	grep "4 outside" build/frc_w256/macro_power_bad.txt
 
 CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 ci:

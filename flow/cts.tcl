@@ -206,6 +206,13 @@ dict for {key group} $gate_groups {
     set right_x [expr {$core_left + (4 * $half + 3) * $core_width / 8}]
     set x [expr {min(max($x, $left_x), $right_x)}]
     set y [expr {$band_middle + ($upper ? $gate_driver_offset : -$gate_driver_offset)}]
+    # A derivative whose bank gates gather at the band's edge (FRC_CTS_GATE_SHIFT) moves the
+    # driver that share of the way from the trunk line towards its gates, since from the line
+    # the farthest gate saw 42.1 ps of clock slew at SS.
+    if {[info exists ::env(FRC_CTS_GATE_SHIFT)]} {
+        set gates_y [mean [lmap item $group {lindex $item 2}]]
+        set y [expr {$y + $::env(FRC_CTS_GATE_SHIFT) * ($gates_y - $y)}]
+    }
     set name clk_gates_${column}_$upper
     set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $half_nets $half 1]]
     lappend gate_drivers $name
@@ -364,10 +371,19 @@ proc feed_macro {iterm delay} {
     return $best
 }
 
+# A derivative whose macros are not all of the band's height (FRC_CTS_MACRO_SHIFT) moves a
+# buffer from the band's edge that share of the way to a clock pin beyond it. A parity macro's
+# pin stands 42 um above the band there: from the band's edge its wire gave 47.8 ps of clock
+# slew at SS, and at the macro's edge the feed's wire gave 41.9 ps at the buffer's input.
 set macro_buffers {}
 foreach iterm $macros {
     lassign [iterm_place $iterm] x y
-    set y [expr {min(max($y, $band_bottom + 0.5), $band_top - 1.0)}]
+    set edge_y [expr {min(max($y, $band_bottom + 0.5), $band_top - 1.0)}]
+    if {[info exists ::env(FRC_CTS_MACRO_SHIFT)]} {
+        set y [expr {$edge_y + $::env(FRC_CTS_MACRO_SHIFT) * ($y - $edge_y)}]
+    } else {
+        set y $edge_y
+    }
     set name clk_macro_[llength $macro_buffers]
     $iterm connect [trunk_buffer $name $macro_cell $x $y [feed_macro $iterm $macro_buffer_delay]]
     lappend macro_buffers $name

@@ -34,7 +34,7 @@ close $listing
 lassign [lindex $latencies 0] first_sink first
 lassign [lindex $latencies end] last_sink last
 set skew [expr {$last - $first}]
-set macro_arrivals [lmap item $latencies {expr {[string match *u_macro/clk [lindex $item 0]] || [string match *u_parity/clk [lindex $item 0]] ? [lindex $item 1] : [continue]}}]
+set macro_arrivals [lmap item $latencies {expr {[string match *u_macro/clk [lindex $item 0]] || [string match *u_data/clk [lindex $item 0]] || [string match *u_parity/clk [lindex $item 0]] ? [lindex $item 1] : [continue]}}]
 set register_arrivals [lmap item $latencies {expr {[string match */CLK [lindex $item 0]] ? [lindex $item 1] : [continue]}}]
 proc mean {values} {
     if {![llength $values]} { return 0.0 }
