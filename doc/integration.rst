@@ -318,6 +318,34 @@ above are release 2.1's. ``make eco-handoff`` and ``make eco-handoff-1000``
 write its views from the ECO layout into build/handoff_eco2/ and
 build/handoff_eco2_1000/. The masks that respin are listed in the README.
 
+``make compare-views`` compares release 2.2's views with release 2.1's at
+both grades, entry by entry, and lists every value that moves by more than
+0.5 ps or 0.5 fF. On the views of the release run (run 31, compared in
+run 32) only the clock-to-output arcs of ``parity_error`` differ, because
+the alarm register now also drives the clear logic:
+
+======  ================================  ===============================
+corner  late arc (cell rise and fall)     early arc
+======  ================================  ===============================
+SS      +3.3 to +3.9 ps                   +2.8 to +3.2 ps
+TT      +2.4 to +2.7 ps                   +2.1 to +2.2 ps
+FF      +1.6 to +1.9 ps                   about +1.5 ps
+======  ================================  ===============================
+
+The shift views repeat the functional ones. No pin capacitance changed,
+every other arc and every setup, hold and recovery table agrees within
+0.43 ps, and the two grades give the same result. The LEF abstract is equal
+layer by layer (size, 637 pins and every obstruction), the netlist's port
+list is equal name by name, and both SDC files are equal line by line.
+
+A chip that takes release 2.2 in place of release 2.1 therefore re-times
+the paths that start at ``parity_error`` with the new views (the port's
+500 ps output budget still holds at both grades, sign-off slack in
+run 31), and merges release 2.2's GDS, whose M1, V1, M2, V2 and M3 changed,
+before its own DRC and LVS. Floorplan, power grid, routing and the clock
+and port timing of every other pin need not be redone: the abstract, pins,
+clock arrivals and budgets are release 2.1's.
+
 Derates in the views
 --------------------
 
