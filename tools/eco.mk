@@ -14,7 +14,7 @@ ECO_SS_LIBS = $(sort $(wildcard $(FRC_KIT)/lib/asap7sc7p5t_*_SS_*))
 # signal layers open to the new wires
 ECO_LAYERS := M2-M3
 
-.PHONY: eco-picture eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
+.PHONY: eco-picture eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-bench-faults eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
     eco-checks eco-signoff-run eco-signoff-run-1100 eco-ci eco-handoff eco-handoff-1000
 
 # one layout stage of the ECO: $(call eco_layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
@@ -163,6 +163,49 @@ eco-bench-old: $(ECO_SRC)/patched
 	@grep -qx "FAIL  test=binning" $(ECO_LOGS)/bench_old.log
 	@grep -m1 "ERROR" $(ECO)/tb_old/logs/test=binning.log
 	@echo "eco-bench-old: the binning run fails on release 2.1's RTL and the other 14 pass"
+
+# Faulty copies of the patched RTL, each clearing the alarm on a beat that the ingress must not
+# accept as a write to PARITY_ERRORS. The binning run must fail on every copy, and its first error
+# must match the copy's row of messages.tsv.
+ECO_FAULT_DIR := eco/faults
+ECO_FAULTS = $(sort $(wildcard $(ECO_FAULT_DIR)/*.patch))
+ECO_FAULT_MESSAGES = $(ECO_FAULT_DIR)/messages.tsv
+ECO_FAULT_RUNS = $(patsubst $(ECO_FAULT_DIR)/%.patch,$(ECO)/tb_faults/%/binning.log,$(ECO_FAULTS))
+
+# one faulty copy, its bench and its binning run, which is expected to fail
+$(ECO)/tb_faults/%/binning.log: $(ECO_FAULT_DIR)/%.patch $(ECO_SRC)/patched
+	@echo "== $*"
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/
+	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $<
+	@$(MAKE) --no-print-directory $(@D)/obj/Vfrc_tb SIM_DIR=$(@D) RTL_FILES="$(patsubst $(ECO_SRC)/%,$(@D)/%,$(ECO_RTL))" \
+	    BENCH_FILES=$(ECO_SRC)/tb/frc_tb.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(@D)/obj/Vfrc_tb +test=binning +period_ns=1 > $@.tmp 2>&1 || true
+	mv $@.tmp $@
+
+# The copies build side by side, three at a time, each on one thread.
+eco-bench-faults: $(ECO_SRC)/patched
+	@test -n "$(ECO_FAULTS)" -a -f $(ECO_FAULT_MESSAGES) || { echo "eco-bench-faults: no patch or no messages.tsv in $(ECO_FAULT_DIR)"; exit 1; }
+	@for name in $$(tail -n +2 $(ECO_FAULT_MESSAGES) | cut -f1); do \
+	    test -f $(ECO_FAULT_DIR)/$$name.patch || { echo "eco-bench-faults: $$name has a message but no patch"; exit 1; }; \
+	done
+	@for patch in $(ECO_FAULTS); do \
+	    name=$$(basename $$patch .patch); \
+	    awk -F'\t' -v name=$$name 'NR > 1 && $$1 == name && $$2 != "" { found = 1 } END { exit !found }' $(ECO_FAULT_MESSAGES) \
+	        || { echo "eco-bench-faults: no message for $$name"; exit 1; }; \
+	done
+	+$(MAKE) --no-print-directory -j 3 $(ECO_FAULT_RUNS)
+	@for log in $(ECO_FAULT_RUNS); do \
+	    name=$$(basename $$(dirname $$log)); \
+	    expected=$$(awk -F'\t' -v name=$$name 'NR > 1 && $$1 == name { print $$2 }' $(ECO_FAULT_MESSAGES)); \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "eco-bench-faults: the binning run passed on $$name"; exit 1; fi; \
+	    first=$$(grep -m1 '^ERROR' $$log || true); \
+	    [[ "$$first" =~ $$expected ]] || { echo "eco-bench-faults: $$name failed otherwise: $${first:-no ERROR line}"; exit 1; }; \
+	    echo "$$name: $$first"; \
+	done
+	@echo "eco-bench-faults: the binning run fails on each of the $(words $(ECO_FAULTS)) faulty copies with its own message"
 
 # the patched reference model's self-test, and its wrong expectation seen failing
 eco-model-test: $(ECO_SRC)/patched
