@@ -17,7 +17,37 @@
  
  
  # parity helpers
-@@ -213,6 +216,73 @@
+@@ -29,6 +32,29 @@
+     return byte_parity(data >> (8 * index)) ^ ((parity >> index) & 1)
+ 
+ 
++# ingress checks
++
++def header_drop(tdest, contexts, credits_held, checks_good, kind, count=0, ring_words=0, awaiting_early_end=False):
++    """Why the ingress drops a header's packet to its tlast, or None when it takes the header.
++
++    The reasons are tried in the order of the table of ingress outcomes, and the first that holds
++    is returned. A header of a tdest of N or above is charged to nothing, whatever credits_held says.
++    """
++    if tdest >= contexts:
++        return "tdest"
++    if credits_held == 0:
++        return "credit"
++    if not checks_good:
++        return "check"
++    if kind not in (TYPE_LINE, MARKER_START, MARKER_END, CONFIG_WRITE, CONFIG_READ):
++        return "type"
++    if kind == TYPE_LINE and count > ring_words - 1:
++        return "count"
++    if awaiting_early_end:
++        return "early end"
++    return None
++
++
+ # admission
+ 
+ class Bucket:
+@@ -213,6 +239,73 @@
      return (count + 1) & COUNTER_TOP
  
  
@@ -91,7 +121,7 @@
  # self-test
  
  def line_header(count, flags=0, line=0):
-@@ -334,6 +404,55 @@
+@@ -334,6 +427,76 @@
      check("saturating counter reaches the top", count_event(0xFFFE, True), 0xFFFF, results)
      check("saturating counter holds at the top", count_event(0xFFFF, True), 0xFFFF, results)
  
@@ -111,6 +141,27 @@
 +    check("writes to 0x27, BAD_BEATS and CONTROL",
 +          [clears_alarm(CONFIG_WRITE, address, True) for address in (0x27, BAD_BEATS, CONTROL)],
 +          [False, False, False], results)
++
++    # writes to PARITY_ERRORS that the ingress drops, one reason each
++    taken = dict(tdest=2, contexts=6, credits_held=1, checks_good=True, kind=CONFIG_WRITE)
++    refused = {
++        "tdest": dict(taken, tdest=6, credits_held=0),
++        "credit": dict(taken, credits_held=0),
++        "check": dict(taken, checks_good=False),
++        "early end": dict(taken, awaiting_early_end=True),
++    }
++    check("write with a credit, good checks and no early end pending is taken", header_drop(**taken), None, results)
++    check("each dropped write for its own reason",
++          {reason: header_drop(**fields) for reason, fields in refused.items()}, {reason: reason for reason in refused},
++          results)
++    check("dropped writes to PARITY_ERRORS do not clear",
++          [clears_alarm(CONFIG_WRITE, PARITY_ERRORS, header_drop(**fields) is None) for fields in refused.values()],
++          [False] * len(refused), results)
++    check("types 0, 0x06 and 0xFF are unknown",
++          [header_drop(**dict(taken, kind=kind)) for kind in (0x00, 0x06, 0xFF)], ["type"] * 3, results)
++    check("line counts 4R-1 and 4R",
++          [header_drop(**dict(taken, kind=TYPE_LINE, count=count, ring_words=168)) for count in (167, 168)],
++          [None, "count"], results)
 +
 +    # The write's header is sampled at edge t, here the first edge of each run.
 +    alarm = ParityAlarm(contexts=6)
