@@ -186,12 +186,16 @@ endef
 
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
 # judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades. The ECO of
-# release 2.2 follows on release 2.1's layout, judged at both grades too.
+# release 2.2 follows on release 2.1's layout, judged at both grades too, and its views are
+# compared with release 2.1's. The derivative FRC-W has its own layout, judged at 1.0 GHz.
 SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000 \
-    eco-signoff-run-1100 eco-signoff-run eco-bench-old eco-model-test eco-spares-bad eco-wiring eco-masks eco-report eco-checks
+    eco-signoff-run-1100 eco-signoff-run eco-bench-old eco-bench-faults eco-model-test eco-spares-bad eco-wiring eco-masks eco-report \
+    eco-checks compare-views compare-views-bad \
+    w256-signoff-run w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-gds eco-synth
+	$(MAKE) --no-print-directory w256-gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
 .PHONY: handoff-1000
@@ -257,15 +261,40 @@ w256-macro-power-bad:
 	! $(W256_MACRO_POWER) --expect fakeram7_256x256=6 > build/frc_w256/macro_power_bad.txt
 	grep "4 outside" build/frc_w256/macro_power_bad.txt
 
-CI_STEPS := signoff-ci signoff-ci-1100 eco-ci ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
+# CI runs its RTL checks, the block's flow and the derivative's flow side by side, each lane one
+# step at a time, with the flows at four threads each, so that the run stays near 20 minutes.
+CI_RTL_STEPS := signoff-ci signoff-ci-1100 eco-ci w256-signoff-ci
+CI_FLOW_STEPS := ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
+CI_W256_STEPS := w256-ci-flow w256-place w256-equivalence w256-signoff-early w256-check-floorplan
+CI_THREADS := 4
+.PHONY: ci-rtl ci-layout ci-w256
+# The kit and the patched sources, which all three lanes read, are made first.
 ci:
-	$(call run_steps,$(CI_STEPS),ci)
+	+$(MAKE) -j1 --no-print-directory kit eco-src
+	+$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-rtl ci-layout ci-w256
+ci-rtl:
+	$(call run_steps,$(CI_RTL_STEPS),ci-rtl)
+ci-layout:
+	$(call run_steps,$(CI_FLOW_STEPS),ci-layout,FRC_THREADS=$(CI_THREADS))
+ci-w256:
+	$(call run_steps,$(CI_W256_STEPS),ci-w256,FRC_THREADS=$(CI_THREADS))
 
 # Release 2.1's RTL, floorplan and flow closed at 1.0 GHz in a folder of its own: the baseline that
 # the wide-macro derivative is compared with, not a release
 BASE_1000 := build/frc_1000
 base1000-%:
 	+$(MAKE) --no-print-directory $* FRC_RESULTS=$(BASE_1000) FRC_CLK_PERIOD=1000
+
+# The baseline built and checked, sign-off's figure groups run on it, and the comparison with
+# FRC-W's layout and its whole sign-off run (make signoff, or w256-gds and w256-signoff-run)
+.PHONY: comparison
+comparison:
+	+$(MAKE) --no-print-directory base1000-gds
+	+$(MAKE) --no-print-directory base1000-checks
+	signoff run signoff/frc.toml -D results=$(BASE_1000) --only placement,size,routing,parasitics,slack,corners,clocks,electrical,power,ir \
+	    --out build/signoff/frc_1000 -j 8
+	+$(MAKE) --no-print-directory w256-checks
+	+$(MAKE) --no-print-directory compare-builds
 
 clean:
 	rm -rf $(FRC_RESULTS)
