@@ -11,8 +11,9 @@ import sys
 import time
 from collections import Counter, defaultdict
 
-REPAIR_KINDS = ("load_slew", "rebuffer", "hold")
-REPAIR_NAME = re.compile(r"^(load_slew|rebuffer|hold)(?:_buffer)?\d+$")
+# wire buffers come from repair of long wires, which only the wide-macro derivative has needed
+REPAIR_KINDS = ("load_slew", "wire", "rebuffer", "hold")
+REPAIR_NAME = re.compile(r"^(load_slew|wire|rebuffer|hold)(?:_buffer)?\d+$")
 IGNORED_NAME = re.compile(r"^(FILLER|TAP|PHY)")
 CLOCK_NAME = re.compile(r"^clk")
 PORT_BUFFER_NAME = re.compile(r"^(ref_rst_n_buffer|port_buffer)\d*$")
@@ -27,7 +28,7 @@ MODULE_SEARCH_STEPS = 6
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef")
 MACRO_LEFS = ("fakeram_256x64.lef", "fakeram7_256x32.lef")
-ORIGINS = ("macros", "synthesized", "logic rebuilt by setup repair", "load_slew", "rebuffer", "hold", "clock tree",
+ORIGINS = ("macros", "synthesized", "logic rebuilt by setup repair", "load_slew", "wire", "rebuffer", "hold", "clock tree",
            "ties", "port buffer", "spares")
 TECH_LEF = "asap7_tech_1x_201209.lef"
 
@@ -885,7 +886,7 @@ def take_census(results, def_file, synth_file=None, platform=None, macro_lefs=No
     nets = read_nets(def_file, sections, layers, vias)
     # plain count by name prefix, to check the census against
     prefix_counts = Counter(found.group(1) for found in (
-        re.match(r"\s*- (load_slew|rebuffer|hold)", line) for _, line in sections["COMPONENTS"][1]) if found)
+        re.match(r"\s*- (load_slew|wire|rebuffer|hold)", line) for _, line in sections["COMPONENTS"][1]) if found)
     del sections
 
     synth = read_synth(synth_file or os.path.join(results, "1_synth.v"), cells)
