@@ -164,9 +164,9 @@ report-final: $(FINAL_DIR)/final.spef
 # without a window, where display controls are not available, so the grid is left out of a copy.
 images: $(FRC_RESULTS)/7_place.def
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(FRC_RESULTS)/7_place_cells.def
-	FRC_IMAGE_WIDTH=1600 FRC_IMAGE_DEF=$(FRC_RESULTS)/7_place_cells.def FRC_IMAGE_PNG=$(abspath $(FRC_REPORTS))/7_place_cells.png \
+	FRC_IMAGE_WIDTH=1600 FRC_IMAGE_DEF=$(FRC_RESULTS)/7_place_cells.def FRC_IMAGE_PNG=$(abspath $(FRC_REPORTS))/7_place_cells.png FRC_IMAGE_MACROS="$(FRC_MACROS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > $(FRC_LOGS)/image.log 2>&1
-	FRC_IMAGE_WIDTH=1600 FRC_IMAGE_DEF=$< FRC_IMAGE_PNG=$(abspath $(FRC_REPORTS))/7_place_grid.png \
+	FRC_IMAGE_WIDTH=1600 FRC_IMAGE_DEF=$< FRC_IMAGE_PNG=$(abspath $(FRC_REPORTS))/7_place_grid.png FRC_IMAGE_MACROS="$(FRC_MACROS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl >> $(FRC_LOGS)/image.log 2>&1
 	rm $(FRC_RESULTS)/7_place_cells.def
 
@@ -301,9 +301,10 @@ census: $(CENSUS_ODB)
 	@cat $(CENSUS_OUT).rpt
 
 # Picture of the final layout for the README and the run records, drawn without the grid
+PICTURE_PNG ?= runs/frc_layout.png
 .PHONY: picture
 picture: $(FRC_RESULTS)/final.def
 	mkdir -p build/picture
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > build/picture/final_cells.def
-	FRC_IMAGE_WIDTH=640 FRC_IMAGE_DEF=build/picture/final_cells.def FRC_IMAGE_PNG=$(abspath runs/frc_layout.png) \
+	FRC_IMAGE_WIDTH=640 FRC_IMAGE_DEF=build/picture/final_cells.def FRC_IMAGE_PNG=$(abspath $(PICTURE_PNG)) FRC_IMAGE_MACROS="$(FRC_MACROS)" \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl > build/picture/image.log 2>&1
