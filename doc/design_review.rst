@@ -557,3 +557,91 @@ spare groups' Liberty views at SS and the design file, before any edit.
      - the estimate table of every new and tapped net (run 30), seen
        failing on a map with one 66 um hop (``make eco-spares-bad``);
        sign-off electrical on both ECO levels
+
+Findings on the release 3.0 plan
+--------------------------------
+
+These rows were read from the plan of release 3.0 (the wide-macro
+derivative FRC-W), the macros' LEF and Liberty views, release 2.1's
+records and the flow's files, before the derivative's first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - K1
+     - The plan compared the derivative, closed at 1.0 ns, with release
+       2.1, whose layout is closed at 909 ps and only read at 1.0 ns
+       (+112.3 ps). The census prices the 909 ps target at about 2,173
+       placed cells over release 1.2, so the table would credit the wide
+       macros with some 2,000 cells, their power and about 85 ps of slack
+       that come from the lower target.
+     - high
+     - The baseline is release 2.1's RTL, floorplan and flow closed at
+       1,000 ps in a build folder of its own (``make base1000-gds``, not a
+       release), and the comparison reads census rows, slack, wirelength,
+       IR and the standard cells' power from both at one commit
+       (``make compare-builds``).
+     - the baseline's and the derivative's figures side by side in one
+       record (run 35)
+   * - K2
+     - Two data pairs with 30.4 um channels and the four parity macros as
+       two pairs make a north row of 239.2 um against about 207 um west of
+       the keep-out.
+     - medium
+     - The arrangement was chosen by trial global routes: pins leaving
+       over the macros (channels 12.6 um, parity pairs in the row), the
+       parity pairs in a south row, the read registers in the channels and
+       the data macros turned. The floorplan derives the row from the pins
+       and stops before placement when it reaches the keep-out.
+     - the floorplan stopping on a row with 14.9 um channels (``make
+       w256-floorplan-bad``); overflow, congestion pictures, timing and
+       read-net slews of all four trials (run 33)
+   * - K3
+     - Set-up, floorplan, power grid, kit tightening and the floorplan
+       check name the old macros and the 20-macro rows, and every stage's
+       stamp covers the set-up script, so one edit re-runs release 2.1's
+       flow and release 2.2's ECO, whose spare map and frozen check assume
+       release 2.1's DEF. The plan also named only the RTL patch and bench,
+       while ``frc_eco2``'s design file uses the patched model and
+       interface too.
+     - medium
+     - The derivative's set-up, synthesis script, floorplan, grid and
+       floorplan check are files of its own, chosen by make variables whose
+       defaults keep the released files. The lines that release 2.1's flow
+       reads and that changed each give their reason in their commit. The
+       design file takes all of ``frc_eco2``'s patched copies with the
+       wrapper exchanged.
+     - a rebuild of ``frc`` and ``frc_eco2`` from the head: final.def and
+       final.v byte for byte release 2.2's, no GDS layer differing, the
+       frozen check passing (run 32); repeated by the release run
+   * - K4
+     - The plan said the workload power would fall by about 30 mW.
+       Sign-off's power figure includes the limit file's macro additions,
+       so with 24 mW a 256x256 the macro share stays about the same and the
+       drop is under 1 mW; only a missing addition would give a large drop,
+       and IR would then be read on an eighth of the hot spot's power.
+     - medium
+     - The sentence is gone, the locked limits add 21.2 mW a 256x256 and
+       0.3 mW a 256x32, and the comparison uses the standard cells' share.
+     - sign-off's per-instance power list of the IR run read before its
+       result: 24.3 mW each 256x256 and 3.15 mW each 256x32
+       (``make w256-macro-power``, seen failing when 6 mW is assumed;
+       run 34)
+   * - K5
+     - With the read register at the foot of the channel, rd_out[0] of an
+       R180 or MX data macro is about 95 um away; on M3 that is about
+       61 ps of slew against 60 ps, and repair would fill the channel with
+       buffers.
+     - low
+     - The read nets leave over the macros on M5 to M7; holding the read
+       registers in the channel was tried and lost (it took the place in
+       front of the write pins).
+     - every read net's slew on the global routes of each trial, worst
+       22.7 ps in the chosen one (``make w256-read-nets``, run 33); sign-off
+       electrical on the routed derivative (run 34)

@@ -641,6 +641,84 @@ counter keeps a group within 10 um.
 A clean checkout of the release commit then signed off all four levels
 with the release bars (run 31).
 
+Release 3.0: the wide-macro derivative
+--------------------------------------
+
+A cost-down chip of the same family takes FRC with each bank's 288-bit word
+in one fakeram7_256x256 (33.25 x 84 um) for the data and one fakeram7_256x32
+(8.36 x 42 um) for the parity, 8 macros in place of 20. Release 3.0 builds
+this derivative, FRC-W, as a new layout at 1.0 GHz beside release 2.2,
+which stays the product of record and is still rebuilt byte for byte from
+the head.
+
+FRC-W is release 2.2's block at its ports. Its design file
+(w256/frc_w256.json) takes the patched copies that ``frc_eco2`` uses and
+exchanges the memory wrapper for w256/frc_sram_288.sv, which keeps the
+wrapper's ports and its read-before-write timing with one 256-bit data
+macro. NUM_CONTEXTS stays 6 and the cut-through 8 cycles. The level is
+``frc_w256`` (signoff/frc_w256.toml, build/frc_w256), and ``make
+w256-STAGE`` runs any stage of the block's flow with the derivative's own
+set-up, synthesis script, floorplan, power grid and floorplan check
+(flow/w256_setup.tcl, tools/synth_w256.tcl, flow/w256_floorplan.tcl,
+flow/w256_pdn.tcl, scripts/check_floorplan_w256.py).
+
+Both macros keep the kit's timing (218 ps clock to output, 25 fF clock
+pins), so the macro paths keep release 2.1's budgets at 1.0 GHz. Every
+pin of the 256x256 is on one 84 um edge on M4: read data over its lower
+37 um, write data over the next 37 um, and address, write, enable and
+clock in its top 4 um. A bank's 288-bit read and write therefore enter and
+leave one column about 80 um tall.
+
+Memories and floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the block's rules, 52% starting utilization over the
+synthesized netlist and 1.6:1. A data macro takes 84 of the core's 143 um,
+so one row of macros stands along the north edge and the logic band below
+it is 59 um tall, the size of the block's centre band. Ingress pins sit on
+the west edge of the band, egress on its east edge under the keep-out, the
+scan inputs at the band's foot on the west edge and the scan outputs above
+the band.
+
+The row holds the two data pairs (banks 0 and 1, banks 2 and 3), each
+R180 and MX so that the control and clock pins face the band, and the two
+parity pairs between them. A pair of 256x256 has 1,046 signal pins. By
+the block's channel rule (55% of the free M3, M5 and M7 tracks in the
+channel) it would need 30.5 um, and the row would reach 239 um against
+207 um west of the keep-out. Over a macro M5 and M7 stay open, so the
+derivative counts the tracks over a 16 um strip of each data macro beside
+its pins, and the data channels are 12.6 um wide. The row is then 203.7 um
+long. The floorplan derives the channels from the pins and stops before
+placement when the row reaches the keep-out (``make w256-floorplan-bad``,
+with a 14 um strip). The parity pairs keep the rule's 4.4 um.
+
+Three other arrangements were placed and globally routed before detailed
+routing (run 33): the parity pairs in a south row under their data
+channels, the read registers held in the data channels, and the data
+macros turned so that their read pins face the band. The chosen row met
+setup and hold at global route with the least wire and no edge over its
+real capacity. Its read nets, up to 123 um from the macro to the farthest
+load, run on M5 to M7 over the macros and stay under 25 ps of slew on the
+global routes.
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+The clock tree is the block's, with the trunk along the band. Two settings
+are the derivative's own (flow/cts.tcl, set by tools/w256.mk): a parity
+macro's clock buffer stands just below the macro rather than in the band,
+since its clock pin is 42 um above the band, and each group driver of the
+bank clock gates stands half way from the trunk line to its gates, which
+gather at the top of the band under the data pins. The macros' clock pins
+are still tapped ahead of the registers' mean so that their 50 ps input
+hold is met at FF.
+
+Static IR takes 24 mW per 256x256 (the specification's 6 mW per 256x64 at
+the same power per bit) and 3 mW per 256x32, all active. The grid is the
+block's (M5 and M6 straps at 5.4 um, M7 to M9 mesh), and the M5 straps over
+each data macro join its M4 supply stripes through the macro grid, so a
+macro's 24 mW reaches the mesh over its whole 84 um height.
+
 Floorplan
 ---------
 

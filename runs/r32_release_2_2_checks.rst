@@ -1,5 +1,5 @@
 Run 32: release 2.2 rebuilt from the head, its views against release 2.1's, CI alone
-===================================================================================
+====================================================================================
 
 Three checks on release 2.2 (commit a29d2db, signed off by run 31) before
 the derivative's work went on.
@@ -37,10 +37,15 @@ and sign-off's frozen check of ``frc_eco2`` on the rebuilt ECO layout
 
     PASS  frozen       21 of 21 items passed, 180 s
 
-The later changes to flow/cts.tcl (two settings that only the derivative
-sets, FRC_CTS_MACRO_EDGE and FRC_CTS_GATE_SHIFT) and to the cts stamp's
-settings (empty for the block) rerun the block's tree stage again; the
-release 3.0 run repeats this comparison.
+flow/cts.tcl changed again later (two settings that only the derivative
+sets, FRC_CTS_MACRO_SHIFT and FRC_CTS_GATE_SHIFT), and the ECO bench's
+patch with run 35. The same tree at commit 6d4e8ba, ``make gds`` and ``make
+eco-gds eco-synth``, reran the tree stage of ``frc`` and the ECO's
+reference synthesis; the tree stage wrote a database equal to the one
+before (the next stage's content stamp did not move), so nothing after it
+ran again, and the four files above kept the same sha256 sums. The GDS was
+not rewritten, since its input did not change. The release 3.0 run repeats
+the whole comparison from an empty folder.
 
 Hand-off views of release 2.2 against release 2.1
 -------------------------------------------------

@@ -1,5 +1,5 @@
 Run 33: FRC-W, first synthesis and the floorplan trials
-=====================================================
+=======================================================
 
 FRC-W keeps release 2.2's function and puts each bank's 288-bit word in one
 fakeram7_256x256 (33.25 x 84 um) and one fakeram7_256x32 (8.36 x 42 um).

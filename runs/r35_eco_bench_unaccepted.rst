@@ -1,5 +1,5 @@
 Run 35: release 2.2's clear behind unaccepted writes
-===================================================
+====================================================
 
 The interface lets only an accepted configuration write to PARITY_ERRORS
 (0x26) clear ``parity_error`` (FRC interface, Clearing the parity alarm, as
