@@ -33,7 +33,10 @@ w256-signoff-run:
 	$(SIGNOFF_W256) -j 8 $(W256_SIGNOFF_RECORD)
 w256-signoff-ci: $(ECO_SRC)/patched
 	$(SIGNOFF_W256) --only lock,design,bench --out build/signoff-w256-ci
-w256-signoff-early: $(W256)/7_place.def
+# The early run reads the layout behind the tree, whose chain order links a clk register into
+# the time base as the final layout does; at placement no chain does, and the constraint that
+# bounds those links (clk to ref_clk) then matches no path.
+w256-signoff-early: $(W256)/9_post_cts.def
 	$(SIGNOFF_W256) --early $< --out build/signoff-w256-early
 
 # slew of every macro read net on the global routes of a stage: make w256-read-nets
