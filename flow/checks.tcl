@@ -45,8 +45,13 @@ foreach inst [$block getInsts] {
     lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-if {[llength $macros] != 20} {
-    lappend failures "[llength $macros] macros, not 20"
+# A derivative level names its own macro count (FRC_MACRO_COUNT).
+set macro_count 20
+if {[info exists ::env(FRC_MACRO_COUNT)]} {
+    set macro_count $::env(FRC_MACRO_COUNT)
+}
+if {[llength $macros] != $macro_count} {
+    lappend failures "[llength $macros] macros, not $macro_count"
 }
 
 # supplies
