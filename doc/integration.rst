@@ -346,6 +346,41 @@ before its own DRC and LVS. Floorplan, power grid, routing and the clock
 and port timing of every other pin need not be redone: the abstract, pins,
 clock arrivals and budgets are release 2.1's.
 
+FRC-W, the wide-macro derivative
+--------------------------------
+
+FRC-W (level ``frc_w256``, release 3.0 once its release run is made) is
+release 2.2's block at its ports on a layout of its own, with 8 macros in
+place of 20 and the 1.0 GHz grade only. ``make w256-handoff`` writes its
+views into build/handoff_w256/ and checks them as for the block. Compared
+with release 2.2's 1.0 GHz views (``scripts/compare_views.py``, on the
+views of runs 31 and 34):
+
+=====================  ==========================================================
+view                   FRC-W against release 2.2
+=====================  ==========================================================
+ports                  the same 23 ports and 637 bits, by name, direction, width
+                       and order
+pins in the LEF        the same 637 signal pins on M4, on the same edges (west:
+                       ingress, clocks, resets and scan; east: egress and
+                       ``parity_error``), 623 of them at other positions
+outline                232.416 x 145.26 um (release 2.2: 233.28 x 145.80 um),
+                       the same 25 x 25 um keep-out at the northeast corner
+Liberty                the same pins and arcs in every view; delays, constraints
+                       and pin capacitances are FRC-W's own
+SDC                    the same constraints and port budgets; each budget's
+                       reference register differs by name
+=====================  ==========================================================
+
+A chip that places FRC-W in place of FRC therefore redoes the block's
+placement, power hookup, routing to its pins and timing with the new views,
+and keeps its logic, software and port budgets. The IR figures assume
+24 mW in each fakeram7_256x256 and 3 mW in each fakeram7_256x32, all active
+(the specification's power per bit); FRC-W's static drop is 1.95% on its
+own grid with ideal M9 supplies (run 34), against 1.62% for the block's
+layout closed at 1.0 GHz (run 36). Its macros are fakeram7_256x256 and fakeram7_256x32 with the
+kit's typical views, so paths through them are estimates as for the block.
+
 Derates in the views
 --------------------
 

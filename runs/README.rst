@@ -51,6 +51,14 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 29     6         release       +21.3       0       +13.2  27            0    7,763      r29 (release 2.1, clean checkout, bars at both grades)
 30     6         ECO           +21.3       0       +13.2  0             0    7,763      r30 (release 2.2 ECO, parts of both ECO levels)
 31     6         release       +21.3       0       +13.2  0             0    7,763      r31 (release 2.2, clean checkout, bars at four levels)
+32     6         rebuild       +21.3       0       +13.2  0             0    7,763      r32 (release 2.2 from the head, views, CI alone)
+33a    6 (W)     global route  +31.9       0       +10.3  218           --   --         r33 (FRC-W trial over, chosen)
+33b    6 (W)     global route  -87.7       -2,750  -1.1   1,227         --   --         r33 (FRC-W trial south)
+33c    6 (W)     global route  -289.4      -289    +9.9   380           --   --         r33 (FRC-W trial channel)
+33d    6 (W)     global route  +30.5       0       +10.0  1,505         --   --         r33 (FRC-W trial flip)
+34     6 (W)     sign-off      +47.2       0       +5.2   170           0    7,567      r34 (FRC-W, 28 of 29 checks, record then written)
+35     6         ECO bench     --          --      --     --            --   --         r35 (refused writes to 0x26, both ECO levels)
+36     6         comparison    +40.1       0       +13.8  18            0    7,638      r36 (baseline at 1.0 GHz beside FRC-W)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -65,6 +73,11 @@ repair.
 Run 30 is the release 2.2 ECO on run 29's layout, metal and vias only; its
 cell area is release 2.1's, since no cell changed, and
 frc_eco2_wiring.png shows its new wiring (``make eco-picture``).
+Rows marked (W) are FRC-W, the wide-macro derivative, at 1.0 GHz; the
+trials of run 33 ran at four threads to global route, where overflow is
+counted against the adjusted capacity (no edge was over its real capacity),
+and run 34's picture is frc_w256_layout.png. Run 36's row is the baseline,
+release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of
 the ECO route, which routes only the changed nets.

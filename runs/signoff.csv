@@ -83,3 +83,24 @@ frc_eco2_1100,setup_slack_ns,0.021341
 frc_eco2_1100,synth_cells,31758
 frc_eco2_1100,timed_endpoints,35994
 frc_eco2_1100,wire_length_um,442129
+frc_w256,bench_counter_cycles,873689
+frc_w256,bench_cut_through_cycles,8
+frc_w256,bench_cycles,5936
+frc_w256,bench_egress_beats_per_kcycle,1000
+frc_w256,bench_ingress_beats_per_kcycle,1000
+frc_w256,bench_isp_lag_recovery_egress_beats_per_kcycle,592
+frc_w256,bench_longest_ready_idle_cycles,4
+frc_w256,bench_synchronized_ready_idle_cycles,2
+frc_w256,cell_area_um2,7567.24
+frc_w256,core_area_um2,32949.6
+frc_w256,die_area_um2,33760.7
+frc_w256,excepted_endpoints,66
+frc_w256,exceptions,13
+frc_w256,hold_slack_ns,0.005233
+frc_w256,max_delays_ns,1
+frc_w256,period_ns,1
+frc_w256,power_mw,132.157
+frc_w256,setup_slack_ns,0.047203
+frc_w256,synth_cells,30688
+frc_w256,timed_endpoints,35756
+frc_w256,wire_length_um,483642
