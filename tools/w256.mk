@@ -36,8 +36,9 @@ w256-signoff-ci: $(ECO_SRC)/patched
 # The early run reads the layout behind the tree, whose chain order links a clk register into
 # the time base as the final layout does; at placement no chain does, and the constraint that
 # bounds those links (clk to ref_clk) then matches no path.
-w256-signoff-early: $(W256)/9_post_cts.def
-	$(SIGNOFF_W256) --early $< --out build/signoff-w256-early
+w256-signoff-early: $(ECO_SRC)/patched
+	+$(MAKE) --no-print-directory $(W256)/9_post_cts.def $(W256_VARS)
+	$(SIGNOFF_W256) --early $(W256)/9_post_cts.def --out build/signoff-w256-early
 
 # slew of every macro read net on the global routes of a stage: make w256-read-nets
 .PHONY: read-nets
