@@ -83,8 +83,10 @@ final: $(FRC_RESULTS)/final.def
 gds: $(FRC_RESULTS)/final.gds
 
 # content stamps
+# Every level shares the kit, whose copies do not depend on the clock, so its stamp leaves the
+# period out; with it, CI's lanes at 909 and 1,000 ps rewrote the kit under each other.
 $(FRC_KIT)/kit.sum: FORCE
-	@scripts/stamp.sh $@ "$(FRC_PLATFORM)" kit/tighten.py
+	@FRC_CLK_PERIOD= scripts/stamp.sh $@ "$(FRC_PLATFORM)" kit/tighten.py
 $(STAMPS)/synth.sum: FORCE | $(FRC_KIT)/derates.tcl
 	@scripts/stamp.sh $@ "$(FRC_RTL)" $(sort tools/synth.tcl $(FRC_SYNTH_SCRIPT)) constraints/frc.sdc $(FRC_KIT)/derates.tcl $(FRC_RTL)
 $(STAMPS)/floorplan.sum: FORCE | $(FRC_RESULTS)/1_synth.v
