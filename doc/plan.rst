@@ -719,6 +719,16 @@ block's (M5 and M6 straps at 5.4 um, M7 to M9 mesh), and the M5 straps over
 each data macro join its M4 supply stripes through the macro grid, so a
 macro's 24 mW reaches the mesh over its whole 84 um height.
 
+Outcome (runs 33, 34 and 36). The layout meets every target at 1.0 GHz:
+setup +47.2 ps and hold +5.2 ps at sign-off, clock slew 37.5 ps, skew
+68.2 ps, insertion 320.1 ps, static IR 1.95% with the sign-off's IR run
+taking 24.3 mW in each 256x256, a die of 33,761 um2. The clock tree needed
+the two settings above, since with the block's placement of its buffers the
+parity macros' clock pins read 47.8 ps of slew. Against the block closed at
+1.0 GHz it saves 12 macro instances and 0.7% of die area and costs 7.9%
+more wire, 1,083 more slew buffers and a third more IR drop; the standard
+cells draw 2.9% less power.
+
 Floorplan
 ---------
 

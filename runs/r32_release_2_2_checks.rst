@@ -125,5 +125,4 @@ other job on the machine::
 22 min 49 s, over the 20 minutes aimed at. The steps ran one after another:
 sign-off's RTL checks at both grades and both ECO levels (about 11 minutes)
 and then the flow through placement, equivalence and the early runs (about
-11.5 minutes). CI now runs them side by side; the time after is in the CI record of this
-session's last run.
+11.5 minutes). CI now runs them side by side (run 37).

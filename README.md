@@ -9,9 +9,14 @@ are spilled into per-context rings held in four banks of SRAM (20 macros)
 before they leave on an egress stream of the same format. The block is built
 on ASAP7 at the slow corner for automotive grade with a 4% aging derate,
 and one layout serves two speed grades: 1.1 GHz and 1.0 GHz. The chip
-carries two instances.
+carries two instances. A derivative, FRC-W, keeps the block's ports and
+function with each bank's word in one 256x256 and one 256x32 macro (8
+macros) on a layout of its own at 1.0 GHz, for a cost-down chip of the
+same family.
 
 ![Final layout](runs/frc_layout.png)
+
+FRC-W's layout is drawn in runs/frc_w256_layout.png.
 
 The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
@@ -19,6 +24,16 @@ integration notes (doc/integration.rst). The congestion of the final global
 routes is drawn in runs/frc_congestion.png.
 
 ## Releases
+
+**Release 3.0**, FRC-W, is not released yet: its layout is built and judged
+(runs 33, 34 and 36), but the clean-checkout run of `make signoff` with the
+release bars at all five levels has not been made. FRC-W carries release
+2.2's function and the patched bench passes on its RTL and both netlists;
+cut-through stays 8 cycles. Its whole sign-off run passed 28 checks and
+failed only `record`, for want of the level's rows in runs/signoff.csv,
+which a run with `--record` then wrote (run 34). Every own script passes
+on its layout. Release 2.2 stays the product of record, and the head still
+rebuilds it byte for byte (run 32).
 
 **Release 2.2** clears the parity alarm by a write. A config write to
 PARITY_ERRORS (0x26) of any context takes `parity_error` low three edges
@@ -33,7 +48,14 @@ runs/r31_release_2_2.rst): `frc_1100`, `frc`, `frc_eco2_1100` and
 `frc_eco2` all gave **SIGNOFF PASS**, the ECO levels with their frozen
 check (base layers unchanged, no cell added or moved), and every own script
 passed. CI passed on a29d2db in 24 min 8 s, while that run used eight
-cores. Run 30 records how the ECO was built.
+cores. Run 30 records how the ECO was built. After the release its views
+were compared with release 2.1's entry by entry: only `parity_error`'s
+clock-to-output arcs move, by 1.5 to 3.9 ps, and the LEF, ports and SDC are
+equal (run 32, integration notes). The head's ECO bench adds the writes to
+0x26 that the ingress refuses (no credit, behind a pending early end, and
+write-shaped pixel beats inside a packet), beyond release 2.2's bench;
+release 2.2's unchanged design passes them at both grades on its RTL and
+both netlists (run 35).
 
 **Release 2.1** is commit 806d735: release 2.0's RTL, constraints, flow
 and layout, byte for byte, signed off at both grades with the testbench
@@ -55,6 +77,7 @@ checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
+| 3.0 | not yet | FRC-W, the wide-macro derivative at 1.0 GHz, beside release 2.2 (layout built and judged, release run not made) | the specification's limits at 1.0 GHz with the macro power and outline of the new macros |
 | 2.2 | a29d2db | the parity alarm cleared by a write; an ECO on release 2.1's layout on its spare cells, metal and vias only | the specification's limits at 1.0 and 1.1 GHz and the bench at any period, the ECO levels on their patched copies |
 | 2.1 | 806d735 | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
@@ -168,6 +191,48 @@ decode) and its AND4 (alarm and not clear). The other 632 spares stay on
 their tie nets. near14 keeps four OR4 and its NOR4, so every status counter
 and bucket register still has a whole all-ones detect within 10 um.
 
+### FRC-W
+
+FRC-W's figures come from run 34 (its whole sign-off run and the own
+scripts on the layout of the head's files) and its comparison from run 36.
+Its limits are signoff/frc_w256.limits.toml: the block's at 1.0 GHz with
+24 mW per 256x256 and 3 mW per 256x32 for IR and a die within 34,300 um2.
+
+| target (specification) | limit | FRC-W | by |
+|---|---|---|---|
+| core clock at SS, 4% aging on 5% OCV | 1.0 ns | setup +47.2 ps | sign-off slack, func SS |
+| hold, fresh silicon | 0 ps | +13.9 ps func, +5.2 ps shift (FF) | sign-off slack |
+| scan shift, 16 chains | 10 ns | +7,048 ps setup; 9,193 bits through all chains | sign-off slack; own scan shift simulation |
+| clock skew, 8 macro clock pins among the sinks | 80 ps | 68.2 ps (SS) | own clock check |
+| insertion delay at SS | 350 ps | 320.1 ps | own clock check |
+| clock slew, every corner and mode | 40 ps | 37.5 ps | own clock check |
+| data slew, read nets included | 60 ps | no miss; read nets 22.7 ps worst on the global routes | sign-off electrical; `make w256-read-nets` (run 33) |
+| trunk on M6 and M7 | 95% | 99.41% | own trunk check |
+| SLVT share | 28% | 8.67% | own cell check |
+| starting utilization, outline, die | 52%, 1.6:1, 34,300 um2 | 52.09%, 232.42 x 145.26 um, 33,761 um2 | own floorplan check; sign-off goals |
+| macro row west of the keep-out | derived from the pins | ends at 204.78 um, keep-out from 207.42 um | floorplan stage, own floorplan check |
+| static IR drop per rail | 3% | 1.95%, with 24.3 mW in each 256x256 and 3.15 mW in each 256x32 | sign-off ir, an estimate; `make w256-macro-power` |
+| power on the workload, TT | none | 132.2 mW (109.8 in the macros) | sign-off power, an estimate |
+| throughput, cut-through | 1,000 per 1,000 cycles; 8 cycles | 1,000 / 1,000; 8 | sign-off bench |
+| bench runs | every run | 16 of 16 items at RTL, 24 of 24 on both netlists, with the head's ECO bench | sign-off bench and gatesim |
+| line / branch coverage | 90% | 99.7% / 99.3% (own bench alone 99.7% / 99.0%) | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 93.3% / 100%) | sign-off mutants |
+| spare group within 10 um of every status counter and bucket | 10 um | 49 of 49 | `make w256-check-spares` |
+| placed cells | 96,000 | 49,441 | sign-off size and placement |
+
+Against release 2.1's RTL, floorplan and flow closed at 1.0 GHz in a
+folder of its own (the baseline, run 36), FRC-W has 12 fewer macro
+instances and a die 251 um2 (0.7%) smaller, setup 7.1 ps better and the
+standard cells' power 0.67 mW (2.9%) lower. It pays with 35,490 um (7.9%)
+more wire, mostly on M6 over the macros, 1,083 more slew buffers (659
+fewer hold cells, 371 more placed cells in all), 14 ps more clock skew,
+8.6 ps less hold in shift mode and a static IR drop of 1.95% against
+1.62%, since each data macro's 24 mW sits in one instance. The macros'
+power is the locked assumption on both sides (109.8 against 109.6 mW), so
+it is no saving. Run 33 tried four arrangements of the macros before
+detailed routing and records why the north row with the parity pairs
+between the data pairs and pins leaving over the macros was chosen.
+
 ## What is closed and what is open
 
 Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
@@ -185,9 +250,18 @@ gave **SIGNOFF PASS** (30 passed each, frozen and record included) beside
 `frc_1100` and `frc` (29 each), and every own script passed, the ECO's
 bench on release 2.1's RTL, model test, map check, wiring, masks, slew
 report and own checks on the ECO layout among them. signoff/pending is
-empty. Open beyond the sign-off: CI took 24 min 8 s on a29d2db while a
-release run shared the machine, over the 20 minutes aimed at; it was not
-timed alone.
+empty. Since then its views have been compared with release 2.1's (run
+32), and its unchanged design passes the head's ECO bench with the refused
+writes to 0x26 at both grades (run 35). CI, timed alone on a clean
+checkout, took 22 min 49 s before it ran in lanes (run 32) and
+14 min 40 s after, with FRC-W's checks added (run 37).
+
+FRC-W (release 3.0) is **not signed off**: its whole sign-off run passed
+every check but `record` before the level's record rows existed, the rows
+are now written and committed, and the release run with the release bars
+on a clean checkout has not been made (about three and a half hours at
+five levels). Its own scripts all pass (run 34). No FRC-W target is missed,
+and signoff/pending is empty.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
@@ -287,15 +361,31 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   extracted layout gives 51.3 ps (limit 60), because the route on M2 and M3
   has more resistance than a straight M2 wire. The decode tap takes 5.7 ps
   from its own read-mux path (34.5 ps left at 909 ps, run 30).
-- Release 2.2's Liberty views were rebuilt from the ECO layout and passed
-  the hand-off check, but were not compared arc by arc with release 2.1's.
-  The LEF abstract differs in its low-layer obstructions.
-- The ECO bench does not test writes to 0x26 dropped for want of a credit
-  or behind a pending early end (it tests a failed byte check and a tdest
-  of N), it still allows up to three edges between a mismatch and the
-  alarm's rise, and it checks BAD_BEATS against its model rather than
-  between two reads. tb/README.rst and model/README.rst describe release
-  2.1's bench and model; the patched copies differ as run 30 says.
+- The view comparison (`make compare-views`) counts a value as differing
+  when it moves by more than 0.5 ps or 0.5 fF; below that, about 250 pins
+  a corner move by up to 0.43 ps. Release 2.2's LEF abstract, compared
+  shape by shape, equals release 2.1's; the README had said after run 30
+  that its low-layer obstructions differ, and what that rested on was not
+  traced.
+- The ECO bench now covers every write to 0x26 that the interface refuses
+  and can be built, but it still allows up to three edges between a
+  mismatch and the alarm's rise, and it checks BAD_BEATS against its model
+  rather than between two reads. Its final form was run at N = 6 only; at
+  N = 12 a version three small edits older passed. tb/README.rst and
+  model/README.rst describe release 2.1's bench and model; the patched
+  copies differ as runs 30 and 35 say.
+- FRC-W's parity macros are clocked 30 to 40 ps after the registers' mean
+  (320.1 ps at SS), while the plan taps every macro ahead of it: no branch
+  of the tree lies within reach of their clock pins, 42 um above the band,
+  so their buffers hang on the nearest tap. Sign-off's hold at the macro
+  inputs passes at FF. FRC-W's worst hold is +5.2 ps in shift mode at FF
+  (the block's is +13.2 ps).
+- FRC-W's static IR (1.95%) and power rest on the locked macro figures
+  (24 and 3 mW) and the kit's typical macro views; the drop is taken with
+  ideal supplies on the M9 pins.
+- The floorplan trials ran at four threads and FRC-W's layout at eight, so
+  the trial figures of run 33 are not those of the final layout, which
+  repeats its own global route.
 - scripts/eco_trim.py takes a shape that merely abuts a lost pin as
   touching it, so it can cut a little more than it must; the router then
   reconnects, and the wiring check shows each changed net whole. The
@@ -314,10 +404,10 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz and at both ECO levels with the patched model's self-test, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades on the placed layout, and the floorplan check (which builds on through the chain order behind the clock tree) |
+| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side after the kit and the patched sources: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, at both ECO levels (with the patched model's self-test) and for FRC-W; the block's flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades and the floorplan check (which builds on through the chain order behind the clock tree); and the same for FRC-W's flow, the flows at four threads each |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
-| `make signoff` | rebuilds the layout, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then release 2.2's ECO on that layout with `signoff run signoff/frc_eco2_1100.toml` and `signoff/frc_eco2.toml` whole and its own steps (ECO bench on release 2.1's RTL, model self-test, map check seen failing, wiring, masks, slew report, own checks and views). `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release ECO_SIGNOFF_RECORD=--release ECO_SIGNOFF_1100_RECORD=--release` applies the release bars to all four levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
+| `make signoff` | rebuilds the layout and FRC-W's, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then release 2.2's ECO on that layout with `signoff run signoff/frc_eco2_1100.toml` and `signoff/frc_eco2.toml` whole and its own steps (ECO bench on release 2.1's RTL and on the faulty copies, model self-test, map check seen failing, wiring, masks, slew report, own checks and views, and the views compared with release 2.1's), then FRC-W's whole sign-off run, macro power, own checks and floorplan failure. `W256_SIGNOFF_RECORD=--release` adds the release bars for FRC-W. `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release ECO_SIGNOFF_RECORD=--release ECO_SIGNOFF_1100_RECORD=--release` applies the release bars to all four levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
 | `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
@@ -325,6 +415,12 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
 | `make eco-route`, `make eco-report`, `make eco-wiring`, `make eco-masks`, `make eco-checks` | release 2.2's ECO in build/frc_eco2/: the map checked and estimated (`make eco-spares`, seen failing with `make eco-spares-bad`), the edit of release 2.1's database, the changed nets routed alone and spliced back, each changed net's slew and the clear strobe's slack on the extracted layout, the wiring comparison with release 2.1, the masks that respin, and the own checks and views of both grades on the ECO layout |
 | `make eco-signoff-run-1100`, `make eco-signoff-run`, `make eco-ci` | sign-off of the ECO levels, whole or (CI) lock, design and bench; `make eco-bench`, `make eco-bench-old` and `make eco-model-test` run the patched bench on the patched RTL, the patched bench on release 2.1's RTL (its binning run must fail alone), and the patched model's self-test |
+| `make w256-STAGE`, `make w256-gds` | any stage of the block's flow for FRC-W with its own set-up, synthesis script, floorplan (FRC_W_ARRANGEMENT, default `over`), grid and floorplan check, in build/frc_w256/ |
+| `make w256-signoff-run`, `make w256-own-checks`, `make w256-macro-power` | FRC-W's whole sign-off run; its scan shift, four-state checks, clock and cell checks, floorplan check and its bad copies, spare reach and hand-off views (build/handoff_w256/); the macro power of sign-off's IR run, with `-bad` seen failing |
+| `make w256-floorplan-bad`, `make w256-read-nets`, `make w256-congestion` | the floorplan stopping on a row that reaches the keep-out; every macro read net's slew on the global routes; the congestion picture of a trial |
+| `make comparison`, `make compare-builds` | the block closed at 1.0 GHz in build/frc_1000 (`make base1000-STAGE`), its checks and sign-off's figure groups, and the table against FRC-W (build/compare_builds.rst, run 36) |
+| `make compare-views`, `make compare-views-bad` | release 2.2's hand-off views against release 2.1's at both grades, and the comparison seen failing on hand-edited copies (run 32) |
+| `make eco-bench-faults` | the patched bench's binning run on each faulty copy of the patched RTL in eco/faults, each failing with its own message (run 35) |
 | `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
 | `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
