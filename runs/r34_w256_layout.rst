@@ -137,5 +137,20 @@ ingress ``port_last`` reset value. That run used the ECO bench as it was
 before run 35's cases. The head's bench (run 35) then passed on FRC-W's
 RTL and both netlists (``--only bench,gatesim``: 16 of 16 and 24 of 24).
 
-Not run yet: the whole sign-off of FRC-W with the release bars on a clean
-checkout, which is release 3.0's run.
+A clean clone of commit 824c6f4 with build/ a link to an empty folder then
+ran ``make w256-gds`` at eight threads and wrote the same final.def and
+final.v byte for byte (sha256 bd674280e3dba63b and 4ed97278027e0060), so the
+layout judged here is the head's.
+
+With the rows committed, ``make w256-signoff-run W256_SIGNOFF_RECORD=--release``
+on a clone of commit 824c6f4, reading this layout::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS frc_w256: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With the release bars coverage and mutants bind on the design's own bench
+alone: 99.7% of lines, 99.0% of branches, 93.3% of all mutants and 100% of
+control, all above the bars. That run used the head's ECO bench.
+
+Not run yet: release 3.0's run, ``make signoff`` with the release bars at
+all five levels on a clean checkout of the release commit.

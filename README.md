@@ -29,10 +29,12 @@ routes is drawn in runs/frc_congestion.png.
 (runs 33, 34 and 36), but the clean-checkout run of `make signoff` with the
 release bars at all five levels has not been made. FRC-W carries release
 2.2's function and the patched bench passes on its RTL and both netlists;
-cut-through stays 8 cycles. Its whole sign-off run passed 28 checks and
-failed only `record`, for want of the level's rows in runs/signoff.csv,
-which a run with `--record` then wrote (run 34). Every own script passes
-on its layout. Release 2.2 stays the product of record, and the head still
+cut-through stays 8 cycles. Its first whole sign-off run passed 28 checks
+and failed only `record`, for want of the level's rows in runs/signoff.csv,
+which a run with `--record` then wrote; with them committed, a whole run
+with the release bars on the same layout, which a clean clone rebuilds byte
+for byte, gave **SIGNOFF PASS** (29 passed, run 34). Every own script
+passes on its layout. Release 2.2 stays the product of record, and the head still
 rebuilds it byte for byte (run 32).
 
 **Release 2.2** clears the parity alarm by a write. A config write to
@@ -200,7 +202,7 @@ Its limits are signoff/frc_w256.limits.toml: the block's at 1.0 GHz with
 
 | target (specification) | limit | FRC-W | by |
 |---|---|---|---|
-| core clock at SS, 4% aging on 5% OCV | 1.0 ns | setup +47.2 ps | sign-off slack, func SS |
+| core clock at SS, 4% aging on 5% OCV | 1.0 ns | setup +47.2 ps | sign-off slack, func SS (release bars, run 34) |
 | hold, fresh silicon | 0 ps | +13.9 ps func, +5.2 ps shift (FF) | sign-off slack |
 | scan shift, 16 chains | 10 ns | +7,048 ps setup; 9,193 bits through all chains | sign-off slack; own scan shift simulation |
 | clock skew, 8 macro clock pins among the sinks | 80 ps | 68.2 ps (SS) | own clock check |
@@ -256,12 +258,12 @@ writes to 0x26 at both grades (run 35). CI, timed alone on a clean
 checkout, took 22 min 49 s before it ran in lanes (run 32) and
 14 min 40 s after, with FRC-W's checks added (run 37).
 
-FRC-W (release 3.0) is **not signed off**: its whole sign-off run passed
-every check but `record` before the level's record rows existed, the rows
-are now written and committed, and the release run with the release bars
-on a clean checkout has not been made (about three and a half hours at
-five levels). Its own scripts all pass (run 34). No FRC-W target is missed,
-and signoff/pending is empty.
+FRC-W (release 3.0) is **not released**: `signoff run
+signoff/frc_w256.toml --release` gave SIGNOFF PASS (29 passed) on its
+layout and its own scripts all pass (run 34), but the release run, `make
+signoff` with the release bars at all five levels on a clean checkout of
+the release commit (about three and a half to four hours), has not been
+made. No FRC-W target is missed, and signoff/pending is empty.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
