@@ -91,7 +91,8 @@ Every release is built from its own commit: clone the repository, check
 out the commit, make build/ a link to an empty cache folder, and run `make
 signoff SIGNOFF_RECORD=--release` (release 2.1 adds
 `SIGNOFF_1100_RECORD=--release`, release 2.2 also `ECO_SIGNOFF_RECORD=--release
-ECO_SIGNOFF_1100_RECORD=--release`; release 1.2 also builds its ECO level,
+ECO_SIGNOFF_1100_RECORD=--release`, and release 3.0 will add
+`W256_SIGNOFF_RECORD=--release`; release 1.2 also builds its ECO level,
 with `ECO_SIGNOFF_RECORD=--record`). Runs 14, 18 and 20 did this for
 releases 1.0, 1.1 and 1.2, and run 25 for release 2.0. The lock has moved
 since each of them. For releases 1.0 to 1.2 its bench now carries the
