@@ -375,8 +375,8 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   mismatch and the alarm's rise, and it checks BAD_BEATS against its model
   rather than between two reads. Its final form was run at N = 6 only; at
   N = 12 a version three small edits older passed. tb/README.rst and
-  model/README.rst describe release 2.1's bench and model; the patched
-  copies differ as runs 30 and 35 say.
+  model/README.rst describe release 2.1's bench and model, with a short
+  section each on what the patches add.
 - FRC-W's parity macros are clocked 30 to 40 ps after the registers' mean
   (320.1 ps at SS), while the plan taps every macro ahead of it: no branch
   of the tree lies within reach of their clock pins, 42 um above the band,
