@@ -196,8 +196,10 @@ and bucket register still has a whole all-ones detect within 10 um.
 
 ### FRC-W
 
-FRC-W's figures come from run 34 (its whole sign-off run and the own
-scripts on the layout of the head's files) and its comparison from run 36.
+FRC-W's figures come from run 34, its whole sign-off run and the own
+scripts on the layout that a clean clone of commit 824c6f4 rebuilds byte for
+byte (later commits change records and documents only), and its comparison
+from run 36.
 Its limits are signoff/frc_w256.limits.toml: the block's at 1.0 GHz with
 24 mW per 256x256 and 3 mW per 256x32 for IR and a die within 34,300 um2.
 
