@@ -1,0 +1,54 @@
+Run 39: the ECO bench in its final form at every accepted context count
+=======================================================================
+
+Release 2.2's patched bench in its final form (the refused writes to 0x26
+of run 35) had run at NUM_CONTEXTS = 6 only; at 12 a version three small
+edits older had passed. This run repeats the final form at 6, 8, 10 and 12.
+
+A clean clone of commit 273fc52, with build/ a link to an empty cache
+folder, made the patched copies and ran the bench at each size on a copy of
+the patched RTL with only NUM_CONTEXTS changed (two sizes side by side, one
+thread each)::
+
+    make eco-src
+    make bench-sizes SIZES="6 8 10 12" SIZES_JOBS=2 \
+        SIZES_RTL=build/frc_eco2/src/rtl \
+        BENCH_FILES=build/frc_eco2/src/tb/frc_tb.sv \
+        SIZES_DIR=build/sizes_eco
+
+Patched bench sha256 387062d09bd85991...; each copy's package was checked
+to carry its NUM_CONTEXTS before the build (the target's grep).
+
+Result, one line a run (pass or miss, then the longest ready idle in
+cycles)::
+
+    run (longest ready idle)          N = 6       N = 8       N = 10      N = 12
+    test=workload                     pass 4      pass 4      pass 4      pass 4
+    test=cut_through                  pass 4      pass 4      pass 4      pass 4
+    test=admission,seed=1             pass 4      pass 4      pass 4      pass 4
+    test=binning                      pass 4      pass 4      pass 4      pass 4
+    test=banks                        pass 6      pass 8      pass 9      pass 11
+    test=credits                      pass 4      pass 4      pass 4      pass 4
+    test=config                       pass 4      pass 4      pass 4      pass 4
+    test=protocol                     pass 4      pass 4      pass 4      pass 4
+    test=reset,seed=1                 pass 4      pass 4      pass 4      pass 4
+    test=reset,seed=2                 pass 4      pass 4      pass 4      pass 4
+    test=isp_limit                    pass 4      pass 4      pass 4      pass 4
+    test=mixed,seed=3                 pass 4      pass 4      pass 4      pass 4
+    test=long_frame                   pass 2      pass 2      pass 2      pass 2
+    test=counters                     pass 4      pass 4      pass 4      pass 4
+    test=held_half                    pass 4      pass 4      pass 4      pass 4
+    0 runs missed
+
+At N = 12 the binning run's refused writes fall on the top two contexts,
+as the bench places its directed cases::
+
+    beat shaped as a write to 0x26 at edge 1872 refused (context 10 holds no ingress credit): parity_error 1 after edge 1877
+    beat shaped as a write to 0x26 at edge 2174 refused (context 11 awaits its early end on the egress): parity_error 1 after edge 2179
+    beat shaped as a write to 0x26 at edge 2210 refused (context 11 awaits its early end on the egress): parity_error 1 after edge 2215
+    beat shaped as a write to 0x26 at edge 2320 refused (a beat inside a packet of context 10, not a header): parity_error 1 after edge 2325
+    BENCH PASS
+
+What was not run: the faulty copies (eco/faults) were run at N = 6 only, so
+that the bench catches each of them at other sizes is not shown; coverage
+and mutants at other sizes were not run. The product is built at N = 6.
