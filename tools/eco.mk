@@ -14,7 +14,7 @@ ECO_SS_LIBS = $(sort $(wildcard $(FRC_KIT)/lib/asap7sc7p5t_*_SS_*))
 # signal layers open to the new wires
 ECO_LAYERS := M2-M3
 
-.PHONY: eco-picture eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-bench-faults eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
+.PHONY: eco-picture eco-src eco-synth eco-spares eco-spares-bad eco-bench-old eco-bench-faults eco-bench-faults-sizes eco-bench-faults-sizes-bad eco-model-test eco-edit eco-route eco-gds eco-masks eco-wiring eco-bench eco-report \
     eco-checks eco-signoff-run eco-signoff-run-1100 eco-ci eco-handoff eco-handoff-1000
 
 # one layout stage of the ECO: $(call eco_layout,STAGE,SCRIPT,INPUT[,ENVIRONMENT])
@@ -206,6 +206,26 @@ eco-bench-faults: $(ECO_SRC)/patched
 	    echo "$$name: $$first"; \
 	done
 	@echo "eco-bench-faults: the binning run fails on each of the $(words $(ECO_FAULTS)) faulty copies with its own message"
+
+# The faulty copies again at the other accepted context counts (scripts/eco_faults_sizes.sh), and
+# the same script seen failing on a copy that changes only a comment.
+ECO_FAULT_SIZES := 8 10 12
+eco-bench-faults-sizes: $(ECO_SRC)/patched $(SIM_DIR)/kit_cells.v
+	scripts/eco_faults_sizes.sh $(ECO_FAULT_DIR) $(ECO_SRC) $(ECO)/tb_faults_sizes "$(ECO_FAULT_SIZES)" "$(SRAM_MODELS)" $(SIM_DIR)/kit_cells.v
+
+eco-bench-faults-sizes-bad: $(ECO_SRC)/patched $(SIM_DIR)/kit_cells.v
+	rm -rf $(ECO)/faults_bad
+	mkdir -p $(ECO)/faults_bad/a/rtl $(ECO)/faults_bad/b/rtl $(ECO)/faults_bad/patches
+	cp $(ECO_SRC)/rtl/frc.sv $(ECO)/faults_bad/a/rtl/
+	sed '1i // a comment, and nothing else' $(ECO_SRC)/rtl/frc.sv > $(ECO)/faults_bad/b/rtl/frc.sv
+	cd $(ECO)/faults_bad && { diff -u a/rtl/frc.sv b/rtl/frc.sv > patches/comment_only.patch || test $$? -eq 1; }
+	head -n 1 $(ECO_FAULT_MESSAGES) > $(ECO)/faults_bad/patches/messages.tsv
+	awk -F'\t' 'NR > 1 && $$1 == "clear_without_credit" { print "comment_only\t" $$2 }' $(ECO_FAULT_MESSAGES) >> $(ECO)/faults_bad/patches/messages.tsv
+	! scripts/eco_faults_sizes.sh $(ECO)/faults_bad/patches $(ECO_SRC) $(ECO)/faults_bad/runs "12" "$(SRAM_MODELS)" $(SIM_DIR)/kit_cells.v \
+	    > $(ECO)/faults_bad/log 2>&1
+	@cat $(ECO)/faults_bad/log
+	@grep -q "^N = 12 comment_only: the binning run passed" $(ECO)/faults_bad/log
+	@echo "eco-bench-faults-sizes-bad: the copy that changes only a comment is reported as not caught"
 
 # the patched reference model's self-test, and its wrong expectation seen failing
 eco-model-test: $(ECO_SRC)/patched
