@@ -49,6 +49,36 @@ as the bench places its directed cases::
     beat shaped as a write to 0x26 at edge 2320 refused (a beat inside a packet of context 10, not a header): parity_error 1 after edge 2325
     BENCH PASS
 
-What was not run: the faulty copies (eco/faults) were run at N = 6 only, so
-that the bench catches each of them at other sizes is not shown; coverage
-and mutants at other sizes were not run. The product is built at N = 6.
+Faulty copies at the other sizes
+--------------------------------
+
+The three faulty copies of the patched RTL (eco/faults, each clearing the
+alarm on a beat that the ingress must refuse) had been run at N = 6 only.
+``make eco-bench-faults-sizes`` (scripts/eco_faults_sizes.sh) applies each
+to a copy of the patched RTL at N = 8, 10 and 12 and requires the binning
+run to fail with the copy's first ERROR line from messages.tsv, any context
+number accepted, since the refused write's context moves with the size.
+Run in the same clone after the bench sizes, one thread::
+
+    N = 8 clear_before_early_end: ERROR edge 2633: parity_error fell after edge 2633, 3 edges after a beat shaped as a write to PARITY_ERRORS that the ingress does not accept (edge 2630, context 7 awaits its early end on the egress)
+    N = 8 clear_inside_packet: ERROR edge 2823: ... (edge 2820, a beat inside a packet of context 6, not a header)
+    N = 8 clear_without_credit: ERROR edge 2199: ... (edge 2196, context 6 holds no ingress credit)
+    N = 10 clear_before_early_end: ERROR edge 2329: ... (edge 2326, context 9 awaits its early end on the egress)
+    N = 10 clear_inside_packet: ERROR edge 2491: ... (edge 2488, a beat inside a packet of context 8, not a header)
+    N = 10 clear_without_credit: ERROR edge 1979: ... (edge 1976, context 8 holds no ingress credit)
+    N = 12 clear_before_early_end: ERROR edge 2177: ... (edge 2174, context 11 awaits its early end on the egress)
+    N = 12 clear_inside_packet: ERROR edge 2323: ... (edge 2320, a beat inside a packet of context 10, not a header)
+    N = 12 clear_without_credit: ERROR edge 1875: ... (edge 1872, context 10 holds no ingress credit)
+    eco_faults_sizes: the binning run fails on each of the 3 faulty copies with its own message at N = 8 10 12
+
+The script was seen failing first (``make eco-bench-faults-sizes-bad``): a
+copy that adds only a comment to rtl/frc.sv, given clear_without_credit's
+message, is reported at N = 12 as "the binning run passed" and the script
+exits 1::
+
+    N = 12 comment_only: the binning run passed
+    eco_faults_sizes: 1 faulty copies not caught as expected
+
+What was not run: coverage and mutants of the patched bench at sizes other
+than 6. The product is built at N = 6. Neither target is part of ``make
+signoff`` or CI (the nine builds take about 40 minutes on one thread).

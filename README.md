@@ -376,7 +376,8 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   and can be built, but it still allows up to three edges between a
   mismatch and the alarm's rise, and it checks BAD_BEATS against its model
   rather than between two reads. Its final form passes at N = 6, 8, 10
-  and 12 (run 39), but its faulty copies were run at N = 6 only. tb/README.rst and
+  and 12, and each faulty copy fails it with its own message at 8, 10 and
+  12 as at 6 (run 39). tb/README.rst and
   model/README.rst describe release 2.1's bench and model, with a short
   section each on what the patches add.
 - FRC-W's parity macros are clocked 30 to 40 ps after the registers' mean
