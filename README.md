@@ -427,6 +427,7 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 | `make comparison`, `make compare-builds` | the block closed at 1.0 GHz in build/frc_1000 (`make base1000-STAGE`), its checks and sign-off's figure groups, and the table against FRC-W (build/compare_builds.rst, run 36) |
 | `make compare-views`, `make compare-views-bad` | release 2.2's hand-off views against release 2.1's at both grades, and the comparison seen failing on hand-edited copies (run 32) |
 | `make eco-bench-faults` | the patched bench's binning run on each faulty copy of the patched RTL in eco/faults, each failing with its own message (run 35) |
+| `make eco-bench-faults-sizes` | the same faulty copies at 8, 10 and 12 contexts (about 40 minutes, one thread; not in `make signoff` or CI); `make eco-bench-faults-sizes-bad` sees it fail on a copy that changes only a comment (run 39) |
 | `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
 | `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
 
