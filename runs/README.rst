@@ -60,6 +60,7 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 35     6         ECO bench     --          --      --     --            --   --         r35 (refused writes to 0x26, both ECO levels)
 36     6         comparison    +40.1       0       +13.8  18            0    7,638      r36 (baseline at 1.0 GHz beside FRC-W)
 37     6         CI            --          --      --     --            --   --         r37 (CI in lanes, 22:49 to 14:40 alone)
+38     6 (W)     release       +47.2       0       +5.2   170           0    7,567      r38 (release 3.0, clean checkout, bars at five levels)
 39     6 to 12   ECO bench     --          --      --     --            --   --         r39 (final ECO bench and faulty copies, N = 6 to 12)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 

@@ -58,7 +58,9 @@ alarm on a beat that the ingress must refuse) had been run at N = 6 only.
 to a copy of the patched RTL at N = 8, 10 and 12 and requires the binning
 run to fail with the copy's first ERROR line from messages.tsv, any context
 number accepted, since the refused write's context moves with the size.
-Run in the same clone after the bench sizes, one thread::
+Run in the same clone after the bench sizes, one thread, with the script
+and make targets of commits 29af70b and 7ee8ae7 copied into it (the patched
+copies and bench unchanged)::
 
     N = 8 clear_before_early_end: ERROR edge 2633: parity_error fell after edge 2633, 3 edges after a beat shaped as a write to PARITY_ERRORS that the ingress does not accept (edge 2630, context 7 awaits its early end on the egress)
     N = 8 clear_inside_packet: ERROR edge 2823: ... (edge 2820, a beat inside a packet of context 6, not a header)
