@@ -588,7 +588,7 @@ records and the flow's files, before the derivative's first synthesis.
        IR and the standard cells' power from both at one commit
        (``make compare-builds``).
      - the baseline's and the derivative's figures side by side in one
-       record (run 35)
+       record (run 36)
    * - K2
      - Two data pairs with 30.4 um channels and the four parity macros as
        two pairs make a north row of 239.2 um against about 207 um west of
@@ -619,7 +619,8 @@ records and the flow's files, before the derivative's first synthesis.
        wrapper exchanged.
      - a rebuild of ``frc`` and ``frc_eco2`` from the head: final.def and
        final.v byte for byte release 2.2's, no GDS layer differing, the
-       frozen check passing (run 32); repeated by the release run
+       frozen check passing (run 32); repeated by release 3.0's clean
+       checkout run, with every GDS layer equal to run 31's (run 38)
    * - K4
      - The plan said the workload power would fall by about 30 mW.
        Sign-off's power figure includes the limit file's macro additions,
@@ -632,7 +633,7 @@ records and the flow's files, before the derivative's first synthesis.
      - sign-off's per-instance power list of the IR run read before its
        result: 24.3 mW each 256x256 and 3.15 mW each 256x32
        (``make w256-macro-power``, seen failing when 6 mW is assumed;
-       run 34)
+       runs 34 and 38)
    * - K5
      - With the read register at the foot of the channel, rd_out[0] of an
        R180 or MX data macro is about 95 um away; on M3 that is about
@@ -644,4 +645,4 @@ records and the flow's files, before the derivative's first synthesis.
        front of the write pins).
      - every read net's slew on the global routes of each trial, worst
        22.7 ps in the chosen one (``make w256-read-nets``, run 33); sign-off
-       electrical on the routed derivative (run 34)
+       electrical on the routed derivative (runs 34 and 38)

@@ -349,7 +349,7 @@ clock arrivals and budgets are release 2.1's.
 FRC-W, the wide-macro derivative
 --------------------------------
 
-FRC-W (level ``frc_w256``, release 3.0 once its release run is made) is
+FRC-W (level ``frc_w256``, release 3.0, commit 273fc52, signed off by run 38) is
 release 2.2's block at its ports on a layout of its own, with 8 macros in
 place of 20 and the 1.0 GHz grade only. ``make w256-handoff`` writes its
 views into build/handoff_w256/ and checks them as for the block. Compared
@@ -380,6 +380,16 @@ and keeps its logic, software and port budgets. The IR figures assume
 own grid with ideal M9 supplies (run 34), against 1.62% for the block's
 layout closed at 1.0 GHz (run 36). Its macros are fakeram7_256x256 and fakeram7_256x32 with the
 kit's typical views, so paths through them are estimates as for the block.
+
+FRC-W's worst hold is +5.2 ps, in shift mode at FF, on the path from the
+port ``scan_in[4]`` to the first flop of its chain, against the input
+budget that follows the tree; its worst register-to-register hold is
++13.9 ps in both modes (runs 34 and 38). The chip's own scan-in driver and
+wire decide the port path, so the chip times its scan_in nets into FRC-W
+at FF in shift mode with the block's netlist and parasitics, not from the
+views' budget alone. Flat timing of a top can read hold inside a block a
+few picoseconds worse than the block's own timing; the register paths keep
+13.9 ps for that.
 
 Derates in the views
 --------------------

@@ -727,7 +727,9 @@ the two settings above, since with the block's placement of its buffers the
 parity macros' clock pins read 47.8 ps of slew. Against the block closed at
 1.0 GHz it saves 12 macro instances and 0.7% of die area and costs 7.9%
 more wire, 1,083 more slew buffers and a third more IR drop; the standard
-cells draw 2.9% less power.
+cells draw 2.9% less power. Release 3.0 is commit 273fc52: its clean
+checkout run with the release bars at all five levels gave SIGNOFF PASS at
+each and rebuilt FRC-W's layout and release 2.2's byte for byte (run 38).
 
 Floorplan
 ---------

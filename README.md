@@ -25,17 +25,19 @@ routes is drawn in runs/frc_congestion.png.
 
 ## Releases
 
-**Release 3.0**, FRC-W, is not released yet: its layout is built and judged
-(runs 33, 34 and 36), but the clean-checkout run of `make signoff` with the
-release bars at all five levels has not been made. FRC-W carries release
-2.2's function and the patched bench passes on its RTL and both netlists;
-cut-through stays 8 cycles. Its first whole sign-off run passed 28 checks
-and failed only `record`, for want of the level's rows in runs/signoff.csv,
-which a run with `--record` then wrote; with them committed, a whole run
-with the release bars on the same layout, which a clean clone rebuilds byte
-for byte, gave **SIGNOFF PASS** (29 passed, run 34). Every own script
-passes on its layout. Release 2.2 stays the product of record, and the head still
-rebuilds it byte for byte (run 32).
+**Release 3.0** is commit 273fc52. It adds FRC-W, the wide-macro
+derivative at 1.0 GHz, beside release 2.2, which stays the product of
+record for the base block. A clean checkout of 273fc52 ran `make signoff`
+with the release bars at all five levels (run 38,
+runs/r38_release_3_0.rst, 211 min at eight threads): `frc_1100`, `frc`,
+`frc_eco2_1100`, `frc_eco2` and `frc_w256` all gave **SIGNOFF PASS**, and
+every own script passed. Release 2.2's final DEF and netlist came out byte
+for byte run 31's and its GDS with no layer differing, and FRC-W's layout
+is run 34's byte for byte. FRC-W carries release 2.2's function; the
+patched bench passes on its RTL and both netlists, and cut-through stays
+8 cycles. Runs 33, 34 and 36 record its floorplan trials, layout and
+comparison with the block closed at 1.0 GHz. CI passed on 273fc52 in
+15 min 28 s.
 
 **Release 2.2** clears the parity alarm by a write. A config write to
 PARITY_ERRORS (0x26) of any context takes `parity_error` low three edges
@@ -79,7 +81,7 @@ checks that stop on it.
 
 | release | commit | what it is | lock it was checked against |
 |---|---|---|---|
-| 3.0 | not yet | FRC-W, the wide-macro derivative at 1.0 GHz, beside release 2.2 (layout built and judged, release run not made) | the specification's limits at 1.0 GHz with the macro power and outline of the new macros |
+| 3.0 | 273fc52 | FRC-W, the wide-macro derivative at 1.0 GHz, on a layout of its own, beside release 2.2, which it rebuilds byte for byte | the specification's limits at 1.0 GHz with the macro power and outline of the new macros |
 | 2.2 | a29d2db | the parity alarm cleared by a write; an ECO on release 2.1's layout on its spare cells, metal and vias only | the specification's limits at 1.0 and 1.1 GHz and the bench at any period, the ECO levels on their patched copies |
 | 2.1 | 806d735 | release 2.0's layout, signed off at both grades with the bench corrected for any period | the specification's limits at 1.0 and 1.1 GHz and the bench at any period |
 | 2.0 | 935d9c7 | the 1.1 GHz grade, new layout from release 1.2's RTL | the specification's limits at 1.0 and 1.1 GHz and the bench with the counters run |
@@ -91,10 +93,11 @@ Every release is built from its own commit: clone the repository, check
 out the commit, make build/ a link to an empty cache folder, and run `make
 signoff SIGNOFF_RECORD=--release` (release 2.1 adds
 `SIGNOFF_1100_RECORD=--release`, release 2.2 also `ECO_SIGNOFF_RECORD=--release
-ECO_SIGNOFF_1100_RECORD=--release`, and release 3.0 will add
+ECO_SIGNOFF_1100_RECORD=--release`, and release 3.0 also
 `W256_SIGNOFF_RECORD=--release`; release 1.2 also builds its ECO level,
 with `ECO_SIGNOFF_RECORD=--record`). Runs 14, 18 and 20 did this for
-releases 1.0, 1.1 and 1.2, and run 25 for release 2.0. The lock has moved
+releases 1.0, 1.1 and 1.2, run 25 for release 2.0, runs 29 and 31 for
+releases 2.1 and 2.2, and run 38 for release 3.0. The lock has moved
 since each of them. For releases 1.0 to 1.2 its bench now carries the
 counters run and it holds the 1.1 GHz limits, so sign-off's lock check
 fails at those commits (tb/frc_tb.sv changed, signoff/frc_1100.limits.toml
@@ -198,15 +201,16 @@ and bucket register still has a whole all-ones detect within 10 um.
 
 FRC-W's figures come from run 34, its whole sign-off run and the own
 scripts on the layout that a clean clone of commit 824c6f4 rebuilds byte for
-byte (later commits change records and documents only), and its comparison
-from run 36.
+byte, and run 38, release 3.0's clean checkout of 273fc52, which rebuilt
+that layout byte for byte and gave the same figures with the release bars;
+its comparison is from run 36.
 Its limits are signoff/frc_w256.limits.toml: the block's at 1.0 GHz with
 24 mW per 256x256 and 3 mW per 256x32 for IR and a die within 34,300 um2.
 
 | target (specification) | limit | FRC-W | by |
 |---|---|---|---|
-| core clock at SS, 4% aging on 5% OCV | 1.0 ns | setup +47.2 ps | sign-off slack, func SS (release bars, run 34) |
-| hold, fresh silicon | 0 ps | +13.9 ps func, +5.2 ps shift (FF) | sign-off slack |
+| core clock at SS, 4% aging on 5% OCV | 1.0 ns | setup +47.2 ps | sign-off slack, func SS (release bars, runs 34 and 38) |
+| hold, fresh silicon | 0 ps | +13.9 ps func, +5.2 ps shift (FF; the scan_in[4] port path, +13.9 ps between registers) | sign-off slack |
 | scan shift, 16 chains | 10 ns | +7,048 ps setup; 9,193 bits through all chains | sign-off slack; own scan shift simulation |
 | clock skew, 8 macro clock pins among the sinks | 80 ps | 68.2 ps (SS) | own clock check |
 | insertion delay at SS | 350 ps | 320.1 ps | own clock check |
@@ -261,12 +265,14 @@ writes to 0x26 at both grades (run 35). CI, timed alone on a clean
 checkout, took 22 min 49 s before it ran in lanes (run 32) and
 14 min 40 s after, with FRC-W's checks added (run 37).
 
-FRC-W (release 3.0) is **not released**: `signoff run
-signoff/frc_w256.toml --release` gave SIGNOFF PASS (29 passed) on its
-layout and its own scripts all pass (run 34), but the release run, `make
-signoff` with the release bars at all five levels on a clean checkout of
-the release commit (about three and a half to four hours), has not been
-made. No FRC-W target is missed, and signoff/pending is empty.
+Release 3.0 (commit 273fc52) is **signed off** at all five levels by run
+38, a clean checkout with the release bars: `frc_w256` gave **SIGNOFF
+PASS** (29 passed, record included) beside `frc_1100`, `frc` (29 each),
+`frc_eco2_1100` and `frc_eco2` (30 each, frozen included), and every own
+script passed, FRC-W's macro power list, scan shift, four-state checks,
+clock, trunk, cell share, floorplan, spare reach and views among them.
+Release 2.2 came out byte for byte run 31's and its GDS with no layer
+differing. No FRC-W target is missed, and signoff/pending is empty.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
@@ -385,7 +391,9 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   of the tree lies within reach of their clock pins, 42 um above the band,
   so their buffers hang on the nearest tap. Sign-off's hold at the macro
   inputs passes at FF. FRC-W's worst hold is +5.2 ps in shift mode at FF
-  (the block's is +13.2 ps).
+  (the block's is +13.2 ps), on the path from the port scan_in[4] to its
+  first flop, which the chip's scan-in driver decides; between registers
+  it is +13.9 ps (run 38, integration notes).
 - FRC-W's static IR (1.95%) and power rest on the locked macro figures
   (24 and 3 mW) and the kit's typical macro views; the drop is taken with
   ideal supplies on the M9 pins.
