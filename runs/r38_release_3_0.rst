@@ -124,7 +124,8 @@ CI
 --
 
 CI (.ci/run, empty HOME, three lanes at four threads each) passed on
-273fc52 in 15 min 28 s.
+273fc52 in 15 min 28 s, and on dc19a53 (this record and the documents
+naming release 3.0) in 11 min 42 s on a clean clone, alone on the machine.
 
 What this run did not do: it ran no comparison against the baseline (run
 36 did), and the hand-off views of FRC-W were written and checked but not

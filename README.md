@@ -37,7 +37,7 @@ is run 34's byte for byte. FRC-W carries release 2.2's function; the
 patched bench passes on its RTL and both netlists, and cut-through stays
 8 cycles. Runs 33, 34 and 36 record its floorplan trials, layout and
 comparison with the block closed at 1.0 GHz. CI passed on 273fc52 in
-15 min 28 s.
+15 min 28 s, and on dc19a53, which adds the records, in 11 min 42 s alone.
 
 **Release 2.2** clears the parity alarm by a write. A config write to
 PARITY_ERRORS (0x26) of any context takes `parity_error` low three edges
