@@ -187,16 +187,12 @@ echo "$(2): every step passed"
 endef
 
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
-# judge the one layout, the 1.1 GHz grade first; the hand-off views come at both grades. The ECO of
-# release 2.2 follows on release 2.1's layout, judged at both grades too, and its views are
-# compared with release 2.1's. The derivative FRC-W has its own layout, judged at 1.0 GHz.
+# judge the one layout, the 1.1 GHz grade first, and the hand-off views come at both grades. The
+# derivative FRC-W has its own layout, judged at 1.0 GHz.
 SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000 \
-    eco-signoff-run-1100 eco-signoff-run eco-bench-old eco-bench-faults eco-model-test eco-spares-bad eco-wiring eco-masks eco-report \
-    eco-checks compare-views compare-views-bad \
     w256-signoff-run w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
 signoff:
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory eco-gds eco-synth
 	$(MAKE) --no-print-directory w256-gds
 	$(call run_steps,$(SIGNOFF_STEPS),signoff)
 
@@ -265,14 +261,14 @@ w256-macro-power-bad:
 
 # CI runs its RTL checks, the block's flow and the derivative's flow side by side, each lane one
 # step at a time, with the flows at four threads each, so that the run stays near 20 minutes.
-CI_RTL_STEPS := signoff-ci signoff-ci-1100 eco-ci w256-signoff-ci
+CI_RTL_STEPS := signoff-ci signoff-ci-1100 w256-signoff-ci
 CI_FLOW_STEPS := ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 CI_W256_STEPS := w256-ci-flow w256-place w256-equivalence w256-signoff-early w256-check-floorplan
 CI_THREADS := 4
 .PHONY: ci-rtl ci-layout ci-w256
-# The kit and the patched sources, which all three lanes read, are made first.
+# The kit, which all three lanes read, is made first.
 ci:
-	+$(MAKE) -j1 --no-print-directory kit eco-src
+	+$(MAKE) -j1 --no-print-directory kit
 	+$(MAKE) --no-print-directory -k -j3 --output-sync=target ci-rtl ci-layout ci-w256
 ci-rtl:
 	$(call run_steps,$(CI_RTL_STEPS),ci-rtl)
@@ -305,5 +301,4 @@ include tools/frc.mk
 include tools/sim.mk
 include model/model.mk
 include tb/proofs/proofs.mk
-include tools/eco.mk
 include tools/w256.mk

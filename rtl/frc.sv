@@ -108,6 +108,7 @@ module frc
   logic                                                beat_close;
   logic                                                beat_tlast;
   logic [DATA_BITS-1:0]                                beat_data;
+  logic                                                parity_clear;
   logic [PARITY_BITS-1:0]                              beat_parity;
   logic [PARITY_BITS-1:0]                              beat_checks;
   logic                                                beat_skip;
@@ -439,6 +440,9 @@ module frc
     .isp_credits        (isp_credits)
   );
 
+  // parity alarm clear, a write to PARITY_ERRORS of any context
+  assign parity_clear = beat_config_write & (beat_data[15:8] == REG_PARITY_ERRORS);
+
   frc_egress u_egress (
     .clk                 (clk),
     .reset               (reset),
@@ -451,6 +455,7 @@ module frc
     .tag_position        (tag_position),
     .early_pending       (early_pending),
     .early_index         (early_index),
+    .parity_clear        (parity_clear),
     .m_axis_tvalid       (m_axis_tvalid),
     .m_axis_tdata        (m_axis_tdata),
     .m_axis_tuser        (m_axis_tuser),

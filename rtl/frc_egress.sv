@@ -23,6 +23,7 @@ module frc_egress
   // early-end records
   input  logic [NUM_CONTEXTS-1:0]             early_pending,
   input  logic [NUM_CONTEXTS*INDEX_BITS-1:0]  early_index,
+  input  logic                                parity_clear,
 
   // egress port
   output logic                                m_axis_tvalid,
@@ -122,8 +123,11 @@ module frc_egress
     end else begin
       parity_event_valid <= m_axis_tvalid & (|byte_check);
       parity_event_context <= m_axis_tdest;
+      // A mismatch in the clear's cycle wins, so no fault is lost.
       if (m_axis_tvalid && (|byte_check)) begin
         parity_error <= 1'b1;
+      end else if (parity_clear) begin
+        parity_error <= 1'b0;
       end
     end
   end

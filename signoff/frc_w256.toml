@@ -1,4 +1,4 @@
-# FRC-W, the wide-macro derivative at 1.0 GHz: release 2.2's function with one 256x256 data
+# FRC-W, the wide-macro derivative at 1.0 GHz: the block's function with one 256x256 data
 # macro and one 256x32 parity macro a bank, on a layout of its own
 include = "signoff/frc_w256.limits.toml"
 design = "w256/frc_w256.json"
@@ -56,5 +56,5 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 [[extra_bench]]
 top = "frc_tb"
 # The design file runs the counters test in place of the second reset seed, which runs here.
-files = ["build/frc_eco2/src/tb/frc_tb.sv"]
+files = ["tb/frc_tb.sv"]
 plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
