@@ -1,9 +1,9 @@
-# The wide-macro derivative FRC-W: release 2.2's function with one 256x256 data macro and one
+# The wide-macro derivative FRC-W: the block's function with one 256x256 data macro and one
 # 256x32 parity macro a bank, built by the block's stages with its own set-up, floorplan, grid
-# and floorplan check. The root Makefile includes this file after tools/eco.mk.
+# and floorplan check.
 
 W256 := build/frc_w256
-W256_RTL = $(filter-out $(ECO_SRC)/rtl/frc_sram_288.sv,$(ECO_RTL)) w256/frc_sram_288.sv
+W256_RTL = $(filter-out rtl/frc_sram_288.sv,$(FRC_RTL)) w256/frc_sram_288.sv
 W256_MACROS := fakeram7_256x256 fakeram7_256x32
 FRC_W_ARRANGEMENT ?= over
 FRC_W_OVER ?= 16
@@ -20,23 +20,23 @@ W256_VARS = FRC_RESULTS=$(W256) FRC_CLK_PERIOD=1000 FRC_RTL="$(W256_RTL)" FRC_MA
 .PHONY: w256-bench w256-signoff-ci w256-signoff-run w256-signoff-early
 
 # any stage or check of the block's flow on the derivative: make w256-STAGE
-w256-%: $(ECO_SRC)/patched
+w256-%:
 	+$(MAKE) --no-print-directory $* $(W256_VARS)
 
-# every run of the patched bench on the derivative's RTL
-w256-bench: $(ECO_SRC)/patched
-	+$(MAKE) --no-print-directory bench RTL_FILES="$(W256_RTL)" BENCH_FILES=$(ECO_SRC)/tb/frc_tb.sv SIM_DIR=$(W256)/tb \
+# every run of the bench on the derivative's RTL
+w256-bench:
+	+$(MAKE) --no-print-directory bench RTL_FILES="$(W256_RTL)" BENCH_FILES=tb/frc_tb.sv SIM_DIR=$(W256)/tb \
 	    SRAM_MODELS="$(foreach macro,$(W256_MACROS),sim/$(macro).v)"
 
 SIGNOFF_W256 := signoff run signoff/frc_w256.toml
 w256-signoff-run:
 	$(SIGNOFF_W256) -j 8 $(W256_SIGNOFF_RECORD)
-w256-signoff-ci: $(ECO_SRC)/patched
+w256-signoff-ci:
 	$(SIGNOFF_W256) --only lock,design,bench --out build/signoff-w256-ci
 # The early run reads the layout behind the tree, whose chain order links a clk register into
 # the time base as the final layout does; at placement no chain does, and the constraint that
 # bounds those links (clk to ref_clk) then matches no path.
-w256-signoff-early: $(ECO_SRC)/patched
+w256-signoff-early:
 	+$(MAKE) --no-print-directory $(W256)/9_post_cts.def $(W256_VARS)
 	$(SIGNOFF_W256) --early $(W256)/9_post_cts.def --out build/signoff-w256-early
 
@@ -60,13 +60,13 @@ w256-floorplan-bad:
 # own checks on the derivative's final layout, and its hand-off views at 1.0 GHz
 W256_SRAM_MODELS = $(foreach macro,$(W256_MACROS),sim/$(macro).v)
 .PHONY: w256-xcheck w256-xcheck-netlist w256-scan-sim w256-handoff w256-own-checks
-w256-xcheck: $(ECO_SRC)/patched
+w256-xcheck:
 	+$(MAKE) --no-print-directory xcheck RTL_FILES="$(W256_RTL)" SRAM_MODELS="$(W256_SRAM_MODELS)" SIM_DIR=$(W256)/tb
-w256-xcheck-netlist: $(ECO_SRC)/patched
+w256-xcheck-netlist:
 	+$(MAKE) --no-print-directory xcheck-netlist $(W256_VARS) SRAM_MODELS="$(W256_SRAM_MODELS)"
-w256-scan-sim: $(ECO_SRC)/patched
+w256-scan-sim:
 	+$(MAKE) --no-print-directory scan-sim $(W256_VARS) SCAN_WORK=build/scan_sim_w256
-w256-handoff: $(ECO_SRC)/patched
+w256-handoff:
 	+$(MAKE) --no-print-directory handoff $(W256_VARS) HANDOFF=build/handoff_w256
 w256-own-checks: w256-scan-sim w256-xcheck w256-xcheck-netlist w256-checks w256-check-floorplan w256-check-floorplan-bad \
     w256-check-spares w256-handoff
