@@ -189,8 +189,8 @@ endef
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
 # judge the one layout, the 1.1 GHz grade first, and the hand-off views come at both grades. The
 # derivative FRC-W has its own layout, judged at 1.0 GHz.
-SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-floorplan check-spares handoff handoff-1000 \
-    w256-signoff-run w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
+SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-reset-release check-reset-release-bad \
+    check-floorplan check-spares handoff handoff-1000 w256-signoff-run w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory w256-gds

@@ -130,12 +130,24 @@ if {$frc_mode eq "func"} {
     set_false_path -hold -to [get_ports scan_out*]
 
     # resets
-    # Both resets reach only the asynchronous set pins of their synchronizers. They get a bound
-    # of one clk period in place of a port budget.
-    set_max_delay $frc_clk_period -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
-    # The reset synchronizers resolve a release that lands near the edge, so removal is not
-    # checked from the ports.
-    set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
+    # rst_n reaches only the asynchronous set pins of the core's synchronizer and is timed against
+    # clk from the ports' reference. A release at least 100 ps before an edge must be taken at that
+    # edge (recovery at the first stage), and one at least 100 ps after an edge must wait for the
+    # next (removal), so the ports accept from the fourth edge as the interface states.
+    set_input_delay {*}$outside -max [expr {$frc_clk_period - 100}] [get_ports rst_n]
+    set_input_delay {*}$outside -min 100 [get_ports rst_n]
+    # At the first edge after a release the first stage still holds its 1, so the second stage takes
+    # a 1 there whether or not it has seen its own release. Its release is bounded by two periods
+    # (reset_sync_check proves the first stage's value). The cell exists only after synthesis.
+    set second_stage [get_pins -quiet u_reset_sync.stage2*/SETN]
+    if {[llength $second_stage]} {
+        set_multicycle_path 2 -setup -from [get_ports rst_n] -to $second_stage
+        set_multicycle_path 1 -hold -from [get_ports rst_n] -to $second_stage
+    }
+    # ref_rst_n is released into ref_clk's own synchronizer, which resolves a release near the
+    # edge, so it gets a bound of one clk period in place of a port budget and no removal check.
+    set_max_delay $frc_clk_period -ignore_clock_latency -from [get_ports ref_rst_n]
+    set_false_path -hold -from [get_ports ref_rst_n]
 
     # time base crossing
     # The Gray count of ref_clk is sampled by the core's two-stage synchronizer. Its bits must
@@ -157,4 +169,12 @@ if {$frc_mode eq "func"} {
     set_input_delay {*}$outside -min 0 $shift_inputs
     set_output_delay {*}$outside -max 2000 [all_outputs]
     set_output_delay {*}$outside -min 0 [all_outputs]
+
+    # The core reset follows rst_n past its synchronizer in this mode (reset_sync_test), so the
+    # synchronizer's release is not checked for removal here. Hold cells on that path would spend
+    # the functional mode's recovery margin.
+    set synchronizer_set [get_pins -quiet {u_reset_sync.stage1*/SETN u_reset_sync.stage2*/SETN}]
+    if {[llength $synchronizer_set]} {
+        set_false_path -hold -from [get_ports rst_n] -to $synchronizer_set
+    }
 }

@@ -87,6 +87,7 @@ repair_design_all
 # directly on one layout (m_axis_credit_dest, run 23). Each such port gets a buffer here.
 set block [ord::get_db_block]
 set port_nets {}
+set port_direction {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ref_clk}} continue
@@ -94,9 +95,19 @@ foreach bterm [$block getBTerms] {
     if {[llength $cells] == 0} continue
     if {[llength [lsearch -all -inline -not -regexp $cells {^(BUF|HB)}]] == 0} continue
     lappend port_nets [$net getName]
+    dict set port_direction [$net getName] [$bterm getIoType]
 }
+# An output's buffer drives the chip's 10 fF, which a BUFx2 does in 81 ps at the slow corner, so
+# outputs get a BUFx4. rst_n has about 35 ps from a release 100 ps ahead of an edge to its
+# synchronizer's set pins at the slow corner, so its buffer is the fast flavour.
 foreach net $port_nets {
-    insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffered
+    set cell BUFx2_ASAP7_75t_R
+    if {[dict get $port_direction $net] eq "OUTPUT"} {
+        set cell BUFx4_ASAP7_75t_R
+    } elseif {$net eq "rst_n"} {
+        set cell BUFx2_ASAP7_75t_SL
+    }
+    insert_buffer -net $net -buffer_cell $cell -buffer_name port_buffer -net_name port_buffered
 }
 if {[llength $port_nets]} {
     set_dont_touch [get_cells port_buffer*]

@@ -6,7 +6,8 @@ name=$1
 out=$2
 rtl=$(cd "$(dirname "$0")/../../rtl" && pwd)
 
-# mutants, each one line of frc_ingress.sv
+# mutants, each one line of frc_ingress.sv unless named otherwise
+file=frc_ingress.sv
 case $name in
   port_last_reset)
     before="port_last <= 1'b0;"
@@ -32,6 +33,11 @@ case $name in
     before="beat_frame_start <= header_ok & decode_frame_start;"
     after="beat_frame_start <= ~(header_ok & decode_frame_start);"
     ;;
+  first_stage_cleared)
+    file=frc_reset_sync.sv
+    before="stage1 <= 1'b1;"
+    after="stage1 <= 1'b0;"
+    ;;
   *)
     echo "mutate.sh: unknown mutant $name" >&2
     exit 1
@@ -47,10 +53,10 @@ for source in "$rtl"/*.sv; do
 done
 
 # The pattern must match exactly one line, so a changed RTL stops here.
-target=$out/frc_ingress.sv
+target=$out/$file
 matches=$(grep -cF -- "$before" "$target" || true)
 if [ "$matches" != 1 ]; then
-  echo "mutate.sh: '$before' found $matches times in frc_ingress.sv" >&2
+  echo "mutate.sh: '$before' found $matches times in $file" >&2
   exit 1
 fi
 line=$(grep -nF -- "$before" "$target" | cut -d: -f1)
@@ -60,11 +66,11 @@ mapfile -t text < "$target"
 text[line - 1]=${text[line - 1]/"$before"/"$after"}
 printf '%s\n' "${text[@]}" > "$target"
 
-sed -E 's/\b(frc[a-z0-9_]*)\b/\1_mutant/g' "$rtl/frc_ingress.sv" > "$out/reference.sv"
+sed -E 's/\b(frc[a-z0-9_]*)\b/\1_mutant/g' "$rtl/$file" > "$out/reference.sv"
 changed=$(diff "$out/reference.sv" "$target" | grep -c '^>' || true)
 rm "$out/reference.sv"
 if [ "$changed" != 1 ]; then
   echo "mutate.sh: $changed lines changed, expected 1" >&2
   exit 1
 fi
-echo "$name: frc_ingress.sv line $line: $(sed -n "${line}p" "$target" | sed 's/^ *//')"
+echo "$name: $file line $line: $(sed -n "${line}p" "$target" | sed 's/^ *//')"

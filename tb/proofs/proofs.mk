@@ -6,9 +6,9 @@ PROOF_TASKS := ingress binning ring egress_sched \
   reset_sync_functional reset_sync_test
 PROOF_COVER_TASKS := ingress_cover frame_start_ingress_cover frame_start_binning_cover frame_start_bank_cover
 PROOF_BAD_TASKS := ingress_port_last_inverse ingress_port_valid_reset \
-  frame_start_ingress_inverse frame_start_ingress_hold frame_start_binning_one_edge
+  frame_start_ingress_inverse frame_start_ingress_hold frame_start_binning_one_edge reset_sync_first_stage_cleared
 PROOF_MUTANTS := port_last_reset port_last_inverse port_valid_reset \
-  frame_start_reset frame_start_inverse frame_start_hold
+  frame_start_reset frame_start_inverse frame_start_hold first_stage_cleared
 PROOF_JOBS := 4
 
 # register lists, each named for its module or its proof

@@ -8,7 +8,11 @@ module reset_sync_check (
   logic reset;
   logic window;
 
+`ifdef MUTANT
+  frc_reset_sync_mutant dut (
+`else
   frc_reset_sync dut (
+`endif
     .clk      (clk),
     .reset_n  (rst_n),
     .scan_mode(scan_mode),
@@ -67,15 +71,34 @@ module reset_sync_check (
   end
 `endif
 
+`ifndef FIRST_STAGE_ONLY
   always_comb begin
     if (window) held: assert (reset);
   end
+`endif
 
+  // second stage's release
+  // After an edge that sampled rst_n low the first stage holds 1 until the next edge, so at the
+  // first edge after a release the second stage takes a 1 whether or not it has seen its own
+  // release. The constraints bound that release by two periods on this ground.
+  logic rst_n_at_edge;
+
+  always_ff @(posedge clk) begin
+    rst_n_at_edge <= rst_n;
+  end
+
+  always_comb begin
+    if (powerup) assume (rst_n_at_edge);
+    if (!rst_n_at_edge) first_stage_held: assert (dut.stage1);
+  end
+
+`ifndef FIRST_STAGE_ONLY
   // invariants that carry the induction
   always_comb begin
     stage_order: assert (!dut.stage1 || dut.stage2);
     if (!scan_mode && dut.stage2 && !dut.stage1) release_sampled: assert (u_window.sample);
   end
+`endif
 
 `ifdef TEST_MODE
   always_comb begin
