@@ -94,9 +94,9 @@ $(FRC_RESULTS)/final.gds: $(STAMPS)/gds.sum
 $(FINAL_DIR)/final.spef: $(FINAL_DIR)/stamps/extract.sum
 	FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$@ $(LAYPNR) flow/extract.tcl > $(FINAL_DIR)/logs/extract.log 2>&1 || { tail -20 $(FINAL_DIR)/logs/extract.log; exit 1; }
 
-# Each clock check runs once for every corner and mode, and fails if any run does.
+# Each clock check runs once for every corner and mode (or the modes given), and fails if any run does.
 define clock_check
-	@failed=0; for mode in $(FRC_CHECK_MODES); do for corner in $(FRC_CHECK_CORNERS); do \
+	@failed=0; for mode in $(or $(3),$(FRC_CHECK_MODES)); do for corner in $(FRC_CHECK_CORNERS); do \
 	    FRC_MODE=$$mode FRC_CORNER=$$corner FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$(FINAL_DIR)/final.spef FRC_REPORTS=$(FINAL_DIR)/reports $(2) \
 	        $(LAYPNR) scripts/$(1).tcl > $(FINAL_DIR)/logs/$(1)_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -E "^$(1):|rror" $(FINAL_DIR)/logs/$(1)_$${mode}_$$corner.log | head -8; \
@@ -108,6 +108,19 @@ check-clock-slew: $(FINAL_DIR)/final.spef
 
 check-clock-skew: $(FINAL_DIR)/final.spef
 	$(call clock_check,clock_skew,FRC_SKEW_LIMIT=$(FRC_SKEW_LIMIT) FRC_INSERTION_LIMIT=$(FRC_INSERTION_LIMIT))
+
+# Release of rst_n at the core synchronizer, recovery and removal from the port, in func mode at
+# every corner. On constraints that bound rst_n by a plain maximum delay it must fail.
+.PHONY: check-reset-release check-reset-release-bad
+check-reset-release: $(FINAL_DIR)/final.spef
+	$(call clock_check,reset_release,,func)
+
+RESET_RELEASE_BAD := $(FINAL_DIR)/reset_release_bad
+check-reset-release-bad: $(FINAL_DIR)/final.spef
+	python3 tests/cases/reset_release_bad.py --sdc constraints/frc.sdc --out $(RESET_RELEASE_BAD)/frc.sdc
+	! FRC_MODE=func FRC_CORNER=slow FRC_SDC=$(RESET_RELEASE_BAD)/frc.sdc FRC_INPUT=$(FINAL_ODB) FRC_SPEF=$(FINAL_DIR)/final.spef \
+	    FRC_REPORTS=$(RESET_RELEASE_BAD) $(LAYPNR) scripts/reset_release.tcl > $(RESET_RELEASE_BAD)/reset_release.log 2>&1
+	grep "^reset_release: FAIL" $(RESET_RELEASE_BAD)/reset_release.log
 
 $(FRC_RESULTS)/%.def: $(FRC_RESULTS)/%.odb
 	@test -f $@

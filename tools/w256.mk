@@ -68,5 +68,5 @@ w256-scan-sim:
 	+$(MAKE) --no-print-directory scan-sim $(W256_VARS) SCAN_WORK=build/scan_sim_w256
 w256-handoff:
 	+$(MAKE) --no-print-directory handoff $(W256_VARS) HANDOFF=build/handoff_w256
-w256-own-checks: w256-scan-sim w256-xcheck w256-xcheck-netlist w256-checks w256-check-floorplan w256-check-floorplan-bad \
-    w256-check-spares w256-handoff
+w256-own-checks: w256-scan-sim w256-xcheck w256-xcheck-netlist w256-checks w256-check-reset-release w256-check-floorplan \
+    w256-check-floorplan-bad w256-check-spares w256-handoff
