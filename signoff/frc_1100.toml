@@ -56,4 +56,4 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 top = "frc_tb"
 # The design file runs the counters test in place of the second reset seed, which runs here.
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
+plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half", "+test=egress_turn", "+test=stall_turn"]

@@ -4371,6 +4371,386 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // egress turns
+  // ------------------------------------------------------------------
+
+  // detailed messages per check, then a count
+  localparam int TURN_REPORTS = 8;
+
+  // packets on m_axis as the ports show them: header edge, context, beats, tlast edge
+  bit mon_on = 1'b0;
+  bit mon_open = 1'b0;
+  int mon_start [$];
+  int mon_ctx [$];
+  int mon_beats [$];
+  int mon_end [$];
+
+  // round robin of complete packets, checked at every header while turn_on is set
+  bit turn_on = 1'b0;
+  int turn_misses = 0;
+  int turn_missed_trials = 0;
+  int turn_missed_last = -1;
+  int turn_contested = 0;
+  int turn_ctx = -1;
+  int turn_edge = -1;
+  int turn_trial = -1;
+
+  function automatic void mon_clear();
+    mon_start.delete();
+    mon_ctx.delete();
+    mon_beats.delete();
+    mon_end.delete();
+  endfunction
+
+  // Complete packets of eligible contexts are served round robin (FRC interface, Egress). Context x
+  // is passed over when the egress starts context c after context p, x comes before c in turn after
+  // p, and x's next packet was whole in the ring with MAX_PACKET credits in hand RIVAL_WAIT edges
+  // before p's header left.
+  task automatic check_turn(int t, int c);
+    int p = turn_ctx;
+    int tp = turn_edge;
+    turn_ctx = c;
+    turn_edge = t;
+    if (p < 0 || c >= N) return;
+    for (int x = 0; x < contexts; x++)
+      if (x != c && eq[x].size() > 0 && eq[x][0].head && done_edge(eq[x][0].pkt) <= tp - RIVAL_WAIT) begin
+        turn_contested++;
+        break;
+      end
+    for (int k = 1; k <= N; k++) begin
+      int x = (p + k) % N;
+      int have;
+      if (x == c) break;
+      if (eq[x].size() == 0 || !eq[x][0].head || done_edge(eq[x][0].pkt) > tp - RIVAL_WAIT) continue;
+      have = isp_at(x, tp - RIVAL_WAIT) - sent_cum[x] - READ_AHEAD;
+      if (have < mp_max(x)) continue;
+      turn_misses++;
+      if (turn_missed_last != turn_trial) turn_missed_trials++;
+      turn_missed_last = turn_trial;
+      if (turn_misses <= TURN_REPORTS)
+        fail($sformatf("stall_turn trial %0d: after context %0d at edge %0d the egress started context %0d at edge %0d, but context %0d comes first in turn with a complete packet since edge %0d and %0d credits",
+                       turn_trial, p, tp, c, t, x, done_edge(eq[x][0].pkt), have));
+      return;
+    end
+  endtask
+
+  task automatic watch_egress();
+    int t = edge_count;
+    int c = int'(m_dest);
+    int i;
+    if (in_reset || !m_valid) return;
+    if (!mon_open) begin
+      if (turn_on) check_turn(t, c);
+      if (mon_on) begin
+        mon_start.push_back(t);
+        mon_ctx.push_back(c);
+        mon_beats.push_back(0);
+        mon_end.push_back(-1);
+      end
+    end
+    i = mon_start.size() - 1;
+    if (mon_on && i >= 0 && mon_end[i] < 0) begin
+      mon_beats[i] = mon_beats[i] + 1;
+      if (m_last) mon_end[i] = t;
+    end
+    mon_open = !m_last;
+  endtask
+
+  always @(edge_done) watch_egress();
+
+  function automatic bit mon_ended(int c);
+    for (int i = 0; i < mon_start.size(); i++) if (mon_ctx[i] == c && mon_end[i] >= 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // without the credit top-up of drain
+  task automatic settle_egress(int limit);
+    int n = 0;
+    while (!(sender_idle() && egress_idle()) && n < limit) begin
+      step();
+      n++;
+    end
+    if (!(sender_idle() && egress_idle())) fail($sformatf("bench: egress not idle after %0d cycles", limit));
+  endtask
+
+  task automatic hold_credits(int c, int count);
+    isp_auto[c] = 1'b0;
+    isp_owed[c] = count - (isp_cum[c] - sent_cum[c]);
+    if (isp_owed[c] < 0) fail($sformatf("bench: context %0d holds %0d egress credits, more than %0d", c, isp_cum[c] - sent_cum[c], count));
+    while (isp_owed[c] > 0) step();
+  endtask
+
+  function automatic string count_of(int n, string what);
+    string text = $sformatf("%0d %s", n, what);
+    if (n != 1) text = {text, "s"};
+    return text;
+  endfunction
+
+  // packet i of the monitor, for messages
+  function automatic string mon_text(int i);
+    return $sformatf("context %0d, %s at edges %0d..%0d", mon_ctx[i], count_of(mon_beats[i], "beat"), mon_start[i], mon_end[i]);
+  endfunction
+
+  // idle cycles before packet i
+  function automatic int mon_idle(int i);
+    return mon_start[i] - mon_end[i - 1] - 1;
+  endfunction
+
+  // Up to two idle cycles after a packet of one or two beats, none after a longer one (Egress).
+  task automatic check_gap(string name, int i);
+    int limit = (mon_beats[i - 1] <= 2) ? 2 : 0;
+    if (mon_idle(i) > limit)
+      fail($sformatf("egress_turn %s: %s on m_axis between packet %0d (%s) and packet %0d (%s), at most %0d",
+                     name, count_of(mon_idle(i), "idle cycle"), i - 1, mon_text(i - 1), i, mon_text(i), limit));
+  endtask
+
+  // Case A: context 3 holds two complete packets, the first of first_beats beats, and becomes
+  // eligible while a line of context 2 is on the egress. A line of context 0 arrives from the same
+  // time, one pixel beat every fourth edge. After the first packet of context 3 its complete line
+  // goes before the arriving line (FRC interface, Egress: complete packets first).
+  task automatic complete_after_own(int first_beats);
+    int a = 3;
+    int b = 2;
+    int s = 0;
+    int n = 0;
+    string name = $sformatf("case A (first packet of %s)", count_of(first_beats, "beat"));
+    for (int t = 5; t < 8; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+
+    // context 3 one egress credit short of MAX_PACKET, context 2 without credits
+    if (max_packet[a] != RING) begin
+      cfg_write(a, A_MAXPKT, RING);
+      wait_sent(100);
+      steps(CONFIG_SETTLE);
+    end
+    hold_credits(a, RING - 1);
+    hold_credits(b, 0);
+    if (first_beats == 1) build_marker(a, T_FS, first_beats);
+    else build_line(a, first_beats - 1, 1);
+    commit(-1);
+    build_line(a, 1, 2);
+    commit(-1, M_CREDIT, 6);
+    build_line(b, 51, 3);
+    commit(-1);
+    wait_sent(500);
+    steps(20);
+    if (eq[a].size() != first_beats + 2 || eq[b].size() != 52 || eg_open)
+      fail($sformatf("bench: %s: the packets of contexts %0d and %0d did not wait in their rings", name, a, b));
+
+    // the line of context 2 takes the egress, then context 3 becomes eligible and context 0 starts
+    mon_clear();
+    mon_on = 1'b1;
+    isp_owed[b] = 52;
+    wait_started(b, 300);
+    cfg_write(a, A_MAXPKT, (first_beats > 2) ? first_beats : 3);
+    build_line(s, 35, 4);
+    for (int k = 1; k <= 35; k++) set_beat_gap(k, 3);
+    commit(-1, M_CREDIT, 5);
+    while (!mon_ended(s) && n < 1000) begin
+      step();
+      n++;
+    end
+    steps(2);
+    mon_on = 1'b0;
+    settle_egress(500);
+
+    if (mon_start.size() < 4) begin
+      fail($sformatf("egress_turn %s: %0d packets left the egress, 4 expected", name, mon_start.size()));
+      for (int i = 0; i < mon_start.size(); i++) $display("  packet %0d: %s", i, mon_text(i));
+      return;
+    end
+    if (mon_ctx[0] != b || mon_ctx[1] != a || mon_beats[1] != first_beats) begin
+      fail($sformatf("bench: %s not set up: packets %s, then %s", name, mon_text(0), mon_text(1)));
+      return;
+    end
+    // the line of context 0 was still arriving when the first packet of context 3 ended
+    if (in_tag_first[5] + 8 >= mon_end[0] || in_tag_last[5] <= mon_end[1])
+      fail($sformatf("bench: %s not set up: line of context %0d sampled at edges %0d..%0d", name, s, in_tag_first[5], in_tag_last[5]));
+    if (mon_ctx[2] != a)
+      fail($sformatf("egress_turn %s: after %s the egress started the arriving line of context %0d at edge %0d (its tlast sampled at edge %0d) while the complete line of context %0d (sampled by edge %0d) waited",
+                     name, mon_text(1), mon_ctx[2], mon_start[2], in_tag_last[5], a, in_tag_last[6]));
+    else if (mon_ctx[3] != s || mon_beats[2] != 2)
+      fail($sformatf("egress_turn %s: packet 2 (%s) and packet 3 (%s) out of order", name, mon_text(2), mon_text(3)));
+    else
+      for (int i = 1; i < 4; i++) check_gap(name, i);
+    $display("egress_turn %s: %s; %s; %s; %s", name, mon_text(0), mon_text(1), mon_text(2), mon_text(3));
+  endtask
+
+  // Case B: context N-1 alone has complete lines queued, MAX_PACKET covering the longest of the
+  // batch, ALONE_CREDITS egress credits, and the ISP returns one credit for each beat sent. A line
+  // of 3 beats closes each batch, so that every length from 3 to 60 beats is followed by another
+  // line. No idle cycle is allowed between them. ALONE_CREDITS is below 4R at every size, 20 above
+  // the longest line.
+  localparam int ALONE_CREDITS = 80;
+  int alone_turns = 0;
+  int alone_misses = 0;
+
+  task automatic alone_batch(int lengths [$]);
+    int c = N - 1;
+    int total = 0;
+    int mp = 3;
+    int n = 0;
+    string name;
+    foreach (lengths[i]) begin
+      total += lengths[i];
+      if (lengths[i] > mp) mp = lengths[i];
+    end
+    name = $sformatf("case B (MAX_PACKET %0d)", mp);
+
+    // held by a MAX_PACKET above its credits while the lines are written
+    cfg_write(c, A_MAXPKT, RING);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    hold_credits(c, ALONE_CREDITS);
+    foreach (lengths[i]) begin
+      build_line(c, lengths[i] - 1, i);
+      commit(-1);
+    end
+    wait_sent(400);
+    steps(20);
+    if (eq[c].size() != total || eg_open)
+      fail($sformatf("bench: %s: the lines of context %0d did not wait in its ring", name, c));
+
+    mon_clear();
+    mon_on = 1'b1;
+    isp_auto[c] = 1'b1;
+    cfg_write(c, A_MAXPKT, mp);
+    while (!(egress_idle() && sender_idle()) && n < 4 * RING) begin
+      step();
+      n++;
+    end
+    steps(2);
+    mon_on = 1'b0;
+    if (mon_start.size() != lengths.size()) begin
+      fail($sformatf("egress_turn %s: %0d packets left the egress, %0d expected", name, mon_start.size(), lengths.size()));
+      return;
+    end
+    for (int i = 0; i < lengths.size(); i++)
+      if (mon_ctx[i] != c || mon_beats[i] != lengths[i])
+        fail($sformatf("egress_turn %s: packet %0d is %s, expected %0d beats of context %0d", name, i, mon_text(i), lengths[i], c));
+    for (int i = 1; i < lengths.size(); i++) begin
+      alone_turns++;
+      if (mon_idle(i) == 0) continue;
+      alone_misses++;
+      if (alone_misses <= TURN_REPORTS)
+        fail($sformatf("egress_turn %s: %s on m_axis after the %0d-beat line of context %0d at edges %0d..%0d, before the next header (%0d beats) at edge %0d",
+                       name, count_of(mon_idle(i), "idle cycle"), mon_beats[i - 1], c, mon_start[i - 1], mon_end[i - 1],
+                       mon_beats[i], mon_start[i]));
+    end
+  endtask
+
+  task automatic alone_lines();
+    int batch [$];
+    int total = 0;
+    int mp = 3;
+    for (int k = 0; k < 58; k++) begin
+      // every length from 3 to 60 beats once, long and short ones mixed
+      int len = 3 + (k * 23) % 58;
+      int m = (len > mp) ? len : mp;
+      if (batch.size() > 0 && total + len + 3 > RING - 8) begin
+        batch.push_back(3);
+        alone_batch(batch);
+        batch.delete();
+        total = 0;
+        mp = 3;
+        m = len;
+      end
+      batch.push_back(len);
+      total += len;
+      mp = m;
+    end
+    batch.push_back(3);
+    alone_batch(batch);
+    $display("egress_turn case B: idle cycles after %0d of %0d lines", alone_misses, alone_turns);
+    if (alone_misses > TURN_REPORTS)
+      fail($sformatf("egress_turn case B: idle cycles after %0d of %0d lines, the first %0d reported above",
+                     alone_misses, alone_turns, TURN_REPORTS));
+  endtask
+
+  task automatic run_egress_turn();
+    int first [4] = '{1, 2, 3, 9};
+    max_edges = 20000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c == 2 || c == 3 || c == N - 1) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(2, A_MAXPKT, 52);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    foreach (first[i]) complete_after_own(first[i]);
+    settle_egress(500);
+    alone_lines();
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    drain(2000);
+  endtask
+
+  // Every context holds 2 x 4R egress credits and the ISP returns one for each beat sent. Reads
+  // bring the next word of every ring into bank b, and rounds of reads of contexts 0 to N-1, one a
+  // cycle, then write bank b in N consecutive cycles, the next round bank b+1, and so on, while the
+  // egress reads the backlogs from staggered pointers and meets the bursts with its read-ahead.
+  task automatic turn_rounds(int b, int extra, int rounds, int pause);
+    int waited;
+    in_tag_first[6] = -1;
+    in_tag_last[6] = -1;
+    for (int c = 0; c < contexts; c++) begin
+      int k = (b - next_bank(c) + 4) % 4 + 4 * ((extra >> (2 * (c % 8))) & 3);
+      for (int i = 0; i < k; i++) cfg_read(c, A_MAXPKT);
+    end
+    wait_sent(1000);
+    for (waited = 0; waited < 400; waited++) begin
+      bit ready = 1'b1;
+      for (int c = 0; c < contexts; c++) if (held[c] < rounds) ready = 1'b0;
+      if (ready) break;
+      step();
+    end
+    steps(pause);
+    for (int c = 0; c < contexts; c++)
+      if (next_bank(c) != b) fail($sformatf("bench: context %0d does not write bank %0d next", c, b));
+    for (int r = 0; r < rounds; r++)
+      for (int c = 0; c < contexts; c++) begin
+        build_read(c, A_CONTROL);
+        commit(-1, M_CREDIT, 6);
+      end
+    wait_sent(1000);
+    if (in_tag_last[6] - in_tag_first[6] != rounds * N - 1)
+      fail($sformatf("bench: the rounds took edges %0d..%0d, not %0d in a row", in_tag_first[6], in_tag_last[6], rounds * N));
+    for (waited = 0; waited < 4000 && !egress_idle(); waited++) step();
+  endtask
+
+  // Backlog patterns and pauses before the rounds, each with the rounds on every bank. Context c
+  // takes four times the two-bit field c mod 8 of the pattern in reads beyond those that bring it
+  // to bank b, so the egress reads the backlogs from different banks when the rounds begin.
+  task automatic run_stall_turn();
+    int trial = 0;
+    int extras [$] = '{1899, 1899, 1903, 1000, 2730, 228};
+    int pauses [$] = '{3, 18, 5, 2, 14, 2};
+    max_edges = 40000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = 2 * RING;
+    while (!all_credits_returned()) step();
+    // Each of the three reads of a one-word packet may wait a cycle behind a full queue, on top of
+    // the two idle cycles that the packet costs anyway.
+    stall_limit = STALL_LIMIT + 3;
+    turn_on = 1'b1;
+    foreach (extras[i])
+      for (int b = 0; b < 4; b++) begin
+        turn_trial = trial++;
+        turn_rounds(b, extras[i], 8, pauses[i]);
+      end
+    turn_on = 1'b0;
+    stall_limit = STALL_LIMIT;
+    drain(3000);
+    $display("stall_turn: %0d trials, %0d starts with another complete packet waiting, %0d contexts passed over in %0d trials",
+             trial, turn_contested, turn_misses, turn_missed_trials);
+    if (turn_contested < trial * N)
+      fail($sformatf("bench: %0d starts with another complete packet waiting, fewer than %0d", turn_contested, trial * N));
+    if (turn_misses > TURN_REPORTS)
+      fail($sformatf("stall_turn: %0d contexts passed over in %0d of %0d trials, the first %0d reported above",
+                     turn_misses, turn_missed_trials, trial, TURN_REPORTS));
+  endtask
+
+  // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
 
@@ -4422,7 +4802,8 @@ module frc_tb;
     end
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
-                            "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters"})) begin
+                            "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters",
+                            "egress_turn", "stall_turn"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4540,6 +4921,22 @@ module frc_tb;
     wait (started);
     if (test_name == "counters") begin
       run_counters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "egress_turn") begin
+      run_egress_turn();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stall_turn") begin
+      run_stall_turn();
       finish_run();
     end
   end
