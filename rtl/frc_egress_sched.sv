@@ -2,7 +2,9 @@
 //
 // A winner is chosen every cycle among contexts with a visible header and at
 // least MAX_PACKET credits, complete packets first, and registered, so a
-// packet starts one cycle after the arbitration that saw its header. Within a
+// packet starts one cycle after the arbitration that saw its header. The
+// context on the egress competes with its next packet while its current one
+// ends, so it can follow on without a lost read cycle. Within a
 // packet we issue one read a cycle while words are visible and credits last.
 // The length is only known when the header reaches the read holding register,
 // two reads later, so a packet of up to three words may have been over-read:
@@ -100,6 +102,7 @@ module frc_egress_sched
   logic [INDEX_BITS-1:0]      read_pointer [N];
   logic [7:0]                 read_pointer_row [N];
   logic [N-1:0]               credits_enough;
+  logic [N-1:0]               credits_ahead;
 
   logic [N-1:0] has_words;
   logic [N-1:0] has_credit;
@@ -214,6 +217,7 @@ module frc_egress_sched
   // run of one-beat packets of one context keeps the egress busy.
   logic [ISP_CREDIT_BITS-1:0] current_credits;
   logic [ISP_CREDIT_BITS-1:0] current_limit;
+  logic                       cover_zero;
   logic                       cover_one;
   logic                       cover_two;
   logic [1:0]                 read_ahead;
@@ -232,11 +236,25 @@ module frc_egress_sched
     end
   end
 
+  assign cover_zero = current_credits >= current_limit;
   assign cover_one = (current_credits + 1'b1) >= current_limit;
   assign cover_two = (current_credits + ISP_CREDIT_BITS'(2)) >= current_limit;
   assign read_ahead = issued - 2'(summary_length);
-  assign convert = short_done & ~winner_valid & ~stall & ~current_early
-                 & (((read_ahead == 2'd1) & cover_one) | ((read_ahead == 2'd2) & cover_two));
+
+  // The current context may itself be the registered winner. Its read
+  // pointer is only written back as the packet ends, so it never starts
+  // through the winner path while in a packet; it continues from the read
+  // holding point instead, also when nothing was read ahead. A winner taken
+  // in a continuation's cycle still counted the packet that ended there, so
+  // it does not vouch for a packet beyond the words read ahead.
+  logic winner_current;
+  logic converted;
+
+  assign winner_current = in_packet & |(winner_hot & current_hot);
+  assign convert = short_done & ~stall & ~current_early
+                 & (((~winner_valid | winner_current)
+                     & (((read_ahead == 2'd1) & cover_one) | ((read_ahead == 2'd2) & cover_two)))
+                    | (winner_current & ~converted & (read_ahead == 2'd0) & cover_zero));
   assign ahead0 = stage0_live & (stage0_context == current) & (LENGTH_BITS'(stage0_position) >= summary_length);
   assign ahead1 = stage1_live & (stage1_context == current) & (LENGTH_BITS'(stage1_position) >= summary_length);
 
@@ -256,7 +274,7 @@ module frc_egress_sched
                      & current_credit & ~early_done & ~stall;
 
   assign issue_current = in_packet & (~short_done | convert) & ~early_done & current_words & current_credit & ~stall;
-  assign start_now = (~in_packet | short_done) & winner_valid & ~stall;
+  assign start_now = (~in_packet | (short_done & ~winner_current)) & winner_valid & ~stall;
   assign issue_read = issue_current | start_now;
 
   assign last_now = short_last | (length_known & remaining_one);
@@ -365,6 +383,7 @@ module frc_egress_sched
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      converted <= 1'b0;
       in_packet <= 1'b0;
       current <= 4'd0;
       current_hot <= '0;
@@ -378,6 +397,7 @@ module frc_egress_sched
       remaining <= '0;
       remaining_one <= 1'b0;
     end else begin
+      converted <= convert;
       remaining <= remaining_next;
       remaining_one <= remaining_one_next;
       current_pointer <= current_pointer_next;
@@ -502,6 +522,7 @@ module frc_egress_sched
         visible_words[c] <= '0;
         complete_packets[c] <= '0;
         credits_enough[c] <= 1'b0;
+        credits_ahead[c] <= 1'b0;
       end else begin
         credits[c] <= credits_step[credits_select];
         visible_words[c] <= words_step[words_select];
@@ -513,6 +534,9 @@ module frc_egress_sched
         end else begin
           credits_enough[c] <= credits[c] >= credits_limit;
         end
+        // The current context's next packet may start two reads after the
+        // flag was taken, so it holds two credits back.
+        credits_ahead[c] <= {1'b0, credits[c]} > {1'b0, credits_limit} + 1'b1;
       end
     end
 
@@ -535,17 +559,29 @@ module frc_egress_sched
 
   // arbitration
   logic [N-1:0] excluded;
+  logic [N-1:0] next_complete;
+  logic [N-1:0] next_visible;
   logic [N-1:0] eligible;
   logic [N-1:0] preferred;
   logic [N-1:0] request;
   logic [N-1:0] request_upper;
   logic [3:0]   pick;
 
+  // The current context competes only with a packet after its current one:
+  // a second complete packet, or words beyond the last one left to read.
+  // A winner that waits behind a full write queue stays in the round robin.
   always_comb begin
-    excluded = (in_packet ? current_hot : '0) | ((winner_valid & ~in_packet) ? winner_hot : '0);
+    excluded = (winner_valid & ~in_packet & ~stall) ? winner_hot : '0;
     for (int c = 0; c < N; c++) begin
-      eligible[c] = (has_words[c] | write_here[c]) & credits_enough[c] & ~excluded[c];
-      preferred[c] = eligible[c] & (has_complete[c] | last_here[c]);
+      next_complete[c] = complete_packets[c][COUNT_BITS-1:1] != '0;
+      next_visible[c] = length_known & remaining_one & (visible_words[c][COUNT_BITS-1:1] != '0);
+      if (in_packet && current_hot[c]) begin
+        eligible[c] = ~early_pending[c] & credits_ahead[c] & (next_complete[c] | next_visible[c]);
+        preferred[c] = eligible[c] & next_complete[c];
+      end else begin
+        eligible[c] = (has_words[c] | write_here[c]) & credits_enough[c] & ~excluded[c];
+        preferred[c] = eligible[c] & (has_complete[c] | last_here[c]);
+      end
     end
     request = (|preferred) ? preferred : eligible;
     for (int c = 0; c < N; c++) begin
