@@ -174,9 +174,11 @@ about 20 ps, so a chip balanced to release 1.2 must be balanced again.
 Resets
 ------
 
-Both resets assert asynchronously and release through a two-stage
-synchronizer in their own clock domain. They may be asserted together or
-apart, in any order.
+Both resets assert asynchronously into their synchronizers; the other
+registers, the port registers included, take the reset at each rising edge
+of clk while ``rst_n`` is low, so clk runs during the reset. Both resets
+release through a two-stage synchronizer in their own clock domain. They
+may be asserted together or apart, in any order.
 
 =========  ===================  ================================================
 reset      held low at least    first use after release

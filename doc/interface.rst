@@ -85,11 +85,15 @@ Egress credits
 
 The ISP returns egress credits one per cycle at most on
 ``m_axis_credit_valid`` and ``m_axis_credit_dest``, and may return up to 2047
-credits per context in all. Each beat sent on the egress uses one credit of
-its context. At reset the block holds no egress credits. A credit sampled at
-edge t is registered at the port and counts for a packet whose header leaves
-the egress after edge t+7 or later, so a credit that arrives while a packet
-starts counts only for later packets.
+credits per context in all. A credit for a context N or above is ignored.
+Each beat sent on the egress uses one credit of its context. At reset the
+block holds no egress credits. A credit sampled at edge t is registered at
+the port and counts for a packet whose header leaves the egress after edge
+t+7 or later, and for a packet that starts from words read ahead in its
+context (Egress) after edge t+4 or later, or t+3 when it follows a one-beat
+packet with no idle cycle between. With the egress idle and nothing ahead of
+it, a packet made eligible by a credit sampled at edge t leaves after edge
+t+7.
 
 The ISP must return at least MAX_PACKET credits for every context (the
 register below), since a context is served only when it holds that many.
@@ -98,7 +102,8 @@ Packets
 -------
 
 Every packet starts with a header beat whose byte 0 (``tdata[7:0]``) gives
-the type. Byte k is ``tdata[8k+7:8k]``. Fields not listed pass through
+the type. Byte k is ``tdata[8k+7:8k]``. Fields of several bytes are
+little-endian (n is ``tdata[47:32]``). Fields not listed pass through
 unchanged and are covered by their parity.
 
 ====  ==============  =======  ===================================================
@@ -147,12 +152,14 @@ Each context has a signed bucket with 19 integer and 16 fraction bits
 16 fraction bits). At a frame end it loses the number of words that were
 written into the ring for the context's line packets since its frame start
 (headers included, frame markers and status packets not), counted with 18
-bits and saturating at 262,143. Both can happen in one cycle. The result is
-capped at DEPTH (whole beats) and floored at -524,288 beats. The bucket
-resets to zero.
+bits and saturating at 262,143. The count runs from the frame start and is
+not cleared at a frame end, so a second frame end without a frame start
+between debits the same words again. A tick and a frame end can happen in
+one cycle. The result is capped at DEPTH (whole beats) and floored at
+-524,288 beats. The bucket resets to zero.
 
 At a frame start the bucket's integer part (the bucket rounded towards minus
-infinity) is compared with the levels:
+infinity) is compared with the levels (the levels are unsigned):
 
 =============================================  ==========
 condition                                      decision
@@ -165,8 +172,10 @@ bucket < DECIMATE_LEVEL and < PASS_LEVEL       skipped
 =============================================  ==========
 
 The ISP is behind for a context when its ring occupancy is above
-LOW_WATERMARK or it holds no egress credit. A buffered frame is sent exactly
-as a passed one, and is only counted apart.
+LOW_WATERMARK or it holds no egress credit. OCCUPANCY and ISP_CREDITS are
+taken as they stand two edges after the frame start is sampled, so the frame
+start and the words sampled at the edge before it are not yet in OCCUPANCY.
+A buffered frame is sent exactly as a passed one, and is only counted apart.
 
 The decision holds for the frame's lines until the next frame start of that
 context, and is pass after reset. A frame end one beat after a frame start,
@@ -181,7 +190,9 @@ In a decimated frame every line is binned 2:1. Output pixel 2m of an input
 beat is the mean, rounded down, of input pixels 4m and 4m+2, and output pixel
 2m+1 that of 4m+1 and 4m+3, so a beat gives eight pixels. The eight pixels of
 an odd pixel beat (first, third, ...) fill the low half of an output beat
-(``tdata[127:0]``) and those of the following even beat the high half. Each
+(``tdata[127:0]``) and those of the following even beat the high half.
+Pixel beats pair in the order they are written, so a beat dropped inside the
+line does not break a pair. Each
 byte of an output pixel takes as its check the XOR of the checks of all four
 input bytes of its two input pixels.
 
@@ -227,7 +238,7 @@ case                                                    outcome
 ======================================================  ===========================
 header, tdest >= N                                      packet dropped to its tlast
 header, not charged (no credit)                         packet dropped to its tlast
-header byte check fails                                 packet dropped to its tlast
+byte check fails in any of the header's 32 bytes        packet dropped to its tlast
 header type unknown (0, 0x06 and above)                 packet dropped to its tlast
 line header with n > 4R-1                               packet dropped to its tlast
 header while the context's previous packet awaits its   packet dropped to its tlast
@@ -254,9 +265,14 @@ already left the egress when the end is recorded (as when the beat carrying
 beat of zero data, all parity bits set (so every byte check fails) and
 ``m_axis_tlast``, which uses one egress credit. A word has left once it has
 been sent on ``m_axis``, so a word that was read ahead but not yet sent
-still gets ``m_axis_tlast``. Further packets of that context, of every type,
-are dropped to their ``tlast`` until the egress has made that ``tlast``. A
-packet that wrote no word records no early end.
+still gets ``m_axis_tlast``. With the beat carrying ``tlast`` sampled at
+edge t, a recorded word sent on ``m_axis`` after edge t+4 or earlier is
+followed by the closing beat, and one sent after edge t+5 or later carries
+``m_axis_tlast``. Further packets of that context, of every type, are
+dropped to their ``tlast`` until the egress has made that ``tlast``. A
+header of that context sampled at the edge that puts that ``tlast`` on
+``m_axis``, or later, is taken. A packet that wrote no word records no
+early end.
 
 A binned line that ends early on an odd pixel beat writes the held half
 with its high half zero, and that word is the recorded early end. If the
@@ -288,17 +304,18 @@ egress waits, without gaps of its own, for words that are not yet visible.
 ``m_axis_tlast`` is set on the header of a one-beat packet, on pixel beat n
 of a line (n as the header, after any rewrite, says), or at a recorded early
 end. Every beat's parity is checked at the egress. A mismatch in any byte
-sets ``parity_error``, counts in PARITY_ERRORS of the beat's context, and
-the beat is still sent unchanged. ``parity_error`` stays high until a write
-to PARITY_ERRORS or the next core reset (see Clearing the parity alarm).
+sets ``parity_error``, counts once in PARITY_ERRORS of the beat's context,
+and the beat is still sent unchanged. ``parity_error`` stays high until a
+write to PARITY_ERRORS or the next core reset (see Clearing the parity
+alarm).
 
-A packet of one or two beats costs the egress up to two idle cycles, because
-the scheduler reads ahead in the same context before it knows the packet's
-length, and discards that read-ahead when the packet turns out to be
-shorter. It never starts the following packet without MAX_PACKET credits.
-When no other context is waiting and the same context's credits cover its
-next packet, the words read ahead are kept as the start of that packet
-instead, and no cycle is lost.
+A packet of one or two beats costs the egress up to two idle cycles, and a
+longer packet none: the scheduler reads ahead in the same context before it
+knows the packet's length, and discards that read-ahead when the packet
+turns out to be shorter. It never starts the following packet without
+MAX_PACKET credits. When no other context is waiting and the same
+context's credits cover its next packet, the words read ahead are kept as
+the start of that packet instead, and no cycle is lost.
 
 Latency
 ~~~~~~~
@@ -434,6 +451,10 @@ read and write of one bank in one cycle           the read wins, the write waits
 read of a word still in a write queue             returns the queued word (newest match)
 egress send and a credit grant of one context     both applied; the used count moves by their sum
 in one cycle
+MAX_PACKET write against the egress               a write that loads at edge L counts for every
+                                                  packet whose header leaves after edge L+7 or
+                                                  later; for earlier headers either value may
+                                                  apply
 write to PARITY_ERRORS and a mismatching egress   ``parity_error`` stays high (the set wins)
 beat in the cycle before the write's clear edge
 ================================================  ===============================================
@@ -441,17 +462,21 @@ beat in the cycle before the write's clear edge
 Resets
 ------
 
-Both resets assert asynchronously and are released through a two-stage
-synchronizer in their own clock domain.
+Both resets assert asynchronously into their synchronizers; the other
+registers, the port registers included, take the reset at each rising edge
+of ``clk`` while ``rst_n`` is low, so ``clk`` runs during the reset. Both
+resets are released through a two-stage synchronizer in their own clock
+domain.
 
 ``rst_n`` resets every register of the core: rings empty, all credits (both
 directions) zero, registers and counters at their reset values, the decision
 of every context pass, ``parity_error`` low. The memories keep their
 contents, which are never read before they are written. It must be held low
-for at least 4 cycles of ``clk``. While it is low and until the accept edge
-below, no beat and no egress credit is accepted, no ingress credit is granted
-and ``m_axis_tvalid`` is low. The sender and the ISP must be reset with the
-core, since their credit counts are lost.
+for at least 4 cycles of ``clk``. From the first rising edge of ``clk`` with
+``rst_n`` low until the accept edge below, no beat and no egress credit is
+accepted, no ingress credit is granted and ``m_axis_tvalid`` is low. The
+sender and the ISP must be reset with the core, since their credit counts
+are lost.
 
 If ``rst_n`` rises at least 100 ps before a rising edge of ``clk``, call that
 edge 1. Beats and egress credits are accepted from the one sampled at edge 4;

@@ -207,9 +207,11 @@ is ORed with the synchronized reset, because a register with a synchronous
 reset only takes it on a clock edge, and the logic that drives the enable is
 itself in reset. The test enable is scan_en. The macro clocks are not gated.
 
-Both resets assert asynchronously and release through a two-stage
-synchronizer in their own domain. Every other flop has a synchronous reset,
-since the kit's scan flops have no asynchronous one. The lengths and accept
+Both resets assert asynchronously into their synchronizers and release
+through a two-stage synchronizer in their own domain. Every other flop, the
+port registers included, has a synchronous reset, since the kit's scan flops
+have no asynchronous one; the core's flops take it at each rising edge of
+clk while rst_n is low, so clk runs during the reset. The lengths and accept
 edges below are those of the FRC interface, Resets.
 
 =========  ================  ==============================================
