@@ -94,9 +94,13 @@ west  clk                                   in   909 ps period   10,000 ps
                                                  1.0 GHz)
 west  ref_clk                               in   10,000 ps       ignored
                                                  period
-west  rst_n, ref_rst_n                      in   one period      2,000 / 0
+west  rst_n                                 in   period less     2,000 / 0
+                                                 100 ps / 100
+                                                 ps to the
+                                                 synchronizer
+west  ref_rst_n                             in   one period      2,000 / 0
                                                  to the
-                                                 synchronizers,
+                                                 synchronizer,
                                                  no hold
 west  s_axis_tvalid, s_axis_tdata,          in   400 / 0         2,000 / 0
       s_axis_tuser, s_axis_tdest,
@@ -190,10 +194,18 @@ ref_rst_n  4 cycles of ref_clk  Gray counter from zero, tokens again from the
 =========  ===================  ================================================
 
 Edge 1 is the first rising edge of clk at least 100 ps after ``rst_n`` rises.
-Beats and ISP credits sampled before edge 4 are ignored. A core reset clears
-every credit count in both directions, so the chip must reset the sender and
-the ISP together with the block. Removal is not checked from the reset
-ports, and the synchronizers take a release that lands near a clock edge.
+Beats and ISP credits sampled before edge 4 are ignored. A release within
+100 ps of an edge, before or after it, may be taken at that edge, and every
+edge number is then one lower, so the ISP must present no credit before
+edge 4. A core reset clears every credit count in both directions, so the
+chip must reset the sender and the ISP together with the block.
+
+The block times ``rst_n`` against clk from the ports' reference: recovery at
+the synchronizer's first stage from a release 100 ps before an edge, and
+removal from one 100 ps after it. The second stage takes a 1 at the first
+edge after a release whether or not it has seen its own release, so its
+recovery is bounded by two periods. ``ref_rst_n`` is only bounded by one clk
+period, since its domain has no port to accept.
 
 Test
 ----

@@ -298,8 +298,11 @@ per cycle while words are visible and credits last. A context is eligible
 when its next packet's header is visible and it holds at least MAX_PACKET
 egress credits. Among eligible contexts, those whose whole packet is already
 in the ring are chosen first, round robin, and a packet still arriving is
-started in cut-through only when no complete one waits. Within a packet the
-egress waits, without gaps of its own, for words that are not yet visible.
+started in cut-through only when no complete one waits. The context on the
+egress takes part with its next packet while its current one ends, and a
+chosen context that waits for a full write queue keeps its turn. Within a
+packet the egress waits, without gaps of its own, for words that are not yet
+visible.
 
 ``m_axis_tlast`` is set on the header of a one-beat packet, on pixel beat n
 of a line (n as the header, after any rewrite, says), or at a recorded early
@@ -313,9 +316,10 @@ A packet of one or two beats costs the egress up to two idle cycles, and a
 longer packet none: the scheduler reads ahead in the same context before it
 knows the packet's length, and discards that read-ahead when the packet
 turns out to be shorter. It never starts the following packet without
-MAX_PACKET credits. When no other context is waiting and the same
-context's credits cover its next packet, the words read ahead are kept as
-the start of that packet instead, and no cycle is lost.
+MAX_PACKET credits. When the same context's next packet is chosen, or no
+other context is waiting, and that context's credits cover it, the words
+read ahead are kept as the start of that packet instead, and no cycle is
+lost.
 
 Latency
 ~~~~~~~
@@ -478,10 +482,13 @@ accepted, no ingress credit is granted and ``m_axis_tvalid`` is low. The
 sender and the ISP must be reset with the core, since their credit counts
 are lost.
 
-If ``rst_n`` rises at least 100 ps before a rising edge of ``clk``, call that
-edge 1. Beats and egress credits are accepted from the one sampled at edge 4;
-earlier ones are ignored. The first ingress credit appears on the ports after
-edge 4 at the earliest.
+If ``rst_n`` rises at least 100 ps before a rising edge of ``clk``, call the
+first such edge 1. Beats and egress credits are accepted from the one sampled
+at edge 4; earlier ones are ignored. The first ingress credit appears on the
+ports after edge 4 at the earliest. A release within 100 ps of an edge,
+before or after it, may be taken at that edge, one edge before edge 1, and
+every edge number here is then one lower. The ISP therefore presents no
+egress credit before edge 4.
 
 ``ref_rst_n`` resets the Gray counter to zero and nothing else. It must be
 held low for at least 4 cycles of ``ref_clk``. The core sees the counter

@@ -223,7 +223,8 @@ ref_rst_n  4 ref_clk cycles  Gray counter from zero, tokens again from the
                              first successor code that the core samples
 =========  ================  ==============================================
 
-Edge 1 is the first clk edge at least 100 ps after rst_n rises. Edges 1 and
+Edge 1 is the first clk edge at least 100 ps after rst_n rises, or the edge
+before it for a release within 100 ps of an edge. Edges 1 and
 2 clear the two synchronizer stages, and the synchronized reset falls after
 edge 2. Every register takes its synchronous reset at those edges, the gated
 ones too because their gates are held open, and one edge would be enough.
