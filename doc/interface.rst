@@ -387,6 +387,20 @@ with the reset, and an event on the first beat accepted after the reset
 Releases 1.0 and 1.1 wrap PARITY_ERRORS and BAD_BEATS like the other
 counters (an event at 0xFFFF gives 0). They saturate from release 1.2 on.
 
+Writes are clamped as they are stored. MAX_PACKET is clamped to 1..4R.
+HIGH_WATERMARK is clamped to MAX_PACKET..4R, and a write of MAX_PACKET above
+the stored HIGH_WATERMARK raises HIGH_WATERMARK to it, so a context can
+always take a whole packet. Software must therefore keep MAX_PACKET at
+least as large as the context's longest packet (1 + n beats). LOW_WATERMARK
+is clamped to 4R. RATE, DEPTH and the levels take the low bits of the value,
+the three clamped registers compare the whole 32-bit value, and a MAX_PACKET
+write of 0 stores 1.
+
+A status packet answers a config read. It takes the read's place in the
+context's ring and its credit, so answers keep their order with the
+context's other packets. Its header has type 0x06, the address in byte 1,
+the value in bytes 4-7 and all other bytes zero.
+
 Clearing the parity alarm
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -410,20 +424,6 @@ read-only addresses stay ignored.
 Releases 2.1 and earlier have no clear: ``parity_error`` stays high until the
 next core reset, and a write to 0x26 is ignored like any write to a
 read-only register.
-
-Writes are clamped as they are stored. MAX_PACKET is clamped to 1..4R.
-HIGH_WATERMARK is clamped to MAX_PACKET..4R, and a write of MAX_PACKET above
-the stored HIGH_WATERMARK raises HIGH_WATERMARK to it, so a context can
-always take a whole packet. Software must therefore keep MAX_PACKET at
-least as large as the context's longest packet (1 + n beats). LOW_WATERMARK
-is clamped to 4R. RATE, DEPTH and the levels take the low bits of the value,
-the three clamped registers compare the whole 32-bit value, and a MAX_PACKET
-write of 0 stores 1.
-
-A status packet answers a config read. It takes the read's place in the
-context's ring and its credit, so answers keep their order with the
-context's other packets. Its header has type 0x06, the address in byte 1,
-the value in bytes 4-7 and all other bytes zero.
 
 Ordering where requests meet
 ----------------------------
