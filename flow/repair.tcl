@@ -10,13 +10,16 @@ foreach flavour {R L SL} {
     repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_$flavour/H
 }
 
-# port buffer
+# reset port buffers
 # The time-base reset goes straight to its synchronizer's set pins, where no other step puts a
-# buffer behind the port.
+# buffer behind the port. rst_n has about 35 ps from a release 100 ps ahead of an edge to its
+# synchronizer's set pins at the slow corner, so its buffer is the fast flavour, put in before
+# repair splits the net.
 insert_buffer -net ref_rst_n -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ref_rst_n_buffer -net_name ref_rst_n_buffered
-# Later repairs remove buffers that no limit needs, which took this one away once. The tool
-# appends a number to the name given.
-set_dont_touch [get_cells ref_rst_n_buffer*]
+insert_buffer -net rst_n -buffer_cell BUFx2_ASAP7_75t_SL -buffer_name rst_n_buffer -net_name rst_n_buffered
+# Later repairs remove buffers that no limit needs, which took one away once. The tool appends a
+# number to the name given.
+set_dont_touch [get_cells {ref_rst_n_buffer* rst_n_buffer*}]
 
 # Drivers sized for their loads
 # Synthesis leaves the smallest flops and gates on nets that break the 60 ps transition limit
@@ -98,14 +101,11 @@ foreach bterm [$block getBTerms] {
     dict set port_direction [$net getName] [$bterm getIoType]
 }
 # An output's buffer drives the chip's 10 fF, which a BUFx2 does in 81 ps at the slow corner, so
-# outputs get a BUFx4. rst_n has about 35 ps from a release 100 ps ahead of an edge to its
-# synchronizer's set pins at the slow corner, so its buffer is the fast flavour.
+# outputs get a BUFx4.
 foreach net $port_nets {
     set cell BUFx2_ASAP7_75t_R
     if {[dict get $port_direction $net] eq "OUTPUT"} {
         set cell BUFx4_ASAP7_75t_R
-    } elseif {$net eq "rst_n"} {
-        set cell BUFx2_ASAP7_75t_SL
     }
     insert_buffer -net $net -buffer_cell $cell -buffer_name port_buffer -net_name port_buffered
 }

@@ -29,6 +29,8 @@ FUNC_BUDGETS = [
 FUNC_CONSTANT = {"scan_mode": 0, "scan_en": 0, "scan_in": 0}
 SHIFT_CONSTANT = {"scan_mode": 1, "scan_en": 1}
 SHIFT_BUDGET = 2000
+# rst_n's release is timed 100 ps either side of a clk edge (FRC interface, Resets)
+RESET_LEAD = 100
 PERIODS = {"func": {"clk": None, "ref_clk": 10000}, "shift": {"clk": 10000, "ref_clk": 10000}}
 
 SUMMARIES = ["frc_scan.json", "frc_kit.txt", "tighten.py", "frc_trunk_layers.rpt", "trunk_layers.py"]
@@ -474,6 +476,8 @@ def check_sdc(folder, mode, layout, netlist, failures):
         for pattern, direction, high, low in FUNC_BUDGETS:
             if re.fullmatch(pattern, base(port)):
                 expected[port] = (direction.upper(), high, low)
+        if port == "rst_n":
+            expected[port] = ("INPUT", periods.get("clk", 0) - RESET_LEAD, RESET_LEAD)
     wrong = []
     for port, (direction, high, low) in sorted(expected.items()):
         have = (delays.get((port, "max")), delays.get((port, "min")))
@@ -499,7 +503,7 @@ def check_sdc(folder, mode, layout, netlist, failures):
 
     if mode == "func":
         bounded = " ".join(statement for statement in statements if statement.startswith("set_max_delay"))
-        for port in [port for port in layout.signal if base(port) in ("scan_out", "rst_n", "ref_rst_n")]:
+        for port in [port for port in layout.signal if base(port) in ("scan_out", "ref_rst_n")]:
             if f"{{{port}}}" not in bounded:
                 failures.append(f"{label} does not bound {port} with a maximum delay")
 
