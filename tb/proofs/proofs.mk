@@ -74,9 +74,12 @@ proofs:
 	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_DIR)/proof tb/proofs/proofs.sby $(PROOF_TASKS) $(PROOF_COVER_TASKS) \
 	  > $(PROOF_DIR)/logs/proof.log 2>&1 || { tail -20 $(PROOF_DIR)/logs/proof.log; exit 1; }
 	grep 'DONE' $(PROOF_DIR)/logs/proof.log
-# Each bad input must end in a failed assertion, not in a pass or a tool error.
-	sby -f -j $(PROOF_JOBS) --prefix $(PROOF_DIR)/proof tb/proofs/proofs.sby $(PROOF_BAD_TASKS) \
-	  > $(PROOF_DIR)/logs/bad.log 2>&1 || true
+# Each bad input must end in a failed assertion, not in a pass or a tool error. They run one at a
+# time, since six tasks in one call left the scheduler waiting on finished engines.
+	rm -f $(PROOF_DIR)/logs/bad.log
+	for task in $(PROOF_BAD_TASKS); do \
+	  sby -f --prefix $(PROOF_DIR)/proof tb/proofs/proofs.sby $$task >> $(PROOF_DIR)/logs/bad.log 2>&1 || true; \
+	done
 	for task in $(PROOF_BAD_TASKS); do \
 	  grep -q '^FAIL' $(PROOF_DIR)/proof_$$task/status || { echo "proofs: $$task did not fail"; exit 1; }; \
 	  grep 'failed assertion' $(PROOF_DIR)/proof_$$task/logfile.txt; \
