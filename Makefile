@@ -78,7 +78,7 @@ cts: $(FRC_RESULTS)/8_cts.odb
 post_cts: $(FRC_RESULTS)/9_post_cts.odb
 global_route: $(FRC_RESULTS)/10_global_route.odb
 route: $(FRC_RESULTS)/11_route.odb
-eco: $(FRC_RESULTS)/12_eco_func.odb
+eco: $(FRC_RESULTS)/12_eco_slew.odb
 final: $(FRC_RESULTS)/final.def
 gds: $(FRC_RESULTS)/final.gds
 
@@ -114,8 +114,12 @@ $(STAMPS)/eco_shift.sum: FORCE | $(FRC_RESULTS)/11_route.odb
 	@scripts/stamp.sh $@ "$(FRC_ECO_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/11_route.odb
 $(STAMPS)/eco_func.sum: FORCE | $(FRC_RESULTS)/12_eco_shift.odb
 	@scripts/stamp.sh $@ "$(FRC_REPAIR_CORNERS) $(FRC_SETUP_MARGIN) $(FRC_ECO_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_shift.odb
-$(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
-	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
+$(STAMPS)/eco_recheck.sum: FORCE | $(FRC_RESULTS)/12_eco_func.odb
+	@scripts/stamp.sh $@ "$(FRC_ECO_HOLD_MARGIN)" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_func.odb
+$(STAMPS)/eco_slew.sum: FORCE | $(FRC_RESULTS)/12_eco_recheck.odb
+	@scripts/stamp.sh $@ "" flow/eco.tcl $(SETUP) $(FRC_RESULTS)/12_eco_recheck.odb
+$(STAMPS)/final.sum: FORCE | $(FRC_RESULTS)/12_eco_slew.odb
+	@scripts/stamp.sh $@ "" flow/fill.tcl $(SETUP) $(FRC_RESULTS)/12_eco_slew.odb
 $(STAMPS)/gds.sum: FORCE | $(FRC_RESULTS)/final.def
 	@scripts/stamp.sh $@ "$(FRC_PLATFORM)" flow/gds.py $(FRC_RESULTS)/final.def
 $(FINAL_DIR)/stamps/extract.sum: FORCE | $(FINAL_ODB)

@@ -255,6 +255,53 @@ set leaf_nets [concat [lmap tap $taps {[lindex $tap 2] getName}] [lmap net $gate
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf BUFx16f_ASAP7_75t_SL \
     -apply_ndr none -max_skew 20
 
+# wide leaf trees
+# A derivative whose gated registers spread wide (FRC_CTS_SPLIT_SPAN, in um) splits each tree net
+# whose clock buffer loads span more than that into two halves, each behind a buffer at its loads'
+# middle. FRC-W's bank 3 slot gate drove four buffers up to 52 um away at 56.1 ps of clock slew at
+# SS, and the tree builder's own wire bound made the whole tree 70 ps later.
+if {[info exists ::env(FRC_CTS_SPLIT_SPAN)]} {
+    set split_nets 0
+    foreach net [$block getNets] {
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver [$inst getName]
+            } elseif {[string match clkbuf_* [$inst getName]]} {
+                lassign [iterm_place $iterm] x y
+                lappend loads [list $iterm $x $y]
+            } else {
+                set loads {}
+                break
+            }
+        }
+        if {![string match clkbuf_* $driver] || [llength $loads] < 3} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $::env(FRC_CTS_SPLIT_SPAN)} continue
+        set index [expr {$width >= $height ? 1 : 2}]
+        set loads [lsort -real -index $index $loads]
+        set half [expr {[llength $loads] / 2}]
+        foreach side {a b} part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            set name clk_split_${split_nets}_$side
+            set x [mean [lmap load $part {lindex $load 1}]]
+            set y [mean [lmap load $part {lindex $load 2}]]
+            set output [trunk_buffer $name BUFx12f_ASAP7_75t_SL $x $y $net]
+            foreach load $part {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        incr split_nets
+    }
+    puts "cts: $split_nets wide leaf tree nets split"
+}
+
 # A clock of a few registers may be left without a buffer.
 set ref_loads [llength [[[$mux findITerm Y] getNet] getITerms]]
 if {$ref_loads > 8} {

@@ -1,5 +1,6 @@
 # Scripted ECO on the routed database: repair on extracted parasitics, then an incremental route.
-# It runs once in each mode, since shift has hold paths of its own (resets and the time base).
+# It runs once in each mode, since shift has hold paths of its own (resets and the time base), and
+# shift once more after func.
 
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -11,6 +12,9 @@ set_max_transition [expr {0.95 * $frc_max_transition}] [current_design]
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
 set stage 12_eco_$::env(FRC_MODE)
+if {[info exists ::env(FRC_ECO_STAGE)]} {
+    set stage $::env(FRC_ECO_STAGE)
+}
 
 proc worst_slack {kind} {
     with_output_to_variable text { report_worst_slack -$kind }
@@ -54,6 +58,19 @@ proc extracted_parasitics {name} {
 # release 1.0 had after the functional ECO has resized cells for setup.
 set hold_margin $::env(FRC_ECO_HOLD_MARGIN)
 
+# The passes after the functional one repair one thing each (FRC_ECO_REPAIR): hold in shift at
+# the fast corner, then slew in shift at the slow corner. At the fast corner alone a slew repair
+# sized buffers that broke the limit at SS (FRC-W, 121 ps), and hold cells of the first shift pass
+# drove scan_in wires at 114 ps at SS, which no functional pass sees, since scan_in is constant
+# there.
+set repair all
+if {[info exists ::env(FRC_ECO_REPAIR)]} {
+    set repair $::env(FRC_ECO_REPAIR)
+}
+if {$repair ni {all hold slew}} {
+    error "eco: FRC_ECO_REPAIR is $repair, not all, hold or slew"
+}
+
 # A round routes its changes and extracts them again. The nets it reroutes can still break a
 # limit once extracted, so another round follows while anything is left, up to three.
 for {set round 1} {$round <= 3} {incr round} {
@@ -67,7 +84,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set limits_broken [regexp {VIOLATED} $electrical]
     puts [format "eco: $::env(FRC_MODE) round %d, setup %.2f ps, hold %.2f ps, limits %s" $round $setup_slack \
         $hold_slack [expr {$limits_broken ? "broken" : "met"}]]
-    if {$setup_slack >= 0 && $hold_slack >= $hold_margin && !$limits_broken} {
+    set timing_met [expr {$repair eq "slew" || ($setup_slack >= 0 && $hold_slack >= $hold_margin)}]
+    if {$timing_met && ($repair eq "hold" || !$limits_broken)} {
         if {$round == 1} {
             puts "eco: nothing to repair"
         }
@@ -85,13 +103,15 @@ for {set round 1} {$round <= 3} {incr round} {
     }
 
     global_route -start_incremental
-    if {$limits_broken} {
+    if {$limits_broken && $repair ne "hold"} {
         repair_design_all
     }
-    if {$setup_slack < 0} {
+    if {$setup_slack < 0 && $repair eq "all"} {
         repair_timing -setup -setup_margin $::env(FRC_SETUP_MARGIN)
     }
-    repair_hold $hold_margin
+    if {$repair ne "slew"} {
+        repair_hold $hold_margin
+    }
     set frozen {}
     foreach item $locked {
         lassign $item name master

@@ -41,6 +41,8 @@ STAGES = (
     ("11_route", "detail route"),
     ("12_eco_shift", "ECO, shift, fast"),
     ("12_eco_func", "ECO, func, slow+fast"),
+    ("12_eco_recheck", "ECO, shift hold again, fast"),
+    ("12_eco_slew", "ECO, shift slew, slow"),
     ("final", "first seen in the final DEF"),
 )
 
