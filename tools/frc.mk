@@ -74,8 +74,19 @@ $(FRC_RESULTS)/12_eco_shift.odb: $(STAMPS)/eco_shift.sum
 $(FRC_RESULTS)/12_eco_func.odb: $(STAMPS)/eco_func.sum
 	$(call layout,12_eco_func,eco,$(FRC_RESULTS)/12_eco_shift.odb,$(REPAIR_CORNERS) FRC_MODE=func)
 
+# The functional ECO moves the ports' reference and resizes cells, which took FRC-W's scan_in[3]
+# from +13.8 ps of shift hold to -6.2 ps at sign-off. Shift hold is repaired once more at the fast
+# corner, then shift slew at the slow corner, which no functional pass sees on the scan inputs.
+$(FRC_RESULTS)/12_eco_recheck.odb: $(STAMPS)/eco_recheck.sum
+	$(call layout,12_eco_recheck,eco,$(FRC_RESULTS)/12_eco_func.odb,FRC_CORNER=fast FRC_MODE=shift FRC_ECO_STAGE=12_eco_recheck \
+	    FRC_ECO_REPAIR=hold)
+
+$(FRC_RESULTS)/12_eco_slew.odb: $(STAMPS)/eco_slew.sum
+	$(call layout,12_eco_slew,eco,$(FRC_RESULTS)/12_eco_recheck.odb,FRC_CORNER=slow FRC_MODE=shift FRC_ECO_STAGE=12_eco_slew \
+	    FRC_ECO_REPAIR=slew)
+
 $(FRC_RESULTS)/13_fill.odb: $(STAMPS)/final.sum
-	$(call layout,13_fill,fill,$(FRC_RESULTS)/12_eco_func.odb)
+	$(call layout,13_fill,fill,$(FRC_RESULTS)/12_eco_slew.odb)
 
 $(FRC_RESULTS)/final.def $(FRC_RESULTS)/final.v: $(FRC_RESULTS)/13_fill.odb
 	@test -f $@
