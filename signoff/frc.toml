@@ -56,3 +56,13 @@ top = "frc_tb"
 # The design file runs the counters test in place of the second reset seed, which runs here.
 files = ["tb/frc_tb.sv"]
 plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half", "+test=egress_turn", "+test=stall_turn"]
+
+# rst_n's release against clk (FRC interface, Resets): a release at least 100 ps before an
+# edge is taken at that edge, and one at least 100 ps after an edge is not, so the input delay
+# runs from 100 ps to the period less 100 ps from the mean clock arrival.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
