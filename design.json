@@ -65,7 +65,9 @@
       "+test=reset +seed=1",
       "+test=counters",
       "+test=isp_limit",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=egress_turn",
+      "+test=stall_turn"
     ]
   },
   "spec": "doc/interface.rst",

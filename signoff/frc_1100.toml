@@ -56,7 +56,7 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 top = "frc_tb"
 # The design file runs the counters test in place of the second reset seed, which runs here.
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half", "+test=egress_turn", "+test=stall_turn"]
+plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
 
 # rst_n's release against clk (FRC interface, Resets): a release at least 100 ps before an
 # edge is taken at that edge, and one at least 100 ps after an edge is not, so the input delay
