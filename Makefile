@@ -193,8 +193,8 @@ endef
 # Every later step reads the layout, so a failed build stops the release run at once. Both grades
 # judge the one layout, the 1.1 GHz grade first, and the hand-off views come at both grades. The
 # derivative FRC-W has its own layout, judged at 1.0 GHz.
-SIGNOFF_STEPS := signoff-run-1100 signoff-run scan-sim xcheck xcheck-netlist checks check-reset-release check-reset-release-bad \
-    check-floorplan check-spares handoff handoff-1000 w256-signoff-run w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
+SIGNOFF_STEPS := signoff-run-1100 signoff-run bench scan-sim xcheck xcheck-netlist checks check-reset-release check-reset-release-bad \
+    check-floorplan check-spares handoff handoff-1000 w256-signoff-run w256-bench w256-macro-power w256-macro-power-bad w256-own-checks w256-floorplan-bad
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory w256-gds
@@ -265,7 +265,7 @@ w256-macro-power-bad:
 
 # CI runs its RTL checks, the block's flow and the derivative's flow side by side, each lane one
 # step at a time, with the flows at four threads each, so that the run stays near 20 minutes.
-CI_RTL_STEPS := signoff-ci signoff-ci-1100 w256-signoff-ci
+CI_RTL_STEPS := signoff-ci signoff-ci-1100 w256-signoff-ci bench
 CI_FLOW_STEPS := ci-flow place equivalence signoff-early-1100 signoff-early check-floorplan
 CI_W256_STEPS := w256-ci-flow w256-place w256-equivalence w256-signoff-early w256-check-floorplan
 CI_THREADS := 4

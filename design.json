@@ -65,9 +65,7 @@
       "+test=reset +seed=1",
       "+test=counters",
       "+test=isp_limit",
-      "+test=mixed +seed=3",
-      "+test=egress_turn",
-      "+test=stall_turn"
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

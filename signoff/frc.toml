@@ -54,8 +54,10 @@ reason = "scan flops are swapped in and chains stitched after the floorplan and 
 [[extra_bench]]
 top = "frc_tb"
 # The design file runs the counters test in place of the second reset seed, which runs here.
+# Sign-off takes twelve runs at most in the design file, so the egress turn runs stand here too
+# and make signoff runs the whole bench again (make bench, make w256-bench).
 files = ["tb/frc_tb.sv"]
-plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half"]
+plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half", "+test=egress_turn", "+test=stall_turn"]
 
 # rst_n's release against clk (FRC interface, Resets): a release at least 100 ps before an
 # edge is taken at that edge, and one at least 100 ps after an edge is not, so the input delay
