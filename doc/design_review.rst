@@ -646,3 +646,58 @@ records and the flow's files, before the derivative's first synthesis.
      - every read net's slew on the global routes of each trial, worst
        22.7 ps in the chosen one (``make w256-read-nets``, run 33); sign-off
        electrical on the routed derivative (runs 34 and 38)
+
+Findings on the egress scheduler and the reset constraints
+----------------------------------------------------------
+
+These rows were found in the released design after release 3.0, from
+sequences traced through the scheduler's RTL and from the constraints,
+and each was mended in the RTL or the constraints and laid out again at
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - L1
+     - The context on the egress took no part in arbitration until its
+       packet had ended. A complete next packet of that context lost to
+       another context's packet still arriving, which then held the egress
+       at its arrival rate; one context alone lost one cycle after every
+       packet and two after a three-beat one (121 of 122 egress cycles
+       for 1080p lines).
+     - high
+     - The current context competes while its packet ends, with a second
+       complete packet or words beyond its last one, and continues from
+       the read holding point, also after a three-beat packet.
+     - bench run ``egress_turn`` at 6, 8, 10 and 12 contexts, failing on
+       release 2.2's RTL (run 40)
+   * - L2
+     - A registered winner held behind a full write queue was excluded
+       from the next arbitration, so the winner register alternated and a
+       complete context next in turn was passed over for a whole round.
+     - medium
+     - The exclusion of the registered winner also needs no stall.
+     - bench run ``stall_turn`` at 6, 8, 10 and 12 contexts, failing on
+       release 2.2's RTL (run 40)
+   * - L3
+     - rst_n was bounded by one period with clock latency ignored and no
+       hold, so no check held the accept edge that the interface states.
+       The first stage sees clk about 290 ps after the clk pin at SS.
+     - medium
+     - rst_n is timed from the ports' reference: recovery at the first
+       stage from a release 100 ps before an edge, removal from one 100 ps
+       after it, and two periods to the second stage, whose first edge
+       after a release takes a 1 either way. A release at the edge itself
+       cannot be held off at SS within the 30 and 10 ps uncertainties and
+       the derates (removal would miss by about 80 ps), so the interface
+       says that a release within 100 ps of an edge may be taken one edge
+       early, and the ISP presents no credit before edge 4.
+     - sign-off recovery and removal at every corner; ``make
+       check-reset-release`` and its failing case; the proof
+       ``first_stage_held`` and its failing mutant (run 40)
