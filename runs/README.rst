@@ -62,6 +62,8 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 37     6         CI            --          --      --     --            --   --         r37 (CI in lanes, 22:49 to 14:40 alone)
 38     6 (W)     release       +47.2       0       +5.2   170           0    7,567      r38 (release 3.0, clean checkout, bars at five levels)
 39     6 to 12   ECO bench     --          --      --     --            --   --         r39 (final ECO bench and faulty copies, N = 6 to 12)
+40     6         make signoff  +3.3        0       +13.5  54            0    7,772      r40 (egress turns, rst_n release; new layouts)
+40w    6 (W)     make signoff  +6.8        0       +9.9   413           0    7,783      r40 (FRC-W, new layout)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -81,6 +83,10 @@ trials of run 33 ran at four threads to global route, where overflow is
 counted against the adjusted capacity (no edge was over its real capacity),
 and run 34's picture is frc_w256_layout.png. Run 36's row is the baseline,
 release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
+Run 40's WNS is sign-off's at 909 ps (frc_1100) and at 1.0 GHz (FRC-W), on
+rst_n's recovery at the synchronizer; its overflow is counted against the
+adjusted capacity after global routing's repair, with no edge over its real
+capacity.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of
 the ECO route, which routes only the changed nets.
