@@ -734,6 +734,41 @@ cells draw 2.9% less power. Release 3.0 is commit 273fc52: its clean
 checkout run with the release bars at all five levels gave SIGNOFF PASS at
 each and rebuilt FRC-W's layout and release 2.2's byte for byte (run 38).
 
+After release 3.0: egress turns and the reset release
+-----------------------------------------------------
+
+The egress scheduler used to leave the current context out of arbitration
+until its packet had ended, and to drop a registered winner whose read
+waited for a full write queue (review rows L1 and L2). The current context
+now takes part while its packet ends, with a second complete packet or
+with words beyond the last one it has to read. Its credit flag is taken
+two reads before its next packet can start, so it holds two credits back.
+Its read pointer is written back only at the packet's end, so it never
+starts through the winner path; it continues from the read holding point
+instead, as the continuation of short packets already did, and also when
+nothing was read ahead. A winner registered in a continuation's own cycle
+counted the packet that ended there and is not trusted for a packet beyond
+the words read ahead. The registered winner is left out of the next
+arbitration only when it really starts, with no stall.
+
+``rst_n`` gets an input delay of the period less 100 ps and of 100 ps
+from the ports' reference, so that recovery and removal at the first
+synchronizer stage hold the accept edge (row L3). The second stage is
+bounded by two periods, since at the first edge after a release it takes
+the first stage's 1 either way, and shift mode checks no removal at the
+synchronizer, which its core reset bypasses. A release at the edge itself
+cannot be held off that edge within the uncertainties and derates at SS,
+so the interface leaves 100 ps on either side of an edge. The port's buffer
+is the SLVT BUFx2, put in before repair splits the net.
+
+Both layouts were rebuilt from the merged RTL. The ECO gained two passes
+in shift mode after the functional one, hold at the fast corner and slew at
+the slow corner, and FRC-W splits each leaf tree net whose clock buffers
+span more than 60 um. Outcome (run 40): the block and FRC-W pass sign-off at all
+three levels with every own step, the binding setup path being rst_n's
+recovery (+3.3 ps on the block, +6.8 ps on FRC-W), removal +22.6 and
++26.6 ps at SS, and a release at the edge itself short by 82.8 ps at SS.
+
 Floorplan
 ---------
 

@@ -16,12 +16,57 @@ same family.
 
 ![Final layout](runs/frc_layout.png)
 
-FRC-W's layout is drawn in runs/frc_w256_layout.png.
+The picture is the head's layout of the block (run 40), and FRC-W's is
+drawn in runs/frc_w256_layout.png.
 
 The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
 integration notes (doc/integration.rst). The congestion of the final global
-routes is drawn in runs/frc_congestion.png.
+routes (run 40) is drawn in runs/frc_congestion.png.
+
+## The head after release 3.0
+
+The head mends two faults of the egress scheduler and times `rst_n`
+against clk, on new layouts of the block and of FRC-W. The context on the
+egress now competes with its next packet while its current one ends, so a
+complete next packet of that context no longer loses to another context's
+packet that is still arriving, and a packet of three or more beats costs no
+idle cycle. A winner that waits for a full write queue keeps its turn.
+`rst_n` is checked for recovery and removal at the synchronizer's first stage
+from the ports' reference, and a release within 100 ps of a clk edge may be
+taken one edge early, which the interface now states (FRC interface,
+Egress and Resets; review rows L1 to L3). The block carries release 2.2's
+parity alarm clear from synthesis, so release 2.2's ECO (eco/,
+tools/eco.mk, signoff/frc_eco2*.toml) has left the build and runs at commit
+273fc52.
+
+Run 40 (runs/r40_egress_turns_reset_release.rst) ran `make signoff` with
+`--record` at the three levels on commit 14fd07f: `frc_1100`, `frc` and
+`frc_w256` gave **SIGNOFF PASS** (28 passed each, with the record written), and every own step passed.
+The head is not a release; release 3.0 stays the release of record until a
+clean checkout of the head passes with the release bars. The figures:
+
+| target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
+|---|---|---|---|---|---|
+| core clock at SS, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | +3.3 ps on rst_n's recovery, +17.4 ps between registers | +3.3 ps on rst_n's recovery, +108.4 ps between registers | +6.8 ps on rst_n's recovery, +62.1 ps between registers | sign-off slack, func SS |
+| rst_n removal from a release 100 ps after an edge | 0 ps | +22.6 ps (SS), +57.6 ps (FF) | same | +26.6 ps (SS), +58.2 ps (FF) | sign-off slack; `make check-reset-release` |
+| hold, fresh silicon | 0 ps | +13.5 ps (FF) | same | +13.6 ps func, +9.9 ps shift (scan_in[6] port path) | sign-off slack |
+| clock skew, insertion, slew at SS | 80, 350, 40 ps | 50.1, 323.7, 36.7 ps | same | 44.7, 323.3, 36.4 ps | own clock checks |
+| clock trunk on M6 and M7, SLVT share | 95%, 28% | 99.36%, 16.10% | same | 99.51%, 13.78% | own trunk and cell checks |
+| starting utilization, outline, die | 52%, 1.6:1, 34,400 um2 (FRC-W 34,300) | 52.09%, 233.71 x 146.07 um, 34,138 um2 | same | 51.94%, 232.85 x 145.53 um, 33,886 um2 | own floorplan check; sign-off goals |
+| static IR drop per rail | 3% | 1.79% | 1.63% | 1.96% | sign-off ir, an estimate |
+| power on the workload, TT | none | 145.4 mW | 132.8 mW | 132.3 mW | sign-off power, an estimate |
+| throughput, cut-through | 1,000 per 1,000 cycles; 8 cycles | 1,000 / 1,000; 8 | same | same | sign-off bench |
+| bench runs | every run | 12 of 12 at RTL, 24 of 24 at gate level; 17 of 17 by `make bench` | same | same, `make w256-bench` | sign-off bench and gatesim; own |
+| line / branch coverage | 90% | 99.7% / 99.3% (own bench alone 99.7% / 99.0%) | same | same | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 93.3% / 100%) | same | same | sign-off mutants |
+| scan shift, 16 chains | 10 ns | 9,186 bits, 0 mismatches | same | same | own scan shift simulation |
+| placed cells | 96,000 | 50,612 | same | 52,377 | sign-off size and placement |
+
+The binding setup path of both layouts is now `rst_n`'s recovery at the
+first synchronizer stage: the ports' reference is launched late and the
+first stage captured early at SS, about 45 ps apart, inside the 100 ps that
+the interface gives. Between registers the block keeps +17.4 ps at 909 ps.
 
 ## Releases
 
@@ -55,7 +100,7 @@ passed. CI passed on a29d2db in 24 min 8 s, while that run used eight
 cores. Run 30 records how the ECO was built. After the release its views
 were compared with release 2.1's entry by entry: only `parity_error`'s
 clock-to-output arcs move, by 1.5 to 3.9 ps, and the LEF, ports and SDC are
-equal (run 32, integration notes). The head's ECO bench adds the writes to
+equal (run 32, integration notes). The ECO bench of commit 273fc52 adds the writes to
 0x26 that the ingress refuses (no credit, behind a pending early end, and
 write-shaped pixel beats inside a packet), beyond release 2.2's bench;
 release 2.2's unchanged design passes them at both grades on its RTL and
@@ -223,7 +268,7 @@ Its limits are signoff/frc_w256.limits.toml: the block's at 1.0 GHz with
 | static IR drop per rail | 3% | 1.95%, with 24.3 mW in each 256x256 and 3.15 mW in each 256x32 | sign-off ir, an estimate; `make w256-macro-power` |
 | power on the workload, TT | none | 132.2 mW (109.8 in the macros) | sign-off power, an estimate |
 | throughput, cut-through | 1,000 per 1,000 cycles; 8 cycles | 1,000 / 1,000; 8 | sign-off bench |
-| bench runs | every run | 16 of 16 items at RTL, 24 of 24 on both netlists, with the head's ECO bench | sign-off bench and gatesim |
+| bench runs | every run | 16 of 16 items at RTL, 24 of 24 on both netlists, with the ECO bench of commit 273fc52 (run 38) | sign-off bench and gatesim |
 | line / branch coverage | 90% | 99.7% / 99.3% (own bench alone 99.7% / 99.0%) | sign-off coverage |
 | mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 93.3% / 100%) | sign-off mutants |
 | spare group within 10 um of every status counter and bucket | 10 um | 49 of 49 | `make w256-check-spares` |
@@ -244,23 +289,35 @@ between the data pairs and pins leaving over the macros was chosen.
 
 ## What is closed and what is open
 
+The head (commit 14fd07f) passes sign-off at all three levels in run 40
+with every own step passing, including the bench's seventeen runs, the rst_n
+release check and its failing case, and FRC-W's clock slew after the split
+of its widest leaf tree nets. It is not signed off as a release: no clean
+checkout of it has run with the release bars yet. signoff/pending holds one
+row of the project's own, `reset_release_early`: a release of `rst_n` less
+than 100 ps after a clk edge may be taken at that edge, one edge before the
+edge 1 that the interface first stated, because removal from a release at
+the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS; the interface and the integration
+notes now state the accept edge to within one edge and that the ISP presents
+no credit before edge 4.
+
 Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
 clean checkout with the release bars: `signoff/frc_1100.toml` gave
 **SIGNOFF PASS** (29 passed) with setup +21.3 ps at SS, hold +13.2 ps at
 FF, 16 of 16 bench items, coverage 99.7% of lines and 99.3% of branches,
 mutants 96.7% of all and 100% of control, and 24 of 24 gate-level items,
 all at 909 ps. `signoff/frc.toml` gave **SIGNOFF PASS** (29 passed) with
-release 2.0's figures, and every own script passed. signoff/pending is
-empty.
+release 2.0's figures, and every own script passed. signoff/pending was
+empty then.
 
 Release 2.2 (commit a29d2db) is **signed off** at all four levels by run
 31, a clean checkout with the release bars: `frc_eco2_1100` and `frc_eco2`
 gave **SIGNOFF PASS** (30 passed each, frozen and record included) beside
 `frc_1100` and `frc` (29 each), and every own script passed, the ECO's
 bench on release 2.1's RTL, model test, map check, wiring, masks, slew
-report and own checks on the ECO layout among them. signoff/pending is
-empty. Since then its views have been compared with release 2.1's (run
-32), and its unchanged design passes the head's ECO bench with the refused
+report and own checks on the ECO layout among them. signoff/pending was
+empty then. Since then its views have been compared with release 2.1's (run
+32), and its unchanged design passes the ECO bench of 273fc52 with the refused
 writes to 0x26 at both grades (run 35). CI, timed alone on a clean
 checkout, took 22 min 49 s before it ran in lanes (run 32) and
 14 min 40 s after, with FRC-W's checks added (run 37).
@@ -272,7 +329,7 @@ PASS** (29 passed, record included) beside `frc_1100`, `frc` (29 each),
 script passed, FRC-W's macro power list, scan shift, four-state checks,
 clock, trunk, cell share, floorplan, spare reach and views among them.
 Release 2.2 came out byte for byte run 31's and its GDS with no layer
-differing. No FRC-W target is missed, and signoff/pending is empty.
+differing. No FRC-W target was missed, and signoff/pending was empty.
 
 Sign-off records the bench figures of both grades in runs/signoff.csv, but
 it does not record coverage or mutant figures there ("recorded": false in
@@ -316,8 +373,32 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   and IR drop, are estimates.
 - The clock slew closes with 3.2 ps to spare (36.8 ps at SS at a leaf
   buffer's input). The clock-gate drivers read 30 ps at TT.
-- Setup at 909 ps has 21.3 ps at sign-off. The flow aims at 20 ps, and the
-  port buffers took 7 ps of the flow's margin on ingress paths (run 23).
+- At 909 ps the head closes setup with 3.3 ps to spare, on `rst_n`'s
+  recovery at the synchronizer's first stage (run 40). The path is only the
+  port, its buffer and the flop; the rest is the clock OCV between the
+  ports' reference, launched late, and the first stage, captured early.
+  Between registers the head has 17.4 ps, where the flow aims at 20 ps.
+  Release 2.1's layout had 21.3 ps between registers and no check on
+  `rst_n` (run 28).
+- A release of `rst_n` less than 100 ps after a clk edge may be taken at
+  that edge (signoff/pending, `reset_release_early`): removal from a release
+  at the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS, so the interface states the
+  accept edge to within one edge.
+- `egress_turn` and `stall_turn` are extra runs for sign-off, whose design
+  file takes twelve runs at most, so they count for coverage and mutants
+  but sign-off's bench and gate-level checks do not judge them; `make bench`
+  runs them on the RTL in `make signoff` and CI. `stall_turn`'s arrangements
+  of reads were found by trying backlog and pause patterns on the ports
+  against release 2.2's RTL at 6 contexts; on the mended RTL the run demands
+  enough turns where another complete packet waited, but other stalls may
+  go unreached.
+- The ports' reference register is chosen again in each timing session.
+  On a trial of FRC-W the flow's final session and sign-off chose registers
+  whose clocks arrive 16 ps apart at FF, and after the functional ECO a
+  scan_in port path had fallen from +13.8 ps of shift hold to -6.2 ps at
+  sign-off. The ECO therefore repairs shift hold once more after its
+  functional pass (run 40); a flow figure for a port path can still differ
+  from sign-off's.
 - The decaps have no Liberty view, so their leakage is not in the power
   figure, and their 80 pF rests on a count of device pairs at the input
   capacitance of INVx1, not on a characterized value.
@@ -386,15 +467,15 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   12 as at 6 (run 39). tb/README.rst and
   model/README.rst describe release 2.1's bench and model, with a short
   section each on what the patches add.
-- FRC-W's parity macros are clocked 30 to 40 ps after the registers' mean
-  (320.1 ps at SS), while the plan taps every macro ahead of it: no branch
-  of the tree lies within reach of their clock pins, 42 um above the band,
-  so their buffers hang on the nearest tap. Sign-off's hold at the macro
-  inputs passes at FF. FRC-W's worst hold is +5.2 ps in shift mode at FF
-  (the block's is +13.2 ps), on the path from the port scan_in[4] to its
-  first flop, which the chip's scan-in driver decides; between registers
-  it is +13.9 ps (run 38, integration notes).
-- FRC-W's static IR (1.95%) and power rest on the locked macro figures
+- FRC-W's parity macros are clocked about 28 ps after the registers' mean
+  (295.1 ps at SS in run 40; 30 to 40 ps in release 3.0), while the plan
+  taps every macro ahead of it: no branch of the tree lies within reach of
+  their clock pins, 42 um above the band, so their buffers hang on the
+  nearest tap. Sign-off's hold at the macro inputs passes at FF. Release
+  3.0's worst hold was +5.2 ps in shift mode at FF, on the path from the port
+  scan_in[4] to its first flop, which the chip's scan-in driver decides
+  (run 38, integration notes); the head's is +9.9 ps in shift mode at FF, on scan_in[6]'s path (run 40).
+- FRC-W's static IR (1.96% in run 40) and power rest on the locked macro figures
   (24 and 3 mW) and the kit's typical macro views; the drop is taken with
   ideal supplies on the M9 pins.
 - The floorplan trials ran at four threads and FRC-W's layout at eight, so
@@ -418,26 +499,27 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side after the kit and the patched sources: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz, at both ECO levels (with the patched model's self-test) and for FRC-W; the block's flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades and the floorplan check (which builds on through the chain order behind the clock tree); and the same for FRC-W's flow, the flows at four threads each |
+| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side after the kit: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz and for FRC-W, then the bench's seventeen runs; the block's flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades and the floorplan check (which builds on through the chain order behind the clock tree); and the same for FRC-W's flow, the flows at four threads each |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
-| `make signoff` | rebuilds the layout and FRC-W's, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then release 2.2's ECO on that layout with `signoff run signoff/frc_eco2_1100.toml` and `signoff/frc_eco2.toml` whole and its own steps (ECO bench on release 2.1's RTL and on the faulty copies, model self-test, map check seen failing, wiring, masks, slew report, own checks and views, and the views compared with release 2.1's), then FRC-W's whole sign-off run, macro power, own checks and floorplan failure. `W256_SIGNOFF_RECORD=--release` adds the release bars for FRC-W. `SIGNOFF_RECORD=--release SIGNOFF_1100_RECORD=--release ECO_SIGNOFF_RECORD=--release ECO_SIGNOFF_1100_RECORD=--release` applies the release bars to all four levels. After a change that moves the figures, `make signoff-run SIGNOFF_RECORD=--record` and `make signoff-run-1100 SIGNOFF_1100_RECORD=--record` write each level's rows of runs/signoff.csv in a run of their own, to be committed before the release run |
+| `make signoff` | rebuilds the layout and FRC-W's, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: the bench's seventeen runs (sign-off's design file holds twelve at most, and takes the others as extra runs for coverage and mutants), scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, rst_n's recovery and removal (and the check seen failing on the old constraints), floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then FRC-W's whole sign-off run, its bench, macro power, own checks and floorplan failure. `SIGNOFF_RECORD`, `SIGNOFF_1100_RECORD` and `W256_SIGNOFF_RECORD` pass `--record` (which writes the level's rows of runs/signoff.csv, to be committed) or `--release` (the release bars) to the three levels |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
+| `make check-reset-release`, `make check-reset-release-bad` | rst_n's recovery and removal at the synchronizer from the ports' reference in func mode at every corner, with what a release at the edge itself would leave; and the check failing on a copy of the constraints that bounds rst_n by one period (run 40) |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
-| `make bench`, `make bench-sizes`, `make xcheck` | the testbench's fifteen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
+| `make bench`, `make bench-sizes`, `make xcheck` | the testbench's seventeen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
-| `make eco-route`, `make eco-report`, `make eco-wiring`, `make eco-masks`, `make eco-checks` | release 2.2's ECO in build/frc_eco2/: the map checked and estimated (`make eco-spares`, seen failing with `make eco-spares-bad`), the edit of release 2.1's database, the changed nets routed alone and spliced back, each changed net's slew and the clear strobe's slack on the extracted layout, the wiring comparison with release 2.1, the masks that respin, and the own checks and views of both grades on the ECO layout |
-| `make eco-signoff-run-1100`, `make eco-signoff-run`, `make eco-ci` | sign-off of the ECO levels, whole or (CI) lock, design and bench; `make eco-bench`, `make eco-bench-old` and `make eco-model-test` run the patched bench on the patched RTL, the patched bench on release 2.1's RTL (its binning run must fail alone), and the patched model's self-test |
+| `make eco-route`, `make eco-report`, `make eco-wiring`, `make eco-masks`, `make eco-checks` | at commit 273fc52, where the Makefile includes tools/eco.mk: release 2.2's ECO in build/frc_eco2/: the map checked and estimated (`make eco-spares`, seen failing with `make eco-spares-bad`), the edit of release 2.1's database, the changed nets routed alone and spliced back, each changed net's slew and the clear strobe's slack on the extracted layout, the wiring comparison with release 2.1, the masks that respin, and the own checks and views of both grades on the ECO layout |
+| `make eco-signoff-run-1100`, `make eco-signoff-run`, `make eco-ci` | at commit 273fc52: sign-off of the ECO levels, whole or (CI) lock, design and bench; `make eco-bench`, `make eco-bench-old` and `make eco-model-test` run the patched bench on the patched RTL, the patched bench on release 2.1's RTL (its binning run must fail alone), and the patched model's self-test |
 | `make w256-STAGE`, `make w256-gds` | any stage of the block's flow for FRC-W with its own set-up, synthesis script, floorplan (FRC_W_ARRANGEMENT, default `over`), grid and floorplan check, in build/frc_w256/ |
 | `make w256-signoff-run`, `make w256-own-checks`, `make w256-macro-power` | FRC-W's whole sign-off run; its scan shift, four-state checks, clock and cell checks, floorplan check and its bad copies, spare reach and hand-off views (build/handoff_w256/); the macro power of sign-off's IR run, with `-bad` seen failing |
 | `make w256-floorplan-bad`, `make w256-read-nets`, `make w256-congestion` | the floorplan stopping on a row that reaches the keep-out; every macro read net's slew on the global routes; the congestion picture of a trial |
 | `make comparison`, `make compare-builds` | the block closed at 1.0 GHz in build/frc_1000 (`make base1000-STAGE`), its checks and sign-off's figure groups, and the table against FRC-W (build/compare_builds.rst, run 36) |
-| `make compare-views`, `make compare-views-bad` | release 2.2's hand-off views against release 2.1's at both grades, and the comparison seen failing on hand-edited copies (run 32) |
-| `make eco-bench-faults` | the patched bench's binning run on each faulty copy of the patched RTL in eco/faults, each failing with its own message (run 35) |
-| `make eco-bench-faults-sizes` | the same faulty copies at 8, 10 and 12 contexts (about 40 minutes, one thread; not in `make signoff` or CI); `make eco-bench-faults-sizes-bad` sees it fail on a copy that changes only a comment (run 39) |
+| `make compare-views`, `make compare-views-bad` | two sets of hand-off views compared at both grades (release 2.2's against release 2.1's in run 32), and the comparison seen failing on hand-edited copies |
+| `make eco-bench-faults` | at commit 273fc52: the patched bench's binning run on each faulty copy of the patched RTL in eco/faults, each failing with its own message (run 35) |
+| `make eco-bench-faults-sizes` | at commit 273fc52: the same faulty copies at 8, 10 and 12 contexts (about 40 minutes, one thread; not in `make signoff` or CI); `make eco-bench-faults-sizes-bad` sees it fail on a copy that changes only a comment (run 39) |
 | `make model`, `make model-fault`, `make model-test` | the two protocol models (outside CI), the message model's drain check on a planted fault, and the reference model's self-test |
-| `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided (outside CI) |
+| `make proofs` | the equivalence proofs of mutants that sign-off leaves undecided, and the synchronizer's proofs with `first_stage_held` (outside CI) |
 
 build/ is meant to be a link to a cache folder, and every result is rebuilt
 from committed files. Every layout stage, the GDS merge and the extraction
