@@ -161,6 +161,9 @@ the constraints that bounds rst_n by one period::
     reset_release: FAIL no removal check from rst_n at u_reset_sync.stage1$_DFF_PN1_
     reset_release: FAIL no removal check from rst_n at u_reset_sync.stage2$_DFF_PN1_
 
+CI (``.ci/run``, with the bench's seventeen runs now in its RTL lane) passed
+on a clean clone of 5574df1 with an empty HOME, alone, in 10 min 33 s.
+
 Not run here: a clean checkout of the head with the release bars, so the
 head is not a release. The layout picture (runs/frc_layout.png,
 runs/frc_w256_layout.png) and the congestion picture were drawn again

@@ -44,7 +44,9 @@ Run 40 (runs/r40_egress_turns_reset_release.rst) ran `make signoff` with
 `--record` at the three levels on commit 14fd07f: `frc_1100`, `frc` and
 `frc_w256` gave **SIGNOFF PASS** (28 passed each, with the record written), and every own step passed.
 The head is not a release; release 3.0 stays the release of record until a
-clean checkout of the head passes with the release bars. The figures:
+clean checkout of the head passes with the release bars. CI passed on
+5574df1, the head less this sentence, in 10 min 33 s (`.ci/run` on a clean
+clone with an empty HOME, alone). The figures:
 
 | target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
 |---|---|---|---|---|---|
