@@ -296,9 +296,9 @@ with every own step passing, including the bench's seventeen runs, the rst_n
 release check and its failing case, and FRC-W's clock slew after the split
 of its widest leaf tree nets. It is not signed off as a release: no clean
 checkout of it has run with the release bars yet. signoff/pending holds one
-row of the project's own, `reset_release_early`: a release of `rst_n` less
-than 100 ps after a clk edge may be taken at that edge, one edge before the
-edge 1 that the interface first stated, because removal from a release at
+row of the project's own, `reset_release_early`: a release of `rst_n`
+within 100 ps of a rising edge of clk, before or after it, may be taken at
+that edge, one edge before edge 1, because removal from a release at
 the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS; the interface and the integration
 notes now state the accept edge to within one edge and that the ISP presents
 no credit before edge 4.
@@ -382,8 +382,9 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   Between registers the head has 17.4 ps, where the flow aims at 20 ps.
   Release 2.1's layout had 21.3 ps between registers and no check on
   `rst_n` (run 28).
-- A release of `rst_n` less than 100 ps after a clk edge may be taken at
-  that edge (signoff/pending, `reset_release_early`): removal from a release
+- A release of `rst_n` within 100 ps of a rising edge of clk, before or
+  after it, may be taken at that edge, one edge before edge 1
+  (signoff/pending, `reset_release_early`): removal from a release
   at the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS, so the interface states the
   accept edge to within one edge.
 - `egress_turn` and `stall_turn` are extra runs for sign-off, whose design
