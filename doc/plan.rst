@@ -741,15 +741,23 @@ The egress scheduler used to leave the current context out of arbitration
 until its packet had ended, and to drop a registered winner whose read
 waited for a full write queue (review rows L1 and L2). The current context
 now takes part while its packet ends, with a second complete packet or
-with words beyond the last one it has to read. Its credit flag is taken
-two reads before its next packet can start, so it holds two credits back.
-Its read pointer is written back only at the packet's end, so it never
-starts through the winner path; it continues from the read holding point
-instead, as the continuation of short packets already did, and also when
-nothing was read ahead. A winner registered in a continuation's own cycle
-counted the packet that ended there and is not trusted for a packet beyond
-the words read ahead. The registered winner is left out of the next
-arbitration only when it really starts, with no stall.
+with words beyond the last one it has to read. A pending early end does not
+keep it out when a second packet is complete: no packet enters the ring
+behind an early end, so the current packet is then not the early-ended one.
+Its credits for the next packet are known only as its packet ends, because
+a short packet's length comes back with its header, so the arbitration
+registers two winners, one with the current context and one without it.
+As the packet ends, the current context follows on when its credits cover
+its next packet (the words read ahead counted), and the second winner
+starts otherwise, so no credit is held back (rows L4 to L6). The current
+context's read pointer is written back only at the packet's end, so it
+never starts through the winner path while in a packet. It continues from
+the read holding point instead, as the continuation of short packets
+already did, also when nothing was read ahead. A win taken in a
+continuation's own cycle counted the packet that ended there, so after a
+continuation the context follows on only with a complete next packet or
+when no complete packet waits elsewhere. The registered winner is left out
+of the next arbitration only when it really starts, with no stall.
 
 ``rst_n`` gets an input delay of the period less 100 ps and of 100 ps
 from the ports' reference, so that recovery and removal at the first

@@ -4,7 +4,9 @@
 // least MAX_PACKET credits, complete packets first, and registered, so a
 // packet starts one cycle after the arbitration that saw its header. The
 // context on the egress competes with its next packet while its current one
-// ends, so it can follow on without a lost read cycle. Within a
+// ends, before its credits for that packet are known, so a second winner
+// without it is registered beside the first. Its credits are checked as the
+// packet ends, and the second winner starts when they fall short. Within a
 // packet we issue one read a cycle while words are visible and credits last.
 // The length is only known when the header reaches the read holding register,
 // two reads later, so a packet of up to three words may have been over-read:
@@ -102,7 +104,6 @@ module frc_egress_sched
   logic [INDEX_BITS-1:0]      read_pointer [N];
   logic [7:0]                 read_pointer_row [N];
   logic [N-1:0]               credits_enough;
-  logic [N-1:0]               credits_ahead;
 
   logic [N-1:0] has_words;
   logic [N-1:0] has_credit;
@@ -134,10 +135,15 @@ module frc_egress_sched
   logic [LENGTH_BITS-1:0] remaining;
   logic                   remaining_one;
 
-  // registered winner
+  // registered winners, the second without the current context
   logic                   winner_valid;
   logic [3:0]             winner;
   logic [N-1:0]           winner_hot;
+  logic                   winner_from_current;
+  logic                   other_valid;
+  logic [3:0]             other;
+  logic [N-1:0]           other_hot;
+  logic                   other_complete;
   logic [3:0]             round_robin_last;
 
   // issued reads, one stage per bank pipeline stage
@@ -202,10 +208,13 @@ module frc_egress_sched
   logic current_credit;
   logic current_early;
   logic current_in_flight;
+  logic current_next_complete;
+  logic [N-1:0] next_complete;
 
   assign current_words = |(has_words & current_hot);
   assign current_credit = |(has_credit & current_hot);
   assign current_early = |(early_pending & current_hot);
+  assign current_next_complete = |(next_complete & current_hot);
   assign current_in_flight = (stage0_live & (stage0_context == current))
                            | (stage1_live & (stage1_context == current))
                            | (stage2_live & (stage2_context == current));
@@ -241,25 +250,31 @@ module frc_egress_sched
   assign cover_two = (current_credits + ISP_CREDIT_BITS'(2)) >= current_limit;
   assign read_ahead = issued - 2'(summary_length);
 
-  // The current context may itself be the registered winner. Its read
-  // pointer is only written back as the packet ends, so it never starts
-  // through the winner path while in a packet; it continues from the read
-  // holding point instead, also when nothing was read ahead. A winner taken
-  // in a continuation's cycle still counted the packet that ended there, so
-  // it does not vouch for a packet beyond the words read ahead.
+  // The current context continues from the read holding point when it won,
+  // or when nobody did, since its read pointer is only written back as the
+  // packet ends. A win taken in a continuation's own cycle counted the packet
+  // that ended there, so the next packet must be complete itself or no
+  // complete packet may wait elsewhere. With an early end pending the
+  // current packet is not the early-ended one only when a second packet is
+  // complete, as no packet enters behind an early end.
   logic winner_current;
-  logic converted;
+  logic follow_cover;
+  logic early_done;
+
+  assign early_done = in_packet & early_clear_valid & (early_clear_context == current);
 
   assign winner_current = in_packet & |(winner_hot & current_hot);
-  assign convert = short_done & ~stall & ~current_early
-                 & (((~winner_valid | winner_current)
-                     & (((read_ahead == 2'd1) & cover_one) | ((read_ahead == 2'd2) & cover_two)))
-                    | (winner_current & ~converted & (read_ahead == 2'd0) & cover_zero));
+  assign follow_cover = ((read_ahead == 2'd0) & cover_zero & current_words & current_credit)
+                      | ((read_ahead == 2'd1) & cover_one)
+                      | ((read_ahead == 2'd2) & cover_two);
+  assign convert = short_done & ~stall & ~early_done & follow_cover
+                 & (~current_early | current_next_complete)
+                 & (~winner_valid | winner_current)
+                 & (current_next_complete | ~other_complete);
   assign ahead0 = stage0_live & (stage0_context == current) & (LENGTH_BITS'(stage0_position) >= summary_length);
   assign ahead1 = stage1_live & (stage1_context == current) & (LENGTH_BITS'(stage1_position) >= summary_length);
 
   // issue decision
-  logic early_done;
   logic closing_now;
   logic issue_current;
   logic start_now;
@@ -267,31 +282,47 @@ module frc_egress_sched
   logic last_now;
   logic packet_end;
 
-  assign early_done = in_packet & early_clear_valid & (early_clear_context == current);
+  // The winner taken from the current context starts only with its credits
+  // in hand, otherwise the second winner does. As the short packet ends, the
+  // second winner starts when the current context won but does not continue.
+  logic winner_ok;
+  logic select_other;
+  logic candidate_valid;
+  logic fresh_start;
+
+  assign winner_ok = ~winner_from_current | |(winner_hot & credits_enough);
+  assign select_other = in_packet ? winner_current : ~winner_ok;
+  assign candidate_valid = select_other ? other_valid : winner_valid;
+  assign fresh_start = ~in_packet & candidate_valid & ~stall;
 
   // The recorded word has left without its tlast, so the packet is closed.
   assign closing_now = in_packet & length_known & current_early & ~current_words & ~current_in_flight
                      & current_credit & ~early_done & ~stall;
 
   assign issue_current = in_packet & (~short_done | convert) & ~early_done & current_words & current_credit & ~stall;
-  assign start_now = (~in_packet | (short_done & ~winner_current)) & winner_valid & ~stall;
+  assign start_now = fresh_start | (short_done & ~convert & candidate_valid & ~stall);
   assign issue_read = issue_current | start_now;
 
   assign last_now = short_last | (length_known & remaining_one);
   assign packet_end = short_done | early_done | closing_now | (issue_current & last_now);
 
-  // winner pointers
+  // candidate pointers
+  logic [3:0]            candidate;
+  logic [N-1:0]          candidate_hot;
   logic [INDEX_BITS-1:0] winner_pointer;
   logic [7:0]            winner_row;
   logic [7:0]            winner_base;
   logic [1:0]            winner_bank;
+
+  assign candidate = select_other ? other : winner;
+  assign candidate_hot = select_other ? other_hot : winner_hot;
 
   always_comb begin
     winner_pointer = '0;
     winner_row = '0;
     winner_bank = '0;
     for (int c = 0; c < N; c++) begin
-      if (winner_hot[c]) begin
+      if (candidate_hot[c]) begin
         winner_pointer = winner_pointer | read_pointer[c];
         winner_row = winner_row | read_pointer_row[c];
         winner_bank = winner_bank | 2'(read_pointer[c][1:0] + 2'(c));
@@ -299,7 +330,7 @@ module frc_egress_sched
     end
   end
 
-  assign winner_base = context_base(winner);
+  assign winner_base = context_base(candidate);
 
   // issue
   logic [INDEX_BITS-1:0] issue_pointer;
@@ -309,7 +340,7 @@ module frc_egress_sched
 
   assign issue_pointer = start_now ? winner_pointer : current_pointer;
   assign issue_row = start_now ? winner_row : current_row;
-  assign issue_hot = issue_read ? (start_now ? winner_hot : current_hot) : '0;
+  assign issue_hot = issue_read ? (start_now ? candidate_hot : current_hot) : '0;
 
   // Word i of context c sits in bank (i + c) mod 4. The current bank is kept in
   // a register beside its pointer and the winner's offset is a constant per
@@ -383,7 +414,6 @@ module frc_egress_sched
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      converted <= 1'b0;
       in_packet <= 1'b0;
       current <= 4'd0;
       current_hot <= '0;
@@ -397,7 +427,6 @@ module frc_egress_sched
       remaining <= '0;
       remaining_one <= 1'b0;
     end else begin
-      converted <= convert;
       remaining <= remaining_next;
       remaining_one <= remaining_one_next;
       current_pointer <= current_pointer_next;
@@ -405,8 +434,8 @@ module frc_egress_sched
       current_bank <= current_bank_next;
       if (start_now) begin
         in_packet <= 1'b1;
-        current <= winner;
-        current_hot <= winner_hot;
+        current <= candidate;
+        current_hot <= candidate_hot;
         current_base <= winner_base;
         header_pointer <= winner_pointer;
         position <= COUNT_BITS'(1);
@@ -463,7 +492,7 @@ module frc_egress_sched
         stage0_access <= issue_read;
         stage0_live <= issue_read | closing_now;
         stage0_closing <= closing_now;
-        stage0_context <= (start_now ? winner : current);
+        stage0_context <= (start_now ? candidate : current);
         stage0_index <= issue_pointer;
         stage0_bank <= issue_bank;
         stage0_position <= start_now ? '0 : issue_position;
@@ -522,7 +551,6 @@ module frc_egress_sched
         visible_words[c] <= '0;
         complete_packets[c] <= '0;
         credits_enough[c] <= 1'b0;
-        credits_ahead[c] <= 1'b0;
       end else begin
         credits[c] <= credits_step[credits_select];
         visible_words[c] <= words_step[words_select];
@@ -534,9 +562,6 @@ module frc_egress_sched
         end else begin
           credits_enough[c] <= credits[c] >= credits_limit;
         end
-        // The current context's next packet may start two reads after the
-        // flag was taken, so it holds two credits back.
-        credits_ahead[c] <= {1'b0, credits[c]} > {1'b0, credits_limit} + 1'b1;
       end
     end
 
@@ -559,45 +584,57 @@ module frc_egress_sched
 
   // arbitration
   logic [N-1:0] excluded;
-  logic [N-1:0] next_complete;
   logic [N-1:0] next_visible;
   logic [N-1:0] eligible;
   logic [N-1:0] preferred;
   logic [N-1:0] request;
-  logic [N-1:0] request_upper;
+  logic [N-1:0] other_eligible;
+  logic [N-1:0] other_preferred;
+  logic [N-1:0] other_request;
+  logic [N-1:0] current_mask;
   logic [3:0]   pick;
+  logic [3:0]   other_pick;
+
+  function automatic logic [3:0] round_robin(input logic [N-1:0] request_in, input logic [3:0] last);
+    logic [3:0] chosen;
+    chosen = '0;
+    for (int c = N - 1; c >= 0; c--) begin
+      if (request_in[c]) begin
+        chosen = 4'(c);
+      end
+    end
+    for (int c = N - 1; c >= 0; c--) begin
+      if (request_in[c] && (4'(c) > last)) begin
+        chosen = 4'(c);
+      end
+    end
+    return chosen;
+  endfunction
 
   // The current context competes only with a packet after its current one:
-  // a second complete packet, or words beyond the last one left to read.
-  // A winner that waits behind a full write queue stays in the round robin.
+  // a second complete packet, or words beyond the last one left to read. Its
+  // credits are checked as the packet ends. A winner that waits behind a
+  // full write queue stays in the round robin.
   always_comb begin
-    excluded = (winner_valid & ~in_packet & ~stall) ? winner_hot : '0;
+    excluded = fresh_start ? candidate_hot : '0;
+    current_mask = in_packet ? current_hot : '0;
     for (int c = 0; c < N; c++) begin
       next_complete[c] = complete_packets[c][COUNT_BITS-1:1] != '0;
       next_visible[c] = length_known & remaining_one & (visible_words[c][COUNT_BITS-1:1] != '0);
-      if (in_packet && current_hot[c]) begin
-        eligible[c] = ~early_pending[c] & credits_ahead[c] & (next_complete[c] | next_visible[c]);
-        preferred[c] = eligible[c] & next_complete[c];
+      if (current_mask[c]) begin
+        eligible[c] = next_complete[c] | (~early_pending[c] & next_visible[c]);
+        preferred[c] = next_complete[c];
       end else begin
         eligible[c] = (has_words[c] | write_here[c]) & credits_enough[c] & ~excluded[c];
         preferred[c] = eligible[c] & (has_complete[c] | last_here[c]);
       end
     end
     request = (|preferred) ? preferred : eligible;
-    for (int c = 0; c < N; c++) begin
-      request_upper[c] = request[c] & (4'(c) > round_robin_last);
-    end
-    pick = '0;
-    for (int c = N - 1; c >= 0; c--) begin
-      if (request[c]) begin
-        pick = 4'(c);
-      end
-    end
-    for (int c = N - 1; c >= 0; c--) begin
-      if (request_upper[c]) begin
-        pick = 4'(c);
-      end
-    end
+    other_eligible = eligible & ~current_mask;
+    other_preferred = preferred & ~current_mask;
+    other_request = (|other_preferred) ? other_preferred : other_eligible;
+    pick = round_robin(request, round_robin_last);
+    other_pick = round_robin(other_request, round_robin_last);
   end
 
   always_ff @(posedge clk) begin
@@ -605,15 +642,25 @@ module frc_egress_sched
       winner_valid <= 1'b0;
       winner <= 4'd0;
       winner_hot <= '0;
+      winner_from_current <= 1'b0;
+      other_valid <= 1'b0;
+      other <= 4'd0;
+      other_hot <= '0;
+      other_complete <= 1'b0;
       round_robin_last <= 4'(N - 1);
     end else begin
       winner_valid <= |request;
       winner <= pick;
+      winner_from_current <= |(request & current_mask) & |(current_mask & (N'(1) << pick));
+      other_valid <= |other_request;
+      other <= other_pick;
+      other_complete <= |other_preferred;
       for (int c = 0; c < N; c++) begin
         winner_hot[c] <= (|request) & (pick == 4'(c));
+        other_hot[c] <= (|other_request) & (other_pick == 4'(c));
       end
       if (start_now) begin
-        round_robin_last <= winner;
+        round_robin_last <= candidate;
       end
     end
   end

@@ -19,7 +19,28 @@ module frc_reset_sync (
     end
   end
 
-  // In test mode the port drives the reset directly, so it is controllable.
-  assign reset = scan_mode ? ~reset_n : stage2;
+  // In test mode the port drives the reset directly, so it is controllable. The select is
+  // built from kit cells because synthesis otherwise may fold reset_n into logic that is
+  // redundant under scan_mode low, which case analysis cannot see through.
+  logic reset_from_port;
+  logic functional;
+
+  INVx2_ASAP7_75t_R u_port_inverter (
+    .A(reset_n),
+    .Y(reset_from_port)
+  );
+
+  INVx2_ASAP7_75t_R u_mode_inverter (
+    .A(scan_mode),
+    .Y(functional)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(reset_from_port),
+    .A2(scan_mode),
+    .B1(stage2),
+    .B2(functional),
+    .Y (reset)
+  );
 
 endmodule
