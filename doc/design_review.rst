@@ -701,3 +701,43 @@ both levels.
      - sign-off recovery and removal at every corner; ``make
        check-reset-release`` and its failing case; the proof
        ``first_stage_held`` and its failing mutant (run 40)
+   * - L4
+     - The context on the egress needed two credits beyond MAX_PACKET to
+       take part, taken a cycle late. After a one-beat packet that left it
+       MAX_PACKET or MAX_PACKET + 1 credits, its complete line lost to an
+       arriving line of another context, which then held the egress at its
+       arrival rate.
+     - high
+     - The current context takes part without a credit flag, and a second
+       winner without it is registered. As the packet ends, its credits
+       for the next packet are checked with the words read ahead counted,
+       and the second winner starts when they fall short.
+     - bench run ``credit_turn`` at 6, 8, 10 and 12 contexts and on FRC-W,
+       failing on release 3.0's RTL (run 41)
+   * - L5
+     - A pending early end of a later packet kept the context on the
+       egress out of arbitration, so an arriving line of another context
+       went ahead of its complete packets.
+     - medium
+     - No packet enters behind an early end, so the current packet is the
+       early-ended one only when no second packet is complete. Only then
+       is the context left out.
+     - bench run ``early_turn`` (run 41)
+   * - L6
+     - A three-beat packet that followed a kept read-ahead was followed
+       by an idle cycle, because the win registered in the continuation's
+       cycle was not trusted for the packet after it.
+     - medium
+     - That packet follows on when it is complete itself, or when no
+       complete packet waits elsewhere.
+     - bench run ``follow_on``, every run of three lengths from 1 to 7
+       beats (run 41)
+   * - L7
+     - An early-ended packet ended only when the egress had sent its
+       recorded word, so the next packet came four idle cycles later.
+     - low
+     - The early-ended packet ends when its recorded word, the last word
+       of its context, is read, or once nothing is left to read after a
+       continuation (one idle cycle).
+     - bench run ``early_turn``, whose gap check failed at four idle
+       cycles (run 41)

@@ -108,12 +108,15 @@ module frc_egress_sched
   logic [N-1:0] has_words;
   logic [N-1:0] has_credit;
   logic [N-1:0] has_complete;
+  logic [N-1:0] next_complete;
+  logic [N-1:0] one_word;
   logic [N-1:0] write_here;
   logic [N-1:0] last_here;
   logic [N-1:0] close_here;
 
   for (genvar c = 0; c < N; c++) begin : g_flags
     assign has_words[c] = visible_words[c] != '0;
+    assign one_word[c] = visible_words[c] == COUNT_BITS'(1);
     assign has_credit[c] = credits[c] != '0;
     assign has_complete[c] = complete_packets[c] != '0;
     assign write_here[c] = ring_write_valid & (ring_write_context == 4'(c));
@@ -209,12 +212,13 @@ module frc_egress_sched
   logic current_early;
   logic current_in_flight;
   logic current_next_complete;
-  logic [N-1:0] next_complete;
+  logic current_one_word;
 
   assign current_words = |(has_words & current_hot);
   assign current_credit = |(has_credit & current_hot);
   assign current_early = |(early_pending & current_hot);
   assign current_next_complete = |(next_complete & current_hot);
+  assign current_one_word = |(one_word & current_hot);
   assign current_in_flight = (stage0_live & (stage0_context == current))
                            | (stage1_live & (stage1_context == current))
                            | (stage2_live & (stage2_context == current));
@@ -295,16 +299,31 @@ module frc_egress_sched
   assign candidate_valid = select_other ? other_valid : winner_valid;
   assign fresh_start = ~in_packet & candidate_valid & ~stall;
 
+  // No packet enters behind an early end, so the early-ended packet is the
+  // current one when no second packet is complete, and its recorded word is
+  // the last word of the context. The egress marks that word, so the packet
+  // ends as the word is read, not when it leaves. When it was read ahead in a
+  // continuation, the packet ends once nothing is left to read, and the next
+  // one starts in that cycle, as after a short packet.
+  logic early_current;
+  logic early_last;
+  logic early_drained;
+
+  assign early_current = current_early & ~current_next_complete;
+  assign early_last = early_current & current_one_word;
+  assign early_drained = in_packet & early_current & ~current_words & current_in_flight;
+
   // The recorded word has left without its tlast, so the packet is closed.
   assign closing_now = in_packet & length_known & current_early & ~current_words & ~current_in_flight
                      & current_credit & ~early_done & ~stall;
 
   assign issue_current = in_packet & (~short_done | convert) & ~early_done & current_words & current_credit & ~stall;
-  assign start_now = fresh_start | (short_done & ~convert & candidate_valid & ~stall);
+  assign start_now = fresh_start | (((short_done & ~convert) | early_drained) & candidate_valid & ~stall);
   assign issue_read = issue_current | start_now;
 
   assign last_now = short_last | (length_known & remaining_one);
-  assign packet_end = short_done | early_done | closing_now | (issue_current & last_now);
+  assign packet_end = short_done | early_done | closing_now | early_drained
+                    | (issue_current & (last_now | early_last));
 
   // candidate pointers
   logic [3:0]            candidate;

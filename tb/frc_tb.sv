@@ -341,6 +341,8 @@ module frc_tb;
   int next_pkt;
   int starts;
   int start_ctx;
+  int start_pkt = -1;
+  int start_ingest = -1;
 
   // edge at which each packet's last word or early end was sampled, by packet number
   localparam int PKT_SLOTS = 4096;
@@ -1464,6 +1466,8 @@ module frc_tb;
       if (w.head) check_preference(t, c, w.pkt);
       starts++;
       start_ctx = c;
+      start_pkt = w.pkt;
+      start_ingest = w.ingest;
     end
     have = isp_at(c, t - 1) - sent_cum[c];
     if (have < 1) fail($sformatf("egress beat of context %0d without an egress credit", c));
@@ -4384,6 +4388,14 @@ module frc_tb;
   int mon_ctx [$];
   int mon_beats [$];
   int mon_end [$];
+  // the packet's number, and when it ended, the same context's next packet (-1 if none was in the
+  // ring) and the egress credits that context held, FOLLOW_CREDIT_LAG edges before the end, less
+  // every beat sent up to the end
+  int mon_pkt [$];
+  int mon_head_in [$];
+  int mon_next_pkt [$];
+  int mon_next_have [$];
+  localparam int FOLLOW_CREDIT_LAG = 8;
 
   // round robin of complete packets, checked at every header while turn_on is set
   bit turn_on = 1'b0;
@@ -4400,6 +4412,10 @@ module frc_tb;
     mon_ctx.delete();
     mon_beats.delete();
     mon_end.delete();
+    mon_pkt.delete();
+    mon_head_in.delete();
+    mon_next_pkt.delete();
+    mon_next_have.delete();
   endfunction
 
   // Complete packets of eligible contexts are served round robin (FRC interface, Egress). Context x
@@ -4446,12 +4462,20 @@ module frc_tb;
         mon_ctx.push_back(c);
         mon_beats.push_back(0);
         mon_end.push_back(-1);
+        mon_pkt.push_back(start_pkt);
+        mon_head_in.push_back(start_ingest);
+        mon_next_pkt.push_back(-1);
+        mon_next_have.push_back(0);
       end
     end
     i = mon_start.size() - 1;
     if (mon_on && i >= 0 && mon_end[i] < 0) begin
       mon_beats[i] = mon_beats[i] + 1;
-      if (m_last) mon_end[i] = t;
+      if (m_last) begin
+        mon_end[i] = t;
+        if (c < N && eq[c].size() > 0 && eq[c][0].head) mon_next_pkt[i] = eq[c][0].pkt;
+        if (c < N) mon_next_have[i] = isp_at(c, t - FOLLOW_CREDIT_LAG) - sent_cum[c];
+      end
     end
     mon_open = !m_last;
   endtask
@@ -4751,6 +4775,452 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // follow-on turns of the context on the egress
+  // ------------------------------------------------------------------
+
+  // The context on the egress takes part with its next packet while its current one ends, and
+  // complete packets go before one still arriving (FRC interface, Egress). When monitor packet i
+  // ended, its context's next packet had been complete for RIVAL_WAIT edges and the credits left
+  // covered mp, so the next start must be that packet, or another context's complete one.
+  function automatic bit follow_due(int i, int mp);
+    return mon_next_pkt[i] >= 0 && done_edge(mon_next_pkt[i]) <= mon_end[i] - RIVAL_WAIT && mon_next_have[i] >= mp;
+  endfunction
+
+  // packet i of the monitor was still arriving START_LEAD edges before its header left
+  function automatic bit mon_arriving(int i);
+    return done_edge(mon_pkt[i]) > mon_start[i] - START_LEAD;
+  endfunction
+
+  function automatic string done_text(int p);
+    if (done_edge(p) >= (1 << 30)) return "not yet sampled";
+    return $sformatf("sampled at edge %0d", done_edge(p));
+  endfunction
+
+  // Packet i must follow packet i-1 as the rule above says. ok is cleared when it does not.
+  task automatic follow_check(string run, string name, int i, int mp, output bit ok);
+    int a = mon_ctx[i - 1];
+    int later = -1;
+    string left = "had not left when the run ended";
+    ok = 1'b1;
+    if (!follow_due(i - 1, mp) || mon_ctx[i] == a || !mon_arriving(i)) return;
+    ok = 1'b0;
+    for (int j = i + 1; j < mon_start.size() && later < 0; j++) if (mon_pkt[j] == mon_next_pkt[i - 1]) later = j;
+    if (later >= 0) left = $sformatf("left only as packet %0d, header on m_axis after edge %0d", later, mon_start[later]);
+    fail($sformatf("%s %s: after packet %0d (%s) the egress started packet %0d, the still arriving line of context %0d (header on m_axis after edge %0d, its last beat %s), while the next packet of context %0d, complete since its last beat was sampled at edge %0d, held %0d egress credits against MAX_PACKET %0d and %s; the context on the egress takes part with its next packet while its current one ends, and a packet still arriving starts in cut-through only when no complete one waits (FRC interface, Egress)",
+                   run, name, i - 1, mon_text(i - 1), i, mon_ctx[i], mon_start[i], done_text(mon_pkt[i]), a,
+                   done_edge(mon_next_pkt[i - 1]), mon_next_have[i - 1], mp, left));
+  endtask
+
+  function automatic string cost_rule(int beats);
+    if (beats <= 2) return "a packet of one or two beats costs the egress up to two idle cycles";
+    return "a packet of three or more beats costs the egress none";
+  endfunction
+
+  // Up to two idle cycles after a packet of one or two beats, none after a longer one (Egress).
+  // Checked where packet i's header was sampled early enough to leave in cut-through (8 cycles,
+  // FRC interface, Latency) right after those idle cycles.
+  task automatic turn_gap(string run, string name, int i);
+    int limit = (mon_beats[i - 1] <= 2) ? 2 : 0;
+    if (mon_head_in[i] + 8 > mon_end[i - 1] + 1 + limit) return;
+    if (mon_idle(i) > limit)
+      fail($sformatf("%s %s: %s on m_axis between packet %0d (%s) and packet %0d (%s, header sampled at edge %0d), at most %0d: %s (FRC interface, Egress)",
+                     run, name, count_of(mon_idle(i), "idle cycle"), i - 1, mon_text(i - 1), i, mon_text(i), mon_head_in[i],
+                     limit, cost_rule(mon_beats[i - 1])));
+  endtask
+
+  task automatic list_packets(string run, string name);
+    for (int i = 0; i < mon_start.size(); i++) $display("%s %s: packet %0d: %s", run, name, i, mon_text(i));
+  endtask
+
+  // wait until the sender and the egress are idle, giving context a `topup` egress credits once
+  // context s has sent a whole packet
+  task automatic follow_settle(int a, int topup, int s, int limit);
+    int n = 0;
+    bit given = topup <= 0;
+    while (!(sender_idle() && egress_idle()) && n < limit) begin
+      if (!given && mon_ended(s)) begin
+        isp_owed[a] += topup;
+        given = 1'b1;
+      end
+      step();
+      n++;
+    end
+    steps(2);
+    mon_on = 1'b0;
+    if (!(sender_idle() && egress_idle())) fail($sformatf("bench: egress not idle after %0d cycles", limit));
+  endtask
+
+  // credit_turn: context CT_A holds a frame start and a complete line of 20 pixel beats, held by
+  // a MAX_PACKET of 4R. A write of MAX_PACKET CT_MP releases them, and a line of context CT_S, 22
+  // pixel beats one every fourth edge, starts right after the write. After the one-beat frame
+  // start CT_A holds CT_MP + extra credits: with extra >= 0 its line must follow at once, ahead of
+  // the arriving line; with extra = -1 it must wait for a credit, and the arriving line goes.
+  localparam int CT_A = 4;
+  localparam int CT_S = 1;
+  localparam int CT_MP = 21;
+  localparam int CT_SLOW_MP = 23;
+  int ct_contested [4] = '{0, 0, 0, 0};
+  int ct_first [4] = '{0, 0, 0, 0};
+
+  function automatic string extra_text(int extra);
+    if (extra == 0) return "exactly MAX_PACKET";
+    if (extra > 0) return $sformatf("MAX_PACKET + %0d", extra);
+    return $sformatf("MAX_PACKET - %0d", -extra);
+  endfunction
+
+  task automatic credit_turn_case(int extra, int delay);
+    int a = CT_A;
+    int s = CT_S;
+    int left = CT_MP + extra;
+    bit contested;
+    string name = $sformatf("(context %0d: %0d egress credits after its frame start, %s for MAX_PACKET %0d; header of context %0d sampled %s after the write)",
+                            a, left, extra_text(extra), CT_MP, s, count_of(delay + 1, "edge"));
+    for (int t = 5; t < 8; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+
+    // the frame start and the line wait in the ring of context CT_A
+    if (max_packet[a] != RING) begin
+      cfg_write(a, A_MAXPKT, RING);
+      wait_sent(100);
+      steps(CONFIG_SETTLE);
+    end
+    hold_credits(a, left + 1);
+    build_marker(a, T_FS, 1);
+    commit(-1, M_CREDIT, 6);
+    build_line(a, 20, 1);
+    commit(-1, M_CREDIT, 6);
+    wait_sent(300);
+    steps(20);
+    if (eq[a].size() != 22 || eg_open)
+      fail($sformatf("bench: credit_turn %s: the packets of context %0d did not wait in its ring", name, a));
+
+    mon_clear();
+    mon_on = 1'b1;
+    build_write(a, A_MAXPKT, CT_MP);
+    commit(-1, M_CREDIT, 7);
+    build_line(s, 22, 2);
+    set_beat_gap(0, delay);
+    for (int k = 1; k <= 22; k++) set_beat_gap(k, 3);
+    commit(-1, M_CREDIT, 5);
+    follow_settle(a, (extra < 0) ? -extra : 0, s, 800);
+
+    if (mon_start.size() != 3) begin
+      fail($sformatf("credit_turn %s: %0d packets left the egress, 3 expected", name, mon_start.size()));
+      list_packets("credit_turn", name);
+      return;
+    end
+    if (mon_ctx[0] != a) begin
+      // The write loads a few edges after it is sampled, so the arriving line may be chosen first.
+      $display("credit_turn %s: no contest, the arriving line went first: %s; %s; %s", name, mon_text(0), mon_text(1), mon_text(2));
+      return;
+    end
+    if (mon_beats[0] != 1 || in_tag_last[5] <= mon_end[0] + 8) begin
+      fail($sformatf("bench: credit_turn %s not set up: %s, line of context %0d sampled at edges %0d..%0d",
+                     name, mon_text(0), s, in_tag_first[5], in_tag_last[5]));
+      return;
+    end
+    ct_first[extra + 1]++;
+    // The arriving header could have been on m_axis within the two idle cycles the frame start costs.
+    contested = in_tag_first[5] + 8 <= mon_end[0] + 3;
+    if (contested) ct_contested[extra + 1]++;
+    if (extra >= 0) begin
+      // The frame start left with fewer credits than 4R, so MAX_PACKET CT_MP had loaded.
+      bit ok;
+      if (!follow_due(0, CT_MP))
+        fail($sformatf("bench: credit_turn %s not set up: the line of context %0d complete at edge %0d, %0d credits after the frame start",
+                       name, a, done_edge(mon_next_pkt[0]), mon_next_have[0]));
+      else follow_check("credit_turn", name, 1, CT_MP, ok);
+      if (follow_due(0, CT_MP) && ok) begin
+        if (mon_ctx[1] != a || mon_beats[1] != 21 || mon_ctx[2] != s)
+          fail($sformatf("credit_turn %s: packets out of order: %s; %s; %s, expected context %0d's line after its frame start, then context %0d's",
+                         name, mon_text(0), mon_text(1), mon_text(2), a, s));
+        else begin
+          turn_gap("credit_turn", name, 1);
+          turn_gap("credit_turn", name, 2);
+        end
+      end
+    end else begin
+      // Without MAX_PACKET credits the complete line is not eligible (Egress), so it must not follow on.
+      if (mon_ctx[1] == a)
+        fail($sformatf("credit_turn %s: after %s the egress started %s holding %0d credits, MAX_PACKET %0d",
+                       name, mon_text(0), mon_text(1), mon_next_have[0], CT_MP));
+      else if (mon_ctx[2] != a || mon_beats[2] != 21)
+        fail($sformatf("credit_turn %s: packets out of order: %s; %s; %s", name, mon_text(0), mon_text(1), mon_text(2)));
+      else turn_gap("credit_turn", name, 1);
+    end
+    if (contested)
+      $display("credit_turn %s: write sampled at edge %0d, header of context %0d at edge %0d: %s; %s; %s", name, in_tag_first[7],
+               s, in_tag_first[5], mon_text(0), mon_text(1), mon_text(2));
+    else
+      $display("credit_turn %s: write sampled at edge %0d, header of context %0d at edge %0d, too late to compete: %s; %s; %s", name,
+               in_tag_first[7], s, in_tag_first[5], mon_text(0), mon_text(1), mon_text(2));
+  endtask
+
+  task automatic run_credit_turn();
+    int extras [4] = '{1, 0, -1, 2};
+    int delays [4] = '{0, 1, 2, 3};
+    max_edges = 20000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c == CT_A) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(CT_S, A_MAXPKT, CT_SLOW_MP);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    foreach (extras[i])
+      foreach (delays[j]) credit_turn_case(extras[i], delays[j]);
+    foreach (extras[i]) begin
+      $display("credit_turn: %s: frame start first in %0d of %0d cases, %0d of them with the arriving header in time to compete",
+               extra_text(extras[i]), ct_first[extras[i] + 1], $size(delays), ct_contested[extras[i] + 1]);
+      if (ct_contested[extras[i] + 1] == 0)
+        fail($sformatf("bench: credit_turn: no case with %s credits after the frame start had the arriving header in time to compete",
+                       extra_text(extras[i])));
+    end
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    drain(2000);
+  endtask
+
+  // early_turn: context ET_A holds a complete line of 40 pixel beats and ET_CREDITS egress
+  // credits, held by a MAX_PACKET of 4R. A write of MAX_PACKET ET_MP releases the line, and a
+  // complete line of one pixel beat and a line that ends early on its first pixel beat follow it
+  // into the ring. Then a line of context ET_S, 36 pixel beats one every fourth edge, arrives. Both
+  // short lines of ET_A are complete with their credits long before the long one ends, so they
+  // must follow it, and the arriving line go last.
+  localparam int ET_A = 4;
+  localparam int ET_S = 3;
+  localparam int ET_MP = 41;
+  localparam int ET_SLOW_MP = 37;
+  localparam int ET_CREDITS = 86;
+
+  task automatic run_early_turn();
+    int a = ET_A;
+    int s = ET_S;
+    // At N = 12 (4R = 84) ET_CREDITS would release the line under MAX_PACKET 4R, so the last
+    // credits come with the write, long before the line ends.
+    int first = (ET_CREDITS < RING) ? ET_CREDITS : RING - 1;
+    string name = $sformatf("(context %0d: a 41-beat line with %0d credits, MAX_PACKET %0d, then a 2-beat line and a line ended early at its first pixel beat)",
+                            a, ET_CREDITS, ET_MP);
+    max_edges = 6000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c == a) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(s, A_MAXPKT, ET_SLOW_MP);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    for (int t = 4; t < 8; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+    hold_credits(a, first);
+    build_line(a, 40, 1);
+    commit(-1);
+    wait_sent(300);
+    steps(20);
+    if (eq[a].size() != 41 || eg_open)
+      fail($sformatf("bench: early_turn: the line of context %0d did not wait in its ring", a));
+
+    mon_clear();
+    mon_on = 1'b1;
+    isp_owed[a] += ET_CREDITS - first;
+    build_write(a, A_MAXPKT, ET_MP);
+    commit(-1, M_CREDIT, 7);
+    build_line(a, 1, 2);
+    commit(-1, M_CREDIT, 6);
+    build_line(a, 2, 3);
+    cut_at(1);
+    commit(-1, M_CREDIT, 4);
+    build_line(s, 36, 4);
+    for (int k = 1; k <= 36; k++) set_beat_gap(k, 3);
+    commit(-1, M_CREDIT, 5);
+    follow_settle(a, 0, s, 1000);
+
+    if (mon_start.size() != 4) begin
+      fail($sformatf("early_turn %s: %0d packets left the egress, 4 expected", name, mon_start.size()));
+      list_packets("early_turn", name);
+    end else if (mon_ctx[0] != a || mon_beats[0] != 41 || !awaiting_seen(a)) begin
+      fail($sformatf("bench: early_turn %s not set up: %s first", name, mon_text(0)));
+    end else if (in_tag_first[5] + 8 > mon_end[0] || in_tag_last[5] <= mon_end[0] + 8) begin
+      fail($sformatf("bench: early_turn %s not set up: line of context %0d sampled at edges %0d..%0d, the long line ended at edge %0d",
+                     name, s, in_tag_first[5], in_tag_last[5], mon_end[0]));
+    end else begin
+      bit ok = 1'b1;
+      for (int i = 1; i < 3 && ok; i++) begin
+        if (!follow_due(i - 1, ET_MP))
+          fail($sformatf("bench: early_turn %s not set up: after %s the next packet of context %0d was complete at edge %0d with %0d credits",
+                         name, mon_text(i - 1), a, done_edge(mon_next_pkt[i - 1]), mon_next_have[i - 1]));
+        follow_check("early_turn", name, i, ET_MP, ok);
+      end
+      if (ok) begin
+        if (mon_ctx[1] != a || mon_beats[1] != 2 || mon_ctx[2] != a || mon_beats[2] != 2 || mon_ctx[3] != s)
+          fail($sformatf("early_turn %s: packets out of order: %s; %s; %s; %s, expected the two short lines of context %0d after its long one, then context %0d's line",
+                         name, mon_text(0), mon_text(1), mon_text(2), mon_text(3), a, s));
+        else
+          for (int i = 1; i < 4; i++) turn_gap("early_turn", name, i);
+      end
+    end
+    if (mon_start.size() == 4)
+      $display("early_turn: write sampled at edge %0d, early end at edge %0d: %s; %s; %s; %s", in_tag_first[7], in_tag_last[4],
+               mon_text(0), mon_text(1), mon_text(2), mon_text(3));
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    drain(2000);
+  endtask
+
+  // the early end of the cut line was recorded (its tlast word was expected on the egress)
+  function automatic bit awaiting_seen(int c);
+    return in_tag_last[4] > in_tag_first[4] && await_clear[c] > in_tag_last[4];
+  endfunction
+
+  // follow_on: context FO_CTX alone streams lines of 1 to 7 beats (header included) in an order
+  // that holds every run of FO_ORDER lengths once (a de Bruijn sequence), MAX_PACKET 7, with
+  // FO_CREDITS egress credits and the ISP returning one for each beat sent. The ring is filled
+  // first, so every next line is complete long before the egress reaches it. No idle cycle may
+  // fall after a line of three or more beats, and at most two after a shorter one.
+  localparam int FO_CTX = 5;
+
+  // how monitor packet i began, for messages
+  function automatic string before_text(int i);
+    if (i == 0) return "the first line";
+    return $sformatf("after a %0d-beat line and %s", mon_beats[i - 1], count_of(mon_idle(i), "idle cycle"));
+  endfunction
+
+  localparam int FO_MP = 7;
+  localparam int FO_ORDER = 3;
+  localparam int FO_CREDITS = 40;
+
+  task automatic run_follow_on();
+    int c = FO_CTX;
+    int k = FO_MP;
+    int windows = 1;
+    bit seen [];
+    int seq [$];
+    int w = 0;
+    int words = 0;
+    int n = 0;
+    int checked = 0;
+    int idles = 0;
+    bit released = 1'b0;
+    int covered [];
+    int misses [FO_MP + 1][FO_MP + 1];
+    int cases [FO_MP + 1][FO_MP + 1];
+    int first_miss [FO_MP + 1];
+    int missing = 0;
+    string name = $sformatf("(context %0d alone, MAX_PACKET %0d)", c, FO_MP);
+    for (int i = 0; i < FO_ORDER; i++) windows *= k;
+    seen = new[windows];
+    covered = new[windows];
+    foreach (seen[i]) begin
+      seen[i] = 1'b0;
+      covered[i] = 0;
+    end
+    for (int p = 0; p <= FO_MP; p++) begin
+      first_miss[p] = -1;
+      for (int b = 0; b <= FO_MP; b++) begin
+        misses[p][b] = 0;
+        cases[p][b] = 0;
+      end
+    end
+    // lengths 1 to 7, each run of FO_ORDER once: start with FO_ORDER ones, then take the longest
+    // length whose run has not been used yet
+    for (int i = 0; i < FO_ORDER; i++) seq.push_back(1);
+    seen[0] = 1'b1;
+    forever begin
+      bit grown = 1'b0;
+      for (int len = k; len >= 1; len--) begin
+        int v = (w * k + len - 1) % windows;
+        if (!seen[v]) begin
+          seen[v] = 1'b1;
+          w = v;
+          seq.push_back(len);
+          grown = 1'b1;
+          break;
+        end
+      end
+      if (!grown) break;
+    end
+    if (seq.size() != windows + FO_ORDER - 1)
+      fail($sformatf("bench: follow_on: %0d lines, %0d expected", seq.size(), windows + FO_ORDER - 1));
+
+    max_edges = 20000 + 8 * seq.size();
+    power_on();
+    for (int x = 0; x < contexts; x++) isp_owed[x] = (x == c) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    hold_credits(c, FO_CREDITS);
+    isp_auto[c] = 1'b1;
+
+    // The first lines fill the ring while MAX_PACKET 4R holds them, a write of MAX_PACKET 7 releases
+    // them, and the rest follow as ingress credits come back.
+    mon_clear();
+    mon_on = 1'b1;
+    foreach (seq[i]) begin
+      if (!released && words + seq[i] > RING - 8) begin
+        build_write(c, A_MAXPKT, FO_MP);
+        commit(-1);
+        released = 1'b1;
+      end
+      build_line(c, seq[i] - 1, i);
+      commit(-1);
+      words += seq[i];
+    end
+    while (!(sender_idle() && egress_idle()) && n < 10 * words + 2000) begin
+      step();
+      n++;
+    end
+    steps(2);
+    mon_on = 1'b0;
+    if (!(sender_idle() && egress_idle())) fail($sformatf("bench: follow_on: egress not idle after %0d cycles", n));
+
+    if (mon_start.size() != seq.size()) begin
+      fail($sformatf("follow_on %s: %0d packets left the egress, %0d expected", name, mon_start.size(), seq.size()));
+      return;
+    end
+    foreach (seq[i])
+      if (mon_ctx[i] != c || mon_beats[i] != seq[i]) begin
+        fail($sformatf("follow_on %s: packet %0d is %s, expected %0d beats of context %0d", name, i, mon_text(i), seq[i], c));
+        return;
+      end
+    for (int i = 1; i < seq.size(); i++) begin
+      int b = mon_beats[i - 1];
+      int p = (i >= 2) ? mon_beats[i - 2] : 0;
+      int limit = (b <= 2) ? 2 : 0;
+      if (!follow_due(i - 1, FO_MP)) continue;
+      checked++;
+      cases[p][b]++;
+      if (i >= 2) begin
+        int v = 0;
+        for (int j = i - FO_ORDER + 1; j <= i; j++) if (j >= 0) v = v * k + mon_beats[j] - 1;
+        if (i - FO_ORDER + 1 >= 0) covered[v]++;
+      end
+      if (mon_idle(i) <= limit) continue;
+      idles++;
+      misses[p][b]++;
+      if (first_miss[b] < 0) first_miss[b] = mon_end[i - 1];
+      $display("follow_on %s: %s on m_axis after the %0d-beat line of context %0d at edges %0d..%0d (%s), before the next header (%s) at edge %0d, at most %0d",
+               name, count_of(mon_idle(i), "idle cycle"), b, c, mon_start[i - 1], mon_end[i - 1], before_text(i - 1),
+               count_of(mon_beats[i], "beat"), mon_start[i], limit);
+    end
+    foreach (covered[v]) if (covered[v] == 0) missing++;
+    $display("follow_on %s: %0d lines, %0d turns checked, %0d with too many idle cycles, %0d of %0d runs of %0d lengths not checked",
+             name, seq.size(), checked, idles, missing, windows, FO_ORDER);
+    if (missing > 0) fail($sformatf("bench: follow_on: %0d runs of %0d lengths never met with the next line complete and its credits in hand", missing, FO_ORDER));
+    for (int b = 1; b <= FO_MP; b++) begin
+      string detail = "";
+      int total = 0;
+      int all = 0;
+      for (int p = 1; p <= FO_MP; p++) begin
+        total += misses[p][b];
+        all += cases[p][b];
+        if (misses[p][b] > 0) detail = {detail, $sformatf(" after a %0d-beat line %0d of %0d;", p, misses[p][b], cases[p][b])};
+      end
+      if (total > 0)
+        fail($sformatf("follow_on %s: idle cycles beyond %0d after %0d of %0d lines of %0d beats (the first after edge %0d) with the next line of the same context complete and its credits in hand:%s %s (FRC interface, Egress)",
+                       name, (b <= 2) ? 2 : 0, total, all, b, first_miss[b], detail, cost_rule(b)));
+    end
+    for (int x = 0; x < contexts; x++) isp_auto[x] = 1'b1;
+    drain(2000);
+  endtask
+
+  // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
 
@@ -4803,7 +5273,7 @@ module frc_tb;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
                             "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters",
-                            "egress_turn", "stall_turn"})) begin
+                            "egress_turn", "stall_turn", "credit_turn", "early_turn", "follow_on"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -4937,6 +5407,30 @@ module frc_tb;
     wait (started);
     if (test_name == "stall_turn") begin
       run_stall_turn();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "credit_turn") begin
+      run_credit_turn();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "early_turn") begin
+      run_early_turn();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "follow_on") begin
+      run_follow_on();
       finish_run();
     end
   end
