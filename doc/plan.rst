@@ -757,7 +757,14 @@ already did, also when nothing was read ahead. A win taken in a
 continuation's own cycle counted the packet that ended there, so after a
 continuation the context follows on only with a complete next packet or
 when no complete packet waits elsewhere. The registered winner is left out
-of the next arbitration only when it really starts, with no stall.
+of the next arbitration only when it really starts, with no stall. An
+early-ended packet ends as its recorded word is read, since that word is
+the last of its context and the egress marks it, and after a continuation
+it ends once nothing is left to read, with the next packet starting in
+that cycle (row L7). The reset select for test mode is built from kit
+cells like the clock mux, because synthesis once folded ``rst_n`` into
+logic that is redundant with ``scan_mode`` low, where case analysis
+cannot see that it is blocked.
 
 ``rst_n`` gets an input delay of the period less 100 ps and of 100 ps
 from the ports' reference, so that recovery and removal at the first

@@ -165,6 +165,7 @@ module frc_egress_sched
   logic                   stage2_live;
   logic                   stage2_closing;
   logic [3:0]             stage2_context;
+  logic [2:0]             stage_current;
   logic [INDEX_BITS-1:0]  stage2_index;
   logic [COUNT_BITS-1:0]  stage2_position;
 
@@ -192,7 +193,7 @@ module frc_egress_sched
   assign summary_length = summary_length1 ? LENGTH_BITS'(1) : LENGTH_BITS'(summary_count) + 1'b1;
 
   assign header_seen = in_packet & stage2_live & ~stage2_closing & (stage2_position == '0)
-                     & (stage2_context == current);
+                     & stage_current[2];
 
   // One to three reads are out when the header comes back, so two bits of
   // the position are enough here.
@@ -219,9 +220,7 @@ module frc_egress_sched
   assign current_early = |(early_pending & current_hot);
   assign current_next_complete = |(next_complete & current_hot);
   assign current_one_word = |(one_word & current_hot);
-  assign current_in_flight = (stage0_live & (stage0_context == current))
-                           | (stage1_live & (stage1_context == current))
-                           | (stage2_live & (stage2_context == current));
+  assign current_in_flight = |({stage2_live, stage1_live, stage0_live} & stage_current);
 
   // same-context continuation
   // When a short packet ends and no other context has won, the words read
@@ -275,8 +274,8 @@ module frc_egress_sched
                  & (~current_early | current_next_complete)
                  & (~winner_valid | winner_current)
                  & (current_next_complete | ~other_complete);
-  assign ahead0 = stage0_live & (stage0_context == current) & (LENGTH_BITS'(stage0_position) >= summary_length);
-  assign ahead1 = stage1_live & (stage1_context == current) & (LENGTH_BITS'(stage1_position) >= summary_length);
+  assign ahead0 = stage0_live & stage_current[0] & (LENGTH_BITS'(stage0_position) >= summary_length);
+  assign ahead1 = stage1_live & stage_current[1] & (LENGTH_BITS'(stage1_position) >= summary_length);
 
   // issue decision
   logic closing_now;
@@ -526,6 +525,20 @@ module frc_egress_sched
       stage2_context <= stage1_context;
       stage2_index <= stage1_index;
       stage2_position <= (convert & ahead1) ? stage1_position - COUNT_BITS'(summary_length) : stage1_position;
+    end
+  end
+
+  // Each stage's context is compared with the current one a cycle ahead, so
+  // the in-flight test is a register read.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_current <= '1;
+    end else begin
+      if (!stall) begin
+        stage_current[0] <= 1'b1;
+      end
+      stage_current[1] <= start_now ? (stage0_context == candidate) : stage_current[0];
+      stage_current[2] <= start_now ? (stage1_context == candidate) : stage_current[1];
     end
   end
 
