@@ -89,11 +89,12 @@ credits per context in all. A credit for a context N or above is ignored.
 Each beat sent on the egress uses one credit of its context. At reset the
 block holds no egress credits. A credit sampled at edge t is registered at
 the port and counts for a packet whose header leaves the egress after edge
-t+7 or later, and for a packet that starts from words read ahead in its
-context (Egress) after edge t+4 or later, or t+3 when it follows a one-beat
-packet with no idle cycle between. With the egress idle and nothing ahead of
-it, a packet made eligible by a credit sampled at edge t leaves after edge
-t+7.
+t+7 or later. For a packet that follows the previous packet of its context
+with no idle cycle between (Egress), it counts when that header leaves after
+edge t+3 or later behind a one-beat packet, t+4 behind a two-beat packet,
+t+5 behind a three-beat packet, and t+6 behind a longer packet. With the
+egress idle and nothing ahead of it, a packet made eligible by a credit
+sampled at edge t leaves after edge t+7.
 
 The ISP must return at least MAX_PACKET credits for every context (the
 register below), since a context is served only when it holds that many.

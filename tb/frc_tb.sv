@@ -5221,6 +5221,225 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // follow-on credits: when a returned egress credit counts for the next packet of the context
+  // on the egress
+  // ------------------------------------------------------------------
+
+  // Context N-1 alone, MAX_PACKET FC_MP. Its ring holds a line of L beats and a complete line of
+  // FC_NEXT beats behind it, and it holds FC_MP - 1 egress credits, so neither is eligible. A credit
+  // sampled at edge t0 makes the first line eligible. With the egress idle and nothing ahead of it
+  // the line leaves after edge t0+7 (FRC interface, Egress credits), its last beat after edge
+  // t0+6+L, and a next header with no idle cycle between would leave after edge h = t0+7+L.
+  // Credits sampled at edges t0+1 .. t0+L-1 leave the context FC_MP - 1 after the first line; each
+  // counts for any header after edge t0+L+6, before h. The last credit is sampled at edge h-j, for j
+  // from FC_J down to 1. Behind a packet of L beats it counts for a header that follows with no
+  // idle cycle from j = k: 3, 4, 5 and 6 for L = 1, 2, 3 and 4 or more. With j >= k the next line
+  // must leave after edge h, since the context on the egress takes part with its next packet while
+  // its current one ends (Egress). With j < k it must leave later, and after edge h-j+7 at the
+  // latest (a credit sampled at edge t counts for a header after edge t+7 or later, and the egress
+  // is idle by then).
+  localparam int FC_MP = 12;
+  localparam int FC_NEXT = 3;
+  localparam int FC_IDLE_LATENCY = 7;
+  localparam int FC_GENERAL = 7;
+  localparam int FC_J = 7;
+  localparam int FC_LENGTHS = 6;
+  localparam int FC_SPAN = 16;
+  int fc_len [FC_LENGTHS] = '{1, 2, 3, 4, 5, 9};
+  // by length and by j as seen (h from the first line's own last beat): the next header's edge less h
+  bit fc_seen [FC_LENGTHS][FC_SPAN];
+  int fc_after [FC_LENGTHS][FC_SPAN];
+  int fc_cases = 0;
+  int fc_failed = 0;
+
+  // egress credits of context fc_ctx as sampled, while fc_on is set
+  bit fc_on = 1'b0;
+  int fc_ctx = -1;
+  int fc_credits [$];
+
+  always @(edge_done)
+    if (fc_on && !in_reset && edge_count >= accept_edge && m_credit_valid && int'(m_credit_dest) == fc_ctx)
+      fc_credits.push_back(edge_count);
+
+  // edges between a credit and the earliest header, following a packet of `beats` beats with no idle
+  // cycle, that it counts for
+  function automatic int fc_k(int beats);
+    if (beats >= 4) return 6;
+    return beats + 2;
+  endfunction
+
+  function automatic string fc_rule(int beats);
+    string behind;
+    case (beats)
+      1: behind = "a one-beat packet";
+      2: behind = "a two-beat packet";
+      3: behind = "a three-beat packet";
+      default: behind = "a longer packet";
+    endcase
+    return $sformatf("a credit sampled at edge t counts for a packet that follows the previous packet of its context with no idle cycle between when its header leaves after edge t+%0d or later behind %s, and for any packet after edge t+%0d or later (FRC interface, Egress credits)",
+                     fc_k(beats), behind, FC_GENERAL);
+  endfunction
+
+  task automatic follow_credits_case(int li, int j);
+    int c = N - 1;
+    int len = fc_len[li];
+    int k = fc_k(len);
+    int t0;
+    int h;
+    int tc;
+    int n = 0;
+    int s0;
+    int e0;
+    int s1;
+    int hh;
+    int jj;
+    int errors_before = errors;
+    string name;
+    string verdict;
+    string want;
+
+    // FC_MP - 1 credits, and both lines complete in the ring
+    hold_credits(c, FC_MP - 1);
+    build_line(c, len - 1, 1);
+    commit(-1);
+    build_line(c, FC_NEXT - 1, 2);
+    commit(-1);
+    wait_sent(300);
+    steps(20);
+    if (eq[c].size() != len + FC_NEXT || eg_open) begin
+      fail($sformatf("bench: follow_credits L=%0d j=%0d: the lines of context %0d did not wait in its ring", len, j, c));
+      settle_egress(500);
+      return;
+    end
+
+    mon_clear();
+    mon_on = 1'b1;
+    fc_credits.delete();
+    fc_ctx = c;
+    fc_on = 1'b1;
+    t0 = edge_count + 1;
+    h = t0 + FC_IDLE_LATENCY + len;
+    tc = h - j;
+    // the releasing credit at t0, then one at each edge up to t0+L-1
+    force_credit_dest = c;
+    force_credit_edges = len;
+    while (edge_count < tc - 1) step();
+    if (force_credit_edges != 0)
+      fail($sformatf("bench: follow_credits L=%0d j=%0d: credits still being returned before edge %0d", len, j, tc));
+    force_credit_dest = c;
+    force_credit_edges = 1;
+    while (!(mon_start.size() >= 2 && mon_end[1] >= 0) && n < 400) begin
+      step();
+      n++;
+    end
+    settle_egress(400);
+    steps(2);
+    mon_on = 1'b0;
+    fc_on = 1'b0;
+    fc_cases++;
+
+    // the credits were sampled at t0 .. t0+L-1 and tc
+    begin
+      bit ok = fc_credits.size() == len + 1 && fc_credits[len] == tc;
+      for (int i = 0; i < len && ok; i++) if (fc_credits[i] != t0 + i) ok = 1'b0;
+      if (!ok) begin
+        string seen = "";
+        foreach (fc_credits[i]) seen = {seen, $sformatf(" %0d", fc_credits[i])};
+        fail($sformatf("bench: follow_credits L=%0d j=%0d: egress credits of context %0d sampled at edges%s, expected %0d..%0d and %0d",
+                       len, j, c, seen, t0, t0 + len - 1, tc));
+        return;
+      end
+    end
+    if (mon_start.size() != 2 || mon_ctx[0] != c || mon_beats[0] != len || mon_ctx[1] != c || mon_beats[1] != FC_NEXT) begin
+      fail($sformatf("follow_credits L=%0d j=%0d: %0d packets left the egress, expected a %0d-beat and a %0d-beat line of context %0d",
+                     len, j, mon_start.size(), len, FC_NEXT, c));
+      list_packets("follow_credits", $sformatf("L=%0d j=%0d", len, j));
+      fc_failed++;
+      return;
+    end
+    s0 = mon_start[0];
+    e0 = mon_end[0];
+    s1 = mon_start[1];
+    // the edge after which the next header would leave with no idle cycle, from the first line's own timing
+    hh = e0 + 1;
+    jj = hh - tc;
+    name = $sformatf("L=%0d j=%0d (context %0d, MAX_PACKET %0d): credit releasing the first line sampled at edge %0d, first line on m_axis after edges %0d..%0d, h = %0d, last credit sampled at edge %0d = h-%0d",
+                     len, j, c, FC_MP, t0, s0, e0, hh, tc, jj);
+    if (s0 != t0 + FC_IDLE_LATENCY)
+      fail($sformatf("follow_credits %s: the first header left after edge %0d, expected after edge %0d: with the egress idle and nothing ahead of it, a packet made eligible by a credit sampled at edge t leaves after edge t+%0d (FRC interface, Egress credits)",
+                     name, s0, t0 + FC_IDLE_LATENCY, FC_IDLE_LATENCY));
+    if (jj >= 0 && jj < FC_SPAN) begin
+      fc_seen[li][jj] = 1'b1;
+      fc_after[li][jj] = s1 - hh;
+    end
+    if (jj >= k) begin
+      want = $sformatf("expected after edge %0d with no idle cycle", hh);
+      if (s1 != hh)
+        fail($sformatf("follow_credits %s: the next line of context %0d, complete in its ring, left after edge %0d, %s on m_axis after the %0d-beat line; with its last credit sampled at edge %0d = h-%0d, k = %0d for L = %0d, it must follow after edge %0d with no idle cycle: %s; the context on the egress takes part with its next packet while its current one ends (FRC interface, Egress)",
+                       name, c, s1, count_of(s1 - hh, "idle cycle"), len, tc, jj, k, len, hh, fc_rule(len)));
+    end else begin
+      want = $sformatf("expected after edge %0d..%0d, not with no idle cycle", hh + 1, tc + FC_GENERAL);
+      if (s1 == hh)
+        fail($sformatf("follow_credits %s: the next line of context %0d left after edge %0d with no idle cycle behind the %0d-beat line, though its last credit was sampled only at edge %0d = h-%0d and k = %0d for L = %0d, so that credit counts only for a header after edge %0d or later: %s",
+                       name, c, s1, len, tc, jj, k, len, tc + k, fc_rule(len)));
+      else if (s1 > tc + FC_GENERAL)
+        fail($sformatf("follow_credits %s: the next line of context %0d left after edge %0d, later than edge %0d: its last credit was sampled at edge %0d, and %s; with the egress idle and nothing ahead of it, a packet made eligible by a credit sampled at edge t leaves after edge t+%0d",
+                       name, c, s1, tc + FC_GENERAL, tc, fc_rule(len), FC_IDLE_LATENCY));
+    end
+    verdict = (errors == errors_before) ? "pass" : "FAIL";
+    if (errors != errors_before) fc_failed++;
+    $display("follow_credits %s, next header after edge %0d (%s), %s: %s", name, s1, count_of(s1 - hh, "idle cycle"), want, verdict);
+  endtask
+
+  task automatic run_follow_credits();
+    int c = N - 1;
+    max_edges = 20000;
+    power_on();
+    for (int x = 0; x < contexts; x++) isp_owed[x] = (x == c) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(c, A_MAXPKT, FC_MP);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    for (int li = 0; li < FC_LENGTHS; li++)
+      for (int j = 0; j < FC_SPAN; j++) begin
+        fc_seen[li][j] = 1'b0;
+        fc_after[li][j] = 0;
+      end
+    for (int li = 0; li < FC_LENGTHS; li++)
+      for (int j = FC_J; j >= 1; j--) follow_credits_case(li, j);
+
+    // per length: where the next header left for each credit edge, and the smallest j from which
+    // the credit counted for the header with no idle cycle (every larger j counting too)
+    for (int li = 0; li < FC_LENGTHS; li++) begin
+      int len = fc_len[li];
+      int k = fc_k(len);
+      int from = -1;
+      string row = "";
+      for (int j = FC_SPAN - 1; j >= 0; j--) begin
+        if (!fc_seen[li][j]) continue;
+        row = {row, $sformatf(" h-%0d:+%0d", j, fc_after[li][j])};
+      end
+      for (int j = FC_SPAN - 1; j >= 0; j--) begin
+        if (!fc_seen[li][j]) continue;
+        if (fc_after[li][j] != 0) break;
+        from = j;
+      end
+      if (from < 0)
+        $display("follow_credits L=%0d: next header after edge h+d for the last credit at edge h-j:%s; no credit edge counted for the header with no idle cycle (specification: from h-%0d)",
+                 len, row, k);
+      else
+        $display("follow_credits L=%0d: next header after edge h+d for the last credit at edge h-j:%s; the credit counted for the header with no idle cycle from h-%0d (specification: from h-%0d)",
+                 len, row, from, k);
+      if (!fc_seen[li][k] || !fc_seen[li][k - 1])
+        fail($sformatf("bench: follow_credits L=%0d: no case with the last credit at edge h-%0d and h-%0d (the first line did not leave as planned)",
+                       len, k, k - 1));
+    end
+    $display("follow_credits: %0d cases, %0d failed", fc_cases, fc_failed);
+    for (int x = 0; x < contexts; x++) isp_auto[x] = 1'b1;
+    drain(2000);
+  endtask
+
+  // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
 
@@ -5273,7 +5492,8 @@ module frc_tb;
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period);
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
                             "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters",
-                            "egress_turn", "stall_turn", "credit_turn", "early_turn", "follow_on"})) begin
+                            "egress_turn", "stall_turn", "credit_turn", "early_turn", "follow_on",
+                            "follow_credits"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -5431,6 +5651,14 @@ module frc_tb;
     wait (started);
     if (test_name == "follow_on") begin
       run_follow_on();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "follow_credits") begin
+      run_follow_credits();
       finish_run();
     end
   end
