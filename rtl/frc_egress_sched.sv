@@ -292,10 +292,17 @@ module frc_egress_sched
   logic select_other;
   logic candidate_valid;
   logic fresh_start;
+  logic [3:0] candidate;
+  logic [N-1:0] candidate_hot;
+  logic [N-1:0] started_hot;
 
   assign winner_ok = ~winner_from_current | |(winner_hot & credits_enough);
   assign select_other = in_packet ? winner_current : ~winner_ok;
-  assign candidate_valid = select_other ? other_valid : winner_valid;
+  assign candidate = select_other ? other : winner;
+  assign candidate_hot = select_other ? other_hot : winner_hot;
+  // A packet started after a short packet stays in that cycle's arbitration,
+  // so a winner naming it in the next cycle is stale.
+  assign candidate_valid = (select_other ? other_valid : winner_valid) & ~|(candidate_hot & started_hot);
   assign fresh_start = ~in_packet & candidate_valid & ~stall;
 
   // No packet enters behind an early end, so the early-ended packet is the
@@ -325,15 +332,11 @@ module frc_egress_sched
                     | (issue_current & (last_now | early_last));
 
   // candidate pointers
-  logic [3:0]            candidate;
-  logic [N-1:0]          candidate_hot;
   logic [INDEX_BITS-1:0] winner_pointer;
   logic [7:0]            winner_row;
   logic [7:0]            winner_base;
   logic [1:0]            winner_bank;
 
-  assign candidate = select_other ? other : winner;
-  assign candidate_hot = select_other ? other_hot : winner_hot;
 
   always_comb begin
     winner_pointer = '0;
@@ -606,8 +609,9 @@ module frc_egress_sched
         read_pointer[c] <= short_next;
         read_pointer_row[c] <= current_base + 8'(short_next[INDEX_BITS-1:2]);
       end else if (packet_end && current_hot[c]) begin
-        read_pointer[c] <= current_pointer_next;
-        read_pointer_row[c] <= current_row_next;
+        // A packet that ends while the next one starts has issued nothing in that cycle.
+        read_pointer[c] <= start_now ? current_pointer : current_pointer_next;
+        read_pointer_row[c] <= start_now ? current_row : current_row_next;
       end
     end
 
@@ -652,10 +656,11 @@ module frc_egress_sched
     current_mask = in_packet ? current_hot : '0;
     for (int c = 0; c < N; c++) begin
       next_complete[c] = complete_packets[c][COUNT_BITS-1:1] != '0;
-      next_visible[c] = length_known & remaining_one & (visible_words[c][COUNT_BITS-1:1] != '0);
+      next_visible[c] = ((length_known & remaining_one) | short_last)
+                      & ((visible_words[c][COUNT_BITS-1:1] != '0) | (has_words[c] & write_here[c]));
       if (current_mask[c]) begin
-        eligible[c] = next_complete[c] | (~early_pending[c] & next_visible[c]);
-        preferred[c] = next_complete[c];
+        eligible[c] = next_complete[c] | (has_complete[c] & last_here[c]) | (~early_pending[c] & next_visible[c]);
+        preferred[c] = next_complete[c] | (has_complete[c] & last_here[c]);
       end else begin
         eligible[c] = (has_words[c] | write_here[c]) & credits_enough[c] & ~excluded[c];
         preferred[c] = eligible[c] & (has_complete[c] | last_here[c]);
@@ -679,6 +684,7 @@ module frc_egress_sched
       other <= 4'd0;
       other_hot <= '0;
       other_complete <= 1'b0;
+      started_hot <= '0;
       round_robin_last <= 4'(N - 1);
     end else begin
       winner_valid <= |request;
@@ -691,6 +697,7 @@ module frc_egress_sched
         winner_hot[c] <= (|request) & (pick == 4'(c));
         other_hot[c] <= (|other_request) & (other_pick == 4'(c));
       end
+      started_hot <= start_now ? candidate_hot : '0;
       if (start_now) begin
         round_robin_last <= candidate;
       end

@@ -5440,6 +5440,352 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // early-ended packets that follow a packet of the same context
+  // ------------------------------------------------------------------
+
+  // early_follow: a long line of context EF_C waits in its ring and is then sent. While it is on
+  // the egress, context EF_A writes a line of p beats and then a line of count e - 1 + EF_EXTRA
+  // whose tlast comes on its e-th written beat (the header when e is 1). That line has ended early
+  // (FRC interface, Ingress checks) and must leave as e beats with m_axis_tlast on the last. A line
+  // of EF_NEXT beats of EF_A follows once the egress has made that tlast. Context EF_B has two
+  // complete 3-beat lines waiting (EF_WAITING), a line arriving one pixel beat every fourth edge
+  // (EF_ARRIVING), or nothing (EF_ALONE). In EF_SLOW the early-ended line is started in
+  // cut-through: its header waits in the ring, and its pixel beats, the tlast beat among them, are
+  // sent once the header has left. For e = 1 its header, which carries tlast, is sent once the
+  // line before it has started on m_axis.
+  localparam int EF_C = 1;
+  localparam int EF_A = 2;
+  localparam int EF_B = 3;
+  localparam int EF_C_LINE = 60;
+  localparam int EF_B_LINE = 20;
+  localparam int EF_EXTRA = 3;
+  localparam int EF_NEXT = 3;
+  localparam int EF_MP_A = 12;
+  localparam int EF_MP_B = 24;
+  localparam int EF_CREDITS = 40;
+  localparam int EF_HOLD = 100000;
+  localparam int EF_WAITING = 0;
+  localparam int EF_ARRIVING = 1;
+  localparam int EF_ALONE = 2;
+  localparam int EF_SLOW = 3;
+  localparam int EF_TAG_C = 3;
+  localparam int EF_TAG_EARLY = 4;
+  localparam int EF_TAG_NEXT = 5;
+  localparam int EF_TAG_B = 6;
+  localparam int EF_TAG_PREV = 7;
+
+  int ef_cases [4] = '{0, 0, 0, 0};
+  int ef_judged_into [4] = '{0, 0, 0, 0};
+  int ef_judged_after [4] = '{0, 0, 0, 0};
+  int ef_latency_checked = 0;
+
+  function automatic string ef_mode_text(int mode);
+    case (mode)
+      EF_WAITING: return "waiting";
+      EF_ARRIVING: return "arriving";
+      EF_ALONE: return "alone";
+      default: return "slow";
+    endcase
+  endfunction
+
+  // packet i of the monitor and the idle cycles before it, for the summary line
+  function automatic string ef_packet_text(int i);
+    string text = $sformatf("context %0d %0d beats %0d..%0d", mon_ctx[i], mon_beats[i], mon_start[i], mon_end[i]);
+    if (i > 0) text = {text, $sformatf(" after %0d idle", mon_idle(i))};
+    return text;
+  endfunction
+
+  // turn_gap judges packet i: its header was sampled in time to leave in cut-through
+  function automatic bit ef_judged(int i);
+    int limit = (mon_beats[i - 1] <= 2) ? 2 : 0;
+    return mon_head_in[i] + 8 <= mon_end[i - 1] + 1 + limit;
+  endfunction
+
+  // every beat on m_axis while a case runs: edge, context, tlast
+  bit ef_rec = 1'b0;
+  int ef_beat_edge [$];
+  int ef_beat_ctx [$];
+  bit ef_beat_last [$];
+
+  always @(edge_done)
+    if (ef_rec && m_valid) begin
+      ef_beat_edge.push_back(edge_count);
+      ef_beat_ctx.push_back(int'(m_dest));
+      ef_beat_last.push_back(m_last);
+    end
+
+  // the recorded beats as runs of one context on consecutive edges, each ended by a tlast or a gap
+  function automatic string ef_beats_text();
+    string text = "";
+    int first = 0;
+    for (int i = 0; i < ef_beat_edge.size(); i++) begin
+      bit ends = ef_beat_last[i] || i + 1 == ef_beat_edge.size() || ef_beat_edge[i + 1] != ef_beat_edge[i] + 1 ||
+                 ef_beat_ctx[i + 1] != ef_beat_ctx[i];
+      if (!ends) continue;
+      text = {text, (first > 0) ? ", " : "", $sformatf("context %0d %0d..%0d (%0d beats%s)", ef_beat_ctx[i], ef_beat_edge[first],
+              ef_beat_edge[i], i - first + 1, ef_beat_last[i] ? ", tlast on the last" : ", no tlast")};
+      first = i + 1;
+    end
+    return text;
+  endfunction
+
+  // EF_SLOW: let the held pixel beats of the early-ended line go
+  task automatic ef_release(int a);
+    beat_t x;
+    if (cur.size() == 0 || cur[0].sop || int'(cur[0].dest) != a || cur[0].gap < EF_HOLD / 2) begin
+      fail("bench: early_follow: the pixel beats of the early-ended line were not held at the sender");
+      return;
+    end
+    x = cur[0];
+    x.gap = 0;
+    cur[0] = x;
+  endtask
+
+  task automatic early_follow_case(int mode, int p, int e);
+    int a = EF_A;
+    int b = EF_B;
+    int cc = EF_C;
+    int count = e - 1 + EF_EXTRA;
+    int want_ctx [$];
+    int want_beats [$];
+    int ie;
+    int inx;
+    int seen_starts;
+    int a_starts = 0;
+    int n = 0;
+    int te;
+    bit order_ok = 1'b1;
+    bit ok;
+    string got = "";
+    string want = "";
+    string tail = "";
+    string name = $sformatf("%s, line before of %s, early-ended line of %s (count %0d)", ef_mode_text(mode),
+                            count_of(p, "beat"), count_of(e, "written beat"), count);
+    for (int t = 3; t < 8; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+
+    // the long line of EF_C waits in its ring, one egress credit short of its MAX_PACKET
+    build_line(cc, EF_C_LINE, 1);
+    commit(-1, M_CREDIT, EF_TAG_C);
+    hold_credits(cc, EF_C_LINE);
+    wait_sent(400);
+    steps(20);
+    while (isp_owed[a] > 0 || isp_owed[b] > 0) step();
+    if (eq[cc].size() != EF_C_LINE + 1 || eg_open)
+      fail($sformatf("bench: early_follow %s: the line of context %0d did not wait in its ring", name, cc));
+
+    mon_clear();
+    mon_on = 1'b1;
+    ef_beat_edge.delete();
+    ef_beat_ctx.delete();
+    ef_beat_last.delete();
+    ef_rec = 1'b1;
+    isp_owed[cc] += 1;
+    wait_started(cc, 100);
+    seen_starts = starts;
+
+    build_line(a, p - 1, 1);
+    commit(-1, M_CREDIT, EF_TAG_PREV);
+    if (!(mode == EF_SLOW && e == 1)) begin
+      build_line(a, count, 2);
+      cut_at(e - 1);
+      if (mode == EF_SLOW) begin
+        set_beat_gap(1, EF_HOLD);
+        for (int k = 2; k < e; k++) set_beat_gap(k, 3);
+      end
+      commit(-1, M_CREDIT, EF_TAG_EARLY);
+    end
+    if (mode == EF_WAITING) begin
+      build_line(b, 2, 3);
+      commit(-1, M_CREDIT, EF_TAG_B);
+      build_line(b, 2, 4);
+      commit(-1, M_CREDIT, EF_TAG_B);
+    end else if (mode == EF_ARRIVING) begin
+      build_line(b, EF_B_LINE, 3);
+      for (int k = 1; k <= EF_B_LINE; k++) set_beat_gap(k, 3);
+      commit(-1, M_CREDIT, EF_TAG_B);
+    end
+    // the sender holds it back until 7 edges after the egress has made the early end's tlast
+    if (!(mode == EF_SLOW && e == 1)) begin
+      build_line(a, EF_NEXT - 1, 5);
+      commit(-1, M_CREDIT, EF_TAG_NEXT);
+    end
+
+    while (!(sender_idle() && egress_idle()) && n < 3000) begin
+      step();
+      n++;
+      if (starts == seen_starts) continue;
+      seen_starts = starts;
+      if (start_ctx != a) continue;
+      a_starts++;
+      if (mode == EF_SLOW && e == 1 && a_starts == 1) begin
+        build_line(a, count, 2);
+        cut_at(0);
+        commit(-1, M_CREDIT, EF_TAG_EARLY);
+        build_line(a, EF_NEXT - 1, 5);
+        commit(-1, M_CREDIT, EF_TAG_NEXT);
+      end
+      if (mode == EF_SLOW && e > 1 && a_starts == 2) ef_release(a);
+    end
+    if (mode == EF_SLOW && e > 1 && a_starts < 2) begin
+      fail($sformatf("early_follow %s: the header of the early-ended line never left the egress", name));
+      ef_release(a);
+    end
+    steps(2);
+    mon_on = 1'b0;
+    settle_egress(1000);
+    steps(20);
+    ef_cases[mode]++;
+
+    // the packets expected on m_axis, in order
+    want_ctx.push_back(cc);
+    want_beats.push_back(EF_C_LINE + 1);
+    want_ctx.push_back(a);
+    want_beats.push_back(p);
+    if (mode == EF_WAITING) begin
+      want_ctx.push_back(b);
+      want_beats.push_back(3);
+    end
+    ie = want_ctx.size();
+    want_ctx.push_back(a);
+    want_beats.push_back(e);
+    if (mode == EF_WAITING) begin
+      want_ctx.push_back(b);
+      want_beats.push_back(3);
+    end else if (mode == EF_ARRIVING) begin
+      want_ctx.push_back(b);
+      want_beats.push_back(EF_B_LINE + 1);
+    end
+    inx = want_ctx.size();
+    want_ctx.push_back(a);
+    want_beats.push_back(EF_NEXT);
+
+    for (int i = 0; i < mon_start.size(); i++) got = {got, (i > 0) ? "; " : "", ef_packet_text(i)};
+    foreach (want_ctx[i]) want = {want, (i > 0) ? "; " : "", $sformatf("context %0d %0d beats", want_ctx[i], want_beats[i])};
+
+    // a complete early-ended line goes before a line still arriving (Egress)
+    if ((mode == EF_ALONE || mode == EF_ARRIVING) && mon_start.size() > ie && follow_due(ie - 1, EF_MP_A))
+      follow_check("early_follow", name, ie, EF_MP_A, ok);
+    if (mon_start.size() != want_ctx.size()) order_ok = 1'b0;
+    else
+      foreach (want_ctx[i]) if (mon_ctx[i] != want_ctx[i] || mon_beats[i] != want_beats[i] || mon_end[i] < 0) order_ok = 1'b0;
+    if (!order_ok) begin
+      // what the block sends after the case, while its model has nothing left to send
+      steps(40);
+      ef_rec = 1'b0;
+      fail($sformatf("early_follow %s: beats on m_axis: %s; expected %s (FRC interface, Egress: round robin, complete packets first; Ingress checks: m_axis_tlast on the recorded word of an early end)",
+                     name, ef_beats_text(), want));
+      return;
+    end
+    ef_rec = 1'b0;
+
+    // the case was set up as described
+    te = in_tag_last[EF_TAG_EARLY];
+    if (te < 0 || await_clear[a] != mon_end[ie])
+      fail($sformatf("bench: early_follow %s not set up: no early end recorded at edge %0d and made at the early-ended packet's last beat (edge %0d)",
+                     name, te, mon_end[ie]));
+    if ((mode == EF_ALONE || mode == EF_ARRIVING) && !follow_due(ie - 1, EF_MP_A))
+      fail($sformatf("bench: early_follow %s not set up: when the line before ended at edge %0d the early-ended line was complete from edge %0d with %0d credits",
+                     name, mon_end[ie - 1], done_edge(mon_next_pkt[ie - 1]), mon_next_have[ie - 1]));
+    if (mode == EF_WAITING && (done_edge(mon_pkt[ie - 1]) > mon_end[ie - 2] - RIVAL_WAIT ||
+                               done_edge(mon_pkt[ie + 1]) > mon_end[ie] - RIVAL_WAIT))
+      fail($sformatf("bench: early_follow %s not set up: the lines of context %0d complete at edges %0d and %0d, the packets before them ended at %0d and %0d",
+                     name, b, done_edge(mon_pkt[ie - 1]), done_edge(mon_pkt[ie + 1]), mon_end[ie - 2], mon_end[ie]));
+    if (mode == EF_ARRIVING && (mon_head_in[ie + 1] + 8 > mon_end[ie - 1] + 1 || done_edge(mon_pkt[ie + 1]) <= mon_end[ie]))
+      fail($sformatf("bench: early_follow %s not set up: the line of context %0d sampled from edge %0d, %s, the early-ended packet left at edges %0d..%0d",
+                     name, b, mon_head_in[ie + 1], done_text(mon_pkt[ie + 1]), mon_start[ie], mon_end[ie]));
+    if (mode == EF_SLOW && e > 1 && (te <= mon_start[ie] || !ef_judged(ie)))
+      fail($sformatf("bench: early_follow %s not set up: header sampled at edge %0d and on m_axis after edge %0d, tlast sampled at edge %0d",
+                     name, mon_head_in[ie], mon_start[ie], te));
+    if (mode == EF_SLOW && e == 1 && te < mon_start[ie - 1])
+      fail($sformatf("bench: early_follow %s not set up: header sampled at edge %0d, before the line before it left at edge %0d",
+                     name, te, mon_start[ie - 1]));
+
+    // idle cycles between packets: up to two after one of one or two beats, none after a longer one
+    for (int i = 1; i < mon_start.size(); i++) begin
+      if (i == ie && ef_judged(i)) ef_judged_into[mode]++;
+      if (i == ie + 1 && i != inx && ef_judged(i)) ef_judged_after[mode]++;
+      turn_gap("early_follow", name, i);
+    end
+
+    // the next line of the same context, taken once the tlast was made, leaves an idle egress in
+    // cut-through, 8 cycles after its header (FRC interface, Latency)
+    if (mon_end[inx - 1] < mon_head_in[inx]) begin
+      ef_latency_checked++;
+      if (mon_start[inx] != mon_head_in[inx] + 8)
+        fail($sformatf("early_follow %s: the next line of context %0d, header sampled at edge %0d (%0d edges after its early-ended packet's tlast left) with the egress idle since edge %0d, on m_axis after edge %0d, %0d cycles, where cut-through takes 8 (FRC interface, Latency)",
+                       name, a, mon_head_in[inx], mon_head_in[inx] - mon_end[ie], mon_end[inx - 1], mon_start[inx],
+                       mon_start[inx] - mon_head_in[inx]));
+      tail = $sformatf(", cut-through %0d cycles", mon_start[inx] - mon_head_in[inx]);
+    end
+    $display("early_follow %s: %s; early end sampled at edge %0d, tlast on m_axis after edge %0d; next header of context %0d sampled at edge %0d, %0d after that tlast%s",
+             name, got, te, mon_end[ie], a, mon_head_in[inx], mon_head_in[inx] - mon_end[ie], tail);
+  endtask
+
+  // +ef_mode=M, +ef_prev=P and +ef_early=E run only the cases that match. Once a case has failed,
+  // the model no longer follows the block, so the sweep stops there.
+  task automatic run_early_follow();
+    int prev [5] = '{1, 2, 3, 4, 9};
+    int early [5] = '{1, 2, 3, 4, 7};
+    int only_mode = -1;
+    int only_prev = -1;
+    int only_early = -1;
+    bit stopped = 1'b0;
+    if (!$value$plusargs("ef_mode=%d", only_mode)) only_mode = -1;
+    if (!$value$plusargs("ef_prev=%d", only_prev)) only_prev = -1;
+    if (!$value$plusargs("ef_early=%d", only_early)) only_early = -1;
+    max_edges = 80000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c == EF_A || c == EF_B || c == EF_C) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(EF_A, A_MAXPKT, EF_MP_A);
+    cfg_write(EF_B, A_MAXPKT, EF_MP_B);
+    cfg_write(EF_C, A_MAXPKT, EF_C_LINE + 1);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    hold_credits(EF_A, EF_CREDITS);
+    isp_auto[EF_A] = 1'b1;
+    hold_credits(EF_B, EF_CREDITS);
+    isp_auto[EF_B] = 1'b1;
+    for (int m = EF_WAITING; m <= EF_SLOW; m++)
+      foreach (prev[i])
+        foreach (early[j]) begin
+          int errors_before = errors;
+          if (stopped || (only_mode >= 0 && m != only_mode) || (only_prev >= 0 && prev[i] != only_prev) ||
+              (only_early >= 0 && early[j] != only_early)) continue;
+          early_follow_case(m, prev[i], early[j]);
+          if (errors > errors_before) begin
+            $display("early_follow: stopping after the first failing case");
+            stopped = 1'b1;
+          end
+        end
+    for (int m = EF_WAITING; m <= EF_SLOW; m++)
+      $display("early_follow %s: %0d cases, the idle rule judged at %0d turns into the early-ended packet and %0d turns after it",
+               ef_mode_text(m), ef_cases[m], ef_judged_into[m], ef_judged_after[m]);
+    $display("early_follow: the next line of context %0d judged on its cut-through in %0d cases", EF_A, ef_latency_checked);
+    // every turn into the early-ended packet, and in the two modes with another context every turn
+    // after it, must have been judged (in EF_SLOW each case with e > 1 checks its own)
+    if (!stopped) begin
+      if (ef_cases[EF_WAITING] + ef_cases[EF_ARRIVING] + ef_cases[EF_ALONE] + ef_cases[EF_SLOW] == 0)
+        fail("bench: early_follow: no case ran");
+      for (int m = EF_WAITING; m <= EF_ALONE; m++)
+        if (ef_judged_into[m] != ef_cases[m])
+          fail($sformatf("bench: early_follow %s: the turn into the early-ended packet judged in %0d of %0d cases",
+                         ef_mode_text(m), ef_judged_into[m], ef_cases[m]));
+      for (int m = EF_WAITING; m <= EF_ARRIVING; m++)
+        if (ef_judged_after[m] != ef_cases[m])
+          fail($sformatf("bench: early_follow %s: the turn after the early-ended packet judged in %0d of %0d cases",
+                         ef_mode_text(m), ef_judged_after[m], ef_cases[m]));
+      if (ef_cases[EF_WAITING] + ef_cases[EF_ALONE] + ef_cases[EF_SLOW] > 0 && ef_latency_checked == 0)
+        fail("bench: early_follow: no next line of the same context judged on its cut-through");
+    end
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    drain(2000);
+  endtask
+
+  // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
 
@@ -5493,7 +5839,7 @@ module frc_tb;
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
                             "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters",
                             "egress_turn", "stall_turn", "credit_turn", "early_turn", "follow_on",
-                            "follow_credits"})) begin
+                            "follow_credits", "early_follow"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -5659,6 +6005,14 @@ module frc_tb;
     wait (started);
     if (test_name == "follow_credits") begin
       run_follow_credits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "early_follow") begin
+      run_early_follow();
       finish_run();
     end
   end
