@@ -100,15 +100,42 @@ foreach bterm [$block getBTerms] {
     lappend port_nets [$net getName]
     dict set port_direction [$net getName] [$bterm getIoType]
 }
-# An output's buffer drives the chip's 10 fF, which a BUFx2 does in 81 ps at the slow corner, so
-# outputs get a BUFx4.
+# An output's buffer drives the chip's 10 fF, which a BUFx2 does in 81 ps at the slow corner. A
+# BUFx4 placed 21 um from m_axis_tdest[3] read 59.8 ps of slew there (run 41), so outputs get a
+# BUFx6f.
 foreach net $port_nets {
     set cell BUFx2_ASAP7_75t_R
     if {[dict get $port_direction $net] eq "OUTPUT"} {
-        set cell BUFx4_ASAP7_75t_R
+        set cell BUFx6f_ASAP7_75t_R
     }
     insert_buffer -net $net -buffer_cell $cell -buffer_name port_buffer -net_name port_buffered
 }
+
+# The new buffer drives the output net, and with it any logic that reads the port, which then
+# loads the chip's 10 fF wire (m_axis_tdest[3] at 61 ps, run 41). Such readers go back to the
+# buffer's input.
+set moved 0
+foreach net $port_nets {
+    if {[dict get $port_direction $net] ne "OUTPUT"} continue
+    set port_net [$block findNet $net]
+    set buffer ""
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "" || ![string match port_buffer* [$buffer getName]]} {
+        error "repair: no port buffer drives $net"
+    }
+    set buffer_input [[$buffer findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $buffer_input
+        incr moved
+    }
+}
+puts "repair: $moved readers of output ports moved ahead of their port buffers"
 if {[llength $port_nets]} {
     set_dont_touch [get_cells port_buffer*]
 }
