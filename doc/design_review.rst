@@ -713,7 +713,7 @@ both levels.
        for the next packet are checked with the words read ahead counted,
        and the second winner starts when they fall short.
      - bench run ``credit_turn`` at 6, 8, 10 and 12 contexts and on FRC-W,
-       failing on release 3.0's RTL (run 41)
+       failing on the RTL of commit 4005be4 (run 41)
    * - L5
      - A pending early end of a later packet kept the context on the
        egress out of arbitration, so an arriving line of another context
@@ -739,5 +739,16 @@ both levels.
      - The early-ended packet ends when its recorded word, the last word
        of its context, is read, or once nothing is left to read after a
        continuation (one idle cycle).
-     - bench run ``early_turn``, whose gap check failed at four idle
-       cycles (run 41)
+     - bench runs ``early_turn``, whose gap check failed at four idle
+       cycles, and ``early_follow``, 84 of whose 100 cases failed on the
+       RTL of commit 4005be4 (run 41)
+   * - L8
+     - The current context did not count a packet completed or a word
+       written in the cycle of the arbitration, and a four-beat packet's
+       length came back only with its last read. A line of that context
+       arriving behind a four-beat line, or completing as a long line
+       ended, followed one idle cycle late.
+     - low
+     - The current context counts both, as the other contexts do, and the
+       four-beat packet's last read lets the words behind it take part.
+     - bench run ``early_follow``, cut-through cases (run 41)

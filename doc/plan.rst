@@ -757,7 +757,13 @@ already did, also when nothing was read ahead. A win taken in a
 continuation's own cycle counted the packet that ended there, so after a
 continuation the context follows on only with a complete next packet or
 when no complete packet waits elsewhere. The registered winner is left out
-of the next arbitration only when it really starts, with no stall. An
+of the next arbitration only when it really starts, with no stall. A
+packet started as a short one ends stays in that cycle's arbitration, so a
+winner in the next cycle that names the context just started is not taken.
+Like the other contexts, the current one counts a packet completed or a
+word written in the cycle of the arbitration, and a four-beat packet's
+last read, known only as its header comes back, lets the words behind it
+take part. An
 early-ended packet ends as its recorded word is read, since that word is
 the last of its context and the egress marks it, and after a continuation
 it ends once nothing is left to read, with the next packet starting in
