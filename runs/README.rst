@@ -64,6 +64,8 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 39     6 to 12   ECO bench     --          --      --     --            --   --         r39 (final ECO bench and faulty copies, N = 6 to 12)
 40     6         make signoff  +3.3        0       +13.5  54            0    7,772      r40 (egress turns, rst_n release; new layouts)
 40w    6 (W)     make signoff  +6.8        0       +9.9   413           0    7,783      r40 (FRC-W, new layout)
+41     6         make signoff  +10.0       0       +13.4  28            0    7,974      r41 (egress follow-on; own clock skew failed)
+41w    6 (W)     make signoff  +4.4        0       +11.6  302           0    7,993      r41 (FRC-W; own insertion failed)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -86,7 +88,8 @@ release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
 Run 40's WNS is sign-off's at 909 ps (frc_1100) and at 1.0 GHz (FRC-W), on
 rst_n's recovery at the synchronizer; its overflow is counted against the
 adjusted capacity after global routing's repair, with no edge over its real
-capacity.
+capacity, and so is that of run 41, whose make signoff failed on two own
+clock checks while sign-off passed at every level.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of
 the ECO route, which routes only the changed nets.

@@ -1,48 +1,48 @@
 name,figure,value
-frc,bench_counter_cycles,869705
+frc,bench_counter_cycles,869675
 frc,bench_cut_through_cycles,8
 frc,bench_cycles,5936
 frc,bench_egress_beats_per_kcycle,1000
 frc,bench_ingress_beats_per_kcycle,1000
-frc,bench_isp_lag_recovery_egress_beats_per_kcycle,605
+frc,bench_isp_lag_recovery_egress_beats_per_kcycle,570
 frc,bench_longest_ready_idle_cycles,4
 frc,bench_synchronized_ready_idle_cycles,2
-frc,cell_area_um2,7772.23
-frc,core_area_um2,33322.6
-frc,die_area_um2,34138.3
-frc,excepted_endpoints,64
+frc,cell_area_um2,7973.66
+frc,core_area_um2,33572.5
+frc,die_area_um2,34391.2
+frc,excepted_endpoints,60
 frc,exceptions,16
-frc,hold_slack_ns,0.013547
+frc,hold_slack_ns,0.013358
 frc,max_delays_ns,1
 frc,multicycles,3
 frc,period_ns,1
-frc,power_mw,132.812
-frc,setup_slack_ns,0.003274
-frc,synth_cells,32354
-frc,timed_endpoints,36022
-frc,wire_length_um,455297
-frc_1100,bench_counter_cycles,869705
+frc,power_mw,132.819
+frc,setup_slack_ns,0.009974
+frc,synth_cells,32751
+frc,timed_endpoints,36079
+frc,wire_length_um,427852
+frc_1100,bench_counter_cycles,869675
 frc_1100,bench_cut_through_cycles,8
 frc_1100,bench_cycles,5936
 frc_1100,bench_egress_beats_per_kcycle,1000
 frc_1100,bench_ingress_beats_per_kcycle,1000
-frc_1100,bench_isp_lag_recovery_egress_beats_per_kcycle,572
+frc_1100,bench_isp_lag_recovery_egress_beats_per_kcycle,514
 frc_1100,bench_longest_ready_idle_cycles,4
 frc_1100,bench_synchronized_ready_idle_cycles,2
-frc_1100,cell_area_um2,7772.23
-frc_1100,core_area_um2,33322.6
-frc_1100,die_area_um2,34138.3
-frc_1100,excepted_endpoints,64
+frc_1100,cell_area_um2,7973.66
+frc_1100,core_area_um2,33572.5
+frc_1100,die_area_um2,34391.2
+frc_1100,excepted_endpoints,60
 frc_1100,exceptions,16
-frc_1100,hold_slack_ns,0.013547
+frc_1100,hold_slack_ns,0.013358
 frc_1100,max_delays_ns,0.909
 frc_1100,multicycles,3
 frc_1100,period_ns,0.909
-frc_1100,power_mw,145.38
-frc_1100,setup_slack_ns,0.003274
-frc_1100,synth_cells,32354
-frc_1100,timed_endpoints,36022
-frc_1100,wire_length_um,455297
+frc_1100,power_mw,145.388
+frc_1100,setup_slack_ns,0.009974
+frc_1100,synth_cells,32751
+frc_1100,timed_endpoints,36079
+frc_1100,wire_length_um,427852
 frc_eco2,bench_counter_cycles,873689
 frc_eco2,bench_cut_through_cycles,8
 frc_eco2,bench_cycles,5936
@@ -85,25 +85,25 @@ frc_eco2_1100,setup_slack_ns,0.021341
 frc_eco2_1100,synth_cells,31758
 frc_eco2_1100,timed_endpoints,35994
 frc_eco2_1100,wire_length_um,442129
-frc_w256,bench_counter_cycles,869705
+frc_w256,bench_counter_cycles,869675
 frc_w256,bench_cut_through_cycles,8
 frc_w256,bench_cycles,5936
 frc_w256,bench_egress_beats_per_kcycle,1000
 frc_w256,bench_ingress_beats_per_kcycle,1000
-frc_w256,bench_isp_lag_recovery_egress_beats_per_kcycle,605
+frc_w256,bench_isp_lag_recovery_egress_beats_per_kcycle,570
 frc_w256,bench_longest_ready_idle_cycles,4
 frc_w256,bench_synchronized_ready_idle_cycles,2
-frc_w256,cell_area_um2,7782.85
-frc_w256,core_area_um2,33073.7
-frc_w256,die_area_um2,33886.4
-frc_w256,excepted_endpoints,64
+frc_w256,cell_area_um2,7992.79
+frc_w256,core_area_um2,33447.5
+frc_w256,die_area_um2,34264.6
+frc_w256,excepted_endpoints,60
 frc_w256,exceptions,16
-frc_w256,hold_slack_ns,0.00987
+frc_w256,hold_slack_ns,0.011647
 frc_w256,max_delays_ns,1
 frc_w256,multicycles,3
 frc_w256,period_ns,1
-frc_w256,power_mw,132.32
-frc_w256,setup_slack_ns,0.006813
-frc_w256,synth_cells,30641
-frc_w256,timed_endpoints,35782
-frc_w256,wire_length_um,492935
+frc_w256,power_mw,132.678
+frc_w256,setup_slack_ns,0.004376
+frc_w256,synth_cells,32989
+frc_w256,timed_endpoints,35839
+frc_w256,wire_length_um,492435
