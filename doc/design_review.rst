@@ -752,3 +752,17 @@ both levels.
      - The current context counts both, as the other contexts do, and the
        four-beat packet's last read lets the words behind it take part.
      - bench run ``early_follow``, cut-through cases (run 41)
+   * - L9
+     - A context whose short packet lost the round-robin turn as it ended
+       had its words read ahead given back, but its credit flag was taken
+       from the cycle before, without those credits and with one credit
+       held back for the egress. When the packet that took the turn was a
+       single early-ended word, the arbitration after it left the context
+       out, and an arriving line of another context went ahead of its
+       complete line with MAX_PACKET or MAX_PACKET + 1 credits.
+     - high
+     - Each context's credit flag is registered from its credits after
+       that cycle's reads and given-back credits, so it is exact in the
+       next arbitration.
+     - bench run ``lost_turn`` at 6, 8, 10 and 12 contexts and on FRC-W,
+       failing on the RTL of commit 836ee33 (run 42)

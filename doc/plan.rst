@@ -749,7 +749,12 @@ a short packet's length comes back with its header, so the arbitration
 registers two winners, one with the current context and one without it.
 As the packet ends, the current context follows on when its credits cover
 its next packet (the words read ahead counted), and the second winner
-starts otherwise, so no credit is held back (rows L4 to L6). The current
+starts otherwise, so no credit is held back (rows L4 to L6). Each
+context's eligibility flag is registered from its credits after that
+cycle's reads and given-back credits, so a context that has just lost its
+turn, with its words read ahead given back, or whose packet has just ended
+takes part in the next arbitration with the credits that it holds (row L9).
+The current
 context's read pointer is written back only at the packet's end, so it
 never starts through the winner path while in a packet. It continues from
 the read holding point instead, as the continuation of short packets

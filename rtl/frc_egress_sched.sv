@@ -580,6 +580,18 @@ module frc_egress_sched
     assign credits_select = 3'd1 + 3'(credit_here) - 3'(take_here) + 3'(back_here);
     assign words_select = 3'd1 + 3'(write_here[c]) - 3'(issue_hot[c]) + 3'(back_here);
 
+    // The flag counts this cycle's reads and given-back credits, so it is exact in the next
+    // arbitration. A credit arriving now counts a cycle later, as for every context.
+    logic [3:0] enough_step;
+    logic [1:0] enough_select;
+
+    assign enough_step[0] = credits[c] > credits_limit;
+    for (genvar step = 1; step < 4; step++) begin : g_enough
+      assign enough_step[step] = credits_step[step] >= credits_limit;
+    end
+
+    assign enough_select = 2'd1 - 2'(take_here) + back_here;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         credits[c] <= '0;
@@ -591,12 +603,7 @@ module frc_egress_sched
         visible_words[c] <= words_step[words_select];
         complete_packets[c] <= complete_packets[c] + COUNT_BITS'(last_here[c]) + COUNT_BITS'(close_here[c])
                              - COUNT_BITS'(end_here);
-        // One credit is held back while this context issues, since the flag is a cycle late.
-        if (in_packet && current_hot[c]) begin
-          credits_enough[c] <= credits[c] > credits_limit;
-        end else begin
-          credits_enough[c] <= credits[c] >= credits_limit;
-        end
+        credits_enough[c] <= enough_step[enough_select];
       end
     end
 
