@@ -5786,6 +5786,316 @@ module frc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // a complete packet behind another context's one-word early end
+  // ------------------------------------------------------------------
+
+  // lost_turn: context LT_A holds complete packets in its ring, held there by a MAX_PACKET of 4R,
+  // and a write of MAX_PACKET LT_MP releases them. A few edges after the write context LT_B sends
+  // a line header (count 4) that carries tlast, so its line ends early with the header as its only
+  // word, and a few edges after that a line of context LT_S starts to arrive, one pixel beat every
+  // fourth edge. LT_A holds either a frame start and a line of LT_LINE pixel beats, or a run of
+  // LT_RUN one-beat lines. Its egress credits come back only once the arriving line has ended, so
+  // what it holds at every turn before that is exact.
+  localparam int LT_A = 4;
+  localparam int LT_B = 1;
+  localparam int LT_S = 5;
+  localparam int LT_MP = 9;
+  localparam int LT_B_MP = 5;
+  localparam int LT_S_MP = 41;
+  localparam int LT_LINE = 8;
+  localparam int LT_SLOW = 40;
+  localparam int LT_RUN = 10;
+  localparam int LT_TAG_B = 4;
+  localparam int LT_TAG_S = 5;
+  localparam int LT_TAG_A = 6;
+  localparam int LT_TAG_W = 7;
+  // amounts of credits left to LT_A, from MAX_PACKET - 1 to MAX_PACKET + 6
+  localparam int LT_AMOUNTS = 8;
+  localparam int LT_LOW = -1;
+
+  int lt_cases [2][LT_AMOUNTS];
+  int lt_contested [2][LT_AMOUNTS];
+  int lt_first [2][LT_AMOUNTS];
+  int lt_missed [2][LT_AMOUNTS];
+  int lt_misses [2] = '{0, 0};
+  localparam int LT_REPORTS = 2;
+
+  // credits that LT_A and LT_B counted when each monitored packet started (FRC interface, Egress
+  // credits: a credit sampled at edge t counts for a header leaving after edge t+7)
+  localparam int LT_CREDIT_LAG = 7;
+  bit lt_rec = 1'b0;
+  bit lt_open = 1'b0;
+  int lt_have_a [$];
+  int lt_have_b [$];
+
+  function automatic int lt_counted(int c, int t);
+    return isp_at(c, t - LT_CREDIT_LAG) - sent_cum[c] + ((int'(m_dest) == c) ? 1 : 0);
+  endfunction
+
+  always @(edge_done)
+    if (!in_reset && m_valid) begin
+      if (!lt_open && lt_rec) begin
+        lt_have_a.push_back(lt_counted(LT_A, edge_count));
+        lt_have_b.push_back(lt_counted(LT_B, edge_count));
+      end
+      lt_open = !m_last;
+    end
+
+  function automatic string lt_arrangement(bit run);
+    return run ? "run of one-beat lines" : "frame start and line";
+  endfunction
+
+  function automatic int lt_slot(int left);
+    int k = left - LT_MP - LT_LOW;
+    if (k < 0) return 0;
+    if (k >= LT_AMOUNTS) return LT_AMOUNTS - 1;
+    return k;
+  endfunction
+
+  function automatic string lt_packets();
+    string text = "";
+    for (int i = 0; i < mon_start.size(); i++) text = {text, (i > 0) ? "; " : "", mon_text(i)};
+    return text;
+  endfunction
+
+  // a miss of the order rule, reported in full for the first LT_REPORTS of each amount
+  task automatic lt_miss(bit run, int slot, string msg);
+    lt_misses[run]++;
+    lt_missed[run][slot]++;
+    if (lt_missed[run][slot] <= LT_REPORTS) fail(msg);
+  endtask
+
+  task automatic lost_turn_case(bit run, int held, int delay_b, int delay_s);
+    int a = LT_A;
+    int b = LT_B;
+    int s = LT_S;
+    int words = run ? LT_RUN : LT_LINE + 2;
+    int packets = run ? LT_RUN + 2 : 4;
+    int last_words = run ? 1 : LT_LINE + 1;
+    int h0;
+    int n = 0;
+    int ib = -1;
+    int is = -1;
+    int ia = -1;
+    int inext = -1;
+    int iafter = -1;
+    int left = 0;
+    int hw;
+    int hb;
+    int hs;
+    int slot;
+    bit topped = 1'b0;
+    bit shape_ok = 1'b1;
+    bit contested;
+    int misses_before = lt_misses[run];
+    string name;
+    string verdict;
+    if (run)
+      name = $sformatf("(run of %0d one-beat lines of context %0d holding %0d egress credits, MAX_PACKET %0d; header of context %0d sampled %s after the write, context %0d's %s after it)",
+                       LT_RUN, a, held, LT_MP, b, count_of(delay_b, "edge"), s, count_of(delay_s, "edge"));
+    else
+      name = $sformatf("(context %0d: %0d egress credits after its frame start, %s for MAX_PACKET %0d; header of context %0d sampled %s after the write, context %0d's %s after it)",
+                       a, held - 1, extra_text(held - 1 - LT_MP), LT_MP, b, count_of(delay_b, "edge"), s,
+                       count_of(delay_s, "edge"));
+    for (int t = LT_TAG_B; t <= LT_TAG_W; t++) begin
+      in_tag_first[t] = -1;
+      in_tag_last[t] = -1;
+    end
+
+    // the packets of LT_A wait in its ring
+    if (max_packet[a] != RING) begin
+      cfg_write(a, A_MAXPKT, RING);
+      wait_sent(100);
+      steps(CONFIG_SETTLE);
+    end
+    hold_credits(a, held);
+    if (run) begin
+      for (int k = 1; k <= LT_RUN; k++) begin
+        build_line(a, 0, k);
+        commit(-1, M_CREDIT, LT_TAG_A);
+      end
+    end else begin
+      build_marker(a, T_FS, 1);
+      commit(-1, M_CREDIT, LT_TAG_A);
+      build_line(a, LT_LINE, 1);
+      commit(-1, M_CREDIT, LT_TAG_A);
+    end
+    wait_sent(300);
+    steps(20);
+    h0 = isp_cum[a] - sent_cum[a];
+    if (eq[a].size() != words || eg_open || h0 != held) begin
+      fail($sformatf("bench: lost_turn %s: the packets of context %0d did not wait in its ring with %0d credits (%0d words, %0d credits)",
+                     name, a, held, eq[a].size(), h0));
+      settle_egress(500);
+      return;
+    end
+
+    // release, the one-word early end and the arriving line
+    mon_clear();
+    mon_on = 1'b1;
+    lt_have_a.delete();
+    lt_have_b.delete();
+    lt_rec = 1'b1;
+    build_write(a, A_MAXPKT, LT_MP);
+    commit(-1, M_CREDIT, LT_TAG_W);
+    build_line(b, 4, 1);
+    cut_at(0);
+    set_beat_gap(0, delay_b - 1);
+    commit(-1, M_CREDIT, LT_TAG_B);
+    build_line(s, LT_SLOW, 2);
+    set_beat_gap(0, delay_s - 1);
+    for (int k = 1; k <= LT_SLOW; k++) set_beat_gap(k, 3);
+    commit(-1, M_CREDIT, LT_TAG_S);
+
+    // credits for whatever of LT_A still waits once the arriving line has ended
+    while (!(sender_idle() && egress_idle()) && n < 2000) begin
+      if (!topped && mon_ended(s)) begin
+        int need = (eq[a].size() > 0) ? LT_MP + eq[a].size() - last_words : 0;
+        int have = isp_cum[a] - sent_cum[a] + isp_owed[a];
+        if (need > have) isp_owed[a] += need - have;
+        topped = 1'b1;
+      end
+      step();
+      n++;
+    end
+    steps(2);
+    mon_on = 1'b0;
+    lt_rec = 1'b0;
+    if (!(sender_idle() && egress_idle())) fail($sformatf("bench: lost_turn %s: egress not idle after %0d cycles", name, n));
+
+    // the packets as they left
+    if (mon_start.size() != packets || lt_have_a.size() != packets) begin
+      fail($sformatf("lost_turn %s: %0d packets left the egress, %0d expected: %s", name, mon_start.size(), packets, lt_packets()));
+      return;
+    end
+    for (int i = 0; i < packets; i++) begin
+      if (mon_ctx[i] == b) begin
+        ib = i;
+        if (mon_beats[i] != 1) shape_ok = 1'b0;
+      end else if (mon_ctx[i] == s) begin
+        is = i;
+        if (mon_beats[i] != LT_SLOW + 1) shape_ok = 1'b0;
+      end else if (mon_ctx[i] == a) begin
+        if (ia < 0) ia = i;
+        if (ib >= 0 && inext < 0) inext = i;
+        if (is >= 0 && iafter < 0) iafter = i;
+        if (mon_beats[i] != ((run || i == ia) ? 1 : LT_LINE + 1)) shape_ok = 1'b0;
+        if (ib < 0) left += mon_beats[i];
+      end else shape_ok = 1'b0;
+    end
+    if (!shape_ok || ib < 0 || is < 0 || ia < 0) begin
+      fail($sformatf("lost_turn %s: packets on m_axis: %s; expected %s of context %0d, one beat of context %0d and %0d beats of context %0d",
+                     name, lt_packets(), run ? $sformatf("%0d one-beat lines", LT_RUN) : $sformatf("a frame start and %0d beats", LT_LINE + 1),
+                     a, b, LT_SLOW + 1, s));
+      return;
+    end
+    left = h0 - left;
+    hw = in_tag_first[LT_TAG_W];
+    hb = in_tag_first[LT_TAG_B];
+    hs = in_tag_first[LT_TAG_S];
+    slot = run ? lt_slot(left) : lt_slot(held - 1);
+
+    // the case was set up as planned
+    if (hb - hw != delay_b || hs - hb != delay_s)
+      fail($sformatf("bench: lost_turn %s not set up: write sampled at edge %0d, header of context %0d at edge %0d, of context %0d at edge %0d",
+                     name, hw, b, hb, s, hs));
+    if (in_tag_last[LT_TAG_B] != hb || done_edge(mon_pkt[ib]) != hb || await_clear[b] != mon_end[ib])
+      fail($sformatf("bench: lost_turn %s not set up: no early end recorded for the header of context %0d sampled at edge %0d and sent at edge %0d",
+                     name, b, hb, mon_end[ib]));
+    if (in_tag_last[LT_TAG_S] <= mon_end[ib] + 8)
+      fail($sformatf("bench: lost_turn %s not set up: the line of context %0d, sampled at edges %0d..%0d, was not arriving when context %0d's word left at edge %0d",
+                     name, s, hs, in_tag_last[LT_TAG_S], b, mon_end[ib]));
+
+    // A packet still arriving is started in cut-through only when no complete one waits (Egress).
+    if (is < ib)
+      lt_miss(run, slot, $sformatf("lost_turn %s: after packet %0d (%s) the egress started packet %0d, the still arriving line of context %0d (header sampled at edge %0d, on m_axis after edge %0d, last beat sampled at edge %0d), while the one-word packet of context %0d, complete since its header was sampled at edge %0d, waited with %0d egress credits against MAX_PACKET %0d and left only as packet %0d after edge %0d; a packet still arriving is started in cut-through only when no complete one waits (FRC interface, Egress)",
+                             name, is - 1, (is > 0) ? mon_text(is - 1) : "none", is, s, hs, mon_start[is],
+                             in_tag_last[LT_TAG_S], b, hb, lt_have_b[is], LT_B_MP, ib, mon_start[ib]));
+    // Once a packet of LT_A has left under the new MAX_PACKET, its next complete packet with
+    // MAX_PACKET credits in hand goes before the arriving line.
+    if (ia < is && iafter >= 0 && done_edge(mon_pkt[iafter]) <= mon_start[is] - RIVAL_WAIT && lt_have_a[is] >= LT_MP)
+      lt_miss(run, slot, $sformatf("lost_turn %s: after packet %0d (%s) the egress started packet %0d, the still arriving line of context %0d (header sampled at edge %0d, on m_axis after edge %0d, last beat sampled at edge %0d), while the next packet of context %0d (%s), complete since edge %0d, waited with %0d egress credits against MAX_PACKET %0d and left only as packet %0d after edge %0d; a context is eligible when its next packet's header is visible and it holds at least MAX_PACKET egress credits, and among eligible contexts a packet still arriving is started in cut-through only when no complete one waits (FRC interface, Egress)",
+                             name, is - 1, mon_text(is - 1), is, s, hs, mon_start[is], in_tag_last[LT_TAG_S], a,
+                             count_of(mon_beats[iafter], "beat"), done_edge(mon_pkt[iafter]), lt_have_a[is], LT_MP,
+                             iafter, mon_start[iafter]));
+
+    // The turn after the word of LT_B is contested when a packet of LT_A had left before it, the
+    // next one waits complete, and the arriving header could have been on m_axis within the two
+    // idle cycles that the word costs.
+    contested = ia < ib && inext >= 0 && is > ib && hs + 8 <= mon_end[ib] + 3;
+    lt_cases[run][slot]++;
+    if (ia == 0 && ib == 1) lt_first[run][slot]++;
+    if (contested) lt_contested[run][slot]++;
+
+    // the next packet of LT_A right after the word, up to two idle cycles
+    if (lt_misses[run] == misses_before && inext == ib + 1 && left >= LT_MP) turn_gap("lost_turn", name, inext);
+
+    verdict = (lt_misses[run] == misses_before) ? "" : ", out of order";
+    $display("lost_turn %s: write sampled at edge %0d, header of context %0d at edge %0d, of context %0d at edge %0d; context %0d held %0d credits at the word of context %0d (%s), %s%s: %s",
+             name, hw, b, hb, s, hs, a, left, b, extra_text(left - LT_MP), contested ? "contested" : "not contested",
+             verdict, lt_packets());
+  endtask
+
+  task automatic run_lost_turn();
+    int extras [4] = '{1, 0, 2, -1};
+    int run_held [2] = '{LT_MP + 5, LT_MP + 6};
+    int delays_b [$] = '{1, 2, 3, 4, 5};
+    int delays_run [$] = '{4, 5, 6, 7, 8, 9, 10, 11};
+    int delays_s [$] = '{1, 2, 3};
+    int total = 0;
+    max_edges = 50000;
+    power_on();
+    for (int c = 0; c < contexts; c++) isp_owed[c] = (c == LT_A) ? 0 : RING;
+    while (!all_credits_returned()) step();
+    cfg_write(LT_B, A_MAXPKT, LT_B_MP);
+    cfg_write(LT_S, A_MAXPKT, LT_S_MP);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    for (int r = 0; r < 2; r++)
+      for (int k = 0; k < LT_AMOUNTS; k++) begin
+        lt_cases[r][k] = 0;
+        lt_contested[r][k] = 0;
+        lt_first[r][k] = 0;
+        lt_missed[r][k] = 0;
+      end
+
+    foreach (extras[i])
+      foreach (delays_b[j])
+        foreach (delays_s[k]) lost_turn_case(1'b0, LT_MP + extras[i] + 1, delays_b[j], delays_s[k]);
+    foreach (run_held[i])
+      foreach (delays_run[j])
+        foreach (delays_s[k]) lost_turn_case(1'b1, run_held[i], delays_run[j], delays_s[k]);
+
+    for (int r = 0; r < 2; r++) begin
+      for (int k = 0; k < LT_AMOUNTS; k++) begin
+        if (lt_cases[r][k] == 0) continue;
+        if (r == 0)
+          $display("lost_turn %s: %s after the frame start in %0d cases, the frame start then context %0d's word in %0d, %0d contested, the arriving line ahead of a complete packet in %0d",
+                   lt_arrangement(r), extra_text(k + LT_LOW), lt_cases[r][k], LT_B, lt_first[r][k], lt_contested[r][k],
+                   lt_missed[r][k]);
+        else
+          $display("lost_turn %s: %s left to context %0d at the word of context %0d in %0d cases, %0d contested, the arriving line ahead of a complete packet in %0d",
+                   lt_arrangement(r), extra_text(k + LT_LOW), LT_A, LT_B, lt_cases[r][k], lt_contested[r][k], lt_missed[r][k]);
+        total += lt_contested[r][k];
+      end
+      if (lt_misses[r] > 0)
+        fail($sformatf("lost_turn %s: the arriving line went ahead of a complete packet in %0d cases, the first %0d of each amount of credits reported above",
+                       lt_arrangement(r), lt_misses[r], LT_REPORTS));
+    end
+    foreach (extras[i])
+      if (lt_contested[0][lt_slot(LT_MP + extras[i])] == 0)
+        fail($sformatf("bench: lost_turn %s: no contested case with %s credits after the frame start",
+                       lt_arrangement(0), extra_text(extras[i])));
+    for (int x = 0; x <= 1; x++)
+      if (lt_contested[1][lt_slot(LT_MP + x)] == 0)
+        fail($sformatf("bench: lost_turn %s: no contested case with %s credits left at the word of context %0d",
+                       lt_arrangement(1), extra_text(x), LT_B));
+    if (total == 0) fail("bench: lost_turn: no contested case");
+    for (int c = 0; c < contexts; c++) isp_auto[c] = 1'b1;
+    drain(2000);
+  endtask
+
+  // ------------------------------------------------------------------
   // main
   // ------------------------------------------------------------------
 
@@ -5839,7 +6149,7 @@ module frc_tb;
     if (!(test_name inside {"workload", "cut_through", "admission", "binning", "held_half", "banks", "credits",
                             "config", "protocol", "reset", "isp_limit", "mixed", "long_frame", "counters",
                             "egress_turn", "stall_turn", "credit_turn", "early_turn", "follow_on",
-                            "follow_credits", "early_follow"})) begin
+                            "follow_credits", "early_follow", "lost_turn"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -6013,6 +6323,14 @@ module frc_tb;
     wait (started);
     if (test_name == "early_follow") begin
       run_early_follow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lost_turn") begin
+      run_lost_turn();
       finish_run();
     end
   end
