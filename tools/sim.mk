@@ -16,7 +16,8 @@ KIT_CELLS := $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 BENCH_RUNS := test=workload test=cut_through test=admission,seed=1 test=binning test=banks test=credits \
               test=config test=protocol test=reset,seed=1 test=reset,seed=2 test=isp_limit test=mixed,seed=3 \
               test=long_frame test=counters test=held_half test=egress_turn test=stall_turn \
-              test=credit_turn test=early_turn test=follow_on test=follow_credits test=early_follow
+              test=credit_turn test=early_turn test=follow_on test=follow_credits test=early_follow \
+              test=lost_turn
 
 .PHONY: bench xcheck bench-sizes
 
