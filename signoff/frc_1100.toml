@@ -60,7 +60,7 @@ top = "frc_tb"
 files = ["tb/frc_tb.sv"]
 plusargs = ["+test=reset +seed=2", "+test=long_frame", "+test=held_half", "+test=egress_turn", "+test=stall_turn",
             "+test=credit_turn", "+test=early_turn", "+test=follow_on", "+test=follow_credits",
-            "+test=early_follow"]
+            "+test=early_follow", "+test=lost_turn"]
 
 # rst_n's release against clk (FRC interface, Resets): a release at least 100 ps before an
 # edge is taken at that edge, and one at least 100 ps after an edge is not, so the input delay
