@@ -303,4 +303,30 @@ set_io_pin_constraint -pin_names [port_names {scan_out*}] \
     -region left:[expr {$core_top - 20}]-[expr {$core_top - $edge_gap}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
+# The time base's ref_clk registers stand together beside the clock mux at the west pins. In
+# shift mode clk reaches them through the mux, and the block's placement of run 41 spread them over
+# 200 um, so their tree arrived 60 ps after every other sink of clk. A short tree lets the clock tree
+# step feed the mux from a branch that lands them at the registers' mean.
+set region [odb::dbRegion_create $block time_base_ref]
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($middle - 6.0) * $dbu)}] \
+    [expr {round(($core_left + 12.0) * $dbu)}] [expr {round(($middle + 6.0) * $dbu)}]
+set group [odb::dbGroup_create $region time_base_ref]
+set members 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_timebase\.(count|gray)\\?\[} $name]
+            || [string match u_timebase.u_ref_reset_sync.* $name]
+            || [string match u_timebase.u_ref_clock_mux.* $name]} {
+        $group addInst $inst
+        incr members
+    }
+}
+set registers [llength [lmap inst [$group getInsts] {
+    expr {[[$inst getMaster] isSequential] ? $inst : [continue]}
+}]]
+puts "floorplan: $members time base cells beside the clock mux, $registers of them registers"
+if {$registers != 18} {
+    error "floorplan: expected the 18 ref_clk registers of the time base, found $registers"
+}
+
 save_stage 2_floorplan
