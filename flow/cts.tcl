@@ -194,6 +194,23 @@ foreach iterm $gates {
 }
 set gate_nets {}
 set gate_drivers {}
+# The group drivers hang on the half nets. A derivative whose gated trees come out deeper than
+# the taps' (FRC_CTS_GATE_FEED) feeds each half's group drivers from a trunk buffer of their own
+# beside the centre buffer, on the centre buffer's input, a trunk level earlier. FRC-W's bank
+# trees behind their gates, split where their buffers spread, took 161 ps from the gate to a
+# register, every tap branch was padded up to them, and its latest register saw clk at 361 ps
+# at SS. A second load on the centre net gave the half buffers 42 ps of clock slew at SS.
+set gate_feeds [lmap item $half_nets {lindex $item 1}]
+if {[info exists ::env(FRC_CTS_GATE_FEED)]} {
+    set gate_feeds {}
+    foreach half {0 1} {
+        set name clk_trunk_gates$half
+        set net [trunk_buffer $name $trunk_cell [expr {$centre_x + ($half ? 3.0 : -3.0)}] $band_middle $feed_net]
+        lappend trunk_nets $net
+        lappend gate_feeds $net
+        lappend gate_drivers $name
+    }
+}
 # Each group driver stands just off the trunk line, between its half's two quarter buffers. At
 # the middle of its gates it hung up to 17 um off the half net, whose farthest driver input then
 # saw 40.2 ps of clock slew at SS (run 23); its own output drives the few gates much more easily.
@@ -214,7 +231,7 @@ dict for {key group} $gate_groups {
         set y [expr {$y + $::env(FRC_CTS_GATE_SHIFT) * ($gates_y - $y)}]
     }
     set name clk_gates_${column}_$upper
-    set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $half_nets $half 1]]
+    set net [trunk_buffer $name $gate_driver_cell $x $y [lindex $gate_feeds $half]]
     lappend gate_drivers $name
     lappend trunk_nets $net
     foreach item $group {
@@ -397,10 +414,14 @@ foreach net $branches {
 set register_mean [mean $registers]
 set macro_target [expr {$register_mean - $macro_early - $macro_buffer_delay}]
 puts [format "cts: register mean %.1f ps, macro buffers fed near %.1f ps" $register_mean $macro_target]
-proc feed_macro {iterm delay} {
+proc feed_macro {iterm delay {reach_x {}} {reach_y {}}} {
     global taps macro_reach macro_target
     lassign [iterm_place $iterm] x y
     set tap_net [lindex [nearest $taps $x $y] 2]
+    if {$reach_x ne {}} {
+        set x $reach_x
+        set y $reach_y
+    }
     set best $tap_net
     set best_error 1e30
     foreach net [branch_nets $tap_net] {
@@ -422,17 +443,22 @@ proc feed_macro {iterm delay} {
 # buffer from the band's edge that share of the way to a clock pin beyond it. A parity macro's
 # pin stands 42 um above the band there: from the band's edge its wire gave 47.8 ps of clock
 # slew at SS, and at the macro's edge the feed's wire gave 41.9 ps at the buffer's input.
+# The feed's wire ends at the buffer, so there the reach is measured from the buffer's place.
+# From the pin, 21 um beyond the buffer, only leaf nets of FRC-W's upper parity macros lay within
+# reach, and the macros saw clk 35 ps after the registers' mean, 364 ps at SS.
 set macro_buffers {}
 foreach iterm $macros {
     lassign [iterm_place $iterm] x y
     set edge_y [expr {min(max($y, $band_bottom + 0.5), $band_top - 1.0)}]
+    set name clk_macro_[llength $macro_buffers]
     if {[info exists ::env(FRC_CTS_MACRO_SHIFT)]} {
         set y [expr {$edge_y + $::env(FRC_CTS_MACRO_SHIFT) * ($y - $edge_y)}]
+        set feed [feed_macro $iterm $macro_buffer_delay $x $y]
     } else {
         set y $edge_y
+        set feed [feed_macro $iterm $macro_buffer_delay]
     }
-    set name clk_macro_[llength $macro_buffers]
-    $iterm connect [trunk_buffer $name $macro_cell $x $y [feed_macro $iterm $macro_buffer_delay]]
+    $iterm connect [trunk_buffer $name $macro_cell $x $y $feed]
     lappend macro_buffers $name
 }
 
@@ -445,7 +471,12 @@ foreach name $macro_buffers {
     set macro_pin [lindex [lmap item [[$output getNet] getITerms] {expr {[$item isInputSignal] ? $item : [continue]}}] 0]
     set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
     set delay [expr {[get_property [get_pins $pin_name] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-    set feed [feed_macro $macro_pin $delay]
+    if {[info exists ::env(FRC_CTS_MACRO_SHIFT)]} {
+        lassign [iterm_place $input] x y
+        set feed [feed_macro $macro_pin $delay $x $y]
+    } else {
+        set feed [feed_macro $macro_pin $delay]
+    }
     $input disconnect
     $input connect $feed
 }
