@@ -41,8 +41,13 @@ proc net_pins {} {
 }
 
 # Extracted wires reach timing only through a SPEF, which each loaded corner reads.
+# The port budgets are taken from the register whose clock arrives nearest the mean, which the
+# constraints choose as they are read. Read before any parasitics, they chose it on a clock tree
+# without wires, and on FRC-W's layout scan_in[3]'s shift hold at FF read +13 ps here and -3.0 ps
+# at sign-off, whose reference register was another. So the constraints are read again on the
+# extracted wires, and the repair's transition limit is set again after them.
 proc extracted_parasitics {name} {
-    global rules results corners
+    global rules results corners frc_max_transition
     extract_parasitics -ext_model_file $rules
     write_spef $results/$name.spef
     foreach scene $corners {
@@ -52,6 +57,13 @@ proc extracted_parasitics {name} {
             read_spef $results/$name.spef
         }
     }
+    if {[info exists ::env(FRC_SDC)]} {
+        read_sdc $::env(FRC_SDC)
+    } else {
+        read_sdc constraints/frc.sdc
+    }
+    set_max_transition [expr {0.95 * $frc_max_transition}] [current_design]
+    puts "eco: ports' reference [get_full_name [lindex $::outside 3]]"
 }
 
 # Hold gets a little more margin here than before routing, so that sign-off keeps what
