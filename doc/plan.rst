@@ -707,14 +707,19 @@ global routes.
 Clock and power
 ~~~~~~~~~~~~~~~
 
-The clock tree is the block's, with the trunk along the band. Two settings
-are the derivative's own (flow/cts.tcl, set by tools/w256.mk): a parity
-macro's clock buffer stands just below the macro rather than in the band,
-since its clock pin is 42 um above the band, and each group driver of the
-bank clock gates stands half way from the trunk line to its gates, which
-gather at the top of the band under the data pins. The macros' clock pins
-are still tapped ahead of the registers' mean so that their 50 ps input
-hold is met at FF.
+The clock tree is the block's, with the trunk along the band. Four settings
+are the derivative's own (flow/cts.tcl, set by tools/w256.mk). A parity
+macro's clock buffer stands half way from the band to the macro rather than
+in the band, since its clock pin is 42 um above the band, and its feed is
+taken within reach of the buffer, where the feed's wire ends. Each group
+driver of the bank clock gates stands half way from the trunk line to its
+gates, which gather at the top of the band under the data pins. A leaf tree
+net whose clock buffers span more than 60 um is split into two halves, each
+behind a buffer of its own. The bank trees behind the gates come out deeper
+than the taps' with those splits, so each half's group drivers take the
+clock from a trunk buffer of their own beside the centre buffer, a trunk
+level ahead of the half nets. The macros' clock pins are tapped ahead of
+the registers' mean so that their 50 ps input hold is met at FF.
 
 Static IR takes 24 mW per 256x256 (the specification's 6 mW per 256x64 at
 the same power per bit) and 3 mW per 256x32, all active. The grid is the
@@ -839,6 +844,11 @@ Ingress, tracker, admission and binning sit at the west end, each bank's
 queue and read register below or above its own macros, and the egress at
 the east end where the read bus ends. East of the rows the band widens to
 the full core height in the south and up to the keep-out in the north.
+The time base's 18 ref_clk registers and its clock mux stand in a 12 x 12 um
+region at the west pins, in both layouts, so that in shift mode the tree
+behind the mux is short and lands them near the registers' mean: placed
+freely, they lay up to 200 um from the mux and saw clk 87.5 ps after the
+other registers at SS (run 41).
 
 The 25 x 25 um keep-out at the northeast corner is for the chip's process
 monitor and thermal sensor. It gets a placement blockage and routing

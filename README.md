@@ -502,14 +502,14 @@ ASAP7 platform is taken from the installed flow (`$FLOW_HOME`).
 
 | command | what it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side after the kit: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz and for FRC-W, then the bench's seventeen runs; the block's flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades and the floorplan check (which builds on through the chain order behind the clock tree); and the same for FRC-W's flow, the flows at four threads each |
+| `.ci/run` (runs `make ci`) | the test command, in three lanes side by side after the kit: sign-off's lock, design, bench, coverage and mutant checks at 1.0 GHz and the lock, design and bench checks at 1.1 GHz and for FRC-W, then the bench's twenty-three runs; the block's flow through placement, equivalence of the placed netlist with the RTL, the early sign-off runs of both grades and the floorplan check (which builds on through the chain order behind the clock tree); and the same for FRC-W's flow, the flows at four threads each |
 | `make gds` | RTL to GDS at 909 ps, every stage saved in build/frc/ |
 | `make census` | the setup census behind the clock tree: every endpoint below +45 ps by path class, with a picture (run 22) |
-| `make signoff` | rebuilds the layout and FRC-W's, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: the bench's seventeen runs (sign-off's design file holds twelve at most, and takes the others as extra runs for coverage and mutants), scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, rst_n's recovery and removal (and the check seen failing on the old constraints), floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then FRC-W's whole sign-off run, its bench, macro power, own checks and floorplan failure. `SIGNOFF_RECORD`, `SIGNOFF_1100_RECORD` and `W256_SIGNOFF_RECORD` pass `--record` (which writes the level's rows of runs/signoff.csv, to be committed) or `--release` (the release bars) to the three levels |
+| `make signoff` | rebuilds the layout and FRC-W's, runs `signoff run signoff/frc_1100.toml` and `signoff run signoff/frc.toml` whole on it, and the own checks: the bench's twenty-three runs (sign-off's design file holds twelve at most, and takes the others as extra runs for coverage and mutants), scan shift through all chains, four-state checks on the RTL and the final netlist, clock slew, skew and insertion, trunk and SLVT shares, rst_n's recovery and removal (and the check seen failing on the old constraints), floorplan, spare reach, hand-off views at 1.1 GHz (build/handoff/) and at 1.0 GHz (build/handoff_1000/), then FRC-W's whole sign-off run, its bench, macro power, own checks and floorplan failure. `SIGNOFF_RECORD`, `SIGNOFF_1100_RECORD` and `W256_SIGNOFF_RECORD` pass `--record` (which writes the level's rows of runs/signoff.csv, to be committed) or `--release` (the release bars) to the three levels |
 | `make check-spares` | the nearest spare group that can hold a 16-bit all-ones detect for every status counter and bucket, failing past 10 um |
 | `make check-reset-release`, `make check-reset-release-bad` | rst_n's recovery and removal at the synchronizer from the ports' reference in func mode at every corner, with what a release at the edge itself would leave; and the check failing on a copy of the constraints that bounds rst_n by one period (run 40) |
 | `make handoff`, `make handoff-bad` | the hand-off views in build/handoff/ (GDS, LEF abstract opened over the keep-out, Liberty at SS aged, TT and FF in functional and shift mode, netlist, SPEF, SDC by mode, scan chain description, kit-tightening summary, trunk share), and the view check seen failing on seven bad views |
-| `make bench`, `make bench-sizes`, `make xcheck` | the testbench's seventeen runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
+| `make bench`, `make bench-sizes`, `make xcheck` | the testbench's twenty-three runs, the same at N = 6, 8, 10 and 12 on copies of the RTL, and the four-state check after reset |
 | `make congestion`, `make picture` | the pictures of the global routes' congestion and of the final layout in runs/ |
 | `python3 scripts/buffer_census.py --results build/frc` | the repair buffers and synthesis inverters of a layout by what they serve, with their drivers before repair (runs 15 and 16) |
 | `make eco-route`, `make eco-report`, `make eco-wiring`, `make eco-masks`, `make eco-checks` | at commit 273fc52, where the Makefile includes tools/eco.mk: release 2.2's ECO in build/frc_eco2/: the map checked and estimated (`make eco-spares`, seen failing with `make eco-spares-bad`), the edit of release 2.1's database, the changed nets routed alone and spliced back, each changed net's slew and the clear strobe's slack on the extracted layout, the wiring comparison with release 2.1, the masks that respin, and the own checks and views of both grades on the ECO layout |
