@@ -66,6 +66,8 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 40w    6 (W)     make signoff  +6.8        0       +9.9   413           0    7,783      r40 (FRC-W, new layout)
 41     6         make signoff  +10.0       0       +13.4  28            0    7,974      r41 (egress follow-on; own clock skew failed)
 41w    6 (W)     make signoff  +4.4        0       +11.6  302           0    7,993      r41 (FRC-W; own insertion failed)
+42     6         make signoff  +11.8       0       +12.7  2             0    7,987      r42 (lost turn mended; own clock checks pass)
+42w    6 (W)     make signoff  +5.0        0       +12.9  318           0    7,953      r42 (FRC-W; clock tree feeds earlier)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -88,8 +90,8 @@ release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
 Run 40's WNS is sign-off's at 909 ps (frc_1100) and at 1.0 GHz (FRC-W), on
 rst_n's recovery at the synchronizer; its overflow is counted against the
 adjusted capacity after global routing's repair, with no edge over its real
-capacity, and so is that of run 41, whose make signoff failed on two own
-clock checks while sign-off passed at every level.
+capacity, and so is that of runs 41 and 42; run 41's make signoff failed
+on two own clock checks while sign-off passed at every level.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of
 the ECO route, which routes only the changed nets.
