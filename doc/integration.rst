@@ -363,16 +363,21 @@ clock arrivals and budgets are release 2.1's.
 After release 3.0
 -----------------
 
-The head changes two behaviours of the egress and the timing of ``rst_n``,
-on new layouts of the block and of FRC-W (run 40); it is not a release.
+The head changes the egress scheduler's turns and the timing of ``rst_n``,
+on new layouts of the block and of FRC-W (run 42); it is not a release.
 
 The context that the egress has just served now takes part with its next
-packet while its current one ends. A complete next packet of that context
-is no longer passed over for another context's packet that is still
-arriving, and a packet of three or more beats is followed by the next one
-without an idle cycle. A context chosen while its read waits for a full
-write queue keeps its turn. The ISP sees packets in a different order in
-these cases, and never a beat without a credit.
+packet while its current one ends, with the credits that it holds, also
+while an early end of a later packet of its own is pending. A complete next
+packet of that context is no longer passed over for another context's
+packet that is still arriving, and a context whose short packet has just
+lost the turn takes part in the next arbitration with the credits given
+back. A packet of three or more beats is followed by the next one without
+an idle cycle. A context chosen while its read waits for a full write queue
+keeps its turn. The ISP sees packets in a different order in these cases,
+and never a beat without a credit. A returned credit counts for a following
+packet from the edges that the interface gives (FRC interface, Egress
+credits).
 
 ``rst_n`` now has a budget (Ports and budgets): its release is timed against
 clk from the ports' reference, so edge 1 is exact for a release at least
@@ -383,8 +388,9 @@ edge 4 (Resets).
 Both layouts are new. The outline, pins, clock arrivals and views in the
 tables above (runs 24 and 34) are those of the releases, and ``make
 handoff``, ``make handoff-1000`` and ``make w256-handoff`` write the head's.
-The block's die is 233.71 x 146.07 um (34,138 um2) and FRC-W's 232.85 x
-145.53 um (33,886 um2), so a chip that takes the head redoes its floorplan,
+The block's die is 234.58 x 146.61 um (34,391 um2) and FRC-W's 234.14 x
+146.34 um (34,265 um2),
+so a chip that takes the head redoes its floorplan,
 grid, routing and timing as for any new layout.
 
 FRC-W, the wide-macro derivative

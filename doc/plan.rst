@@ -794,11 +794,16 @@ is the SLVT BUFx2, put in before repair splits the net.
 
 Both layouts were rebuilt from the merged RTL. The ECO gained two passes
 in shift mode after the functional one, hold at the fast corner and slew at
-the slow corner, and FRC-W splits each leaf tree net whose clock buffers
-span more than 60 um. Outcome (run 40): the block and FRC-W pass sign-off at all
-three levels with every own step, the binding setup path being rst_n's
-recovery (+3.3 ps on the block, +6.8 ps on FRC-W), removal +22.6 and
-+26.6 ps at SS, and a release at the edge itself short by 82.8 ps at SS.
+the slow corner, and it reads the constraints again on each extraction, so
+that the ports' reference register is chosen on the extracted wires, as
+sign-off chooses it. FRC-W splits each leaf tree net whose clock buffers
+span more than 60 um and feeds its clock-gate drivers a trunk level
+earlier (Clock and power, under FRC-W), and the time base's registers stand
+beside the clock mux in both layouts (Floorplan). Outcome (run 42): the
+block and FRC-W pass sign-off at all three levels with every own step, the
+binding setup path being rst_n's recovery (+11.8 ps on the block, +5.0 ps
+on FRC-W), removal +19.2 and +25.7 ps at SS, and a release at the edge
+itself short by 81.5 ps at SS on the block in the own check.
 
 Floorplan
 ---------

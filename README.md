@@ -16,59 +16,67 @@ same family.
 
 ![Final layout](runs/frc_layout.png)
 
-The picture is the head's layout of the block (run 40), and FRC-W's is
+The picture is the head's layout of the block (run 42), and FRC-W's is
 drawn in runs/frc_w256_layout.png.
 
 The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
 integration notes (doc/integration.rst). The congestion of the final global
-routes (run 40) is drawn in runs/frc_congestion.png.
+routes (run 42) is drawn in runs/frc_congestion.png.
 
 ## The head after release 3.0
 
-The head mends two faults of the egress scheduler and times `rst_n`
-against clk, on new layouts of the block and of FRC-W. The context on the
-egress now competes with its next packet while its current one ends, so a
-complete next packet of that context no longer loses to another context's
-packet that is still arriving, and a packet of three or more beats costs no
-idle cycle. A winner that waits for a full write queue keeps its turn.
-`rst_n` is checked for recovery and removal at the synchronizer's first stage
-from the ports' reference, and a release within 100 ps of a clk edge may be
-taken one edge early, which the interface now states (FRC interface,
-Egress and Resets; review rows L1 to L3). The block carries release 2.2's
-parity alarm clear from synthesis, so release 2.2's ECO (eco/,
-tools/eco.mk, signoff/frc_eco2*.toml) has left the build and runs at commit
-273fc52.
+The head mends the egress scheduler's turns and times `rst_n` against clk,
+on new layouts of the block and of FRC-W. The context on the egress
+competes with its next packet while its current one ends, with the credits
+that it holds and also while an early end of a later packet of its own is
+pending, so a complete next packet of that context no longer loses to
+another context's packet that is still arriving. A context whose short
+packet has just lost the turn takes part in the next arbitration with the
+credits given back. A packet of three or more beats costs no idle cycle,
+and a winner that waits for a full write queue keeps its turn. `rst_n` is
+checked for recovery and removal at the synchronizer's first stage from the
+ports' reference, and a release within 100 ps of a rising edge of clk,
+before or after it, may be taken at that edge, one edge before edge 1
+(FRC interface, Egress, Egress credits and Resets; review rows L1 to L9).
+The block carries release 2.2's parity alarm clear from synthesis, so
+release 2.2's ECO (eco/, tools/eco.mk, signoff/frc_eco2*.toml) has left the
+build and runs at commit 273fc52.
 
-Run 40 (runs/r40_egress_turns_reset_release.rst) ran `make signoff` with
-`--record` at the three levels on commit 14fd07f: `frc_1100`, `frc` and
-`frc_w256` gave **SIGNOFF PASS** (28 passed each, with the record written), and every own step passed.
-The head is not a release; release 3.0 stays the release of record until a
-clean checkout of the head passes with the release bars. CI passed on
-5574df1, the head less this sentence, in 10 min 33 s (`.ci/run` on a clean
-clone with an empty HOME, alone). The figures:
+Run 42 (runs/r42_egress_lost_turn.rst) ran `make signoff` with `--record`
+at the three levels on commit 1c945b7: `frc_1100`, `frc` and `frc_w256`
+gave **SIGNOFF PASS** (28 passed each, with the record written), and every
+own step passed. The head is not a release; release 3.0 stays the release
+of record until a clean checkout of the head passes with the release bars.
+CI passed on 1c945b7, the head less run 42's record and these
+documents, in 20 min 19 s (`.ci/run` on a clean clone with an empty HOME,
+alone, on the machine of run 42; run 40's took 10 min 33 s on another
+machine with six fewer bench runs). The figures:
 
 | target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
 |---|---|---|---|---|---|
-| core clock at SS, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | +3.3 ps on rst_n's recovery, +17.4 ps between registers | +3.3 ps on rst_n's recovery, +108.4 ps between registers | +6.8 ps on rst_n's recovery, +62.1 ps between registers | sign-off slack, func SS |
-| rst_n removal from a release 100 ps after an edge | 0 ps | +22.6 ps (SS), +57.6 ps (FF) | same | +26.6 ps (SS), +58.2 ps (FF) | sign-off slack; `make check-reset-release` |
-| hold, fresh silicon | 0 ps | +13.5 ps (FF) | same | +13.6 ps func, +9.9 ps shift (scan_in[6] port path) | sign-off slack |
-| clock skew, insertion, slew at SS | 80, 350, 40 ps | 50.1, 323.7, 36.7 ps | same | 44.7, 323.3, 36.4 ps | own clock checks |
-| clock trunk on M6 and M7, SLVT share | 95%, 28% | 99.36%, 16.10% | same | 99.51%, 13.78% | own trunk and cell checks |
-| starting utilization, outline, die | 52%, 1.6:1, 34,400 um2 (FRC-W 34,300) | 52.09%, 233.71 x 146.07 um, 34,138 um2 | same | 51.94%, 232.85 x 145.53 um, 33,886 um2 | own floorplan check; sign-off goals |
-| static IR drop per rail | 3% | 1.79% | 1.63% | 1.96% | sign-off ir, an estimate |
-| power on the workload, TT | none | 145.4 mW | 132.8 mW | 132.3 mW | sign-off power, an estimate |
+| core clock at SS, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | +11.8 ps on rst_n's recovery, +32.6 ps between registers | +11.8 ps on rst_n's recovery, +123.6 ps between registers | +5.0 ps on rst_n's recovery, +31.1 ps between registers | sign-off slack, func SS |
+| rst_n removal from a release 100 ps after an edge | 0 ps | +19.2 ps (SS), +52.5 ps (FF) | same | +25.7 ps (SS), +54.7 ps (FF) | sign-off slack |
+| hold, fresh silicon | 0 ps | +12.7 ps (FF) | same | +12.9 ps (FF), func and shift | sign-off slack |
+| clock skew, insertion, slew at SS | 80, 350, 40 ps | 57.9, 315.5, 35.6 ps | same | 63.7, 332.3, 36.4 ps | own clock checks |
+| clock trunk on M6 and M7, SLVT share | 95%, 28% | 99.30%, 16.27% | same | 99.48%, 11.88% | own trunk and cell checks |
+| starting utilization, outline, die | 52%, 1.6:1, 34,400 um2 (FRC-W 34,300) | 51.98%, 234.58 x 146.61 um, 34,391 um2 | same | 52.04%, 234.14 x 146.34 um, 34,265 um2 | own floorplan check; sign-off goals |
+| static IR drop per rail | 3% | 1.80% | 1.64% | 1.97% | sign-off ir, an estimate |
+| power on the workload, TT | none | 145.3 mW | 132.7 mW | 132.2 mW | sign-off power, an estimate |
 | throughput, cut-through | 1,000 per 1,000 cycles; 8 cycles | 1,000 / 1,000; 8 | same | same | sign-off bench |
-| bench runs | every run | 12 of 12 at RTL, 24 of 24 at gate level; 17 of 17 by `make bench` | same | same, `make w256-bench` | sign-off bench and gatesim; own |
-| line / branch coverage | 90% | 99.7% / 99.3% (own bench alone 99.7% / 99.0%) | same | same | sign-off coverage |
-| mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 93.3% / 100%) | same | same | sign-off mutants |
-| scan shift, 16 chains | 10 ns | 9,186 bits, 0 mismatches | same | same | own scan shift simulation |
-| placed cells | 96,000 | 50,612 | same | 52,377 | sign-off size and placement |
+| bench runs | every run | 12 of 12 at RTL, 24 of 24 at gate level; 23 of 23 by `make bench` | same | same; 23 of 23 by `make w256-bench` | sign-off bench and gatesim; own |
+| line / branch coverage | 90% | 99.7% / 99.4% (own bench alone 99.7% / 98.5%) | same | same | sign-off coverage |
+| mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 86.7% / 100%) | same | same | sign-off mutants |
+| scan shift, 16 chains | 10 ns | 9,219 bits, 0 mismatches | same | same | own scan shift simulation |
+| placed cells | 96,000 | 53,999 | same | 53,556 | sign-off size and placement |
 
-The binding setup path of both layouts is now `rst_n`'s recovery at the
-first synchronizer stage: the ports' reference is launched late and the
-first stage captured early at SS, about 45 ps apart, inside the 100 ps that
-the interface gives. Between registers the block keeps +17.4 ps at 909 ps.
+The binding setup path of both layouts is `rst_n`'s recovery at the first
+synchronizer stage: the ports' reference is launched late and the first
+stage captured early at SS, inside the 100 ps that the interface gives.
+Between registers the block keeps +32.6 ps at 909 ps. The own clock checks
+that failed in run 41 pass: the block's time base registers stand beside
+the clock mux, and FRC-W's parity macros and bank gates take their clock
+earlier in the tree (run 42, steps 42a to 42d).
 
 ## Releases
 
@@ -291,17 +299,17 @@ between the data pairs and pins leaving over the macros was chosen.
 
 ## What is closed and what is open
 
-The head (commit 14fd07f) passes sign-off at all three levels in run 40
-with every own step passing, including the bench's seventeen runs, the rst_n
-release check and its failing case, and FRC-W's clock slew after the split
-of its widest leaf tree nets. It is not signed off as a release: no clean
+The head (commit 1c945b7) passes sign-off at all three levels in run 42
+with every own step passing, including the bench's twenty-three runs, the
+rst_n release check and its failing case, and the clock skew and insertion
+checks that failed in run 41. It is not signed off as a release: no clean
 checkout of it has run with the release bars yet. signoff/pending holds one
 row of the project's own, `reset_release_early`: a release of `rst_n`
 within 100 ps of a rising edge of clk, before or after it, may be taken at
-that edge, one edge before edge 1, because removal from a release at
-the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS; the interface and the integration
-notes now state the accept edge to within one edge and that the ISP presents
-no credit before edge 4.
+that edge, one edge before edge 1, because removal from a release at the
+edge itself misses by 81.5 ps (block) and 79.1 ps (FRC-W) at SS in run
+42's own check; the interface and the integration notes state the accept
+edge to within one edge and that the ISP presents no credit before edge 4.
 
 Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
 clean checkout with the release bars: `signoff/frc_1100.toml` gave
@@ -342,6 +350,12 @@ register, which `make proofs` shows equivalent at every port. By the
 design's own bench alone, which binds at a release, a second mutant
 survives at both grades (93.3% of all): the context 3 tracker count's
 all-ones detect, caught only by the extra long_frame run. Neither is new.
+On the head's RTL (run 42) the draw is 31 mutants, of which one is proved
+equivalent and one survives, the same port_last reset value; by the
+design's own bench alone three more survive (86.7% of all, against the
+release bar of 85%): the arbitration's `other_preferred` and
+`next_complete` terms, caught only by the extra `early_follow` and
+`egress_turn` runs, and the tracker's all-ones detect.
 
 The census behind the tree at 909 ps (run 22) found no path class below
 zero, so release 2.0 keeps release 1.2's RTL exactly, and the cut-through
@@ -373,35 +387,45 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   rule.
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
-- The clock slew closes with 3.2 ps to spare (36.8 ps at SS at a leaf
-  buffer's input). The clock-gate drivers read 30 ps at TT.
-- At 909 ps the head closes setup with 3.3 ps to spare, on `rst_n`'s
-  recovery at the synchronizer's first stage (run 40). The path is only the
-  port, its buffer and the flop; the rest is the clock OCV between the
-  ports' reference, launched late, and the first stage, captured early.
-  Between registers the head has 17.4 ps, where the flow aims at 20 ps.
-  Release 2.1's layout had 21.3 ps between registers and no check on
-  `rst_n` (run 28).
+- The clock slew closes with 4.4 ps to spare on the block and 3.6 ps on
+  FRC-W (35.6 and 36.4 ps at SS at a leaf buffer's input, run 42).
+- At 909 ps the block closes setup with 11.8 ps to spare, and FRC-W at
+  1.0 GHz with 5.0 ps, on `rst_n`'s recovery at the synchronizer's first
+  stage (run 42). The path is only the port, its buffer and the flop; the
+  rest is the clock OCV between the ports' reference, launched late, and
+  the first stage, captured early. Between registers the block has
+  32.6 ps at 909 ps and FRC-W 31.1 ps at 1.0 GHz, on the egress
+  scheduler's credit flag to its follow-on winner. Release 2.1's layout had
+  21.3 ps between registers and no check on `rst_n` (run 28).
+- FRC-W's clock insertion closes with 17.7 ps to spare (332.3 ps at SS,
+  limit 350, run 42) and its die with 35 um2 (34,265 um2 against the goal
+  of 34,300); the block's die has 9 um2 to spare (34,391 against 34,400).
+  A larger synthesized netlist would move the outline past the goal.
 - A release of `rst_n` within 100 ps of a rising edge of clk, before or
   after it, may be taken at that edge, one edge before edge 1
   (signoff/pending, `reset_release_early`): removal from a release
-  at the edge itself misses by 82.8 ps (block) and 78.3 ps (FRC-W) at SS, so the interface states the
-  accept edge to within one edge.
-- `egress_turn` and `stall_turn` are extra runs for sign-off, whose design
+  at the edge itself misses by 81.5 ps (block) and 79.1 ps (FRC-W) at SS
+  in run 42's own check, so the interface states the accept edge to within
+  one edge.
+- Eight bench runs on the egress turns, `egress_turn`, `stall_turn`,
+  `credit_turn`, `early_turn`, `follow_on`, `follow_credits`,
+  `early_follow` and `lost_turn`, are extra runs for sign-off, whose design
   file takes twelve runs at most, so they count for coverage and mutants
   but sign-off's bench and gate-level checks do not judge them; `make bench`
-  runs them on the RTL in `make signoff` and CI. `stall_turn`'s arrangements
-  of reads were found by trying backlog and pause patterns on the ports
-  against release 2.2's RTL at 6 contexts; on the mended RTL the run demands
-  enough turns where another complete packet waited, but other stalls may
-  go unreached.
-- The ports' reference register is chosen again in each timing session.
-  On a trial of FRC-W the flow's final session and sign-off chose registers
-  whose clocks arrive 16 ps apart at FF, and after the functional ECO a
-  scan_in port path had fallen from +13.8 ps of shift hold to -6.2 ps at
-  sign-off. The ECO therefore repairs shift hold once more after its
-  functional pass (run 40); a flow figure for a port path can still differ
-  from sign-off's.
+  runs them on the RTL in `make signoff` and CI, and no gate-level
+  simulation runs them. `stall_turn`'s arrangements of reads were found by
+  trying backlog and pause patterns on the ports against release 2.2's RTL
+  at 6 contexts; on the mended RTL the run demands enough turns where
+  another complete packet waited, but other stalls may go unreached. The
+  runs target the cases that probes and case reports found; no search over
+  all arrangements of the scheduler's inputs was run.
+- The ports' reference register is chosen as the constraints are read, in
+  each timing session. The flow's ECO reads them again on its extracted
+  wires, since read before them it took a register whose clock differs
+  from sign-off's choice, and FRC-W's shift hold on scan_in[3] read +13 ps
+  in the ECO and -3.0 ps at sign-off (run 42). The own checks read the
+  constraints before the wires, so their figures for a port path (the
+  rst_n release check) can differ from sign-off's by a few ps.
 - The decaps have no Liberty view, so their leakage is not in the power
   figure, and their 80 pF rests on a count of device pairs at the input
   capacitance of INVx1, not on a characterized value.
@@ -443,7 +467,9 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   at every port. By the design's own bench alone, which binds at a release,
   a second one survives (93.3% of all): the context 3 tracker count's
   all-ones detect, caught only by the extra long_frame run (runs 25
-  and 26). The proofs ran again on the merged RTL (run 24's checkout)
+  and 26). On the head's RTL two more are caught only by extra runs, so
+  the design's own bench alone catches 86.7%, 1.7 points above the release
+  bar (run 42). The proofs ran again on the merged RTL (run 24's checkout)
   once their list of frame-start readers followed CSR's moved lines, and
   every proof passed and every bad input failed. At the 1.1 GHz level
   sign-off's draw gives the same verdicts (run 28). The proofs are
@@ -470,15 +496,16 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   12 as at 6 (run 39). tb/README.rst and
   model/README.rst describe release 2.1's bench and model, with a short
   section each on what the patches add.
-- FRC-W's parity macros are clocked about 28 ps after the registers' mean
-  (295.1 ps at SS in run 40; 30 to 40 ps in release 3.0), while the plan
-  taps every macro ahead of it: no branch of the tree lies within reach of
-  their clock pins, 42 um above the band, so their buffers hang on the
-  nearest tap. Sign-off's hold at the macro inputs passes at FF. Release
-  3.0's worst hold was +5.2 ps in shift mode at FF, on the path from the port
-  scan_in[4] to its first flop, which the chip's scan-in driver decides
-  (run 38, integration notes); the head's is +9.9 ps in shift mode at FF, on scan_in[6]'s path (run 40).
-- FRC-W's static IR (1.96% in run 40) and power rest on the locked macro figures
+- FRC-W's parity macros take their clock from a net within reach of their
+  buffers, which stand half way up to their pins, and the macros' mean
+  comes 12.0 ps ahead of the registers' mean at SS (run 42); on the
+  layouts of runs 40 and 41 the parity macros came after it (about 28 ps
+  in run 40). Release 3.0's worst hold was
+  +5.2 ps in shift mode at FF, on the path from the port scan_in[4] to its
+  first flop, which the chip's scan-in driver decides (run 38, integration
+  notes); the head's worst hold is +12.9 ps in both modes at FF, between
+  registers (run 42).
+- FRC-W's static IR (1.97% in run 42) and power rest on the locked macro figures
   (24 and 3 mW) and the kit's typical macro views; the drop is taken with
   ideal supplies on the M9 pins.
 - The floorplan trials ran at four threads and FRC-W's layout at eight, so
