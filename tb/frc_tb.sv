@@ -3821,7 +3821,15 @@ module frc_tb;
   // take the strictest reading: every register of every context reads its reset value, a line
   // before the next frame start passes unbinned, the next frame is decided from a bucket of
   // exactly zero and its end debits exactly its own words.
+  //
+  // Kind 3 is a line whose tlast comes on a beat of another tdest after a pause, so that the beat
+  // is dropped and only closes the line (a closing beat), and the sweep starts at the edge that
+  // samples that beat. A close that survived the reset would record an early end that no written
+  // word can clear, and every header of its context would then be dropped, configuration reads
+  // of all contexts' registers among them.
   localparam int SWEEP_EDGES = 10;
+  localparam int SWEEP_KINDS = 4;
+  localparam int CLOSE_GAP = 20;
 
   task automatic reset_in_flight(int kind, int k, real phase, real lead);
     int c = (kind + k) % N;
@@ -3837,19 +3845,29 @@ module frc_tb;
     wait_sent(300);
     steps(20);
 
-    // the header in flight: frame start, line or configuration read
+    // the header in flight: frame start, line, configuration read, or the closing beat of a line
     in_tag_first[6] = -1;
+    in_tag_last[6] = -1;
     case (kind)
       0: build_marker(c, T_FS, 100 + k);
       1: build_line(c, 6, k);
-      default: build_read(c, A_FDEC);
+      2: build_read(c, A_FDEC);
+      default: begin
+        build_line(c, 3, k);
+        cut_at(1);
+        set_beat_gap(1, CLOSE_GAP);
+        set_beat_dest(1, (k % 2) ? 15 : (c + 1) % N);
+      end
     endcase
     commit(-1, M_CREDIT, 6);
-    while (in_tag_first[6] < 0 && n < 500) begin
+    while ((in_tag_first[6] < 0 || (kind == 3 && in_tag_last[6] == in_tag_first[6])) && n < 500) begin
       step();
       n++;
     end
     if (in_tag_first[6] < 0) fail("bench: the header for the reset sweep was never sent");
+    if (kind == 3 && in_tag_last[6] - in_tag_first[6] <= CLOSE_GAP)
+      fail($sformatf("bench: the closing beat for the reset sweep was sampled %0d edges after its header, not after the pause",
+                     in_tag_last[6] - in_tag_first[6]));
     steps(k);
 
     // Asserted phase periods after the falling edge, the reset is held a cycle longer to keep its
@@ -3898,7 +3916,7 @@ module frc_tb;
       isp_auto[d] = 1'b1;
       isp_owed[d] = RING;
     end
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < SWEEP_KINDS; kind++)
       for (int k = 0; k < SWEEP_EDGES; k++) reset_in_flight(kind, k, phase, lead);
   endtask
 
@@ -3906,7 +3924,7 @@ module frc_tb;
     real leads [3] = '{0.5, 0.3, 0.12};
     real phases [6] = '{0.05, 0.31, 0.62, 1.3, 2.9, 6.4};
     // Each sweep step reads back the registers of all N contexts, so the budget grows with N.
-    max_edges = 16000 + 3 * SWEEP_EDGES * (900 + 100 * N);
+    max_edges = 16000 + SWEEP_KINDS * SWEEP_EDGES * (900 + 100 * N);
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
     reset_bucket_config();
