@@ -68,6 +68,8 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 41w    6 (W)     make signoff  +4.4        0       +11.6  302           0    7,993      r41 (FRC-W; own insertion failed)
 42     6         make signoff  +11.8       0       +12.7  2             0    7,987      r42 (lost turn mended; own clock checks pass)
 42w    6 (W)     make signoff  +5.0        0       +12.9  318           0    7,953      r42 (FRC-W; clock tree feeds earlier)
+43     6         make signoff  +11.8       0       +12.7  2             0    7,987      r43 (reset sweep: closing beat)
+43w    6 (W)     make signoff  +5.0        0       +12.9  318           0    7,953      r43 (FRC-W; layouts as run 42)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -90,7 +92,7 @@ release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
 Run 40's WNS is sign-off's at 909 ps (frc_1100) and at 1.0 GHz (FRC-W), on
 rst_n's recovery at the synchronizer; its overflow is counted against the
 adjusted capacity after global routing's repair, with no edge over its real
-capacity, and so is that of runs 41 and 42; run 41's make signoff failed
+capacity, and so is that of runs 41 to 43; run 41's make signoff failed
 on two own clock checks while sign-off passed at every level.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of

@@ -43,15 +43,27 @@ The block carries release 2.2's parity alarm clear from synthesis, so
 release 2.2's ECO (eco/, tools/eco.mk, signoff/frc_eco2*.toml) has left the
 build and runs at commit 273fc52.
 
+The bench's core reset sweep also resets the block while a line's closing
+beat (a dropped tlast beat that ends the line early) is in the ingress, and
+then requires every context, context 0 among them, to answer its register
+reads. An RTL copy whose close register kept its value through the reset
+passed every bench run before and fails both reset runs now (run 43,
+runs/r43_reset_closing_beat.rst). No RTL changed.
+
 Run 42 (runs/r42_egress_lost_turn.rst) ran `make signoff` with `--record`
-at the three levels on commit 1c945b7: `frc_1100`, `frc` and `frc_w256`
-gave **SIGNOFF PASS** (28 passed each, with the record written), and every
-own step passed. The head is not a release; release 3.0 stays the release
-of record until a clean checkout of the head passes with the release bars.
-CI passed on 1c945b7, the head less run 42's record and these
-documents, in 20 min 19 s (`.ci/run` on a clean clone with an empty HOME,
-alone, on the machine of run 42; run 40's took 10 min 33 s on another
-machine with six fewer bench runs). The figures:
+at the three levels on commit 1c945b7, and run 43 again on commit 0e90497,
+which changes only the bench, on both layouts built again from the
+committed files: `frc_1100`, `frc` and `frc_w256` gave **SIGNOFF PASS**
+(28 passed each, with the record written) in both runs, and every own step
+passed. Run 43 wrote the same value as run 42 into every row of
+runs/signoff.csv and printed the same coverage and mutant figures and the
+same own-step lines that run 42's record lists, so the figures below are
+both runs'. The head is not a release;
+release 3.0 stays the release of record until a clean checkout of the head
+passes with the release bars.
+CI passed on a1e9851, the head less run 43's record and these documents,
+in 20 min 9 s (`.ci/run` on a clean clone with an empty HOME, alone, on
+the machine of run 43; run 42's took 20 min 19 s). The figures:
 
 | target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
 |---|---|---|---|---|---|
@@ -299,8 +311,9 @@ between the data pairs and pins leaving over the macros was chosen.
 
 ## What is closed and what is open
 
-The head (commit 1c945b7) passes sign-off at all three levels in run 42
-with every own step passing, including the bench's twenty-three runs, the
+The head (commit 0e90497 and the documents after it) passes sign-off at
+all three levels in run 43, as commit 1c945b7 did in run 42, with the same
+figures and every own step passing, including the bench's twenty-three runs, the
 rst_n release check and its failing case, and the clock skew and insertion
 checks that failed in run 41. It is not signed off as a release: no clean
 checkout of it has run with the release bars yet. signoff/pending holds one
@@ -407,6 +420,14 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   at the edge itself misses by 81.5 ps (block) and 79.1 ps (FRC-W) at SS
   in run 42's own check, so the interface states the accept edge to within
   one edge.
+- The bench resets the core in flight only at the four kinds of its reset
+  sweep (a frame start, a line header, a read header and a line's closing
+  beat, each 0 to 9 edges after its sample) and at a few random points of
+  the reset run. A register that keeps its value through the core reset
+  shows at the ports only if a reset falls while it holds a value that
+  matters after the release. The bench reaches that state for the close
+  register since run 43; whether other registers have such a state that
+  the bench never resets in was not searched.
 - Eight bench runs on the egress turns, `egress_turn`, `stall_turn`,
   `credit_turn`, `early_turn`, `follow_on`, `follow_credits`,
   `early_follow` and `lost_turn`, are extra runs for sign-off, whose design
