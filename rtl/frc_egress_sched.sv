@@ -107,6 +107,7 @@ module frc_egress_sched
 
   logic [N-1:0] has_words;
   logic [N-1:0] has_credit;
+  logic [N-1:0] port_credit;
   logic [N-1:0] has_complete;
   logic [N-1:0] next_complete;
   logic [N-1:0] one_word;
@@ -117,7 +118,10 @@ module frc_egress_sched
   for (genvar c = 0; c < N; c++) begin : g_flags
     assign has_words[c] = visible_words[c] != '0;
     assign one_word[c] = visible_words[c] == COUNT_BITS'(1);
-    assign has_credit[c] = credits[c] != '0;
+    assign port_credit[c] = credit_valid & (credit_context == 4'(c));
+    // A credit still in the port register already counts for the current packet's next read,
+    // as the counter takes it in the same cycle.
+    assign has_credit[c] = (credits[c] != '0) | port_credit[c];
     assign has_complete[c] = complete_packets[c] != '0;
     assign write_here[c] = ring_write_valid & (ring_write_context == 4'(c));
     assign last_here[c] = write_here[c] & ring_write_last;
@@ -559,7 +563,7 @@ module frc_egress_sched
     logic [1:0]                 back_here;
     logic [ISP_CREDIT_BITS-1:0] credits_limit;
 
-    assign credit_here = credit_valid & (credit_context == 4'(c));
+    assign credit_here = port_credit[c];
     assign take_here = issue_hot[c] | (closing_now & current_hot[c]);
     assign end_here = packet_end & current_hot[c];
     assign back_here = current_hot[c] ? give_back : 2'd0;
