@@ -93,7 +93,8 @@ t+7 or later. For a packet that follows the previous packet of its context
 with no idle cycle between (Egress), it counts when that header leaves after
 edge t+3 or later behind a one-beat packet, t+4 behind a two-beat packet,
 t+5 behind a three-beat packet, and t+6 behind a longer packet. With one
-or two idle cycles between, it may already count from those edges. With the
+or two idle cycles between, it may already count from those edges, and
+behind a one-beat packet with three idle cycles between from t+6. With the
 egress idle and nothing ahead of it, a packet made eligible by a credit
 sampled at edge t leaves after edge t+7.
 
