@@ -3255,8 +3255,195 @@ module frc_tb;
     final_reads();
   endtask
 
+  // ------------------------------------------------------------------
+  // a packet right behind a packet of its own context
+  // ------------------------------------------------------------------
+
+  // Context PAIR_CONTEXT alone sends a packet of `first` beats (a frame start for one beat, else a
+  // line) and, `gap` edges after its last beat, a line of `second` beats. It holds MAX_PACKET +
+  // first - 1 egress credits, so the second packet also needs a credit sampled `delay` edges after
+  // the first packet's last beat. Once a header has left, the packet's credits cover every beat, so
+  // each later beat must leave one cycle after the one before, or CUT_THROUGH cycles after it was
+  // sampled if that is later.
+  localparam int PAIR_CONTEXT = 4;
+  localparam int PAIR_GAPS = 8;
+  localparam int PAIR_DELAYS = 11;
+  localparam int PAIR_REPORTS = 8;
+  localparam int CUT_THROUGH = 8;
+
+  bit pair_on = 1'b0;
+  int pair_from;
+  int pair_in [$];
+  int pair_out [$];
+  bit pair_last [$];
+  int pair_credits [$];
+  int pair_frame = 0;
+  int pair_cases = 0;
+  int pair_failed = 0;
+
+  always @(edge_done)
+    if (pair_on && !in_reset && edge_count >= pair_from) begin
+      if (s_valid && int'(s_dest) == PAIR_CONTEXT) pair_in.push_back(edge_count);
+      if (m_valid && int'(m_dest) == PAIR_CONTEXT) begin
+        pair_out.push_back(edge_count);
+        pair_last.push_back(m_last);
+      end
+      if (m_credit_valid && int'(m_credit_dest) == PAIR_CONTEXT) pair_credits.push_back(edge_count);
+    end
+
+  function automatic string pair_edges(int list [$], int origin);
+    string text = "";
+    foreach (list[i]) text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", list[i] - origin)};
+    if (list.size() == 0) text = "none";
+    return text;
+  endfunction
+
+  task automatic pair_case(int first, int second, int mp, int gap, int delay, bit exact);
+    int c = PAIR_CONTEXT;
+    int total = first + second;
+    int t0;
+    int tc;
+    int n = 0;
+    int errors_before = errors;
+    bit late = 1'b0;
+    bit report = exact || pair_failed < PAIR_REPORTS;
+    string name;
+
+    // egress idle, MAX_PACKET + first - 1 egress credits and ingress credits for both packets
+    settle_egress(200);
+    hold_credits(c, mp + first - 1);
+    while ((held[c] < total || !all_credits_returned()) && n < 100) begin
+      step();
+      n++;
+    end
+    if (held[c] < total) begin
+      fail($sformatf("bench: credits pair: context %0d holds %0d ingress credits, %0d needed", c, held[c], total));
+      return;
+    end
+    steps(2);
+
+    // both packets, and the credit that completes MAX_PACKET for the second
+    pair_in.delete();
+    pair_out.delete();
+    pair_last.delete();
+    pair_credits.delete();
+    pair_from = edge_count + 1;
+    pair_on = 1'b1;
+    if (first == 1) build_marker(c, T_FS, pair_frame);
+    else build_line(c, first - 1, pair_frame);
+    commit(-1);
+    build_line(c, second - 1, pair_frame);
+    set_beat_gap(0, gap);
+    commit(-1);
+    pair_frame++;
+    t0 = pair_from;
+    tc = t0 + first - 1 + delay;
+    while (edge_count < tc - 1) step();
+    force_credit_dest = c;
+    force_credit_edges = 1;
+    n = 0;
+    while (!(pair_out.size() >= total && pair_last[pair_out.size() - 1]) && n < 60) begin
+      step();
+      n++;
+    end
+    pair_on = 1'b0;
+    pair_cases++;
+
+    name = $sformatf("credits pair (first packet %s, second %s, MAX_PACKET %0d, second header %0d edges after the first packet's last beat, credit %0d edges after it; context %0d, edges counted from the first header, sampled at edge %0d)",
+                     count_of(first, "beat"), count_of(second, "beat"), mp, gap, delay, c, t0);
+
+    // the case as planned
+    begin
+      bit planned = pair_in.size() == total && pair_credits.size() == 1 && pair_credits[0] == tc;
+      for (int i = 0; i < pair_in.size() && planned; i++)
+        if (pair_in[i] != t0 + i + ((i >= first) ? gap : 0)) planned = 1'b0;
+      if (!planned) begin
+        fail($sformatf("bench: %s: beats sampled at edges %s and egress credits at edges %s, expected the second header at edge %0d and one credit at edge %0d",
+                       name, pair_edges(pair_in, t0), pair_edges(pair_credits, t0), first + gap, tc - t0));
+        pair_failed++;
+        return;
+      end
+    end
+    if (pair_out.size() != total || !pair_last[first - 1] || !pair_last[total - 1]) begin
+      if (report)
+        fail($sformatf("%s: beats left on m_axis after edges %s, expected %0d beats in two packets", name, pair_edges(pair_out, t0), total));
+      pair_failed++;
+      return;
+    end
+
+    // the directed edges
+    if (exact) begin
+      if (pair_out[0] != t0 + CUT_THROUGH)
+        fail($sformatf("%s: the frame start left after edge %0d, expected after edge %0d: a beat into an empty ring, with egress credits in hand and the egress idle, leaves %0d cycles after it was sampled (FRC interface, Latency)",
+                       name, pair_out[0] - t0, CUT_THROUGH, CUT_THROUGH));
+      if (pair_out[first] != pair_out[first - 1] + 1)
+        fail($sformatf("%s: the line header left after edge %0d, expected after edge %0d with no idle cycle behind the frame start: its last credit was sampled at edge %0d = t, and a credit sampled at edge t counts for a packet that follows the previous packet of its context with no idle cycle between when its header leaves after edge t+3 or later behind a one-beat packet (FRC interface, Egress credits)",
+                       name, pair_out[first] - t0, pair_out[first - 1] + 1 - t0, tc - t0));
+    end
+
+    // no idle cycle inside a packet while its next word is visible
+    for (int i = 1; i < total && !late; i++) begin
+      int due = pair_out[i - 1] + 1;
+      if (i == first) continue;
+      if (pair_in[i] + CUT_THROUGH > due) due = pair_in[i] + CUT_THROUGH;
+      if (pair_out[i] <= due) continue;
+      late = 1'b1;
+      if (report)
+        fail($sformatf("%s: beats left after edges %s; pixel beat %0d of the %s packet, sampled at edge %0d, left after edge %0d with m_axis_tvalid low after edge %0d, expected after edge %0d: its word was visible by then (cut-through takes %0d cycles, FRC interface, Latency), and the packet's MAX_PACKET egress credits were counted when its header left; the egress sends each beat of a packet in order, one beat per cycle while words are visible and credits last, and within a packet waits, without gaps of its own, for words that are not yet visible (FRC interface, Egress)",
+                       name, pair_edges(pair_out, t0), (i < first) ? i : i - first, (i < first) ? "first" : "second",
+                       pair_in[i] - t0, pair_out[i] - t0, due - t0, due - t0, CUT_THROUGH));
+    end
+    if (late || errors != errors_before) pair_failed++;
+  endtask
+
+  // the directed case, then its neighbours
+  task automatic pair_sweep();
+    int c = PAIR_CONTEXT;
+
+    // spend the egress credits left by the runs before, one frame start each
+    isp_auto[c] = 1'b0;
+    isp_owed[c] = 0;
+    cfg_write(c, A_HWM, 16);
+    cfg_write(c, A_MAXPKT, 1);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    for (int i = isp_cum[c] - sent_cum[c]; i > 0; i--) begin
+      build_marker(c, T_FS, i);
+      commit(-1);
+    end
+    settle_egress(4 * RING);
+    if (isp_cum[c] != sent_cum[c]) fail($sformatf("bench: context %0d still holds egress credits", c));
+
+    cfg_write(c, A_MAXPKT, 2);
+    wait_sent(100);
+    steps(CONFIG_SETTLE);
+    pair_case(1, 2, 2, 0, 6, 1'b1);
+
+    for (int mp = 2; mp <= 4; mp++) begin
+      cfg_write(c, A_MAXPKT, mp);
+      wait_sent(100);
+      steps(CONFIG_SETTLE);
+      for (int first = 1; first <= 3; first++)
+        for (int second = 2; second <= 3; second++) begin
+          int longer = (first > second) ? first : second;
+          int failed_before = pair_failed;
+          if (mp != longer && mp != longer + 1) continue;
+          for (int gap = 0; gap < PAIR_GAPS; gap++)
+            for (int delay = 1; delay <= PAIR_DELAYS; delay++) pair_case(first, second, mp, gap, delay, 1'b0);
+          if (pair_failed != failed_before)
+            $display("credits pair: first packet %s, second %s, MAX_PACKET %0d: %0d of %0d cases failed",
+                     count_of(first, "beat"), count_of(second, "beat"), mp, pair_failed - failed_before, PAIR_GAPS * PAIR_DELAYS);
+        end
+    end
+    settle_egress(200);
+    $display("credits pair: %0d cases, %0d failed", pair_cases, pair_failed);
+    if (pair_failed > PAIR_REPORTS)
+      fail($sformatf("credits pair: %0d cases failed, the first %0d reported above", pair_failed, PAIR_REPORTS));
+    isp_auto[c] = 1'b1;
+  endtask
+
   task automatic run_credits();
-    max_edges = 9000;
+    max_edges = 60000;
     power_on();
     for (int c = 0; c < contexts; c++) isp_owed[c] = RING;
 
@@ -3343,6 +3530,9 @@ module frc_tb;
     isp_gap[5] = 6;
     drain(3000);
     isp_gap[5] = 0;
+
+    // a packet right behind a packet of its own context
+    pair_sweep();
     final_reads();
   endtask
 
