@@ -766,3 +766,16 @@ both levels.
        next arbitration.
      - bench run ``lost_turn`` at 6, 8, 10 and 12 contexts and on FRC-W,
        failing on the RTL of commit 836ee33 (run 42)
+   * - L10
+     - A line that followed its context's one-beat frame start, with its
+       last egress credit sampled 6 edges after the frame start and its
+       header leaving after edge t+3, idled one cycle after the header.
+       Its pixel word was visible and both of its credits were counted,
+       but the pixel's read tested only the credit counter, which takes
+       the credit in the port register a cycle later.
+     - low
+     - The current packet's next read and its closing beat also count the
+       credit held in the port register, as the counter does in that
+       cycle.
+     - bench run ``credits`` at 6 and 12 contexts and on FRC-W, failing
+       on the RTL of commit 4eb6d79 (run 44)

@@ -759,6 +759,10 @@ context's eligibility flag is registered from its credits after that
 cycle's reads and given-back credits, so a context that has just lost its
 turn, with its words read ahead given back, or whose packet has just ended
 takes part in the next arbitration with the credits that it holds (row L9).
+The current packet's next read and its closing beat count a credit that is
+still in the port register, since the counter takes it in the same cycle,
+so a line right behind its context's one-beat packet does not idle after
+its header (row L10).
 The current
 context's read pointer is written back only at the packet's end, so it
 never starts through the winner path while in a packet. It continues from
