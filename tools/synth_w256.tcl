@@ -28,7 +28,10 @@ read_rtl -top frc {*}$::env(FRC_RTL)
 
 read_sdc -read_dir /opt/signoff -read_dir $kit constraints/frc.sdc
 
-synthesize -stages $results/synth_stages
+# Any change of the text draws the cells anew, by about 2% of area either way, and FRC-W's die
+# has only about 35 um2 below its goal. Four draws, keeping the best by the estimate, take the
+# spread out of the outline.
+synthesize -tries 4 -stages $results/synth_stages
 
 write_netlist -flat $results/1_synth.v
 report_results
