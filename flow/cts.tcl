@@ -222,6 +222,14 @@ dict for {key group} $gate_groups {
     set left_x [expr {$core_left + (4 * $half + 1) * $core_width / 8}]
     set right_x [expr {$core_left + (4 * $half + 3) * $core_width / 8}]
     set x [expr {min(max($x, $left_x), $right_x)}]
+    # Fed from beside the centre (FRC_CTS_GATE_REACH, in um), a driver stands no farther than
+    # that from its feed buffer, since FRC-W's two column-3 drivers, 65 um east of it on one
+    # net with a third, saw 46 ps of clock slew at SS.
+    if {[info exists ::env(FRC_CTS_GATE_FEED)] && [info exists ::env(FRC_CTS_GATE_REACH)]} {
+        set feed_x [expr {$centre_x + ($half ? 3.0 : -3.0)}]
+        set reach $::env(FRC_CTS_GATE_REACH)
+        set x [expr {min(max($x, $feed_x - $reach), $feed_x + $reach)}]
+    }
     set y [expr {$band_middle + ($upper ? $gate_driver_offset : -$gate_driver_offset)}]
     # A derivative whose bank gates gather at the band's edge (FRC_CTS_GATE_SHIFT) moves the
     # driver that share of the way from the trunk line towards its gates, since from the line
