@@ -9,9 +9,9 @@ FRC_W_ARRANGEMENT ?= over
 FRC_W_OVER ?= 16
 export FRC_W_ARRANGEMENT FRC_W_OVER
 # Clock buffers of the parity macros stand half way from the band to their pins, the bank gates'
-# drivers half way from the trunk line to their gates, and leaf tree nets whose buffers span more
-# than 60 um are split in two (flow/cts.tcl).
-W256_CTS := FRC_CTS_MACRO_SHIFT=0.5 FRC_CTS_GATE_SHIFT=0.5 FRC_CTS_SPLIT_SPAN=60 FRC_CTS_GATE_FEED=1
+# drivers half way from the trunk line to their gates and within 40 um of their feed buffer, and
+# leaf tree nets whose buffers span more than 60 um are split in two (flow/cts.tcl).
+W256_CTS := FRC_CTS_MACRO_SHIFT=0.5 FRC_CTS_GATE_SHIFT=0.5 FRC_CTS_SPLIT_SPAN=60 FRC_CTS_GATE_FEED=1 FRC_CTS_GATE_REACH=40
 W256_VARS = FRC_RESULTS=$(W256) FRC_CLK_PERIOD=1000 FRC_RTL="$(W256_RTL)" FRC_MACROS="$(W256_MACROS)" \
     FRC_SETUP_TCL=flow/w256_setup.tcl FRC_SYNTH_SCRIPT=tools/synth_w256.tcl FRC_FLOORPLAN_SCRIPT=w256_floorplan \
     FRC_PDN_SCRIPT=w256_pdn FRC_FLOORPLAN_CHECK=scripts/check_floorplan_w256.py FRC_MACRO_COUNT=8 \
