@@ -70,6 +70,8 @@ run    contexts  stage         WNS         TNS     hold   overflow      DRC  are
 42w    6 (W)     make signoff  +5.0        0       +12.9  318           0    7,953      r42 (FRC-W; clock tree feeds earlier)
 43     6         make signoff  +11.8       0       +12.7  2             0    7,987      r43 (reset sweep: closing beat)
 43w    6 (W)     make signoff  +5.0        0       +12.9  318           0    7,953      r43 (FRC-W; layouts as run 42)
+44     6         make signoff  +10.8       0       +12.0  17            0    7,801      r44 (port register's credit; new layout)
+44w    6 (W)     sign-off      +3.5        0       +12.3  1,370         0    7,948      r44 (FRC-W; best of four draws, gate drivers)
 =====  ========  ============  ==========  ======  =====  ============  ===  =========  ==================================
 
 The hold figures of runs 01 and 02 are before the clock tree and hold
@@ -92,7 +94,7 @@ release 2.1's flow closed at 1.0 GHz, by sign-off's figure groups.
 Run 40's WNS is sign-off's at 909 ps (frc_1100) and at 1.0 GHz (FRC-W), on
 rst_n's recovery at the synchronizer; its overflow is counted against the
 adjusted capacity after global routing's repair, with no edge over its real
-capacity, and so is that of runs 41 to 43; run 41's make signoff failed
+capacity, and so is that of runs 41 to 44; run 41's make signoff failed
 on two own clock checks while sign-off passed at every level.
 Run 19 is the release 1.2 ECO on run 18's layout. Row 19b gives the
 flow's own timing of a routed trial, and the overflow of run 19 is that of

@@ -16,13 +16,13 @@ same family.
 
 ![Final layout](runs/frc_layout.png)
 
-The picture is the head's layout of the block (run 42), and FRC-W's is
+The picture is the head's layout of the block (run 44), and FRC-W's is
 drawn in runs/frc_w256_layout.png.
 
 The specification is in doc/: the design plan (doc/plan.rst), the interface
 (doc/interface.rst), the review table (doc/design_review.rst) and the
 integration notes (doc/integration.rst). The congestion of the final global
-routes (run 42) is drawn in runs/frc_congestion.png.
+routes (run 44) is drawn in runs/frc_congestion.png.
 
 ## The head after release 3.0
 
@@ -43,52 +43,50 @@ The block carries release 2.2's parity alarm clear from synthesis, so
 release 2.2's ECO (eco/, tools/eco.mk, signoff/frc_eco2*.toml) has left the
 build and runs at commit 273fc52.
 
-The bench's core reset sweep also resets the block while a line's closing
-beat (a dropped tlast beat that ends the line early) is in the ingress, and
-then requires every context, context 0 among them, to answer its register
-reads. An RTL copy whose close register kept its value through the reset
-passed every bench run before and fails both reset runs now (run 43,
-runs/r43_reset_closing_beat.rst). No RTL changed.
+The current packet's next read and its closing beat count an egress credit
+that is still in the credit port register, as the credit counter does in
+that cycle, so a line right behind its context's one-beat packet no longer
+idles one cycle after its header (FRC interface, Egress; review row L10).
+The bench's credits run checks that case at its exact edges and 1,056 pairs
+of packets around it. The interface gives t+6 as the edge from which a
+credit counts for a header behind a one-beat packet with three idle cycles
+between. The bench's core reset sweep also resets the block while a line's
+closing beat is in the ingress (run 43).
 
-Run 42 (runs/r42_egress_lost_turn.rst) ran `make signoff` with `--record`
-at the three levels on commit 1c945b7, and run 43 again on commit 0e90497,
-which changes only the bench, on both layouts built again from the
-committed files: `frc_1100`, `frc` and `frc_w256` gave **SIGNOFF PASS**
-(28 passed each, with the record written) in both runs, and every own step
-passed. Run 43 wrote the same value as run 42 into every row of
-runs/signoff.csv and printed the same coverage and mutant figures and the
-same own-step lines that run 42's record lists, so the figures below are
-both runs'. The head is not a release;
-release 3.0 stays the release of record until a clean checkout of the head
-passes with the release bars.
-CI passed on a1e9851, the head less run 43's record and these documents,
-in 20 min 9 s (`.ci/run` on a clean clone with an empty HOME, alone, on
-the machine of run 43; run 42's took 20 min 19 s). The figures:
+Run 44 (runs/r44_egress_port_credit.rst) built both layouts again from the
+committed files. `make signoff` with `--record` on commit 6947896 gave
+**SIGNOFF PASS** at `frc_1100` and `frc` (28 passed each), and every block
+step passed. FRC-W's first new netlist came out a core row taller, past its
+die goal, so FRC-W's synthesis now keeps the best of four draws and its
+clock-gate group drivers stand within 40 um of their feed buffer. FRC-W's
+sign-off with `--record` and all its own steps then ran on commit 5422a95
+and gave **SIGNOFF PASS** (28 passed), every step passing. The block's
+layout at the head is byte for byte the one signed off. The head is not a
+release; release 3.0 stays the release of record until a clean checkout of
+the head passes with the release bars. CI_LINE The figures:
 
 | target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
 |---|---|---|---|---|---|
-| core clock at SS, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | +11.8 ps on rst_n's recovery, +32.6 ps between registers | +11.8 ps on rst_n's recovery, +123.6 ps between registers | +5.0 ps on rst_n's recovery, +31.1 ps between registers | sign-off slack, func SS |
-| rst_n removal from a release 100 ps after an edge | 0 ps | +19.2 ps (SS), +52.5 ps (FF) | same | +25.7 ps (SS), +54.7 ps (FF) | sign-off slack |
-| hold, fresh silicon | 0 ps | +12.7 ps (FF) | same | +12.9 ps (FF), func and shift | sign-off slack |
-| clock skew, insertion, slew at SS | 80, 350, 40 ps | 57.9, 315.5, 35.6 ps | same | 63.7, 332.3, 36.4 ps | own clock checks |
-| clock trunk on M6 and M7, SLVT share | 95%, 28% | 99.30%, 16.27% | same | 99.48%, 11.88% | own trunk and cell checks |
-| starting utilization, outline, die | 52%, 1.6:1, 34,400 um2 (FRC-W 34,300) | 51.98%, 234.58 x 146.61 um, 34,391 um2 | same | 52.04%, 234.14 x 146.34 um, 34,265 um2 | own floorplan check; sign-off goals |
-| static IR drop per rail | 3% | 1.80% | 1.64% | 1.97% | sign-off ir, an estimate |
-| power on the workload, TT | none | 145.3 mW | 132.7 mW | 132.2 mW | sign-off power, an estimate |
+| core clock at SS, 4% aging on top of 5% OCV | 0.909 / 1.0 ns | +10.8 ps on rst_n's recovery, +25.4 ps between registers | +10.8 ps on rst_n's recovery, +116.4 ps between registers | +3.5 ps on rst_n's recovery, +24.9 ps between registers | sign-off slack, func SS |
+| rst_n removal from a release 100 ps after an edge | 0 ps | +14.8 ps (SS), +52.5 ps (FF) | same | +34.0 ps (SS), +60.7 ps (FF) | sign-off slack |
+| hold, fresh silicon | 0 ps | +12.0 ps (FF) | same | +12.3 ps (FF), func and shift | sign-off slack |
+| clock skew, insertion, slew at SS | 80, 350, 40 ps | 57.4, 317.4, 35.8 ps | same | 41.4, 300.2, 34.8 ps | own clock checks |
+| clock trunk on M6 and M7, SLVT share | 95%, 28% | 99.24%, 15.05% | same | 99.51%, 11.78% | own trunk and cell checks |
+| starting utilization, outline, die | 52%, 1.6:1, 34,400 um2 (FRC-W 34,300) | 51.95%, 234.58 x 146.61 um, 34,391 um2 | same | 52.02%, 234.14 x 146.34 um, 34,265 um2 | own floorplan check; sign-off goals |
+| static IR drop per rail | 3% | 1.80% | 1.65% | 1.97% | sign-off ir, an estimate |
+| power on the workload, TT | none | 145.4 mW | 132.8 mW | 132.7 mW | sign-off power, an estimate |
 | throughput, cut-through | 1,000 per 1,000 cycles; 8 cycles | 1,000 / 1,000; 8 | same | same | sign-off bench |
 | bench runs | every run | 12 of 12 at RTL, 24 of 24 at gate level; 23 of 23 by `make bench` | same | same; 23 of 23 by `make w256-bench` | sign-off bench and gatesim; own |
 | line / branch coverage | 90% | 99.7% / 99.4% (own bench alone 99.7% / 98.5%) | same | same | sign-off coverage |
 | mutants, all / control | 85% / 70% | 96.7% / 100% (own bench alone 86.7% / 100%) | same | same | sign-off mutants |
 | scan shift, 16 chains | 10 ns | 9,219 bits, 0 mismatches | same | same | own scan shift simulation |
-| placed cells | 96,000 | 53,999 | same | 53,556 | sign-off size and placement |
+| placed cells | 96,000 | 51,774 | same | 53,740 | sign-off size and placement |
 
 The binding setup path of both layouts is `rst_n`'s recovery at the first
 synchronizer stage: the ports' reference is launched late and the first
 stage captured early at SS, inside the 100 ps that the interface gives.
-Between registers the block keeps +32.6 ps at 909 ps. The own clock checks
-that failed in run 41 pass: the block's time base registers stand beside
-the clock mux, and FRC-W's parity macros and bank gates take their clock
-earlier in the tree (run 42, steps 42a to 42d).
+Between registers the block keeps +25.4 ps at 909 ps, on the binning
+stage's ring write word, and FRC-W +24.9 ps (run 44).
 
 ## Releases
 
@@ -311,17 +309,19 @@ between the data pairs and pins leaving over the macros was chosen.
 
 ## What is closed and what is open
 
-The head (commit 0e90497 and the documents after it) passes sign-off at
-all three levels in run 43, as commit 1c945b7 did in run 42, with the same
-figures and every own step passing, including the bench's twenty-three runs, the
-rst_n release check and its failing case, and the clock skew and insertion
-checks that failed in run 41. It is not signed off as a release: no clean
+The head (commit 5422a95 and the notes and records after it) passes
+sign-off at all three levels in run 44, with every own step passing,
+including the bench's twenty-three runs, the rst_n release check and its
+failing case, the clock checks and FRC-W's floorplan-bad case. The block's
+levels were signed off on commit 6947896 and FRC-W's on 5422a95; the
+changes between them touch FRC-W alone, and the block's layout is byte for
+byte the same at both. It is not signed off as a release: no clean
 checkout of it has run with the release bars yet. signoff/pending holds one
 row of the project's own, `reset_release_early`: a release of `rst_n`
 within 100 ps of a rising edge of clk, before or after it, may be taken at
 that edge, one edge before edge 1, because removal from a release at the
-edge itself misses by 81.5 ps (block) and 79.1 ps (FRC-W) at SS in run
-42's own check; the interface and the integration notes state the accept
+edge itself misses by 88.9 ps (block) and 64.8 ps (FRC-W) at SS in run
+44's own check; the interface and the integration notes state the accept
 edge to within one edge and that the ISP presents no credit before edge 4.
 
 Release 2.1 (commit 806d735) is **signed off** at both levels by run 29, a
@@ -400,25 +400,36 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   rule.
 - The SRAM views are typical only, so paths through the macros, and power
   and IR drop, are estimates.
-- The clock slew closes with 4.4 ps to spare on the block and 3.6 ps on
-  FRC-W (35.6 and 36.4 ps at SS at a leaf buffer's input, run 42).
-- At 909 ps the block closes setup with 11.8 ps to spare, and FRC-W at
-  1.0 GHz with 5.0 ps, on `rst_n`'s recovery at the synchronizer's first
-  stage (run 42). The path is only the port, its buffer and the flop; the
+- The clock slew closes with 4.2 ps to spare on the block and 5.2 ps on
+  FRC-W (35.8 and 34.8 ps at SS, run 44). FRC-W's clock-gate group drivers
+  broke the limit (46.4 ps) on one layout until they were held within
+  40 um of their feed buffer; the reach is a fixed setting, not derived.
+- At 909 ps the block closes setup with 10.8 ps to spare, and FRC-W at
+  1.0 GHz with 3.5 ps, on `rst_n`'s recovery at the synchronizer's first
+  stage (run 44). The path is only the port, its buffer and the flop; the
   rest is the clock OCV between the ports' reference, launched late, and
   the first stage, captured early. Between registers the block has
-  32.6 ps at 909 ps and FRC-W 31.1 ps at 1.0 GHz, on the egress
-  scheduler's credit flag to its follow-on winner. Release 2.1's layout had
-  21.3 ps between registers and no check on `rst_n` (run 28).
-- FRC-W's clock insertion closes with 17.7 ps to spare (332.3 ps at SS,
-  limit 350, run 42) and its die with 35 um2 (34,265 um2 against the goal
-  of 34,300); the block's die has 9 um2 to spare (34,391 against 34,400).
-  A larger synthesized netlist would move the outline past the goal.
+  25.4 ps at 909 ps and FRC-W 24.9 ps at 1.0 GHz.
+- FRC-W's clock insertion closes with 49.8 ps to spare (300.2 ps at SS,
+  run 44) and its die with 35 um2 (34,265 um2 against the goal of 34,300);
+  the block's die has 9 um2 to spare (34,391 against 34,400). Synthesis
+  draws its cells anew on any change of the RTL, by about 2% either way:
+  one draw after the one-line scheduler change put FRC-W's core a row
+  taller and its die past the goal, so FRC-W keeps the best of four draws.
+  The block keeps a single draw, and a change of its RTL can move its
+  outline past the goal the same way.
+- FRC-W's global route overflow rose from 318 to 1,370 against the adjusted
+  capacity in run 44; detailed routing and sign-off's routing check show no
+  violation, and the cause was not traced.
+- The credits run's sweep of 1,056 packet pairs fails only on the directed
+  case with the scheduler that idled inside a packet, so it adds no
+  detection of that fault. Its gap check takes a word inside a packet as
+  visible 8 cycles after its sample, the cut-through latency.
 - A release of `rst_n` within 100 ps of a rising edge of clk, before or
   after it, may be taken at that edge, one edge before edge 1
   (signoff/pending, `reset_release_early`): removal from a release
-  at the edge itself misses by 81.5 ps (block) and 79.1 ps (FRC-W) at SS
-  in run 42's own check, so the interface states the accept edge to within
+  at the edge itself misses by 88.9 ps (block) and 64.8 ps (FRC-W) at SS
+  in run 44's own check, so the interface states the accept edge to within
   one edge.
 - The bench resets the core in flight only at the four kinds of its reset
   sweep (a frame start, a line header, a read header and a line's closing
@@ -519,14 +530,14 @@ Known weaknesses, found by probes or reasoning and not covered by a check:
   section each on what the patches add.
 - FRC-W's parity macros take their clock from a net within reach of their
   buffers, which stand half way up to their pins, and the macros' mean
-  comes 12.0 ps ahead of the registers' mean at SS (run 42); on the
+  comes 3.2 ps ahead of the registers' mean at SS (run 44); on the
   layouts of runs 40 and 41 the parity macros came after it (about 28 ps
   in run 40). Release 3.0's worst hold was
   +5.2 ps in shift mode at FF, on the path from the port scan_in[4] to its
   first flop, which the chip's scan-in driver decides (run 38, integration
-  notes); the head's worst hold is +12.9 ps in both modes at FF, between
-  registers (run 42).
-- FRC-W's static IR (1.97% in run 42) and power rest on the locked macro figures
+  notes); the head's worst hold is +12.3 ps in both modes at FF, between
+  registers (run 44).
+- FRC-W's static IR (1.97% in run 44) and power rest on the locked macro figures
   (24 and 3 mW) and the kit's typical macro views; the drop is taken with
   ideal supplies on the M9 pins.
 - The floorplan trials ran at four threads and FRC-W's layout at eight, so
