@@ -364,7 +364,7 @@ After release 3.0
 -----------------
 
 The head changes the egress scheduler's turns and the timing of ``rst_n``,
-on new layouts of the block and of FRC-W (run 42); it is not a release.
+on new layouts of the block and of FRC-W (run 44); it is not a release.
 
 The context that the egress has just served now takes part with its next
 packet while its current one ends, with the credits that it holds, also

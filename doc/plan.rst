@@ -718,7 +718,10 @@ net whose clock buffers span more than 60 um is split into two halves, each
 behind a buffer of its own. The bank trees behind the gates come out deeper
 than the taps' with those splits, so each half's group drivers take the
 clock from a trunk buffer of their own beside the centre buffer, a trunk
-level ahead of the half nets. The macros' clock pins are tapped ahead of
+level ahead of the half nets. Each group driver stands within 40 um of that
+buffer, since two drivers 65 um from it saw 46 ps of clock slew at SS. FRC-W's
+synthesis keeps the best of four draws, because a single draw can move its
+core a row and its die past the goal. The macros' clock pins are tapped ahead of
 the registers' mean so that their 50 ps input hold is met at FF.
 
 Static IR takes 24 mW per 256x256 (the specification's 6 mW per 256x64 at
@@ -803,11 +806,11 @@ that the ports' reference register is chosen on the extracted wires, as
 sign-off chooses it. FRC-W splits each leaf tree net whose clock buffers
 span more than 60 um and feeds its clock-gate drivers a trunk level
 earlier (Clock and power, under FRC-W), and the time base's registers stand
-beside the clock mux in both layouts (Floorplan). Outcome (run 42): the
+beside the clock mux in both layouts (Floorplan). Outcome (run 44): the
 block and FRC-W pass sign-off at all three levels with every own step, the
-binding setup path being rst_n's recovery (+11.8 ps on the block, +5.0 ps
-on FRC-W), removal +19.2 and +25.7 ps at SS, and a release at the edge
-itself short by 81.5 ps at SS on the block in the own check.
+binding setup path being rst_n's recovery (+10.8 ps on the block, +3.5 ps
+on FRC-W), removal +14.8 and +34.0 ps at SS, and a release at the edge
+itself short by 88.9 ps at SS on the block in the own check.
 
 Floorplan
 ---------
