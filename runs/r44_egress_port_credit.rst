@@ -163,6 +163,10 @@ holds this run's rows. The own rst_n release check reads removal from a
 release at the edge itself as -88.9 ps (SS) and -48.8 ps (FF) on the block
 and -64.8 and -35.9 ps on FRC-W, the pending row's case.
 
+CI (``.ci/run``) passed on a clean clone of commit 87104c3 with an empty
+HOME, alone on the machine, in 17 min 38 s; each of its three lanes printed
+"every step passed", and its bench step passed the 23 runs.
+
 Not run here: a release run with the release bars, ``make bench-sizes``
 with the new bench (N = 12 ran by hand, N = 8 and 10 did not), and the old
 scheduler at gate level. FRC-W's global route overflow rose to 1,370

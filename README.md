@@ -63,7 +63,9 @@ sign-off with `--record` and all its own steps then ran on commit 5422a95
 and gave **SIGNOFF PASS** (28 passed), every step passing. The block's
 layout at the head is byte for byte the one signed off. The head is not a
 release; release 3.0 stays the release of record until a clean checkout of
-the head passes with the release bars. CI_LINE The figures:
+the head passes with the release bars. CI passed on 87104c3, the head less run 44's record and these
+documents, in 17 min 38 s (`.ci/run` on a clean clone with an empty HOME,
+alone). The figures:
 
 | target (specification) | limit | block at 1.1 GHz (frc_1100) | block at 1.0 GHz (frc) | FRC-W (frc_w256) | by |
 |---|---|---|---|---|---|
